@@ -1,0 +1,800 @@
+Specification
+=============
+
+The write coalescer tracks each 4 KiB sector that the controller stages in a
+32 MiB region of host memory, and fetches the sectors back in NAND
+program-unit order for the channel sequencers. The region holds 8,192 slots
+(4 slices x 2 banks x 128 sets x 8 ways). Four identical slices each own a
+quarter of the LBA hash space and hold the slot directory and the in-flight
+tracker for that quarter. The top holds request distribution and result
+collection, the fetch scheduler with the unit and offset tables, the 64-tag
+reorder tracker, the 32 KiB reorder buffer, the stream output and the register
+port.
+
+Ports, request and result words, the outcome of requests that meet, the
+registers and the resets are specified in *Interface* and are not repeated
+here.
+
+At the link's 16 GB/s a 4 KiB sector takes 256 ns, or 307 cycles of
+``clk_core``, and a 32-byte beat takes 2.4 cycles. Full load is therefore
+light for the directory, and the design is sized for latency and bursts
+rather than sustained directory work.
+
+Slot model
+----------
+
+An LBA hashes to an index ``{set[6:0], bank, slice[1:0]}`` with the slice in
+the low bits, so consecutive LBAs rotate over the four slices and then the two
+banks. A sequential unit of 48 sectors puts 12 in each slice and 6 in each
+bank. A slot is ``{slice, bank, set, way}`` (13 bits) and a way is 32 bits:
+tag[25:0], state[2:0] and age[2:0].
+
+A way is FREE, STAGED or STALE. Its age is its rank 0 to 7 within its set by
+last allocation, and the ranks of a set are always a permutation. The victim
+of an allocation is the FREE way of highest rank. Whether a slot is in flight
+(between its fetch issue and its credit or release) is held by the tracker
+alone, not in the way.
+
+.. list-table:: Lifecycle of a slot
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Event
+     - Directory
+     - Tracker
+   * - Allocation of LBA X
+     - FREE way of highest rank becomes STAGED with X's tag and rank 0. A
+       STAGED way holding X becomes STALE in the same operation.
+     - The live entry of X, if any, gets its drop bit
+   * - Allocation, no FREE way
+     - Unchanged, result FULL
+     - Unchanged
+   * - Commit, seal
+     - Not sent to the slice (the unit table counts commits)
+     - Unchanged
+   * - Fetch issue of a STAGED slot
+     - Unchanged
+     - Entry inserted
+   * - Fetch issue of a STALE slot
+     - Way becomes FREE
+     - No entry, the sector is delivered void
+   * - Release after a drop before the first beat
+     - Way (STALE) becomes FREE
+     - Entry freed
+   * - Program credit
+     - Way becomes FREE
+     - Entry freed
+   * - Lookup of LBA X
+     - Unchanged, hit only on a STAGED way
+     - Unchanged
+
+Each directory event is one operation of one bank pipeline, so two events on
+one set take effect in the order in which the pipeline accepts them.
+
+A set whose ways are all STAGED or STALE frees them only at fetch issue or
+credit. Sealing a partly filled unit is therefore the way out of FULL.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Level
+     - Unit
+     - Storage
+   * - ``hwc_slice`` (x4, ``u_slice0`` to ``u_slice3``)
+     - Two bank pipelines (accept, way compare, victim choice, same-set
+       forwarding)
+     - Per bank four ``fakeregfile_128x64`` (1R1W), one 256-bit set per row
+   * -
+     - In-flight tracker, ``TRACKER_ENTRIES`` entries, two search ports
+     - Flip-flops
+   * -
+     - Per-bank arbiter of front-end and internal operations, slice clock gate
+     -
+   * - ``hwc`` (top)
+     - Front-end ports, hash, request distribution, result collection
+     -
+   * -
+     - Fetch scheduler, unit table, offset table with row assembly
+     - One ``fakeram_256x64``
+   * -
+     - Reorder tracker, 64 tags, one per AXI ID
+     - Flip-flops
+   * -
+     - Reorder buffer, 4 banks of 256 bits
+     - Eight ``fakeram_256x128``
+   * -
+     - Stream output with its output queue, credit intake
+     -
+   * -
+     - Register port, clock-domain crossing, register file
+     -
+
+SRAMs, clock gates and synchronizers sit behind wrappers in ``rtl/lib``. The
+three macros have behavioural models written for this block, with the LEF pin
+names and plain writes, because the kit's models OR each write into the old
+row.
+
+``TRACKER_ENTRIES`` is the sizing parameter, with 128 planned and 48 to 144
+accepted. It is chosen to bring a slice nearest 70,000 cells and is set from
+the trial synthesis record in runs/. The floor of 48 is also a floor for
+correctness. The walk keeps offset order, and a unit is programmed and its
+credits returned only after all 48 of its sectors are delivered. A unit whose
+48 sectors fall in one slice must therefore fit that slice's tracker, or the
+walk stalls with no credit to release it. Sectors held for errors (see
+Credits) take entries from the same pool, so the planned 128 leaves room
+above that floor.
+
+With entries spread evenly, ``4 x TRACKER_ENTRIES`` slots (512 planned) can
+await program. At one sector per 256 ns this covers about 131 us from fetch
+issue to credit before the walk stalls. The peak rate does not depend on the
+value.
+
+Directory pipeline
+------------------
+
+Each bank pipeline accepts one operation a cycle: an allocation, lookup,
+fetch issue, credit or release. A slice therefore takes two front-end
+operations a cycle when they fall in different banks. Without contention a
+result reaches the port 6 edges after acceptance, against the limit of 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Edge
+     - Register
+     - Action
+   * - 0
+     - Top port register (south strip)
+     - Request taken at the pins
+   * - 1
+     - Slice input register
+     - Hashed request arrives with the slice's wake
+   * - 2
+     - SRAM address, CAM key
+     - Read address captured by the SRAMs, search key registered beside the
+       CAM (first gated edge of the slice)
+   * - 3
+     - Way register, match register
+     - 256 bits of ways and the CAM match vector registered
+   * - 4
+     - Forwarding register
+     - Compare, victim choice, rank update, SRAM write data
+   * - 5
+     - Slice output register
+     - SRAM write lands, tracker updated, result and messages to the top
+   * - 6
+     - Top result register
+     - Result on ``fe_alloc_result_*`` or ``fe_lookup_result_*``
+
+The one-cycle loop runs from the forwarding register and the way register
+through the forwarding mux, the eight 26-bit tag compares, victim choice and
+the rank update back to the forwarding register. It holds no other logic. The
+victim is found by decoding the ranks into a one-hot vector per rank and
+taking the highest rank whose way is FREE, so no comparator tree sits in the
+loop.
+
+Forwarding covers the three operations ahead on the same set:
+
+- One cycle ahead, the loop takes the forwarding register in place of the way
+  register.
+- Two cycles ahead, the read was captured before the write landed. The first
+  write-pending register is muxed into the way register's input.
+- Three cycles ahead, the read is captured on the edge where the write lands
+  and returns old data. The second write-pending register is muxed in the
+  same way.
+
+The nearest match wins. The write-pending muxes sit ahead of the way register
+and stay off the loop. An operation four cycles behind reads the written row
+from the SRAM.
+
+Results of requests decided in the top (commit, seal, BUSY, ORDER) pass
+through a delay matched to the pipeline, so results of the allocation port
+keep request order at a fixed latency.
+
+In-flight tracker
+-----------------
+
+An entry holds a key (bank, set and tag, 34 bits, which with the slice give
+back the whole LBA), the way, a valid bit and a drop bit. The tracker has two
+search ports, one for each bank pipeline. Search keys are registered at edge
+2, match vectors at edge 3, and updates are written at edge 5.
+
+- An allocation searches by LBA in parallel with its directory read. A match
+  sets the entry's drop bit and sends a drop message with the slot to the top.
+- Entries whose drop bit is set are left out of the LBA search and its bypass.
+  At most one entry per LBA is then live, because each later allocation of
+  that LBA drops the live one before a new slot of it can be fetched, and the
+  one-hot readout of a match does not OR two slots.
+- A fetch issue, a credit and a release search by slot. Dropped entries take
+  part in these searches, so a credit or release still frees them.
+- An insert takes the lowest free entry on bank 0's port and the highest on
+  bank 1's. Two inserts in one cycle then take different entries whenever the
+  top has reserved two.
+
+An update lands three edges after its operation's key is registered, so each
+search is compared against the updates of the two operations ahead of it in
+its pipeline. Inserts add matches, and drops and frees remove them, so an
+insert one cycle earlier is not missed. The search key fans out to 128 entries
+(planned) on each port, and the match register sits beside the CAM to keep
+that fan-out inside one stage.
+
+Internal operations and dispatch
+--------------------------------
+
+Fetch issue, credit and release come from the top and enter the slice on its
+north edge. The top's distribution stage owns the bank schedule, and the
+slice runs each operation in the cycle it arrives.
+
+- A front-end request accepted at the pins is not delayed inside the slice. It
+  takes its bank in the distribution cycle.
+- An internal operation takes any distribution cycle in which no front-end
+  request is bound for its bank.
+- An internal operation that has waited 4 cycles at the head of its bank's
+  queue lowers ``fe_alloc_ready`` and ``fe_lookup_ready`` until it has gone.
+  The readies are registered, and a lookup from the skid buffer can take the
+  first cycle without new requests, so the operation goes within two cycles
+  and waits at most 6 in all.
+- An allocation and a lookup bound for one bank in one cycle are a conflict,
+  found in the top after the hash. The allocation goes first. The lookup waits
+  one cycle in a skid buffer ahead of distribution and goes ahead of
+  later requests, ``fe_lookup_ready`` drops for that cycle, and internal
+  operations yield to it.
+
+Results keep request order on each port. The rate of two requests a cycle
+and the 6-cycle latency hold for requests in different banks. Internal
+operations are rare at full load (a fetch issue and a credit or release per
+sector, so two per 307 cycles), and a forced cycle costs the front end one
+request slot.
+
+Unit table and offset table
+---------------------------
+
+Unit numbers are 5 bits. Up to 16 units are open, and up to 5 more are filled
+or sealed and waiting for commits, queued, or being walked, so at most 21
+numbers are in use. The five beyond 16 cover a unit being walked (about 12 us
+for 48 sectors at 16 GB/s) and those complete behind it. The unit table holds
+per number (32 entries in flip-flops) its state, next offset, count of OK
+allocations, count of commits, an allocation-in-flight bit and its row block.
+
+.. list-table:: Unit states
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - FREE
+     - Not in use. An allocation at offset 0 opens it when fewer than 16 units
+       are open and fewer than 21 numbers are in use.
+   * - OPEN
+     - Takes allocations at its next offset, commits and a seal
+   * - FILLED
+     - All 48 offsets allocated, waiting for commits. Counts toward the 21, not
+       the 16.
+   * - SEALED
+     - Sealed, waiting for commits of its allocated offsets
+   * - QUEUED
+     - Complete and in the walk queue
+   * - WALKING
+     - Being walked. The number is FREE again after the last beat of its walk
+       is sent.
+
+A unit is complete when it is FILLED and 48 commits are counted, or SEALED
+with as many commits as OK allocations. A unit sealed with no OK allocation is
+complete at once and delivers 48 void beats. We count commits rather than
+record which offsets they name, which keeps the table to two counters per
+unit. The front end commits each allocated offset once.
+
+A unit's next allocation or seal is sent only after the previous allocation's
+result. The block answers ORDER to an offset that is not the unit's next, and
+to an allocation or seal of a unit with an allocation still in flight. A FULL
+result cannot then be overtaken by a later offset of its unit.
+
+The offset table holds each offset's slot in a 16-bit entry (bit 15
+allocated, bits 12:0 the slot), four entries to a row and 12 rows to a unit.
+The 21 numbers in use need 252 of the macro's 256 rows. Because there are 32
+numbers and 21 row blocks, a unit takes a row block from a free list when it
+opens and returns it when its walk ends.
+
+The ``fakeram_256x64`` is single-port with no bit mask, so rows are not
+updated by read-modify-write. Each row block has a 64-bit row-assembly
+register that collects the unit's entries in offset order, and a row is
+written whole when
+its fourth entry arrives or the unit is sealed. Full rows wait for the port in
+a write queue of 16 entries. The table then sees a quarter of an access per
+allocation and per walked offset, and the walk's reads take priority.
+
+An allocation's entry reaches the write queue with its result, at most 8
+cycles after acceptance, and the port takes at most one allocation a cycle,
+so at most 8 allocations are in flight. Each can complete at most one row.
+``fe_alloc_ready`` is therefore held low while the queue has fewer than 8 free
+entries after the allocations in flight are counted, and this 8-entry headroom
+keeps the queue from overflowing.
+
+Fetch and delivery
+------------------
+
+Walk
+~~~~
+
+Complete units are walked in the order in which they became complete. The
+scheduler walks the head unit's offsets in order, reading one table row per
+four offsets. Offsets at or above a sealed unit's allocation count are void
+with slot 0 and are not read from the table.
+
+For each allocated offset the scheduler sends a fetch issue to the owning
+slice and waits for its result. The top keeps a count of free tracker entries
+per slice, reserved at fetch issue and returned when a credit or release
+frees the entry (or when the fetch finds the slot STALE). A slice with no free
+entry stalls the whole walk, because the walk keeps offset order.
+
+A STAGED slot gets eight 512-byte reads in address order (ARLEN 15, ARSIZE 5,
+INCR), one tag per read, taken as tags free. A void sector takes one tag and
+no read. ``CONTROL.FETCH_ENABLE`` at 0 stops new fetch issues.
+
+Tags and reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Tags 0 to 63 are handed out and delivered in ring order, and each owns 16
+beats of the reorder buffer. Beat b of tag t lies in bank ``b[1:0]``, row
+``{t, b[3:2]}``, and each bank is two ``fakeram_256x128`` side by side.
+
+64 tags of 512 bytes hold 32 KiB, which is 2.0 us of the link at 16 GB/s.
+Tags return to the ring only in order, and the tag being streamed is held
+until its last beat leaves, so we count about 60 tags as covering read
+latency. The tags therefore cover about 1.9 us of read latency (an estimate,
+since it rests on the link's figure).
+
+The reorder tracker keeps per tag the sector's slot, unit, offset, read
+number, void and drop flags, the error position and a count of beats written.
+A tag is streamed once its 16 beats are written. Beats of one ID arrive in
+order, but writes to different banks can finish out of order, so the count
+and not the arrival order marks a tag ready.
+
+Write buffer and rready
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream's read takes its bank in the cycle it needs it. A read beat that
+meets it waits in a two-entry write buffer for that bank, so interleaved read
+data does not slow delivery.
+
+Nine tags' first beats can arrive in cycles 0 to 8, all for bank 0, while the
+stream reads bank 0 in cycles 0, 4 and 8. Three writes then wait and the
+two-entry buffer would overflow. ``axi_rready`` is registered, so it is
+computed a cycle ahead. It is high for the next cycle only if each bank's
+buffer, after the beats already taken from the pins are counted against it,
+still has room for one more beat. A whole burst rotates over the four banks
+and meets the stream's read at most once in four cycles, so it runs at one
+beat a cycle. Interleaved reads lose some cycles but need only one beat in
+2.4 cycles to carry 16 GB/s.
+
+Stream stages and output queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 256-bit beat crosses the band from the reorder buffer to the east pins.
+SRAM outputs go straight into a register, a register follows the bank mux,
+and a mid-band stage keeps each segment under 300 um. Beats leave through an
+output queue beside the east pins, fed by credits from the read control.
+
+The credit loop sets the queue's depth:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 0
+     - Beat leaves the queue into the pin register, freeing an entry
+   * - 1
+     - Credit registered at the queue
+   * - 2
+     - Credit at the mid-band stage
+   * - 3
+     - Read control issues the read, address captured by the SRAM
+   * - 4
+     - SRAM data registered
+   * - 5
+     - Register after the bank mux
+   * - 6
+     - Mid-band register
+   * - 7
+     - Beat written into the queue
+
+A round trip of 7 cycles needs 7 entries for one beat a cycle, and we take 8
+so that one entry covers the pin register. A change to the band's stages
+changes the depth with it.
+
+``seq_tuser`` and ``seq_tlast`` are formed from the tag's fields. A void
+sector is one beat made at the read control, and takes a queue entry like a
+data beat.
+
+Drop and error
+~~~~~~~~~~~~~~
+
+A drop message names a slot. The top compares it with the slots of the
+sectors held in the reorder tracker and of the sector being issued.
+
+- If stream control has not yet read the sector's first beat, the sector
+  turns void. Its reads not yet issued are not issued, its returned data is
+  discarded as it arrives, one void beat with its slot is sent in its place,
+  and a release goes to the slice when that beat is sent. Its tags return to
+  the ring once their reads are complete.
+- Once the first beat is read, the sector is sent whole and its credit frees
+  it.
+
+The decision is taken when stream control reads the first beat, so an
+overwrite that meets the start of delivery may take either branch.
+
+An error response (SLVERR or DECERR) sets the error bit from the failing beat's
+position through the sector's ``tlast`` beat, including beats of the sector's
+later tags, and increments ``READ_ERRORS`` once per failing beat. Beats of
+earlier tags already sent keep a clear bit, and the sequencer judges the
+sector at ``tlast``.
+
+Credits
+~~~~~~~
+
+A credit names the slot given in ``tuser``. The credit intake turns it into a
+credit operation for the owning slice. A slot found in the tracker is freed
+with its way. A slot that is not in flight is counted in
+``CREDIT_UNEXPECTED`` and dropped, and so is a read beat whose ID is not
+outstanding, in ``READ_UNEXPECTED``.
+
+An errored sector is not programmed. The sequencer reports its slot to
+firmware and withholds the credit until firmware has staged that LBA again,
+and then returns it. The slot keeps its tracker entry until then. The new
+allocation of that LBA marks the entry dropped, which changes nothing for a
+sector already delivered.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 833 ps (1.2 GHz)
+     - All ports but the register port, all of the slices and the top's
+       datapath, register file included
+   * - ``clk_reg``
+     - 3.333 ns (300 MHz)
+     - Register port handshake, asynchronous to ``clk_core``
+   * - Shift
+     - 10 ns (100 MHz)
+     - Both clocks during scan shift
+
+The modes are ``func`` and ``shift``. Shift holds ``scan_en`` and
+``test_mode`` at 1. Clock gates are ICGs with their test enable on
+``test_mode``, so the gated trees run in shift.
+
+The register port is a four-phase handshake on ``clk_reg``. ``reg_req``
+crosses by a two-flop synchronizer, the address and data cross qualified by
+it, and ``reg_ack`` returns the same way with ``reg_rdata`` held stable. The
+qualified data paths are bounded by one ``clk_core`` period in both
+directions. The synchronized request or acknowledge qualifies the data no
+sooner than two destination edges after the first stage captures it, so data
+held to that bound has settled.
+
+Each reset is asserted asynchronously and released through a separate
+synchronizer. The flip-flops behind it use synchronous reset, so all of them
+map to scan flip-flops. The synchronized core reset is registered on its way
+to the slices, so logic enters reset within 4 ``clk_core`` edges of the
+assertion, and the ports refuse transfers from the edge at which the logic
+behind them is in reset. ``clk_core`` must therefore run during reset (see
+*Integration notes*, Clocks and resets).
+
+After the core reset is released, the directory is cleared in 128 cycles
+(one row of all directory SRAMs a cycle, about 107 ns). Each way becomes
+FREE with tag 0 and rank equal to its way number. The ports accept transfers
+from the first cycle after the clear.
+
+Scan
+----
+
+The block uses full scan. Each chain holds at most 2,000 flip-flops and stays
+in one clock domain. Each slice has 6 chains and the top has 8 more, so the
+block has 32 ``scan_in`` and 32 ``scan_out`` ports.
+
+.. list-table:: Chain capacity (flip-flop counts are estimates)
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Level
+     - Main flip-flop groups
+     - Estimate
+     - Capacity
+   * - Slice
+     - Tracker (128 x 39 bits), two bank pipelines with forwarding, ports
+     - 8,000
+     - 12,000
+   * - Top
+     - Output queue and band stages, write buffers, row assembly, unit table,
+       reorder tracker, ports, register file
+     - 10,000
+     - 16,000
+
+The ``clk_reg`` flip-flops of the register port (about 100) fill one of the
+top's chains. Counts from synthesis replace these estimates.
+
+Floorplan
+---------
+
+Utilization is cell and SRAM area over the core area, taken at the floorplan
+from the scan netlist. The first estimate of a slice is about 11,000 um2 of
+cells (70,000 cells) and 2,250 um2 of SRAM (eight 8.36 x 33.6 um
+``fakeregfile_128x64``). At 60% a slice needs about 22,100 um2, so it is
+182 x 122 um.
+
+The slice row is 4 x 182 um with three 12 um channels, 764 um in all, and the
+die is about 780 x 260 um (3.0 to 1). From south to north:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Region
+     - Height
+     - Contents
+   * - South strip
+     - 16 um
+     - ``fe_*`` port registers, hash, distribution and result collection,
+       ``fe_*`` pins in the middle of the south edge
+   * - Slice row
+     - 122 um
+     - ``u_slice0`` to ``u_slice3`` from west to east, all R0, 12 um channels
+   * - Top band
+     - 122 um
+     - West to east: AXI port registers and reorder tracker, reorder buffer,
+       fetch scheduler, offset table and register file below the ``reg_*``
+       pins, output queue beside the ``seq_*`` pins
+
+Inside a slice each bank's four SRAMs form two back-to-back pairs with pins
+facing outward, bank 0 at the slice's west edge and bank 1 at its east edge,
+and the CAM between them. Front-end operations and results, clock, reset and
+scan are on the slice's south edge. Fetch issue, credit, release, their
+results, allocation results for the offset table and drops are on its north
+edge.
+
+The reorder buffer is four back-to-back pairs of ``fakeram_256x128`` (16.72 x
+84 um) on the band's south side. The band's height is set by these SRAMs and
+the 3 to 1 outline, not by area. The top's logic outside the slices, about
+4,700 um2 of cells (30,000 cells, estimate) and 11,900 um2 of SRAM, fills
+about 16% of band and strip, which leaves room to give up part of the band.
+
+The top routes over the slices only north to south on M7, so east-west
+traffic of the top runs in the band or the strip. West and east pins lie
+between 150 and 225 um from the south edge, clear of the B0 strip.
+
+The outline is fixed at RTL freeze, which has not been reached. Until then
+these figures are the floorplan's targets. The floorplan script takes the
+outline and the slice shape as variables and finds each object by query.
+
+B0 outline
+~~~~~~~~~~
+
+B0 removes the north 12% of the height, 31.2 um of 260, computed in the
+script as 0.12 of the A0 height. The strip comes from the band, which keeps
+90.8 um, enough for the 84 um SRAMs and their rows. The slices keep their A0
+outline, so the A0 slice database, abstract and timing model carry over. If
+the band cannot route in 90.8 um, the four slices are reshaped alike to at
+most 66% (no more than 110.9 um tall at 182 um wide), which gives the band
+11.1 um back. West, east and south pins keep their positions from the
+southwest corner, and north pins may move along the new edge.
+
+Timing budgets
+--------------
+
+The corner is SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF
+(0.77 V, 0 C). Setup uncertainty is 25 ps and hold uncertainty 8 ps. All
+ports are registered at the pins.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 12 16 24 24
+
+   * - Side
+     - Ports
+     - Input and output delay
+     - Left inside (less uncertainty)
+   * - West
+     - ``axi_*``
+     - 330 ps
+     - 478 ps
+   * - South
+     - ``fe_*``
+     - 375 ps
+     - 433 ps
+   * - East
+     - ``seq_*``
+     - 455 ps
+     - 353 ps
+   * - North
+     - ``reg_*``
+     - 1.65 ns
+     - 1.658 ns
+
+The front-end clock gate takes its enable from the pins' valid, so that path
+has the 433 ps left inside the south budget.
+
+Slice ports are registered inside the slice beside its pins. The slice
+constraints give 60% of the period to the top's side of each crossing, 500 ps
+outside the slice, and leave 333 ps inside.
+
+The SRAMs' Liberty is typical only, so their paths carry a 10% derate and
+figures that rest on them are estimates. Their clock-to-output of 218 ps
+(240 ps derated) leaves no room for logic, so SRAM outputs go straight into a
+register.
+
+Power
+-----
+
+Idle means clocks running and no requests. Standard-cell idle power must stay
+within 15% of full load (the workload run's activity). Each slice gates its
+whole tree at its clock entry, and the wake travels with the request, so edge
+2 is the slice's first gated edge and the slice input registers have a
+separate gate on their valid. The top gates the front-end ports (from the
+pins' valid), the fetch scheduler, reorder tracker, datapath, credit intake and
+register file. CAM entries and pipeline stages have fine gates. Only the
+clock trunk up to these gates runs at idle.
+
+.. list-table:: Power table (estimates, typical corner)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Estimate
+     - Share of full load
+   * - Full load, standard cells
+     - 10 mW
+     - 100%
+   * - Idle limit
+     - 1.5 mW
+     - 15%
+   * - ``clk_core`` trunk from the pin to the gates (about 0.5 pF)
+     - 0.30 mW
+     - 3.0%
+   * - ``clk_reg`` trunk and register-port synchronizers
+     - 0.03 mW
+     - 0.3%
+   * - Clock gates (about 30)
+     - 0.05 mW
+     - 0.5%
+   * - Ungated flip-flops (reset and request synchronizers, valid bits of the
+       pin registers, about 30)
+     - 0.06 mW
+     - 0.6%
+   * - Leakage of 310,000 cells, LVT with 10% SLVT
+     - 0.65 mW
+     - 6.5%
+   * - Always on, total
+     - 1.1 mW
+     - 11%
+
+The full-load figure comes from the Liberty files. The trunk is taken as
+C x V^2 x f at 0.7 V. Leakage uses the typical-corner Liberty (about 1 nW for
+an LVT gate and 2 nW for an LVT flip-flop), which gives about 0.35 mW with LVT
+alone. SLVT leaks about ten times LVT, so 35% SLVT would raise leakage to about
+1.45 mW and use up the limit alone. LVT is the base Vt, since the first Vt
+named gives the flip-flops and clock buffers. SLVT goes only on paths that
+need it, and we aim at 10% of cells or less against the limit of 35%. The
+idle and workload runs on the routed netlists replace these figures.
+
+IR drop and routing layers
+--------------------------
+
+The static drop is 3% per rail in total, 2.0% for the top and 1.0% for the
+slice, since the two levels' drops add. SRAM power is taken as 2 mW per
+``fakeregfile_128x64`` and 5 mW per ``fakeram_256x128`` (estimates), 16 mW per
+slice and 40 mW in the band. SRAMs dominate the supply current, so the grid
+is sized for them and not for the 10 mW of cells. No figure is assumed for the
+``fakeram_256x64``, which sees a quarter access per offset, and its Liberty
+figure is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Level
+     - Signal layers
+     - Power
+   * - Slice
+     - M1 to M6
+     - Grid and supply pins end on M6
+   * - Top
+     - M1 to M7
+     - Mesh on M8 and M9, joined to the slices' M6 through M7
+
+Verification
+------------
+
+- A reference model is written from this specification and *Interface*
+  before the RTL. The self-checking top-level testbench checks each result,
+  beat, ``tuser`` field and register read against it, and is written by an
+  engineer other than the RTL's author.
+- Testbench runs are named ``workload``, ``dirrate``, ``idle``, ``races``,
+  ``resets`` and ``registers``, with further directed runs for the cases in
+  *Design review*. The ``workload`` run sustains traffic, prints
+  ``FIGURE stream_gbps`` (limit 16.0) and gives the activity for power. The
+  ``dirrate`` run keeps both request ports busy on one slice in alternating
+  banks, with allocations spread over several units, and prints
+  ``FIGURE dir_ops_per_cycle`` (limit 2.0). It counts front-end requests over a
+  window with no internal operation pending, since a forced cycle for an
+  internal operation costs one request slot. The ``idle`` run gives the idle
+  activity.
+- Each reset is tested alone, in mid-traffic, and with an access in the first
+  cycle after it ends. A core reset with reads and credits outstanding checks
+  the cancellation rule of *Interface*, Resets.
+- The Murphi models of the slot lifecycle's messages and of one bank pipeline
+  are described in *Model checking*, with what they leave out. Each
+  counterexample becomes a test.
+- Scripts of our own cover a scan shift simulation through each chain, a
+  four-state simulation in which no control output is unknown after reset,
+  flat timing across the hierarchy from each level's final netlist and
+  parasitics, and the targets that the sign-off command does not measure:
+  idle power against full load, the SLVT share, utilization, channel width,
+  pin sides and positions, macro orientation, chain length and domain,
+  routing layers, and the B0 pin comparison.
+
+Decisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Question
+     - Decision
+   * - Interleaved read data can overflow a bank's two-entry write buffer
+     - ``axi_rready`` falls before any bank's buffer can fill, with room kept
+       for beats already accepted (Write buffer and rready)
+   * - A FULL result among pipelined allocations misplaces later offsets
+     - One allocation in flight per unit, ORDER for any other offset or for an
+       allocation or seal with one in flight
+   * - A third write of one LBA matches a dropped and a live entry
+     - Dropped entries are left out of the LBA search and its bypass. The
+       message model has three ways.
+   * - Credits and read data from before a core reset
+     - The link controller and sequencers cancel them before the ports reopen
+       (*Interface*, Resets)
+   * - A lookup hit on a slot that does not yet hold, or no longer holds, the
+       LBA's data
+     - Front-end rules in *Interface*, Front-end rules
+   * - An errored sector would lose its data or hold its entry for ever
+     - The sequencer withholds its credit until firmware has staged the LBA
+       again
+   * - When a unit number opens
+     - At an accepted allocation at offset 0 that finds room among the open
+       units and numbers in use, even when its result is FULL
+   * - A sealed unit with no allocated offset
+     - Delivers 48 void beats
+   * - Commit tracking
+     - Commits are counted, not matched to offsets
+   * - Offset table rows for 32 numbers
+     - 21 row blocks from a free list, one row-assembly register per block
+   * - A unit with 48 offsets allocated
+     - FILLED, which takes commits but no allocation and counts toward the 21
+       only
+   * - Counters
+     - 32 bits, saturating, cleared by a write
+   * - Register map
+     - *Interface*, Register port
+   * - Dispatch of internal operations
+     - Free bank cycles, with the readies lowered after a bounded wait
+       (Internal operations and dispatch)
+   * - Reset entry with synchronous-reset flip-flops
+     - Ports refuse transfers from the edge at which the logic behind them is
+       in reset, and ``clk_core`` runs during reset
+   * - Output queue depth
+     - Derived from the credit loop through the band (Stream stages and output
+       queue)
+   * - Offset-table write queue
+     - Sized for the allocations in flight (Unit table and offset table)
