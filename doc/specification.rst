@@ -557,15 +557,16 @@ die is about 780 x 260 um (3.0 to 1). From south to north:
        fetch scheduler, offset table and register file below the ``reg_*``
        pins, output queue beside the ``seq_*`` pins
 
-Inside a slice each bank's four SRAMs form two back-to-back pairs with pins
-facing outward, bank 0 at the slice's west edge and bank 1 at its east edge,
+The SRAMs' pins lie on their west edge in R0. A back-to-back pair is one
+macro in R0 on the west and one in MY on the east, so its pins face outward.
+Inside a slice each bank's four SRAMs form two such pairs, bank 0 at the slice's west edge and bank 1 at its east edge,
 and the CAM between them. Front-end operations and results, clock, reset and
 scan are on the slice's south edge. Fetch issue, credit, release, their
 results, allocation results for the offset table and drops are on its north
 edge.
 
 The reorder buffer is four back-to-back pairs of ``fakeram_256x128`` (16.72 x
-84 um) on the band's south side. The band's height is set by these SRAMs and
+84 um), one pair to a bank, on the band's south side. The band's height is set by these SRAMs and
 the 3 to 1 outline, not by area. The top's logic outside the slices, about
 4,700 um2 of cells (30,000 cells, estimate) and 11,900 um2 of SRAM, fills
 about 16% of band and strip, which leaves room to give up part of the band.
