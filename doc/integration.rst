@@ -65,8 +65,9 @@ The block relies on these rules, which its ports do not check:
 Hand-off views
 --------------
 
-``make views`` builds the views of each revision from its routed database and
-writes them to ``build/views/A0/`` and ``build/views/B0/``. These are build
+``make views`` builds the views from the routed database and writes them to
+``build/hwc/views/``, with those of the slice in ``build/hwc_slice/views/``.
+The B0 views are built the same way from the B0 database. Views are build
 outputs and are not committed.
 
 .. list-table::
