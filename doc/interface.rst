@@ -157,8 +157,9 @@ An allocation of LBA X names the unit and offset that its sector will take.
   allocation at offset 0, when fewer than 16 units are open and fewer than 21
   numbers are in use. Otherwise the result is BUSY and nothing changes. A
   number is in use from its opening until the last beat of its walk has been
-  sent on the stream. A number in use that is not open (sealed, complete,
-  queued or being walked) answers BUSY.
+  sent on the stream. A unit whose 48 offsets are all allocated is full and no
+  longer counts as open. A number in use that is not open (full, sealed,
+  complete, queued or being walked) answers BUSY.
 - The offset must be the unit's next offset (0 after opening, one more after
   each OK), and no earlier allocation of that unit may still be waiting for
   its result. Otherwise the result is ORDER and nothing changes. The front end
@@ -179,8 +180,9 @@ Commit
 ~~~~~~
 
 A commit names a unit and an offset whose sector data the front end has
-finished writing to host memory. It is OK when the unit is open or sealed and
-fewer commits than OK allocations have been counted, and ORDER otherwise. The
+finished writing to host memory. It is OK when the unit is open, full or
+sealed and fewer commits than OK allocations have been counted, and ORDER
+otherwise. The
 block counts commits; it does not check which offset each names. The front
 end commits each allocated offset exactly once.
 
@@ -410,8 +412,10 @@ Resets
 ------
 
 ``rst_core_n`` is asserted asynchronously and released through a
-synchronizer. While it is asserted, and while the directory is cleared after
-it (128 cycles), no core port accepts a transfer: ``fe_alloc_ready``,
+synchronizer. It takes effect at the first rising edge of ``clk_core`` after
+its assertion, and must be held low for at least 8 ``clk_core`` cycles. From
+that edge until the directory has been cleared after the release (128
+cycles), no core port accepts a transfer: ``fe_alloc_ready``,
 ``fe_lookup_ready``, ``axi_rready`` and ``seq_credit_ready`` are low,
 ``axi_arvalid``, ``seq_tvalid`` and both result valids are low, and the
 register port withholds ``reg_ack``. Every unit, tag, tracker entry and
