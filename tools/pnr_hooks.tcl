@@ -1,0 +1,10 @@
+# Settings of laypnr beyond OpenROAD's commands, sourced by the layout scripts
+
+# Timing, repairs and reports aim at the sign-off reading, with virtual clocks following the tree.
+proc hook_after_constraints {} {
+  set_signoff_aim
+}
+
+proc hook_effort {} {
+  set_effort normal
+}
