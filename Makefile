@@ -1,0 +1,103 @@
+# Build of the write coalescer: synthesis, scan, floorplan, power grid and placement per level
+
+NUM_THREADS ?= 4
+export NUM_THREADS
+
+include tools/tools.mk
+
+.PHONY: all place synth floorplan pdn views pictures check-floorplan test-check-floorplan model FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# SOURCES
+RTL_COMMON := rtl/hwc_pkg.sv $(sort $(filter-out rtl/hwc_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(wildcard rtl/lib/*.sv))
+RTL_SLICE := $(RTL_COMMON) $(shell find rtl/slice -name '*.sv' | sort)
+RTL_TOP := $(RTL_SLICE) $(shell find rtl/top -name '*.sv' | sort)
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the names or contents of its inputs change, so a stage reruns
+# on a real change and not on a newer date.
+define content_stamp
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ echo $(2); cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# LEVEL RULES
+# $(call level_rules,LEVEL,RTL,BLACKBOXES,EXTRA_INPUTS)
+define level_rules
+$(1)_build := build/$(1)
+
+$$(eval $$(call content_stamp,build/$(1)/stamps/synth,$(2) constraints/$(1).func.sdc tools/synth.tcl flow/lib/kit.tcl))
+build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/logs
+	SYNTH_TOP=$(1) SYNTH_RTL="$(2)" SYNTH_BLACKBOXES="$(3)" SYNTH_SDC=constraints/$(1).func.sdc \
+	  SYNTH_OUT_DIR=build/$(1)/synth SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) > build/$(1)/logs/1_synth.log 2>&1
+
+$$(eval $$(call content_stamp,build/$(1)/stamps/floorplan,build/$(1)/synth/$(1).v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	$$(call pnr,flow/$(1)/floorplan.tcl,build/$(1)/logs/2_floorplan.log) > /dev/null
+
+$$(eval $$(call content_stamp,build/$(1)/stamps/pdn,build/$(1)/2_floorplan.odb flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(FLOW_LIB)))
+build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn
+	$$(call pnr,flow/$(1)/pdn.tcl,build/$(1)/logs/3_pdn.log) > /dev/null
+
+$$(eval $$(call content_stamp,build/$(1)/stamps/place,build/$(1)/3_pdn.odb flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_LIB)))
+build/$(1)/4_place.odb: build/$(1)/stamps/place
+	$$(call pnr,flow/$(1)/place.tcl,build/$(1)/logs/4_place.log) > /dev/null
+
+build/$(1)/4_place.png: build/$(1)/4_place.odb
+	PICTURE_DEF=build/$(1)/4_place.def PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(4))" \
+	  $(PICTURE) flow/lib/picture.tcl > build/$(1)/logs/picture.log 2>&1
+
+synth-$(1): build/$(1)/synth/$(1).v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+pdn-$(1): build/$(1)/3_pdn.odb
+place-$(1): build/$(1)/4_place.odb
+picture-$(1): build/$(1)/4_place.png
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) picture-$(1)
+endef
+
+# SLICE
+$(eval $(call level_rules,hwc_slice,$(RTL_SLICE),,))
+
+# The top places the slice by the abstract and timing view of its placed stage.
+SLICE_VIEWS := build/hwc_slice/views/hwc_slice.lef build/hwc_slice/views/hwc_slice.lib
+$(eval $(call content_stamp,build/hwc_slice/stamps/views,build/hwc_slice/4_place.odb flow/hwc_slice/setup.tcl flow/hwc_slice/views.tcl $(FLOW_LIB)))
+$(SLICE_VIEWS) &: build/hwc_slice/stamps/views
+	$(call pnr,flow/hwc_slice/views.tcl,build/hwc_slice/logs/views.log) > /dev/null
+views-hwc_slice: $(SLICE_VIEWS)
+
+# TOP
+$(eval $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(SLICE_VIEWS)))
+
+synth: synth-hwc_slice synth-hwc
+floorplan: floorplan-hwc_slice floorplan-hwc
+pdn: pdn-hwc_slice pdn-hwc
+place: place-hwc_slice place-hwc
+views: views-hwc_slice
+pictures: picture-hwc_slice picture-hwc
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: build/hwc_slice/4_place.odb build/hwc/4_place.odb
+	$(call pnr,flow/check_floorplan.tcl,build/check_floorplan.log) > /dev/null
+
+# The check must fail on a placement that breaks its rules.
+test-check-floorplan: build/hwc_slice/4_place.odb
+	! CHECK_LEVELS=hwc_slice CHECK_CASE=tests/cases/check_floorplan/bad_slice.tcl \
+	  $(call pnr,flow/check_floorplan.tcl,build/check_floorplan_bad.log) > /dev/null
+
+# MODELS AND TESTS
+-include model/model.mk
+-include tb/tb.mk
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "model/model.mk is missing" >&2
+	@exit 1
+endif
+
+FORCE:

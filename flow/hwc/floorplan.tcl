@@ -1,0 +1,93 @@
+source [file dirname [info script]]/setup.tcl
+
+flow_read_libraries $extra_lefs $extra_libs
+read_verilog $netlist
+link_design $level
+flow_read_constraints $sdc_func
+
+# SCAN FLOPS
+scan_swap scan_en
+
+# OUTLINE
+set height [expr {$die_height * (1.0 - $north_cut)}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 $die_width $height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$height - $core_margin}]]
+source $kit_dir/openRoad/make_tracks.tcl
+
+# SLICES
+# Four alike, all R0, west to east in the order of their names (u_slice0 to u_slice3) in the
+# slice row above the strip. Origins are snapped to 0.432 um and 2.16 um so that the slices'
+# pins fall on the top's tracks.
+set slice_master [[ord::get_db] findMaster hwc_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set row_width [expr {4 * $slice_width + 3 * $slice_channel}]
+if {$row_width > $die_width - 2 * $core_margin} {
+  error "slice row of $row_width um does not fit a die of $die_width um"
+}
+set slice_x [flow_snap [expr {($die_width - $row_width) / 2}] 0.432]
+set slice_y [expr {ceil($strip_height / 2.16) * 2.16}]
+set slices [flow_find_macros hwc_slice]
+if {[llength $slices] != 4} {
+  error "[llength $slices] slices found, 4 expected"
+}
+foreach slice $slices {
+  place_macro -macro_name [$slice getName] -location [list $slice_x $slice_y] -orientation R0
+  set slice_x [flow_snap [expr {$slice_x + $slice_width + $slice_channel + 0.431}] 0.432]
+}
+set band_bottom [expr {$slice_y + $slice_height}]
+
+# REORDER BUFFER
+# Four back-to-back pairs along the band's south side, each pair's pins facing the logic on
+# either side of it.
+set rob_rams [flow_find_macros fakeram_256x128]
+if {[llength $rob_rams] != 8} {
+  error "[llength $rob_rams] reorder-buffer SRAMs found, 8 expected"
+}
+set rob_y [expr {ceil(($band_bottom + $macro_halo + 1.0) / 2.16) * 2.16}]
+set rob_x $rob_west
+foreach {west east} $rob_rams {
+  flow_place_pair $west $east [flow_snap $rob_x $kit_site_width] $rob_y
+  set rob_x [expr {$rob_x + 2 * 16.72 + $rob_pair_channel}]
+}
+
+# OFFSET TABLE
+# Below the register pins, pins facing west towards the fetch scheduler
+set offset_rams [flow_find_macros fakeram_256x64]
+if {[llength $offset_rams] != 1} {
+  error "[llength $offset_rams] offset-table SRAMs found, 1 expected"
+}
+set offset_y [flow_snap [expr {$height - $core_margin - 42.0 - 10.8}] 2.16]
+place_macro -macro_name [[lindex $offset_rams 0] getName] \
+  -location [list [flow_snap $offset_table_x $kit_site_width] $offset_y] -orientation R0
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ROWS AND TAPS
+tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+# AXI west and stream east, both between side_pins_low and side_pins_high from the south
+# edge; front end, core clock, core reset and test in the middle of the south edge; the
+# register port, its clock and reset on the north edge above the offset table.
+set middle [expr {$die_width / 2}]
+set front_west [expr {$middle - $front_pins_span / 2}]
+set front_east [expr {$middle + $front_pins_span / 2}]
+set_io_pin_constraint -pin_names [flow_port_pins {axi_*}] -region left:$side_pins_low-$side_pins_high
+set_io_pin_constraint -pin_names [flow_port_pins {seq_*}] -region right:$side_pins_low-$side_pins_high
+set_io_pin_constraint -pin_names [flow_port_pins {fe_*}] -region bottom:$front_west-$front_east
+set_io_pin_constraint -pin_names [flow_port_pins {clk_core rst_core_n scan_en test_mode scan_in scan_out}] \
+  -region bottom:[expr {$front_west - 60}]-$front_west
+set_io_pin_constraint -pin_names [flow_port_pins {reg_* clk_reg rst_reg_n}] \
+  -region top:[join $register_pins_span -]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 4 \
+  -min_distance 2 -min_distance_in_tracks
+
+puts [format "utilization %.1f%%" [expr {100 * [flow_utilization]}]]
+flow_save_stage 2_floorplan

@@ -1,0 +1,177 @@
+# Procedures shared by the layout scripts of every level
+
+source [file dirname [info script]]/kit.tcl
+
+if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+# Runs a hook of the router where one is defined
+proc flow_hook {name} {
+  if {[info procs $name] ne ""} {
+    $name
+  }
+}
+
+proc flow_read_libraries {{extra_lefs {}} {extra_libs {}}} {
+  global kit_tech_lef kit_cell_lefs kit_macro_lefs kit_dont_use
+  read_lef $kit_tech_lef
+  foreach lef [concat $kit_cell_lefs $kit_macro_lefs $extra_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat [kit_liberty SS] [kit_macro_liberty] $extra_libs] {
+    read_liberty $lib
+  }
+  set_dont_use $kit_dont_use
+}
+
+proc flow_read_constraints {sdc} {
+  global kit_dir
+  read_sdc $sdc
+  # Sign-off holds the scan enable low in functional mode; the flow times it free, so that
+  # the paths between chained flops get hold repair alongside the functional ones.
+  unset_case_analysis [get_ports scan_en]
+  source $kit_dir/setRC.tcl
+  flow_hook hook_after_constraints
+  flow_hook hook_effort
+}
+
+# Opens the database of an earlier stage
+proc flow_open_stage {stage} {
+  global build_dir sdc_func extra_lefs extra_libs
+  flow_read_libraries $extra_lefs $extra_libs
+  read_db $build_dir/$stage.odb
+  flow_read_constraints $sdc_func
+  flow_routing_layers
+}
+
+proc flow_routing_layers {} {
+  global min_layer max_layer
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+}
+
+# Each stage leaves a database and a DEF for the early sign-off and pictures
+proc flow_save_stage {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}
+
+proc flow_report_timing {stage} {
+  global build_dir
+  set report $build_dir/reports/$stage.timing.rpt
+  file mkdir [file dirname $report]
+  set wns [worst_slack -max]
+  set tns [total_negative_slack -max]
+  set hold [worst_slack -min]
+  set area [sta::format_area [rsz::design_area] 0]
+  set summary [format "%s wns_ps %.1f tns_ps %.1f hold_ps %.1f area_um2 %s" $stage $wns $tns $hold $area]
+  puts $summary
+  set handle [open $build_dir/reports/$stage.summary w]
+  puts $handle $summary
+  close $handle
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+  report_tns -digits 1 >> $report
+  report_wns -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Cell and macro area over the core, as the floorplan is judged
+proc flow_utilization {} {
+  set block [ord::get_db_block]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  return [expr {$area / $core_area}]
+}
+
+# Two macros with their backs together and their pins outward: the west one as drawn
+# (pins on its west edge), the east one mirrored.
+proc flow_place_pair {west east x y} {
+  set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
+  place_macro -macro_name [$west getName] -location [list $x $y] -orientation R0
+  place_macro -macro_name [$east getName] -location [list [expr {$x + $width}] $y] -orientation MY
+}
+
+# Instances of a master whose names match a regular expression, in order of their names
+proc flow_find_macros {master_name {pattern .}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [regexp -- $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command flow_compare_names $found]
+}
+
+proc flow_compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+# Snaps a length in microns down to a pitch
+proc flow_snap {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Bits of the buses that match the patterns and belong to one bank: a bus of banks x W bits
+# carries bank b in bits b x W to b x W + W - 1.
+proc flow_bank_pins {patterns bank banks} {
+  set pins {}
+  foreach pattern $patterns {
+    set buses [dict create]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base index] && [string match $pattern $base]} {
+        dict lappend buses $base [list $index $name]
+      }
+    }
+    dict for {base bits} $buses {
+      set per_bank [expr {[llength $bits] / $banks}]
+      foreach bit $bits {
+        lassign $bit index name
+        if {$index / $per_bank == $bank} {
+          lappend pins $name
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Pins of the ports that match the patterns, bits included
+proc flow_port_pins {patterns} {
+  set pins {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    regsub {\[[0-9]+\]$} $name {} base
+    foreach pattern $patterns {
+      if {[string match $pattern $base]} {
+        lappend pins $name
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# Area of the cells and of the macros, in square microns
+proc flow_cell_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
