@@ -1,0 +1,21 @@
+// Behavioural models of the kit cells that the RTL instantiates, for simulation only.
+module ICGx1_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // ENABLE LATCH
+  // Transparent while CLK is low, so the enable is stable through the high phase.
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
