@@ -83,13 +83,15 @@ views: views-hwc_slice
 pictures: picture-hwc_slice picture-hwc
 
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: build/hwc_slice/4_place.odb build/hwc/4_place.odb
-	$(call pnr,flow/check_floorplan.tcl,build/check_floorplan.log) > /dev/null
+check-floorplan: check-floorplan-hwc_slice check-floorplan-hwc
+check-floorplan-%: build/%/4_place.odb
+	CHECK_LEVEL=$* $(call pnr,flow/check_floorplan.tcl,build/$*/logs/check_floorplan.log) > /dev/null
 
-# The check must fail on a placement that breaks its rules.
+# The check must fail on a placement with deliberate faults.
 test-check-floorplan: build/hwc_slice/4_place.odb
-	! CHECK_LEVELS=hwc_slice CHECK_CASE=tests/cases/check_floorplan/bad_slice.tcl \
-	  $(call pnr,flow/check_floorplan.tcl,build/check_floorplan_bad.log) > /dev/null
+	! CHECK_LEVEL=hwc_slice CHECK_CASE=tests/cases/check_floorplan/bad_slice.tcl \
+	  $(call pnr,flow/check_floorplan.tcl,build/hwc_slice/logs/check_floorplan_bad.log) > /dev/null
+	grep -c '^FAIL' build/hwc_slice/logs/check_floorplan_bad.log
 
 # MODELS AND TESTS
 -include model/model.mk
