@@ -1,6 +1,7 @@
 // Directory slice: two set-interleaved bank pipelines and the in-flight tracker.
 module hwc_slice
   import hwc_pkg::*;
+  import hwc_slice_pkg::*;
 (
   input  logic                      clk_core,
   input  logic                      rst_core_n,        // synchronous, from the top's reset synchronizer
@@ -43,5 +44,140 @@ module hwc_slice
   input  logic [SLICE_SCAN_CHAINS-1:0] scan_in,
   output logic [SLICE_SCAN_CHAINS-1:0] scan_out
 );
+
+  logic                            rst_n;
+  logic                            clk;
+  logic                            root_enable;
+  logic                            clearing;
+  logic [SET_BITS-1:0]             clear_row;
+  logic [BANKS-1:0]                busy;
+
+  logic [BANKS-1:0]                compare_valid;
+  logic [BANKS-1:0]                compare_lba;
+  logic [BANKS-1:0][SET_BITS-1:0]  compare_set;
+  logic [BANKS-1:0][TAG_BITS-1:0]  compare_tag;
+  logic [BANKS-1:0][WAY_BITS-1:0]  compare_way;
+  logic [BANKS-1:0]                bypass_valid;
+  logic [BANKS-1:0]                bypass_lba;
+  logic [BANKS-1:0]                insert;
+  logic [BANKS-1:0]                release_slot;
+  logic [BANKS-1:0]                drop;
+  logic [BANKS-1:0][SET_BITS-1:0]  update_set;
+  logic [BANKS-1:0][TAG_BITS-1:0]  update_tag;
+  logic [BANKS-1:0][WAY_BITS-1:0]  update_way;
+  logic [BANKS-1:0]                insert_hit_compare;
+  logic [BANKS-1:0]                insert_hit_bypass;
+  logic [BANKS-1:0]                found;
+  logic [BANKS-1:0]                dropping;
+  logic [BANKS-1:0][SET_BITS-1:0]  north_set;
+  logic [BANKS-1:0][WAY_BITS-1:0]  north_way;
+
+  assign rst_n = rst_core_n;
+
+  // ROOT CLOCK GATE
+  // Edge 2 is the first gated edge of an operation, since the input registers set busy.
+  assign root_enable = ~rst_n | clearing | (|busy);
+
+  hwc_clock_gate u_gate_root (
+    .clk       (clk_core),
+    .enable    (root_enable),
+    .test_mode (test_mode),
+    .gated_clk (clk)
+  );
+
+  // DIRECTORY CLEAR
+  hwc_dir_clear u_clear (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .clearing  (clearing),
+    .row       (clear_row),
+    .init_done (init_done)
+  );
+
+  // BANK PIPELINES
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    hwc_bank_pipeline u_pipeline (
+      .clk_core           (clk_core),
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .test_mode          (test_mode),
+      .fe_valid           (fe_op_valid[b]),
+      .fe_lookup          (fe_op_lookup[b]),
+      .fe_set             (fe_op_set[b*SET_BITS +: SET_BITS]),
+      .fe_tag             (fe_op_tag[b*TAG_BITS +: TAG_BITS]),
+      .fe_context         (fe_op_context[b*CONTEXT_BITS +: CONTEXT_BITS]),
+      .int_valid          (int_op_valid[b]),
+      .int_kind           (int_op_kind[b*2 +: 2]),
+      .int_set            (int_op_set[b*SET_BITS +: SET_BITS]),
+      .int_way            (int_op_way[b*WAY_BITS +: WAY_BITS]),
+      .clearing           (clearing),
+      .clear_row          (clear_row),
+      .busy               (busy[b]),
+      .compare_valid      (compare_valid[b]),
+      .compare_lba        (compare_lba[b]),
+      .compare_set        (compare_set[b]),
+      .compare_tag        (compare_tag[b]),
+      .compare_way        (compare_way[b]),
+      .bypass_valid       (bypass_valid[b]),
+      .bypass_lba         (bypass_lba[b]),
+      .insert             (insert[b]),
+      .release_slot       (release_slot[b]),
+      .drop               (drop[b]),
+      .update_set         (update_set[b]),
+      .update_tag         (update_tag[b]),
+      .update_way         (update_way[b]),
+      .insert_hit_compare (insert_hit_compare[b]),
+      .insert_hit_bypass  (insert_hit_bypass[b]),
+      .found              (found[b]),
+      .dropping           (dropping[b]),
+      .fe_result_valid    (fe_result_valid[b]),
+      .fe_result_status   (fe_result_status[b*2 +: 2]),
+      .fe_result_way      (fe_result_way[b*WAY_BITS +: WAY_BITS]),
+      .int_result_valid   (int_result_valid[b]),
+      .int_result_kind    (int_result_kind[b*2 +: 2]),
+      .int_result_status  (int_result_status[b*2 +: 2]),
+      .north_set          (north_set[b]),
+      .north_way          (north_way[b]),
+      .alloc_done_valid   (alloc_done_valid[b]),
+      .alloc_done_context (alloc_done_context[b*CONTEXT_BITS +: CONTEXT_BITS]),
+      .drop_valid         (drop_valid[b]),
+      .drop_way           (drop_way[b*WAY_BITS +: WAY_BITS])
+    );
+
+    assign int_result_set[b*SET_BITS +: SET_BITS] = north_set[b];
+    assign int_result_way[b*WAY_BITS +: WAY_BITS] = north_way[b];
+    assign alloc_done_set[b*SET_BITS +: SET_BITS] = north_set[b];
+    assign alloc_done_way[b*WAY_BITS +: WAY_BITS] = north_way[b];
+    assign drop_set[b*SET_BITS +: SET_BITS] = north_set[b];
+  end
+
+  // IN-FLIGHT TRACKER
+  hwc_tracker u_tracker (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_mode          (test_mode),
+    .compare_valid      (compare_valid),
+    .compare_lba        (compare_lba),
+    .compare_set        (compare_set),
+    .compare_tag        (compare_tag),
+    .compare_way        (compare_way),
+    .bypass_valid       (bypass_valid),
+    .bypass_lba         (bypass_lba),
+    .insert             (insert),
+    .release_slot       (release_slot),
+    .drop               (drop),
+    .update_set         (update_set),
+    .update_tag         (update_tag),
+    .update_way         (update_way),
+    .insert_hit_compare (insert_hit_compare),
+    .insert_hit_bypass  (insert_hit_bypass),
+    .found              (found),
+    .dropping           (dropping)
+  );
+
+  // SCAN
+  // Chains are stitched into the netlist after synthesis.
+  assign scan_out = '0;
 
 endmodule
