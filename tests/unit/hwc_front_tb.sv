@@ -50,6 +50,8 @@ module hwc_slice
   int          init_count;
   int          collisions;
   int          int_ops;
+  int          alloc_ops;
+  int          lookup_ops;
 
   function automatic logic [5:0] directory_op(int bank, bit lookup, logic [6:0] set, logic [25:0] tag);
     int victim;
@@ -116,6 +118,11 @@ module hwc_slice
         end
         fe_pipe[bank][0] <= '0;
         if (fe_op_valid[bank]) begin
+          if (fe_op_lookup[bank]) begin
+            lookup_ops <= lookup_ops + 1;
+          end else begin
+            alloc_ops <= alloc_ops + 1;
+          end
           fe_pipe[bank][0] <= directory_op(bank, fe_op_lookup[bank], fe_op_set[bank*7 +: 7], fe_op_tag[bank*26 +: 26]);
         end
         int_pipe[bank][0] <= '0;
@@ -457,6 +464,9 @@ module hwc_front_tb;
   int             last_lookup_cycle;
   int             alloc_results;
   int             lookup_results;
+  int             dispatched_results;
+  int             skid_lookup_index;
+  logic [15:0]    skid_lookup_result;
 
   function automatic void model_reset();
     for (int unit = 0; unit < 32; unit++) begin
@@ -604,6 +614,7 @@ module hwc_front_tb;
             latency_longer++;
           end
           if (entry.dispatched) begin
+            dispatched_results++;
             check((status == RESULT_OK) | (status == RESULT_FULL),
                   $sformatf("dispatched allocation status %0d", status));
             model_pending[entry.unit] = 0;
@@ -633,6 +644,9 @@ module hwc_front_tb;
         lookup_expect_t entry;
         int latency;
         lookup_results++;
+        if (lookup_results == skid_lookup_index) begin
+          skid_lookup_result = fe_lookup_result_data;
+        end
         last_lookup_result = fe_lookup_result_data;
         last_lookup_cycle  = cycle;
         check(lookup_expected.size() > 0, "lookup result without request");
@@ -966,6 +980,7 @@ module hwc_front_tb;
 
     // SKID BUFFER
     // Allocation and lookup of one LBA in one cycle: the lookup sees the new slot, a cycle late.
+    skid_lookup_index = lookup_results + 1;
     @(negedge clk_core);
     alloc_queue.push_back(request(REQ_ALLOC, 25, 0, lba_at(10'h155, 9)));
     lookup_queue.push_back({28'd0, lba_at(10'h155, 9)});
@@ -980,6 +995,8 @@ module hwc_front_tb;
     end
     drain();
     check(ready_low == 1, $sformatf("lookup ready low for %0d cycles after one conflict", ready_low));
+    check(last_lookup_result == {1'b0, 2'b00, 13'd0}, "lookup of another set behind the conflict misses");
+    check(skid_lookup_result == {1'b1, 2'b00, last_alloc_result[12:0]}, "lookup beside the allocation hits its slot");
     check(conflicts == 1, "one conflict");
     check(last_alloc_result[15:13] == RESULT_OK, "allocation beside the lookup placed");
     check(latency_max == 7, $sformatf("latency %0d after one conflict", latency_max));
@@ -997,6 +1014,10 @@ module hwc_front_tb;
     check(u_dut.u_delivery.int_wait_max <= 16,
           $sformatf("internal operation waited %0d cycles", u_dut.u_delivery.int_wait_max));
     check(u_dut.u_delivery.int_taken > 100, "internal operations taken");
+    check(u_dut.u_slice0.alloc_ops + u_dut.u_slice1.alloc_ops + u_dut.u_slice2.alloc_ops + u_dut.u_slice3.alloc_ops ==
+          dispatched_results, "every placed or full allocation reached its slice");
+    check(u_dut.u_slice0.lookup_ops + u_dut.u_slice1.lookup_ops + u_dut.u_slice2.lookup_ops + u_dut.u_slice3.lookup_ops ==
+          lookup_results, "every lookup reached its slice");
     check(latency_max <= 8, "latency within 8");
     $display("random traffic: %0d conflicts, %0d results at 6 edges, %0d later, longest %0d",
              conflicts, latency_six, latency_longer, latency_max);
