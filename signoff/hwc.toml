@@ -1,0 +1,49 @@
+include = "signoff/hwc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/hwc/synth/hwc.v"
+def = "build/hwc/final/hwc.def"
+gds = "build/hwc/final/hwc.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hwc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hwc.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "hwc_slice"
+lef = "build/hwc_slice/views/hwc_slice.lef"
+gds = "build/hwc_slice/final/hwc_slice.gds"
+lib = { slow = "build/hwc_slice/views/hwc_slice_slow.lib", typical = "build/hwc_slice/views/hwc_slice_typical.lib", fast = "build/hwc_slice/views/hwc_slice_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req", "rst_reg_n"]
+reason = "register port request from the clk_reg domain and its reset pin"
