@@ -702,6 +702,23 @@ module hwc_delivery_tb;
     end
   end
 
+  // WRITE BUFFER USE
+  int buffer_peak = 0;
+  int rready_low = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && ready) begin
+      for (int x = 0; x < 4; x++) begin
+        if (int'(dut.u_reorder_buffer.buffer_used[x]) > buffer_peak) begin
+          buffer_peak = int'(dut.u_reorder_buffer.buffer_used[x]);
+        end
+      end
+      if (!axi_rready) begin
+        rready_low++;
+      end
+    end
+  end
+
   // STIMULUS HELPERS
   function automatic int new_slot(input int slice);
     int slot;
@@ -1019,7 +1036,13 @@ module hwc_delivery_tb;
     allow_all_reads();
     tready_percent = 100;
     link_hold = 1'b0;
+    buffer_peak = 0;
+    rready_low = 0;
     wait_idle("nine tags", 100000);
+    $display("nine tags: write buffers reached %0d entries, rready low for %0d cycles", buffer_peak, rready_low);
+    if (buffer_peak != 2 || rready_low == 0) begin
+      fail("nine tags: the write buffers never filled");
+    end
     check_tallies("nine tags");
   endtask
 

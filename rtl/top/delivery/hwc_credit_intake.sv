@@ -1,0 +1,108 @@
+// Credit intake: pin registers and a small queue of program credits from the sequencers.
+module hwc_credit_intake
+  import hwc_pkg::*;
+(
+  input  logic                          clk_core,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+  input  logic                          ready,
+
+  // CREDIT PORT
+  input  logic                          seq_credit_valid,
+  output logic                          seq_credit_ready,
+  input  logic [SLOT_BITS-1:0]          seq_credit_slot,
+
+  // TO THE INTERNAL REQUEST ARBITER
+  output logic                          credit_valid,
+  output logic [SLOT_BITS-1:0]          credit_slot,
+  input  logic                          credit_grant
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  logic clk_gated;
+  logic gate_enable;
+
+  // PORT REGISTER
+  logic                                 port_valid;
+  logic [SLOT_BITS-1:0]                 port_slot;
+  logic                                 accept;
+
+  // QUEUE
+  logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0] queue_slot;
+  logic [1:0]                           queue_write;
+  logic [1:0]                           queue_read;
+  logic [2:0]                           queue_used;
+  logic [2:0]                           occupancy_next;
+  logic                                 ready_next;
+
+  // CLOCK GATE
+  assign gate_enable = !rst_n || seq_credit_valid || port_valid || queue_used != 3'd0
+                       || ready_next != seq_credit_ready;
+
+  hwc_clock_gate u_gate (
+    .clk       (clk_core),
+    .enable    (gate_enable),
+    .test_mode (test_mode),
+    .gated_clk (clk_gated)
+  );
+
+  // PORT REGISTER
+  assign accept = seq_credit_valid && seq_credit_ready;
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (accept) begin
+      port_slot <= seq_credit_slot;
+    end
+  end
+
+  // READY
+  // The port register and the queue together never hold more than the
+  // queue's depth, so the port register always moves on. Ready is
+  // registered, so one more credit may arrive after it is computed.
+  assign occupancy_next = queue_used + 3'(port_valid) + 3'(accept) - 3'(credit_grant);
+  assign ready_next = ready && occupancy_next < 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      seq_credit_ready <= 1'b0;
+    end else begin
+      seq_credit_ready <= ready_next;
+    end
+  end
+
+  // QUEUE
+  assign credit_valid = queue_used != 3'd0;
+  assign credit_slot = queue_slot[queue_read];
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_used <= '0;
+    end else begin
+      if (port_valid) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (credit_grant) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_used <= queue_used + 3'(port_valid) - 3'(credit_grant);
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (port_valid) begin
+      queue_slot[queue_write] <= port_slot;
+    end
+  end
+
+endmodule

@@ -1,0 +1,282 @@
+// Offset table: the slot of every allocated offset, assembled into whole rows before each write.
+module hwc_offset_table
+  import hwc_pkg::*;
+(
+  input  logic                          clk_core,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+
+  // ALLOCATIONS PLACED, SLICE s BANK b AT INDEX 2*s+b
+  input  logic [7:0]                    alloc_done_valid,
+  input  logic [7:0][SET_BITS-1:0]      alloc_done_set,
+  input  logic [7:0][WAY_BITS-1:0]      alloc_done_way,
+  input  logic [7:0][10:0]              alloc_done_context,   // {unit, offset}
+
+  // UNIT EVENTS
+  input  logic                          queue_valid,          // unit complete, registered
+  input  logic [UNIT_BITS-1:0]          queue_unit,
+  input  logic [OFFSET_BITS-1:0]        queue_count,
+  input  logic                          free_valid,           // unit walk ended
+  input  logic [UNIT_BITS-1:0]          free_unit,
+  output logic                          write_headroom,
+
+  // ROW READS
+  input  logic                          read_request,         // one pulse a row
+  input  logic [UNIT_BITS-1:0]          read_unit,
+  input  logic [3:0]                    read_row,
+  output logic                          read_done,            // pulse, read_slots valid until the next read
+  output logic [3:0][SLOT_BITS-1:0]     read_slots
+);
+
+  localparam int BLOCKS        = UNITS_IN_USE;
+  localparam int ROWS_PER_UNIT = UNIT_SECTORS / 4;
+
+  // An allocation that completes a row or a queued unit adds one entry, and
+  // at most 8 allocations are in flight when the headroom falls. The queue
+  // drains one row a cycle because reads wait for it, so 8 entries of headroom
+  // and two for the rows in the assembly path are enough.
+  localparam int QUEUE_DEPTH    = 10;
+  localparam int QUEUE_HEADROOM = 8;
+
+  logic clk_gated;
+  logic gate_enable;
+
+  // ALLOCATION INPUT REGISTER
+  logic                     alloc_valid;
+  logic [SLOT_BITS-1:0]     alloc_slot;
+  logic [UNIT_BITS-1:0]     alloc_unit;
+  logic [OFFSET_BITS-1:0]   alloc_offset;
+  logic [SLOT_BITS-1:0]     alloc_slot_in;
+  logic [10:0]              alloc_context_in;
+
+  // UNIT TO BLOCK MAP
+  logic [UNIT_NUMBERS-1:0]                map_valid;
+  logic [UNIT_NUMBERS-1:0][4:0]           map_block;
+  logic [BLOCKS-1:0]                      block_free;
+  logic [4:0]                             first_free;
+  logic [4:0]                             alloc_block;
+  logic [4:0]                             queue_block;
+
+  // ROW ASSEMBLY, FIRST THREE ENTRIES OF THE OPEN ROW
+  logic [BLOCKS-1:0][2:0][SLOT_BITS-1:0]  assembly;
+
+  // WRITE QUEUE
+  logic [QUEUE_DEPTH-1:0][7:0]            queue_address;
+  logic [QUEUE_DEPTH-1:0][3:0][SLOT_BITS-1:0] queue_data;
+  logic [3:0]                             queue_write;
+  logic [3:0]                             queue_read;
+  logic [3:0]                             queue_used;
+  logic [3:0]                             queue_used_next;
+  logic                                   push_row;
+  logic                                   push_flush;
+  logic [3:0]                             flush_position;
+  logic [7:0]                             row_address;
+  logic [7:0]                             flush_address;
+  logic [3:0][SLOT_BITS-1:0]              row_data;
+  logic [3:0][SLOT_BITS-1:0]              flush_data;
+  logic                                   pop;
+
+  // RAM PORT
+  logic                     read_pending;
+  logic [7:0]               read_address;
+  logic                     read_issue;
+  logic                     read_issued;
+  logic                     ram_enable;
+  logic                     ram_write;
+  logic [7:0]               ram_address;
+  logic [63:0]              ram_write_data;
+  logic [63:0]              ram_read_data;
+
+  function automatic logic [3:0] queue_step(input logic [3:0] position);
+    queue_step = (position == 4'(QUEUE_DEPTH - 1)) ? 4'd0 : position + 4'd1;
+  endfunction
+
+  function automatic logic [7:0] block_row(input logic [4:0] block, input logic [3:0] row);
+    block_row = 8'(block) * 8'(ROWS_PER_UNIT) + 8'(row);
+  endfunction
+
+  // CLOCK GATE
+  assign gate_enable = !rst_n || (|alloc_done_valid) || alloc_valid || queue_valid || free_valid
+                       || (queue_used != 4'd0) || read_request || read_pending || read_issued || read_done;
+
+  hwc_clock_gate u_gate (
+    .clk       (clk_core),
+    .enable    (gate_enable),
+    .test_mode (test_mode),
+    .gated_clk (clk_gated)
+  );
+
+  // ALLOCATION MERGE
+  // The allocation port takes one request a cycle and every slice answers
+  // after the same latency, so at most one index is valid in a cycle.
+  always_comb begin
+    alloc_slot_in = '0;
+    alloc_context_in = '0;
+    for (int i = 0; i < 8; i++) begin
+      alloc_slot_in = alloc_slot_in | ({3'(i), alloc_done_set[i], alloc_done_way[i]} & {SLOT_BITS{alloc_done_valid[i]}});
+      alloc_context_in = alloc_context_in | (alloc_done_context[i] & {11{alloc_done_valid[i]}});
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      alloc_valid <= 1'b0;
+    end else begin
+      alloc_valid <= |alloc_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    alloc_slot <= alloc_slot_in;
+    alloc_unit <= alloc_context_in[10:6];
+    alloc_offset <= alloc_context_in[5:0];
+  end
+
+  // FIRST FREE BLOCK
+  always_comb begin
+    first_free = '0;
+    for (int k = BLOCKS - 1; k >= 0; k--) begin
+      if (block_free[k]) begin
+        first_free = 5'(k);
+      end
+    end
+  end
+
+  assign alloc_block = (alloc_offset == '0) ? first_free : map_block[alloc_unit];
+  assign queue_block = map_block[queue_unit];
+
+  // BLOCK MAP
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      map_valid <= '0;
+      block_free <= '1;
+    end else begin
+      if (free_valid && map_valid[free_unit]) begin
+        map_valid[free_unit] <= 1'b0;
+        block_free[map_block[free_unit]] <= 1'b1;
+      end
+      if (alloc_valid && alloc_offset == '0) begin
+        map_valid[alloc_unit] <= 1'b1;
+        block_free[first_free] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (alloc_valid && alloc_offset == '0) begin
+      map_block[alloc_unit] <= first_free;
+    end
+  end
+
+  // ROW ASSEMBLY
+  always_ff @(posedge clk_gated) begin
+    if (alloc_valid && alloc_offset[1:0] != 2'd3) begin
+      assembly[alloc_block][alloc_offset[1:0]] <= alloc_slot;
+    end
+  end
+
+  // ROWS TO WRITE
+  // A fourth entry completes its row. A queued unit whose count is not a
+  // multiple of four writes its open row; entries past the count are never read.
+  assign push_row = alloc_valid && alloc_offset[1:0] == 2'd3;
+  assign row_address = block_row(alloc_block, alloc_offset[5:2]);
+  assign row_data = {alloc_slot, assembly[alloc_block]};
+
+  assign push_flush = queue_valid && queue_count[1:0] != 2'd0;
+  assign flush_address = block_row(queue_block, queue_count[5:2]);
+  assign flush_data = {{SLOT_BITS{1'b0}}, assembly[queue_block]};
+
+  // WRITE QUEUE
+  assign pop = queue_used != 4'd0;
+  assign flush_position = push_row ? queue_step(queue_write) : queue_write;
+  assign queue_used_next = queue_used + 4'(push_row) + 4'(push_flush) - 4'(pop);
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_used <= '0;
+      write_headroom <= 1'b1;
+    end else begin
+      if (push_row && push_flush) begin
+        queue_write <= queue_step(queue_step(queue_write));
+      end else if (push_row || push_flush) begin
+        queue_write <= queue_step(queue_write);
+      end
+      if (pop) begin
+        queue_read <= queue_step(queue_read);
+      end
+      queue_used <= queue_used_next;
+      write_headroom <= queue_used_next <= 4'(QUEUE_DEPTH - QUEUE_HEADROOM);
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (push_row) begin
+      queue_address[queue_write] <= row_address;
+      queue_data[queue_write] <= row_data;
+    end
+    if (push_flush) begin
+      queue_address[flush_position] <= flush_address;
+      queue_data[flush_position] <= flush_data;
+    end
+  end
+
+  // ROW READ
+  // A read waits while rows are queued, so it always sees a queued unit's
+  // last row, which enters the queue with the unit.
+  assign read_issue = read_pending && !pop;
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_issued <= 1'b0;
+      read_done <= 1'b0;
+    end else begin
+      if (read_request) begin
+        read_pending <= 1'b1;
+      end else if (read_issue) begin
+        read_pending <= 1'b0;
+      end
+      read_issued <= read_issue;
+      read_done <= read_issued;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (read_request) begin
+      read_address <= block_row(map_block[read_unit], read_row);
+    end
+  end
+
+  // SRAM output registered
+  always_ff @(posedge clk_gated) begin
+    if (read_issued) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        read_slots[lane] <= ram_read_data[16*lane +: SLOT_BITS];
+      end
+    end
+  end
+
+  // OFFSET RAM
+  assign ram_enable = pop || read_issue;
+  assign ram_write = pop;
+  assign ram_address = pop ? queue_address[queue_read] : read_address;
+
+  always_comb begin
+    ram_write_data = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      ram_write_data[16*lane +: SLOT_BITS] = queue_data[queue_read][lane];
+    end
+  end
+
+  hwc_offset_ram u_ram (
+    .clk        (clk_gated),
+    .enable     (ram_enable),
+    .write      (ram_write),
+    .address    (ram_address),
+    .write_data (ram_write_data),
+    .read_data  (ram_read_data)
+  );
+
+endmodule

@@ -1,0 +1,165 @@
+// Stream output: mid-band stage, output queue and pin register of the sequencer stream.
+module hwc_stream_output
+  import hwc_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 7
+) (
+  input  logic                          clk_core,
+  input  logic                          rst_n,
+  input  logic                          test_mode,
+
+  // FROM THE BANK MUX STAGE
+  input  logic                          in_valid,
+  input  logic [BEAT_BITS-1:0]          in_data,
+  input  logic [TUSER_BITS-1:0]         in_user,
+  input  logic                          in_last,
+
+  // STREAM
+  output logic                          seq_tvalid,
+  input  logic                          seq_tready,
+  output logic [BEAT_BITS-1:0]          seq_tdata,
+  output logic [TUSER_BITS-1:0]         seq_tuser,
+  output logic                          seq_tlast,
+
+  // CREDITS TO THE READ CONTROL
+  output logic                          credit_return,
+
+  // EVENTS
+  output logic                          unit_free_valid,
+  output logic [UNIT_BITS-1:0]          unit_free_number,
+  output logic                          count_sector_sent
+);
+
+  localparam int ENTRY_BITS = BEAT_BITS + TUSER_BITS + 1;
+
+  logic clk_gated;
+  logic gate_enable;
+  logic clk_middle;
+  logic clk_pins;
+
+  // MID-BAND STAGE
+  logic                                 middle_valid;
+  logic [ENTRY_BITS-1:0]                middle_entry;
+
+  // OUTPUT QUEUE
+  logic [QUEUE_DEPTH-1:0][ENTRY_BITS-1:0] queue_entry;
+  logic [QUEUE_DEPTH-1:0]               queue_clk;
+  logic [2:0]                           queue_write;
+  logic [2:0]                           queue_read;
+  logic [3:0]                           queue_used;
+  logic                                 load;
+  logic                                 taken;
+
+  function automatic logic [2:0] queue_step(input logic [2:0] position);
+    queue_step = (position == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : position + 3'd1;
+  endfunction
+
+  // CLOCK GATES
+  assign gate_enable = !rst_n || in_valid || middle_valid || queue_used != 4'd0 || seq_tvalid
+                       || credit_return || unit_free_valid || count_sector_sent;
+
+  hwc_clock_gate u_gate (
+    .clk       (clk_core),
+    .enable    (gate_enable),
+    .test_mode (test_mode),
+    .gated_clk (clk_gated)
+  );
+
+  hwc_clock_gate u_middle_gate (
+    .clk       (clk_core),
+    .enable    (in_valid),
+    .test_mode (test_mode),
+    .gated_clk (clk_middle)
+  );
+
+  hwc_clock_gate u_pins_gate (
+    .clk       (clk_core),
+    .enable    (load || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (clk_pins)
+  );
+
+  // MID-BAND STAGE
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      middle_valid <= 1'b0;
+    end else begin
+      middle_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk_middle) begin
+    middle_entry <= {in_last, in_user, in_data};
+  end
+
+  // OUTPUT QUEUE
+  // The read control holds one credit per entry, so a beat from the
+  // mid-band stage always finds room.
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    hwc_clock_gate u_entry_gate (
+      .clk       (clk_core),
+      .enable    (middle_valid && queue_write == 3'(e)),
+      .test_mode (test_mode),
+      .gated_clk (queue_clk[e])
+    );
+
+    logic [ENTRY_BITS-1:0] entry;
+
+    always_ff @(posedge queue_clk[e]) begin
+      entry <= middle_entry;
+    end
+
+    assign queue_entry[e] = entry;
+  end
+
+  assign load = (!seq_tvalid || seq_tready) && queue_used != 4'd0;
+  assign taken = seq_tvalid && seq_tready;
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_used <= '0;
+      seq_tvalid <= 1'b0;
+      credit_return <= 1'b0;
+      unit_free_valid <= 1'b0;
+      count_sector_sent <= 1'b0;
+    end else begin
+      if (middle_valid) begin
+        queue_write <= queue_step(queue_write);
+      end
+      if (load) begin
+        queue_read <= queue_step(queue_read);
+      end
+      queue_used <= queue_used + 4'(middle_valid) - 4'(load);
+      if (!seq_tvalid || seq_tready) begin
+        seq_tvalid <= queue_used != 4'd0;
+      end
+      credit_return <= load;
+      unit_free_valid <= taken && seq_tlast && seq_tuser[OFFSET_BITS-1:0] == 6'(UNIT_SECTORS - 1);
+      count_sector_sent <= taken && seq_tlast;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (taken) begin
+      unit_free_number <= seq_tuser[OFFSET_BITS +: UNIT_BITS];
+    end
+  end
+
+  // PIN REGISTER
+  always_ff @(posedge clk_pins) begin
+    if (!rst_n) begin
+      seq_tuser <= '0;
+      seq_tlast <= 1'b0;
+    end else begin
+      seq_tuser <= queue_entry[queue_read][BEAT_BITS +: TUSER_BITS];
+      seq_tlast <= queue_entry[queue_read][ENTRY_BITS-1];
+    end
+  end
+
+  always_ff @(posedge clk_pins) begin
+    seq_tdata <= queue_entry[queue_read][BEAT_BITS-1:0];
+  end
+
+endmodule
