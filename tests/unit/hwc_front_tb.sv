@@ -878,6 +878,7 @@ module hwc_front_tb;
   logic [31:0] value;
   int          queued_before;
   int          ready_low;
+  bit          ack_early;
 
   initial begin
     strict_latency = 0;
@@ -1115,6 +1116,9 @@ module hwc_front_tb;
     join
     alloc_queue.delete();
     lookup_queue.delete();
+    @(negedge clk_core);
+    fe_alloc_valid  = 1'b0;
+    fe_lookup_valid = 1'b0;
     u_dut.u_delivery.int_rate = 0;
     @(posedge clk_core);
     fork
@@ -1125,9 +1129,12 @@ module hwc_front_tb;
         wait_core(12);
         check(!reg_ack, "reg_ack withheld in the core reset");
         rst_core_n = 1'b1;
-        wait_core(60);
-        check(!reg_ack, "reg_ack withheld while the directory clears");
-        check(!fe_alloc_ready, "allocation port closed while the directory clears");
+        ack_early = 0;
+        while (!u_dut.ready) begin
+          @(posedge clk_core);
+          ack_early = ack_early | reg_ack | fe_alloc_ready | fe_lookup_ready;
+        end
+        check(!ack_early, "reg_ack and readys withheld while the directory clears");
       end
     join
     check(value == 32'h4857_4300, "access held over the core reset completes");

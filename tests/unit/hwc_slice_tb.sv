@@ -352,13 +352,19 @@ module hwc_slice_tb;
   endtask
 
   task automatic check_outputs();
+    int i;
+    logic due;
+    logic want_fe;
+    logic want_int;
+    logic want_alloc;
+    logic want_drop;
     for (int b = 0; b < BANKS; b++) begin
-      int i = cycle % SLOTS;
-      logic due = expect_cycle[b][i] == cycle;
-      logic want_fe = due && expect_fe[b][i];
-      logic want_int = due && expect_int[b][i];
-      logic want_alloc = due && expect_alloc[b][i];
-      logic want_drop = due && expect_drop[b][i];
+      i = cycle % SLOTS;
+      due = expect_cycle[b][i] == cycle;
+      want_fe = due && expect_fe[b][i];
+      want_int = due && expect_int[b][i];
+      want_alloc = due && expect_alloc[b][i];
+      want_drop = due && expect_drop[b][i];
       check_field("fe_result_valid", b, int'(fe_result_valid[b]), int'(want_fe));
       check_field("int_result_valid", b, int'(int_result_valid[b]), int'(want_int));
       check_field("alloc_done_valid", b, int'(alloc_done_valid[b]), int'(want_alloc));
@@ -656,18 +662,25 @@ module hwc_slice_tb;
   // Few sets and tags, so that operations meet on one set at every distance. A fetch names a slot
   // that is not in flight, as the block's walk does.
   task automatic random_traffic(input int operations, input logic finish);
+    int set;
+    int way;
+    int choice;
+    int context_word;
+    logic [TAG_BITS-1:0] tag;
     for (int n = 0; n < operations; n++) begin
       for (int b = 0; b < BANKS; b++) begin
-        int set = 10 + next_random(3);
-        int way = next_random(WAYS);
-        int choice = next_random(100);
+        set = 10 + next_random(3);
+        way = next_random(WAYS);
+        choice = next_random(100);
         if (next_random(4) == 0) begin
           continue;
         end
+        tag = TAG_BITS'(next_random(6));
+        context_word = next_random(1 << CONTEXT_BITS);
         if (choice < 35) begin
-          drive_alloc(b, set, TAG_BITS'(next_random(6)), next_random(1 << CONTEXT_BITS));
+          drive_alloc(b, set, tag, context_word);
         end else if (choice < 50) begin
-          drive_lookup(b, set, TAG_BITS'(next_random(6)));
+          drive_lookup(b, set, tag);
         end else if (choice < 75) begin
           if (model_entry_of_slot(b, set, way) < 0 && model_in_flight() < TRACKER_ENTRIES - 2) begin
             drive_internal(b, INT_FETCH, set, way);
