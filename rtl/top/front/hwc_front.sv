@@ -64,15 +64,17 @@ module hwc_front
   logic                      lookup_take;
   logic                      alloc_valid_q;
   logic                      lookup_valid_q;
-  logic [LBA_BITS-1:0]       alloc_lba_q;
+  logic [9:0]                alloc_index_q;
+  logic [TAG_BITS-1:0]       alloc_tag_q;
   logic [OFFSET_BITS-1:0]    alloc_offset_q;
   logic [UNIT_BITS-1:0]      alloc_unit_q;
+  logic [UNIT_NUMBERS-1:0]   alloc_select_q;   // alloc_unit_q one-hot
+  logic [UNIT_NUMBERS-1:0]   pin_select;
   logic [1:0]                alloc_kind_q;
-  logic [LBA_BITS-1:0]       lookup_lba_q;
+  logic [9:0]                lookup_index_q;
+  logic [TAG_BITS-1:0]       lookup_tag_q;
 
   // HASH
-  logic [9:0]                alloc_index;
-  logic [9:0]                lookup_index;
   logic [TARGET_BITS-1:0]    alloc_target;
   logic [TARGET_BITS-1:0]    port_lookup_target;
 
@@ -154,6 +156,8 @@ module hwc_front
     end
   end
 
+  assign pin_select = UNIT_NUMBERS'(1) << fe_alloc_data[46:42];
+
   hwc_clock_gate u_gate_alloc_data (
     .clk       (clk_core),
     .enable    (alloc_take),
@@ -161,10 +165,14 @@ module hwc_front
     .gated_clk (clk_alloc_data)
   );
 
+  // The hash and the unit's one-hot decode are taken on the way in, two gate levels behind the pins,
+  // to keep them off the dispatch path.
   always_ff @(posedge clk_alloc_data) begin
-    alloc_lba_q    <= fe_alloc_data[35:0];
+    alloc_index_q  <= lba_index(fe_alloc_data[35:0]);
+    alloc_tag_q    <= fe_alloc_data[35:10];
     alloc_offset_q <= fe_alloc_data[41:36];
     alloc_unit_q   <= fe_alloc_data[46:42];
+    alloc_select_q <= pin_select;
     alloc_kind_q   <= fe_alloc_data[49:48];
   end
 
@@ -176,14 +184,14 @@ module hwc_front
   );
 
   always_ff @(posedge clk_lookup_data) begin
-    lookup_lba_q <= fe_lookup_data[35:0];
+    lookup_index_q <= lba_index(fe_lookup_data[35:0]);
+    lookup_tag_q   <= fe_lookup_data[35:10];
   end
 
-  // HASH
-  assign alloc_index        = lba_index(alloc_lba_q);
-  assign lookup_index       = lba_index(lookup_lba_q);
-  assign alloc_target       = {alloc_index[1:0], alloc_index[2]};
-  assign port_lookup_target = {lookup_index[1:0], lookup_index[2]};
+  // SLICE BANK
+  // index = {set, bank, slice}, while banks are numbered 2*slice+bank.
+  assign alloc_target       = {alloc_index_q[1:0], alloc_index_q[2]};
+  assign port_lookup_target = {lookup_index_q[1:0], lookup_index_q[2]};
 
   // SKID BUFFER
   // An allocation and a lookup on one bank in one cycle: the allocation goes, the lookup waits one
@@ -196,8 +204,8 @@ module hwc_front
   assign lookup_leave  = lookup_valid_q & !skid_valid_q;
   assign lookup_go     = skid_valid_q | (lookup_valid_q & !conflict);
   assign lookup_target = skid_valid_q ? skid_target_q : port_lookup_target;
-  assign lookup_set    = skid_valid_q ? skid_set_q : lookup_index[9:3];
-  assign lookup_tag    = skid_valid_q ? skid_tag_q : lookup_lba_q[35:10];
+  assign lookup_set    = skid_valid_q ? skid_set_q : lookup_index_q[9:3];
+  assign lookup_tag    = skid_valid_q ? skid_tag_q : lookup_tag_q;
 
   hwc_clock_gate u_gate_skid (
     .clk       (clk_core),
@@ -208,8 +216,8 @@ module hwc_front
 
   always_ff @(posedge clk_skid) begin
     skid_target_q <= port_lookup_target;
-    skid_set_q    <= lookup_index[9:3];
-    skid_tag_q    <= lookup_lba_q[35:10];
+    skid_set_q    <= lookup_index_q[9:3];
+    skid_tag_q    <= lookup_tag_q;
   end
 
   // READYS
@@ -247,12 +255,15 @@ module hwc_front
     .rst_n             (rst_n),
     .test_mode         (test_mode),
     .pin_valid         (fe_alloc_valid),
-    .pin_unit          (fe_alloc_data[46:42]),
+    .pin_kind          (fe_alloc_data[49:48]),
+    .pin_select        (pin_select),
+    .pin_offset        (fe_alloc_data[41:36]),
     .take_pin          (alloc_ready_q),
     .request_valid     (alloc_valid_q),
     .request_leave     (alloc_leave),
     .request_kind      (alloc_kind_q),
     .request_unit      (alloc_unit_q),
+    .request_select    (alloc_select_q),
     .request_offset    (alloc_offset_q),
     .request_dispatch  (unit_dispatch),
     .request_status    (unit_status),
@@ -281,8 +292,8 @@ module hwc_front
       fe_claim[index]      = alloc_here | lookup_here;
       fe_op_valid[index]   = (alloc_here & unit_dispatch) | lookup_here;
       fe_op_lookup[index]  = lookup_here;
-      fe_op_set[index]     = lookup_here ? lookup_set : alloc_index[9:3];
-      fe_op_tag[index]     = lookup_here ? lookup_tag : alloc_lba_q[35:10];
+      fe_op_set[index]     = lookup_here ? lookup_set : alloc_index_q[9:3];
+      fe_op_tag[index]     = lookup_here ? lookup_tag : alloc_tag_q;
       fe_op_context[index] = {alloc_unit_q, alloc_offset_q};
     end
   end
@@ -297,7 +308,7 @@ module hwc_front
     .rst_n     (rst_n),
     .test_mode (test_mode),
     .in_valid  (alloc_leave),
-    .in_data   ({alloc_to_bank & unit_dispatch, alloc_target, alloc_index[9:3], unit_status,
+    .in_data   ({alloc_to_bank & unit_dispatch, alloc_target, alloc_index_q[9:3], unit_status,
                  alloc_offset_q, alloc_unit_q, alloc_kind_q}),
     .out_valid (alloc_out_valid),
     .out_data  (alloc_out)

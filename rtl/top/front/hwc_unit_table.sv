@@ -6,9 +6,11 @@ module hwc_unit_table
   input  logic                   rst_n,
   input  logic                   test_mode,
 
-  // ENTRY READ FOR THE NEXT REQUEST
+  // REQUEST ON THE PINS
   input  logic                   pin_valid,
-  input  logic [UNIT_BITS-1:0]   pin_unit,
+  input  logic [1:0]             pin_kind,
+  input  logic [UNIT_NUMBERS-1:0] pin_select,      // pin unit decoded one-hot
+  input  logic [OFFSET_BITS-1:0] pin_offset,
   input  logic                   take_pin,         // the port register loads from the pins next
 
   // REQUEST IN THE PORT REGISTER
@@ -16,6 +18,7 @@ module hwc_unit_table
   input  logic                   request_leave,    // leaves the port register this cycle
   input  logic [1:0]             request_kind,
   input  logic [UNIT_BITS-1:0]   request_unit,
+  input  logic [UNIT_NUMBERS-1:0] request_select,  // request_unit decoded one-hot
   input  logic [OFFSET_BITS-1:0] request_offset,
   output logic                   request_dispatch, // allocation goes to its slice
   output logic [2:0]             request_status,   // result of a request kept out of the slices
@@ -52,12 +55,11 @@ module hwc_unit_table
   logic [UNIT_BITS-1:0]                     use_count_d;
 
   // ENTRY OF THE REQUEST
-  logic                   entry_in_use_q;
-  logic                   entry_open_q;
-  logic                   entry_pending_q;
-  logic [OFFSET_BITS-1:0] entry_next_q;
-  logic [OFFSET_BITS-1:0] entry_commits_q;
-  logic [UNIT_BITS-1:0]   read_unit;
+  logic                   entry_in_use;
+  logic                   entry_open;
+  logic                   entry_pending;
+  logic [OFFSET_BITS-1:0] entry_next;
+  logic [OFFSET_BITS-1:0] entry_commits;
 
   // CHECK
   logic                   is_alloc;
@@ -75,14 +77,44 @@ module hwc_unit_table
   logic                   do_seal;
   logic                   complete;
 
+  // DISPATCH DECISION FOR THE NEXT REQUEST
+  logic [1:0]             candidate_kind;
+  logic [UNIT_NUMBERS-1:0] candidate_select;
+  logic [OFFSET_BITS-1:0] candidate_offset;
+  logic                   candidate_in_use;
+  logic                   candidate_open;
+  logic                   candidate_pending;
+  logic [OFFSET_BITS-1:0] candidate_next;
+  logic                   limits_next;
+  logic                   dispatch_d;
+  logic                   dispatch_q;
+  logic                   clk_decision;
+
   // UPDATES FROM RESULTS AND FREES
   logic                   result_fills;
   logic [OFFSET_BITS-1:0] result_next;
   logic                   free_valid_q;
   logic [UNIT_BITS-1:0]   free_number_q;
 
-  logic                   clk_entry;
   logic                   clk_table;
+
+  // ENTRY READ
+  // The port register holds the unit decoded one-hot, so the read is one AND-OR level deep.
+  // Updates land on the edge that takes the next request, which therefore sees them without a bypass.
+  always_comb begin
+    entry_in_use  = 1'b0;
+    entry_open    = 1'b0;
+    entry_pending = 1'b0;
+    entry_next    = '0;
+    entry_commits = '0;
+    for (int unit = 0; unit < UNIT_NUMBERS; unit++) begin
+      entry_in_use  = entry_in_use | (request_select[unit] & in_use_q[unit]);
+      entry_open    = entry_open | (request_select[unit] & open_q[unit]);
+      entry_pending = entry_pending | (request_select[unit] & pending_q[unit]);
+      entry_next    = entry_next | ({OFFSET_BITS{request_select[unit]}} & next_q[unit]);
+      entry_commits = entry_commits | ({OFFSET_BITS{request_select[unit]}} & commits_q[unit]);
+    end
+  end
 
   // CHECK
   assign is_alloc  = request_kind == REQ_ALLOC;
@@ -91,13 +123,14 @@ module hwc_unit_table
 
   // A free number opens only at offset 0 and within the limits; otherwise it answers BUSY.
   assign limits_reached = (open_count_q >= UNIT_BITS'(OPEN_UNITS)) | (use_count_q >= UNIT_BITS'(UNITS_IN_USE));
-  assign alloc_busy     = entry_in_use_q ? !entry_open_q : ((request_offset != '0) | limits_reached);
-  assign alloc_order    = (request_offset != entry_next_q) | entry_pending_q;
-  assign commit_ok      = entry_in_use_q & (entry_commits_q != entry_next_q);
-  assign seal_ok        = entry_open_q & !entry_pending_q;
-  assign commits_plus   = entry_commits_q + 1'b1;
+  assign alloc_busy     = entry_in_use ? !entry_open : ((request_offset != '0) | limits_reached);
+  assign alloc_order    = (request_offset != entry_next) | entry_pending;
+  assign commit_ok      = entry_in_use & (entry_commits != entry_next);
+  assign seal_ok        = entry_open & !entry_pending;
+  assign commits_plus   = entry_commits + 1'b1;
 
-  assign request_dispatch = is_alloc & !alloc_busy & !alloc_order;
+  // The decision whether an allocation goes to its slice comes registered from the cycle before.
+  assign request_dispatch = dispatch_q;
 
   always_comb begin
     request_status = RESULT_ORDER;
@@ -110,13 +143,13 @@ module hwc_unit_table
   end
 
   assign do_alloc  = request_leave & request_dispatch;
-  assign do_open   = do_alloc & !entry_in_use_q;
+  assign do_open   = do_alloc & !entry_in_use;
   assign do_commit = request_leave & is_commit & commit_ok;
   assign do_seal   = request_leave & is_seal & seal_ok;
 
   // A unit is complete once every allocated offset is committed and no more can be allocated.
-  assign complete = (do_commit & !entry_open_q & (commits_plus == entry_next_q)) |
-                    (do_seal & (entry_commits_q == entry_next_q));
+  assign complete = (do_commit & !entry_open & (commits_plus == entry_next)) |
+                    (do_seal & (entry_commits == entry_next));
 
   // RESULT UPDATE
   assign result_next  = result_offset + 1'b1;
@@ -131,7 +164,7 @@ module hwc_unit_table
       logic by_result;
       logic by_free;
 
-      by_request = request_unit == UNIT_BITS'(unit);
+      by_request = request_select[unit];
       by_result  = result_valid & (result_unit == UNIT_BITS'(unit));
       by_free    = free_valid_q & (free_number_q == UNIT_BITS'(unit));
 
@@ -170,8 +203,35 @@ module hwc_unit_table
     end
   end
 
-  assign open_count_d = open_count_q + UNIT_BITS'(do_open) - UNIT_BITS'(do_seal) - UNIT_BITS'(result_fills);
-  assign use_count_d  = use_count_q + UNIT_BITS'(do_open) - UNIT_BITS'(free_valid_q);
+  // COUNTS
+  // The stepped counts are formed ahead, so the late request terms only select one.
+  always_comb begin
+    open_count_d = open_count_q;
+    case ({do_open, do_seal, result_fills})
+      3'b100: begin
+        open_count_d = open_count_q + 1'b1;
+      end
+      3'b010, 3'b001, 3'b111: begin
+        open_count_d = open_count_q - 1'b1;
+      end
+      3'b011: begin
+        open_count_d = open_count_q - UNIT_BITS'(2);
+      end
+      default: begin
+        open_count_d = open_count_q;
+      end
+    endcase
+  end
+
+  always_comb begin
+    use_count_d = use_count_q;
+    if (do_open & !free_valid_q) begin
+      use_count_d = use_count_q + 1'b1;
+    end
+    if (!do_open & free_valid_q) begin
+      use_count_d = use_count_q - 1'b1;
+    end
+  end
 
   // TABLE REGISTERS
   hwc_clock_gate u_gate_table (
@@ -207,42 +267,57 @@ module hwc_unit_table
     end
   end
 
+  // The number and count go out with every checked request and matter only beside the pulse.
   always_ff @(posedge clk_table) begin
-    if (complete) begin
-      unit_queue_number <= request_unit;
-      unit_queue_count  <= entry_next_q;
-    end
+    unit_queue_number <= request_unit;
+    unit_queue_count  <= entry_next;
   end
 
   assign open_units = open_count_q;
 
-  // ENTRY READ
-  // The entry is read from the table's next state, so a request sees every update made on the edge
-  // that loads it, those of the request just ahead of it in the same unit included. While the port
-  // register holds its request, the entry follows that request's unit.
-  assign read_unit = take_pin ? pin_unit : request_unit;
+  // DISPATCH DECISION
+  // fe_op_valid must reach the slices early, so the check of an allocation's dispatch is made one
+  // cycle ahead, on the request at the pins (or on the held request while the port is closed),
+  // against the table and counts as the next edge leaves them. A free number has next offset 0, so
+  // the offset compare also covers the opening allocation.
+  assign candidate_kind   = take_pin ? pin_kind : request_kind;
+  assign candidate_select = take_pin ? pin_select : request_select;
+  assign candidate_offset = take_pin ? pin_offset : request_offset;
 
-  hwc_clock_gate u_gate_entry (
+  always_comb begin
+    candidate_in_use  = 1'b0;
+    candidate_open    = 1'b0;
+    candidate_pending = 1'b0;
+    candidate_next    = '0;
+    for (int unit = 0; unit < UNIT_NUMBERS; unit++) begin
+      candidate_in_use  = candidate_in_use | (candidate_select[unit] & in_use_d[unit]);
+      candidate_open    = candidate_open | (candidate_select[unit] & open_d[unit]);
+      candidate_pending = candidate_pending | (candidate_select[unit] & pending_d[unit]);
+      candidate_next    = candidate_next | ({OFFSET_BITS{candidate_select[unit]}} & next_d[unit]);
+    end
+  end
+
+  assign limits_next = (open_count_d >= UNIT_BITS'(OPEN_UNITS)) | (use_count_d >= UNIT_BITS'(UNITS_IN_USE));
+  assign dispatch_d  = (candidate_kind == REQ_ALLOC) & (candidate_next == candidate_offset) &
+                       (candidate_in_use ? (candidate_open & !candidate_pending) : !limits_next);
+
+  hwc_clock_gate u_gate_decision (
     .clk       (clk_core),
     .enable    (pin_valid | request_valid | !rst_n),
     .test_mode (test_mode),
-    .gated_clk (clk_entry)
+    .gated_clk (clk_decision)
   );
 
-  always_ff @(posedge clk_entry) begin
+  always_ff @(posedge clk_decision) begin
     if (!rst_n) begin
-      entry_in_use_q  <= 1'b0;
-      entry_open_q    <= 1'b0;
-      entry_pending_q <= 1'b0;
-      entry_next_q    <= '0;
-      entry_commits_q <= '0;
+      dispatch_q <= 1'b0;
     end else begin
-      entry_in_use_q  <= in_use_d[read_unit];
-      entry_open_q    <= open_d[read_unit];
-      entry_pending_q <= pending_d[read_unit];
-      entry_next_q    <= next_d[read_unit];
-      entry_commits_q <= commits_d[read_unit];
+      dispatch_q <= dispatch_d;
     end
   end
+
+  // The decision taken ahead agrees with the table's own check of the request.
+  dispatch_matches_check: assert property (@(posedge clk_core) disable iff (!rst_n)
+    request_valid |-> (dispatch_q == (is_alloc & !alloc_busy & !alloc_order)));
 
 endmodule
