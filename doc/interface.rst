@@ -155,7 +155,8 @@ An allocation of LBA X names the unit and offset that its sector will take.
 
 - The unit number must be free or open. A free number is opened by an
   allocation at offset 0, when fewer than 16 units are open and fewer than 21
-  numbers are in use. Otherwise the result is BUSY and nothing changes. A
+  numbers are in use. Otherwise, and for an allocation at another offset to
+  a free number, the result is BUSY and nothing changes. A
   number is in use from its opening until the last beat of its walk has been
   sent on the stream. A unit whose 48 offsets are all allocated is full and no
   longer counts as open. A number in use that is not open (full, sealed,
@@ -223,7 +224,7 @@ events on one set take effect in the order in which that pipeline takes them.
        after FULL, the old one).
    * - Allocation and lookup in one cycle, same slice and bank
      - The allocation goes first. The lookup waits one cycle in the block and
-       goes ahead of later requests. ``fe_lookup_ready`` falls for a cycle.
+       goes ahead of later requests. Both readys fall for a cycle.
        Both results keep their port's order. The lookup's result may come up to
        two cycles later than without the conflict.
    * - Lookup accepted before or after an allocation of the same LBA, in
