@@ -38,7 +38,7 @@ module hwc_credit_intake
 
   // CLOCK GATE
   assign gate_enable = !rst_n || seq_credit_valid || port_valid || queue_used != 3'd0
-                       || ready_next != seq_credit_ready;
+                       || ready != seq_credit_ready;
 
   hwc_clock_gate u_gate (
     .clk       (clk_core),

@@ -105,11 +105,13 @@ module hwc_delivery
   logic                             credit_valid;
   logic [SLOT_BITS-1:0]             credit_slot;
   logic                             credit_grant;
+  logic                             release_possible;
   logic                             release_valid;
   logic [SLOT_BITS-1:0]             release_slot;
   logic                             release_ready;
 
   // TAGS AND DROPS
+  logic                             take_window;
   logic                             tag_available;
   logic [TAG_ID_BITS-1:0]           tag_next;
   logic                             take_valid;
@@ -124,6 +126,7 @@ module hwc_delivery
   logic [UNIT_BITS-1:0]             delivery_unit;
 
   // REORDER BUFFER
+  logic                             port_valid;
   logic                             write_valid;
   logic [1:0]                       write_bank;
   logic [7:0]                       write_row;
@@ -189,6 +192,7 @@ module hwc_delivery
     .drop_valid              (drop_search_valid),
     .drop_slot               (drop_search_slot),
     .drop_tag_hit            (drop_tag_hit),
+    .take_window             (take_window),
     .tag_available           (tag_available),
     .tag_next                (tag_next),
     .take_valid              (take_valid),
@@ -205,22 +209,23 @@ module hwc_delivery
   );
 
   hwc_int_arbiter u_arbiter (
-    .clk_core      (clk_core),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
-    .fetch_valid   (fetch_valid),
-    .fetch_slot    (fetch_slot),
-    .fetch_grant   (fetch_grant),
-    .credit_valid  (credit_valid),
-    .credit_slot   (credit_slot),
-    .credit_grant  (credit_grant),
-    .release_valid (release_valid),
-    .release_slot  (release_slot),
-    .release_ready (release_ready),
-    .int_req_valid (int_req_valid),
-    .int_req_ready (int_req_ready),
-    .int_req_kind  (int_req_kind),
-    .int_req_slot  (int_req_slot)
+    .clk_core         (clk_core),
+    .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .fetch_valid      (fetch_valid),
+    .fetch_slot       (fetch_slot),
+    .fetch_grant      (fetch_grant),
+    .credit_valid     (credit_valid),
+    .credit_slot      (credit_slot),
+    .credit_grant     (credit_grant),
+    .release_possible (release_possible),
+    .release_valid    (release_valid),
+    .release_slot     (release_slot),
+    .release_ready    (release_ready),
+    .int_req_valid    (int_req_valid),
+    .int_req_ready    (int_req_ready),
+    .int_req_kind     (int_req_kind),
+    .int_req_slot     (int_req_slot)
   );
 
   hwc_credit_intake u_credit_intake (
@@ -242,6 +247,7 @@ module hwc_delivery
     .clk_core              (clk_core),
     .rst_n                 (rst_n),
     .test_mode             (test_mode),
+    .take_window           (take_window),
     .tag_available         (tag_available),
     .tag_next              (tag_next),
     .take_valid            (take_valid),
@@ -256,6 +262,7 @@ module hwc_delivery
     .axi_rready            (axi_rready),
     .axi_rid               (axi_rid),
     .axi_rresp             (axi_rresp),
+    .port_valid            (port_valid),
     .write_valid           (write_valid),
     .write_bank            (write_bank),
     .write_row             (write_row),
@@ -267,6 +274,7 @@ module hwc_delivery
     .drop_valid            (drop_search_valid),
     .drop_slot             (drop_search_slot),
     .drop_tag_hit          (drop_tag_hit),
+    .release_possible      (release_possible),
     .release_valid         (release_valid),
     .release_slot          (release_slot),
     .release_ready         (release_ready),
@@ -292,6 +300,7 @@ module hwc_delivery
     .axi_rvalid   (axi_rvalid),
     .axi_rready   (axi_rready),
     .axi_rdata    (axi_rdata),
+    .port_valid   (port_valid),
     .write_valid  (write_valid),
     .write_bank   (write_bank),
     .write_row    (write_row),

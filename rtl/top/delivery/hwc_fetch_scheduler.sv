@@ -42,6 +42,7 @@ module hwc_fetch_scheduler
   input  logic                          drop_tag_hit,         // the drop matched a sector among the tags
 
   // TAGS
+  output logic                          take_window,          // the walk may take a tag this cycle
   input  logic                          tag_available,
   input  logic [TAG_ID_BITS-1:0]        tag_next,
   output logic                          take_valid,
@@ -93,6 +94,7 @@ module hwc_fetch_scheduler
   logic [2:0]               walk_read;
   logic [SLOT_BITS-1:0]     walk_slot;
   logic                     walk_dropped;
+  logic                     walk_drop_match;
   logic                     walk_drop_hit;
   logic                     walk_drop_stop;
   logic                     take_read_tag;
@@ -117,8 +119,9 @@ module hwc_fetch_scheduler
   endfunction
 
   // CLOCK GATE
+  // Units not yet delivered keep the clock, which covers the delivery's pop.
   assign gate_enable = !rst_n || unit_queue_valid || queue_valid || state != WALK_UNIT
-                       || queue_walk != queue_tail || unit_delivered || axi_arvalid
+                       || queue_delivery != queue_tail || axi_arvalid
                        || (|int_result_valid) || (|result_valid) || count_credit_unexpected;
 
   hwc_clock_gate u_gate (
@@ -238,13 +241,22 @@ module hwc_fetch_scheduler
   // A drop of the sector under fetch, or of one staged but with no tag yet,
   // turns it into one void tag marked dropped. Once its first tag is out the
   // tracker finds the drop, and the walk only stops issuing its reads.
-  assign walk_drop_hit = drop_valid && drop_slot == walk_slot
-                         && (state == WALK_RESULT || (state == WALK_READS && walk_read == 3'd0));
-  assign walk_drop_stop = drop_valid && drop_tag_hit && drop_slot == walk_slot
-                          && state == WALK_READS && walk_read != 3'd0;
+  // The tracker's search result comes late in the cycle, so the walk takes
+  // no tag while a drop names its slot and stops in the next cycle.
+  assign walk_drop_match = drop_valid && drop_slot == walk_slot;
+  assign walk_drop_hit = walk_drop_match && (state == WALK_RESULT || (state == WALK_READS && walk_read == 3'd0));
+
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      walk_drop_stop <= 1'b0;
+    end else begin
+      walk_drop_stop <= walk_drop_match && drop_tag_hit && state == WALK_READS && walk_read != 3'd0;
+    end
+  end
 
   // TAG TAKE
-  assign take_read_tag = state == WALK_READS && tag_available && !axi_arvalid && !walk_drop_hit && !walk_drop_stop;
+  assign take_window = state == WALK_READS || state == WALK_VOID;
+  assign take_read_tag = state == WALK_READS && tag_available && !axi_arvalid && !walk_drop_match && !walk_drop_stop;
   assign take_void_tag = state == WALK_VOID && tag_available;
   assign take_valid = take_read_tag || take_void_tag;
   assign take_void = state == WALK_VOID;

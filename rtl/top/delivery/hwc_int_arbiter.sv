@@ -13,6 +13,7 @@ module hwc_int_arbiter
   input  logic                          credit_valid,
   input  logic [SLOT_BITS-1:0]          credit_slot,
   output logic                          credit_grant,
+  input  logic                          release_possible,
   input  logic                          release_valid,
   input  logic [SLOT_BITS-1:0]          release_slot,
   output logic                          release_ready,
@@ -42,7 +43,7 @@ module hwc_int_arbiter
   logic                                 pick_release;
 
   // CLOCK GATE
-  assign gate_enable = !rst_n || fetch_valid || credit_valid || release_valid || release_held || int_req_valid;
+  assign gate_enable = !rst_n || fetch_valid || credit_valid || release_possible || release_held || int_req_valid;
 
   hwc_clock_gate u_gate (
     .clk       (clk_core),

@@ -13,6 +13,7 @@ module hwc_reorder_buffer
   input  logic [BEAT_BITS-1:0]          axi_rdata,
 
   // BEAT WRITE, FOR THE BEAT IN THE PORT REGISTER
+  input  logic                          port_valid,
   input  logic                          write_valid,
   input  logic [1:0]                    write_bank,
   input  logic [7:0]                    write_row,
@@ -49,6 +50,7 @@ module hwc_reorder_buffer
   logic [3:0]                           bank_direct;
   logic [3:0]                           bank_enqueue;
   logic [3:0]                           bank_entry;       // entry that takes an enqueued beat
+  logic [3:0]                           entry_load;       // a beat may enter the bank's buffer
   logic [3:0]                           buffer_head;
   logic [3:0][1:0]                      buffer_used;
   logic [3:0][1:0]                      buffer_used_next;
@@ -64,8 +66,8 @@ module hwc_reorder_buffer
   logic [BEAT_BITS-1:0]                 bank_mux;
 
   // CLOCK GATES
-  assign gate_enable = !rst_n || write_valid || (|buffer_valid) || beat_valid || ram_valid || out_valid
-                       || rready_next != axi_rready;
+  assign gate_enable = !rst_n || port_valid || (|buffer_valid) || beat_valid || ram_valid || out_valid
+                       || ready != axi_rready;
 
   hwc_clock_gate u_gate (
     .clk       (clk_core),
@@ -115,6 +117,12 @@ module hwc_reorder_buffer
     assign bank_entry[x] = (buffer_used[x] == 2'd1) ? !buffer_head[x] : buffer_head[x];
     assign buffer_used_next[x] = buffer_used[x] + 2'(bank_enqueue[x]) - 2'(bank_drain[x]);
 
+    // The entry clocks open for any beat in the port register that would be
+    // buffered if it were for this bank, which keeps the tag lookup off the
+    // gate enables. A free entry that loads another bank's beat stays invalid.
+    assign entry_load[x] = port_valid && (bank_read[x] || buffer_used[x] != 2'd0)
+                           && !(bank_read[x] && buffer_used[x] == 2'd2);
+
     always_ff @(posedge clk_gated) begin
       if (!rst_n) begin
         buffer_valid[x] <= '0;
@@ -138,14 +146,14 @@ module hwc_reorder_buffer
 
     hwc_clock_gate u_entry_gate_0 (
       .clk       (clk_core),
-      .enable    (bank_enqueue[x] && !bank_entry[x]),
+      .enable    (entry_load[x] && !bank_entry[x]),
       .test_mode (test_mode),
       .gated_clk (entry_clk_0)
     );
 
     hwc_clock_gate u_entry_gate_1 (
       .clk       (clk_core),
-      .enable    (bank_enqueue[x] && bank_entry[x]),
+      .enable    (entry_load[x] && bank_entry[x]),
       .test_mode (test_mode),
       .gated_clk (entry_clk_1)
     );
@@ -183,11 +191,12 @@ module hwc_reorder_buffer
   end
 
   // RREADY
-  // Only a beat that meets the stream's read of its bank adds to a buffer,
-  // and the stream reads banks in rotation, so one bank grows by at most one
-  // beat in any three cycles. A beat taken at the pins is written two cycles
-  // after the decision that lets it in, so keeping every buffer at one entry
-  // or less before admitting more beats keeps them within two.
+  // Only a beat that meets the stream's read of its bank adds to that bank's
+  // buffer, and the stream reads the banks in rotation, so a buffer grows by
+  // at most one beat in any three consecutive cycles. Ready is registered and
+  // a beat taken at the pins is written in the next cycle, so a decision from
+  // the buffers' next state covers three cycles of arrivals. Admitting beats
+  // only while every buffer will hold one entry or none keeps each within two.
   always_comb begin
     rready_next = ready;
     for (int x = 0; x < 4; x++) begin

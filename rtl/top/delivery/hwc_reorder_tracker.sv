@@ -9,6 +9,7 @@ module hwc_reorder_tracker
   input  logic                          test_mode,
 
   // TAG TAKE
+  input  logic                          take_window,
   output logic                          tag_available,
   output logic [TAG_ID_BITS-1:0]        tag_next,
   input  logic                          take_valid,
@@ -25,6 +26,7 @@ module hwc_reorder_tracker
   input  logic                          axi_rready,
   input  logic [TAG_ID_BITS-1:0]        axi_rid,
   input  logic [1:0]                    axi_rresp,
+  output logic                          port_valid,           // a beat in the port register
   output logic                          write_valid,
   output logic [1:0]                    write_bank,
   output logic [7:0]                    write_row,
@@ -40,6 +42,7 @@ module hwc_reorder_tracker
   output logic                          drop_tag_hit,
 
   // RELEASES
+  output logic                          release_possible,     // head tag is a dropped sector's first
   output logic                          release_valid,
   output logic [SLOT_BITS-1:0]          release_slot,
   input  logic                          release_ready,
@@ -82,10 +85,10 @@ module hwc_reorder_tracker
   logic [6:0]                       tail;
   logic [TAG_ID_BITS-1:0]           head_tag;
   logic [TAG_ID_BITS-1:0]           tail_tag;
+  logic [6:0]                       ring_used;
   logic                             ring_nonempty;
 
   // READ DATA PORT REGISTER
-  logic                             port_valid;
   logic [TAG_ID_BITS-1:0]           port_id;
   logic                             port_error;       // SLVERR or DECERR
   logic                             intake_expected;
@@ -117,7 +120,7 @@ module hwc_reorder_tracker
   logic                             beat_error;
 
   // CLOCK GATE
-  assign gate_enable = !rst_n || take_valid || ring_nonempty || (axi_rvalid && axi_rready) || port_valid
+  assign gate_enable = !rst_n || take_window || ring_nonempty || (axi_rvalid && axi_rready) || port_valid
                        || (|drop_in_valid) || drop_valid || beat_valid || credit_return
                        || count_read_unexpected || count_read_error || count_sector_dropped;
 
@@ -131,9 +134,9 @@ module hwc_reorder_tracker
   // RING
   assign head_tag = head[TAG_ID_BITS-1:0];
   assign tail_tag = tail[TAG_ID_BITS-1:0];
-  assign tags_in_use = tail - head;
+  assign ring_used = tail - head;
   assign ring_nonempty = head != tail;
-  assign tag_available = tags_in_use != 7'(TAGS);
+  assign tag_available = ring_used != 7'(TAGS);
   assign tag_next = tail_tag;
 
   // READ DATA PORT REGISTER
@@ -221,6 +224,7 @@ module hwc_reorder_tracker
   assign unit_delivered = sector_end && offset == 6'(UNIT_SECTORS - 1);
 
   // RELEASE OF A DROPPED SECTOR, WITH ITS VOID BEAT
+  assign release_possible = ring_nonempty && tag_dropped[head_tag];
   assign release_valid = emit_void && tag_dropped[head_tag];
   assign release_slot = tag_slot[head_tag];
 
@@ -242,7 +246,9 @@ module hwc_reorder_tracker
       count_read_unexpected <= 1'b0;
       count_read_error <= 1'b0;
       count_sector_dropped <= 1'b0;
+      tags_in_use <= '0;
     end else begin
+      tags_in_use <= ring_used;
 
       // take
       if (take_valid) begin
