@@ -86,9 +86,23 @@ set_max_delay 3333 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # TEST PORTS
-# The chip's test controller gets half the period outside.
-set test_in [get_ports {scan_en test_mode scan_in*}]
+# The chip's test controller gets half the period outside. Chain 31 holds the clk_reg flops,
+# so its ports count on clk_reg.
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 31} {incr chain} {
+  lappend core_chain_in "scan_in\[$chain\]"
+  lappend core_chain_out "scan_out\[$chain\]"
+}
+set test_in [get_ports [concat scan_en test_mode $core_chain_in]]
+set core_chain_out [get_ports $core_chain_out]
+set reg_chain_in [get_ports {scan_in[31]}]
+set reg_chain_out [get_ports {scan_out[31]}]
 set_input_delay {*}$core_outside -max 416 $test_in
 set_input_delay {*}$core_outside -min 0 $test_in
-set_output_delay {*}$core_outside -max 416 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 416 $core_chain_out
+set_output_delay {*}$core_outside -min 0 $core_chain_out
+set_input_delay {*}$reg_outside -max 1666 $reg_chain_in
+set_input_delay {*}$reg_outside -min 0 $reg_chain_in
+set_output_delay {*}$reg_outside -max 1666 $reg_chain_out
+set_output_delay {*}$reg_outside -min 0 $reg_chain_out
