@@ -1,5 +1,3 @@
-# Build of the write coalescer: synthesis, scan, floorplan, power grid and placement per level
-
 NUM_THREADS ?= 4
 export NUM_THREADS
 
@@ -14,7 +12,7 @@ all: place
 RTL_COMMON := rtl/hwc_pkg.sv $(sort $(filter-out rtl/hwc_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(wildcard rtl/lib/*.sv))
 RTL_SLICE := $(RTL_COMMON) $(shell find rtl/slice -name '*.sv' | sort)
 RTL_TOP := $(RTL_SLICE) $(shell find rtl/top -name '*.sv' | sort)
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/scan.tcl
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the names or contents of its inputs change, so a stage reruns
@@ -50,6 +48,10 @@ $$(eval $$(call content_stamp,build/$(1)/stamps/place,build/$(1)/3_pdn.odb flow/
 build/$(1)/4_place.odb: build/$(1)/stamps/place
 	$$(call pnr,flow/$(1)/place.tcl,build/$(1)/logs/4_place.log) > /dev/null
 
+$$(eval $$(call content_stamp,build/$(1)/stamps/clock,build/$(1)/4_place.odb flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB)))
+build/$(1)/5_clock.odb: build/$(1)/stamps/clock
+	$$(call pnr,flow/$(1)/clock.tcl,build/$(1)/logs/5_clock.log) > /dev/null
+
 build/$(1)/4_place.png: build/$(1)/4_place.odb
 	PICTURE_DEF=build/$(1)/4_place.def PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(4))" \
 	  $(PICTURE) flow/lib/picture.tcl > build/$(1)/logs/picture.log 2>&1
@@ -58,8 +60,9 @@ synth-$(1): build/$(1)/synth/$(1).v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/4_place.odb
+clock-$(1): build/$(1)/5_clock.odb
 picture-$(1): build/$(1)/4_place.png
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) picture-$(1)
 endef
 
 # SLICE

@@ -68,6 +68,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# GUIDES
+# The output queue stays beside the east pins and the reorder tracker with the AXI port
+# registers beside the west pins, so that the port paths keep to their budgets.
+flow_guide output_queue u_delivery.u_stream_output.* \
+  [list [expr {$die_width - $east_guide_width}] $band_bottom [expr {$die_width - $core_margin}] [expr {$height - $core_margin}]]
+flow_guide reorder_tracker u_delivery.u_tracker.* \
+  [list $core_margin $band_bottom [expr {$rob_west - $macro_halo}] [expr {$height - $core_margin}]]
+
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -34,6 +34,7 @@ set rob_west 120.0
 set rob_pair_channel 10.8
 set offset_table_x 420.0
 set macro_halo 2.16
+set east_guide_width 110.0
 
 # PINS
 # West and east pins lie between 150 and 225 um from the south edge, clear of the B0 cut.
@@ -57,3 +58,7 @@ set sync_first_stage *stage1*
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+set clock_max_skew 30
+set hold_margin 2

@@ -42,3 +42,8 @@ set sync_first_stage *stage1*
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+# Hold inside the slice read 4 to 6 ps worse in flat timing than alone, so the slice keeps that margin.
+set clock_max_skew 30
+set hold_margin 6

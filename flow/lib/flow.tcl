@@ -13,14 +13,27 @@ proc flow_hook {name} {
   }
 }
 
+# Corners timed in a session: the slow one alone up to placement, the fast one too from the
+# clock tree on. The SRAMs and the slice view are typical or slow only and serve both.
+set flow_corners {SS}
+
 proc flow_read_libraries {{extra_lefs {}} {extra_libs {}}} {
-  global kit_tech_lef kit_cell_lefs kit_macro_lefs kit_dont_use
+  global kit_tech_lef kit_cell_lefs kit_macro_lefs kit_dont_use flow_corners
   read_lef $kit_tech_lef
   foreach lef [concat $kit_cell_lefs $kit_macro_lefs $extra_lefs] {
     read_lef $lef
   }
-  foreach lib [concat [kit_liberty SS] [kit_macro_liberty] $extra_libs] {
-    read_liberty $lib
+  if {[llength $flow_corners] == 1} {
+    foreach lib [concat [kit_liberty $flow_corners] [kit_macro_liberty] $extra_libs] {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$flow_corners
+    foreach corner $flow_corners {
+      foreach lib [concat [kit_liberty $corner] [kit_macro_liberty] $extra_libs] {
+        read_liberty -corner $corner $lib
+      }
+    }
   }
   set_dont_use $kit_dont_use
 }
@@ -31,6 +44,9 @@ proc flow_read_constraints {sdc} {
   # Sign-off holds the scan enable low in functional mode; the flow times it free, so that
   # the paths between chained flops get hold repair alongside the functional ones.
   unset_case_analysis [get_ports scan_en]
+  # The enable only changes between shift and capture, with the clocks stopped, and sign-off
+  # holds it constant in both modes, so the flow does not time its setup at the core clock.
+  set_false_path -setup -from [get_ports scan_en]
   source $kit_dir/setRC.tcl
   flow_hook hook_after_constraints
   flow_hook hook_effort
@@ -174,4 +190,23 @@ proc flow_cell_areas {} {
     }
   }
   return [list $cells $macros]
+}
+
+# Keeps the instances whose names match a pattern inside a box (microns); other cells may share it.
+proc flow_guide {name pattern box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "guide $name: $count instances"
 }

@@ -20,4 +20,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1000 $::env(PICTURE_PNG)
+save_image -width 640 $::env(PICTURE_PNG)
