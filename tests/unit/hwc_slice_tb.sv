@@ -547,6 +547,24 @@ module hwc_slice_tb;
     check_field("drops of three writes", bank, count_drop - drops_before, 2);
   endtask
 
+  // Two overwrites of an LBA in flight, close together: only the first may drop it.
+  task automatic case_repeat_overwrite(input int bank, input int set, input int distance);
+    logic [TAG_BITS-1:0] tag_x = TAG_BITS'(32'h3D000 + distance);
+    int drops_before = count_drop;
+    drive_alloc(bank, set, tag_x, 20);
+    step();
+    drive_internal(bank, INT_FETCH, set, 7);
+    wait_cycles(distance);
+    drive_alloc(bank, set, tag_x, 21);
+    wait_cycles(distance);
+    drive_alloc(bank, set, tag_x, 22);
+    drain();
+    check_field("drops of repeated overwrites", bank, count_drop - drops_before, 1);
+    drive_internal(bank, INT_RELEASE, set, 7);
+    drain();
+    empty_set(bank, set);
+  endtask
+
   // Two fetches in one cycle, one per bank, then both credits in one cycle.
   task automatic case_double_insert(input int set);
     for (int b = 0; b < BANKS; b++) begin
@@ -735,6 +753,10 @@ module hwc_slice_tb;
 
     for (int distance = 1; distance <= 4; distance++) begin
       case_three_writes(distance % BANKS, 30 + distance, distance);
+    end
+
+    for (int distance = 1; distance <= 3; distance++) begin
+      case_repeat_overwrite(distance % BANKS, 35 + distance, distance);
     end
 
     case_double_insert(40);
