@@ -1,0 +1,956 @@
+// Runs of the write coalescer's testbench, one task each.
+
+// HELPERS
+function automatic logic [35:0] fresh_lba(int slice, int bank, int set);
+  next_tag++;
+  return make_lba(slice, bank, set, 26'(next_tag));
+endfunction
+
+// a set index, slice and bank taken from a running number, so that tests get sets of their own
+int next_set;
+
+function automatic logic [35:0] lba_in_set(int set_number);
+  return fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128);
+endfunction
+
+task automatic commit_all(int unit, int count);
+  int status;
+  for (int offset = 0; offset < count; offset++) begin
+    commit(unit, offset, status);
+    expect_status(status, ST_OK, $sformatf("commit of unit %0d offset %0d", unit, offset));
+  end
+endtask
+
+task automatic seal_ok(int unit);
+  int status;
+  seal(unit, status);
+  expect_status(status, ST_OK, $sformatf("seal of unit %0d", unit));
+endtask
+
+task automatic alloc_ok(logic [35:0] lba, int unit, int offset, output int slot);
+  int status;
+  alloc(lba, unit, offset, status, slot);
+  expect_status(status, ST_OK, $sformatf("allocation of %h in unit %0d offset %0d", lba, unit, offset));
+endtask
+
+// retries a FULL allocation until the walk frees a way
+task automatic alloc_retry(logic [35:0] lba, int unit, int offset, output int slot);
+  int status;
+  int tries;
+  tries = 0;
+  do begin
+    alloc(lba, unit, offset, status, slot);
+    tries++;
+    if (status == ST_FULL)
+      wait_cycles(40);
+  end while (status == ST_FULL && tries < 400);
+  expect_status(status, ST_OK, $sformatf("allocation of %h in unit %0d offset %0d after retries", lba, unit, offset));
+endtask
+
+task automatic start_block(logic [63:0] address);
+  reg_expect(REG_ID, ID_VALUE, "ID");
+  set_base(address);
+endtask
+
+task automatic expect_status_register(string what);
+  logic [31:0] value;
+  reg_read(REG_STATUS, value);
+  if (value[0] !== 1 || value[22:16] !== 0 || value[31:23] !== 0 || value[15:13] !== 0 || value[7:1] !== 0
+      || value[12:8] != model.open_units())
+    fail($sformatf("%s: STATUS %h with %0d open units", what, value, model.open_units()));
+endtask
+
+function automatic real nanoseconds(longint cycles);
+  return cycles * period_ns;
+endfunction
+
+// WORKLOAD
+// Sequential LBAs over full units, a link of 0.3 to 0.5 us latency and light
+// back-pressure on every channel. The window runs from the end of the first
+// unit's delivery to the end of the last but one.
+task automatic test_workload();
+  int units_total;
+  longint window_start;
+  longint window_end;
+  realtime window_start_ns;
+  longint beats_start;
+  longint beats_end;
+  real gbps;
+  logic [35:0] first_lba;
+
+  units_total = 6;
+  watchdog_cycles = 120000;
+  read_latency_min = 360;
+  read_latency_max = 600;
+  arready_percent = 90;
+  rvalid_percent = 97;
+  tready_percent = 97;
+  credit_delay_min = 100;
+  credit_delay_max = 900;
+  start_block(64'h0000_0042_8000_0000);
+
+  first_lba = 36'h1_2340_0000;
+  for (int u = 0; u < units_total; u++) begin
+    while (fill_busy >= 4)
+      @(posedge clk_core);
+    fork
+      automatic int unit = u;
+      fill_unit(unit, first_lba + 36'(unit * UNIT_SECTORS), UNIT_SECTORS, 1, 40, 300);
+    join_none
+    @(posedge clk_core);
+  end
+
+  // window
+  while (model.stream_walk < 1)
+    @(posedge clk_core);
+  window_start = cycle;
+  window_start_ns = $realtime;
+  beats_start = model.whole_beats;
+  while (model.stream_walk < units_total - 1)
+    @(posedge clk_core);
+  window_end = cycle;
+  beats_end = model.whole_beats;
+  gbps = (beats_end - beats_start) * 32.0 / nanoseconds(window_end - window_start);
+  $display("FIGURE stream_gbps %0.2f", gbps);
+  $display("FIGURE stream_window_start_ns %0.1f", window_start_ns);
+  $display("FIGURE stream_window_end_ns %0.1f", $realtime);
+
+  wait_drained(60000);
+
+  // sequential LBAs spread evenly over the slices and banks
+  foreach (model.walk[i]) begin
+    int per_bank[8];
+    per_bank = '{default: 0};
+    foreach (model.walk[i].sectors[o])
+      if (model.walk[i].sectors[o] != null)
+        per_bank[model.walk[i].sectors[o].slot >> 10]++;
+    foreach (per_bank[b])
+      if (per_bank[b] != 6)
+        fail($sformatf("unit %0d of sequential LBAs puts %0d sectors in slice %0d bank %0d, expected 6",
+                       model.walk[i].unit, per_bank[b], b / 2, b % 2));
+  end
+  check_counters("after the workload");
+  expect_status_register("after the workload");
+endtask
+
+// DIRECTORY RATE
+// Twelve units take one allocation a cycle in turn, so alternate cycles go to
+// bank 0 and bank 1 of slice 0, and the lookup port takes the other bank.
+bit dirrate_running;
+int dirrate_set[2];
+
+task automatic dirrate_unit(int unit, int bank);
+  int status;
+  int slot;
+  int offset;
+  offset = 0;
+  while (dirrate_running && offset < UNIT_SECTORS) begin
+    alloc(fresh_lba(0, bank, dirrate_set[bank] % 128), unit, offset, status, slot);
+    dirrate_set[bank]++;
+    expect_status(status, ST_OK, $sformatf("allocation of unit %0d offset %0d", unit, offset));
+    offset++;
+  end
+endtask
+
+task automatic test_dirrate();
+  int id;
+  int status;
+  int slot;
+  longint ops_start;
+  longint window_start;
+  real rate;
+  logic [35:0] probe;
+
+  watchdog_cycles = 20000;
+  start_block(64'h0000_0000_4000_0000);
+
+  // a lone request to an idle slice
+  probe = fresh_lba(0, 0, 5);
+  post_alloc(request_word(KIND_ALLOC, 31, 0, probe), id);
+  wait_result(id, status, slot);
+  expect_status(status, ST_OK, "first allocation");
+  if (op_latency[id] != 7)
+    fail($sformatf("allocation result %0d edges after acceptance without contention, expected the sixth edge",
+                   op_latency[id] - 1));
+  post_lookup(probe, id);
+  wait_result(id, status, slot);
+  if (op_latency[id] != 7 || status != 1)
+    fail($sformatf("lookup result %0d edges after acceptance (hit %0d) without contention", op_latency[id] - 1, status));
+
+  dirrate_running = 1;
+  for (int u = 0; u < 12; u++) begin
+    fork
+      automatic int unit = u;
+      dirrate_unit(unit, unit % 2);
+    join_none
+  end
+  fork
+    begin
+      int bank;
+      int count;
+      bank = 1;
+      count = 0;
+      while (dirrate_running) begin
+        if (lookup_queue.size() < 4) begin
+          int lookup_id;
+          post_lookup(fresh_lba(0, bank, random_range(0, 127)), lookup_id);
+          bank = 1 - bank;
+        end
+        @(negedge clk_core);
+      end
+    end
+  join_none
+
+  wait_cycles(40);
+  window_start = cycle;
+  ops_start = alloc_accepts + lookup_accepts;
+  wait_cycles(320);
+  rate = real'(alloc_accepts + lookup_accepts - ops_start) / real'(cycle - window_start);
+  $display("FIGURE dir_ops_per_cycle %0.3f", rate);
+  dirrate_running = 0;
+  wait_cycles(100);
+  while (timeline.size() > 0 || alloc_queue.size() > 0 || lookup_queue.size() > 0)
+    @(posedge clk_core);
+  wait_cycles(20);
+  check_counters("after the directory rate run");
+endtask
+
+// IDLE
+task automatic test_idle();
+  longint activity;
+  watchdog_cycles = 10000;
+  wait_cycles(64);
+  activity = output_activity;
+  $display("FIGURE idle_start_ns %0.1f", $realtime);
+  wait_cycles(4000);
+  $display("FIGURE idle_end_ns %0.1f", $realtime);
+  if (output_activity != activity || fe_alloc_ready !== 1 || fe_lookup_ready !== 1 || seq_credit_ready !== 1)
+    fail("idle block shows activity or is not ready");
+  reg_expect(REG_STATUS, 32'h1, "STATUS at idle");
+endtask
+
+// RACES
+// Overwrite of X against the fetch issue, then against the start of
+// delivery of X's older copy; either outcome is accepted, as the table of
+// requests that meet allows.
+task automatic overwrite_sweep(int delay_first, int delay_last, int delay_step, int overwrite_unit,
+                               inout int overwrite_offset);
+  for (int delay = delay_first; delay <= delay_last; delay += delay_step) begin
+    int unit;
+    int slot;
+    int id;
+    int status;
+    logic [35:0] lba;
+    unit = (delay / delay_step) % 8;
+    wait_unit_free(unit);
+    lba = lba_in_set(next_set++);
+    alloc_ok(lba, unit, 0, slot);
+    commit_all(unit, 1);
+    post_alloc(request_word(KIND_SEAL, unit, 0, 36'(random32())), id);
+    wait_cycles(delay);
+    alloc_ok(lba, overwrite_unit, overwrite_offset, slot);
+    commit(overwrite_unit, overwrite_offset, status);
+    expect_status(status, ST_OK, "commit of the overwrite");
+    overwrite_offset++;
+    wait_result(id, status, slot);
+    expect_status(status, ST_OK, "seal");
+  end
+endtask
+
+task automatic test_races();
+  int overwrite_offset;
+  int slot;
+  int status;
+  int alloc_id;
+  int lookup_id;
+  int alloc_slot;
+  logic [35:0] lba;
+  logic [35:0] other;
+  int set_number;
+  int slots[8];
+  int same_offset;
+
+  watchdog_cycles = 150000;
+  read_latency_min = 20;
+  read_latency_max = 30;
+  start_block(64'h0000_0001_0000_0000);
+
+  // overwrite against fetch issue
+  overwrite_offset = 0;
+  overwrite_sweep(0, 30, 2, 20, overwrite_offset);
+
+  // overwrite against start of delivery
+  read_latency_min = 40;
+  read_latency_max = 40;
+  overwrite_sweep(20, 140, 4, 20, overwrite_offset);
+  seal_ok(20);
+  $display("overwrites of an older copy in its walk: %0d void, %0d whole", model.outcome_void, model.outcome_whole);
+  read_latency_min = 20;
+  read_latency_max = 30;
+
+  // allocation and lookup in one cycle, one bank, other LBAs
+  same_offset = 0;
+  for (int i = 0; i < 6; i++) begin
+    set_number = next_set++;
+    lba = lba_in_set(set_number);
+    other = fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8 + 1 + i) % 128);
+    if (i % 2 == 1) begin
+      alloc_ok(other, 21, same_offset, slot);
+      same_offset++;
+    end
+    @(negedge clk_core);
+    post_alloc(request_word(KIND_ALLOC, 21, same_offset, lba), alloc_id);
+    post_lookup(other, lookup_id);
+    wait_result(alloc_id, status, alloc_slot);
+    expect_status(status, ST_OK, "allocation beside a lookup in its bank");
+    same_offset++;
+    wait_result(lookup_id, status, slot);
+    if (accept_t_of(alloc_id) != accept_t_of(lookup_id))
+      $display("note: same-bank pair %0d accepted in different cycles", i);
+  end
+
+  // allocation and lookup in one cycle, one LBA, then a lookup to another slice
+  for (int i = 0; i < 4; i++) begin
+    int hit_slot;
+    int far_id;
+    lba = lba_in_set(next_set++);
+    @(negedge clk_core);
+    post_alloc(request_word(KIND_ALLOC, 22, i, lba), alloc_id);
+    post_lookup(lba, lookup_id);
+    post_lookup(lba + 36'd1, far_id);
+    wait_result(alloc_id, status, alloc_slot);
+    expect_status(status, ST_OK, "allocation beside a lookup of its LBA");
+    wait_result(lookup_id, status, hit_slot);
+    if (status != 1 || hit_slot != alloc_slot)
+      fail($sformatf("lookup in the allocation's cycle: hit %0d slot %h, expected slot %h", status, hit_slot, alloc_slot));
+    wait_result(far_id, status, slot);
+  end
+  commit_all(21, same_offset);
+  seal_ok(21);
+  commit_all(22, 4);
+  seal_ok(22);
+  wait_drained(40000);
+
+  // credit of slot S against an allocation into S's set
+  credit_manual = 1;
+  set_number = next_set++;
+  for (int w = 0; w < 8; w++)
+    alloc_ok(fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128), 23, w, slots[w]);
+  commit_all(23, 8);
+  seal_ok(23);
+  while (credit_held.size() < 8)
+    @(posedge clk_core);
+  wait_unit_free(23);
+  for (int i = 0; i < 8; i++) begin
+    credit_t entry;
+    int offset_delay;
+    int id;
+    offset_delay = i % 5 - 2;
+    @(negedge clk_core);
+    entry.slot = credit_held.pop_front();
+    if (offset_delay <= 0) begin
+      post_alloc(request_word(KIND_ALLOC, 24, i, fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128)), id);
+      wait_cycles(-offset_delay);
+      entry.due = cycle;
+      credit_pending.push_back(entry);
+    end else begin
+      entry.due = cycle;
+      credit_pending.push_back(entry);
+      wait_cycles(offset_delay);
+      post_alloc(request_word(KIND_ALLOC, 24, i, fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128)), id);
+    end
+    wait_result(id, status, slot);
+    if (status == ST_FULL)
+      alloc_retry(fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128), 24, i, slot);
+    else
+      expect_status(status, ST_OK, "allocation against a credit");
+  end
+  credit_manual = 0;
+  commit_all(24, 8);
+  seal_ok(24);
+  wait_drained(60000);
+  check_counters("after the races");
+endtask
+
+function automatic longint accept_t_of(int id);
+  return accept_t.exists(id) ? accept_t[id] : -1;
+endfunction
+
+// UNITS
+task automatic test_units();
+  int slot;
+  int status;
+  int id;
+  int ids[4];
+  logic [35:0] lba;
+  logic [35:0] zone[8];
+  int set_number;
+  longint ready_low;
+
+  watchdog_cycles = 150000;
+  read_latency_min = 20;
+  read_latency_max = 40;
+  start_block(64'h0000_0003_0000_0000);
+
+  // nine writes of one LBA at queue depth 1: eight fill the set, the ninth is
+  // FULL until the sealed unit's walk frees the stale ways
+  lba = lba_in_set(next_set++);
+  for (int offset = 0; offset < 8; offset++) begin
+    alloc_ok(lba, 0, offset, slot);
+    commit_all_one(0, offset);
+  end
+  alloc(lba, 0, 8, status, slot);
+  expect_status(status, ST_FULL, "ninth write of one LBA");
+  seal_ok(0);
+  alloc_retry(lba, 1, 0, slot);
+  commit_all(1, 1);
+  seal_ok(1);
+  wait_drained(30000);
+
+  // a lookup that hits an uncommitted slot; the host read waits for the commit
+  lba = lba_in_set(next_set++);
+  alloc_ok(lba, 2, 0, id);
+  begin
+    bit hit;
+    lookup(lba, hit, slot);
+    if (!hit || slot != id)
+      fail($sformatf("lookup of an uncommitted allocation: hit %0d slot %h, expected %h", hit, slot, id));
+  end
+  commit_all(2, 1);
+  if (model.memory[id] != model.next_content)
+    fail("host read after the commit does not see the new data");
+
+  // a FULL among pipelined allocations of one unit: the requests behind it
+  // are refused with ORDER, and the unit's sectors end at the right offsets
+  set_number = next_set++;
+  for (int w = 0; w < 8; w++) begin
+    zone[w] = fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128);
+    alloc_ok(zone[w], 3, w, slot);
+  end
+  commit_all(3, 8);
+  alloc_ok(lba_in_set(next_set++), 2, 1, slot);
+  @(negedge clk_core);
+  post_alloc(request_word(KIND_ALLOC, 2, 2, fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128)), ids[0]);
+  post_alloc(request_word(KIND_ALLOC, 2, 3, lba_in_set(next_set++)), ids[1]);
+  post_alloc(request_word(KIND_ALLOC, 2, 2, lba_in_set(next_set++)), ids[2]);
+  post_alloc(request_word(KIND_SEAL, 2, 0, 36'd0), ids[3]);
+  wait_result(ids[0], status, slot);
+  expect_status(status, ST_FULL, "pipelined allocation into a full set");
+  for (int i = 1; i < 4; i++) begin
+    wait_result(ids[i], status, slot);
+    expect_status(status, ST_ORDER, "request behind a pipelined allocation");
+  end
+  alloc_ok(lba_in_set(next_set++), 2, 2, slot);
+  alloc_ok(lba_in_set(next_set++), 2, 3, slot);
+  for (int offset = 1; offset < 4; offset++)
+    commit_all_one(2, offset);
+  seal_ok(2);
+  seal_ok(3);
+  wait_drained(30000);
+
+  // back-to-back allocations into one offset-table row, sixteen units side
+  // by side, then a burst of seals that writes sixteen partial rows at once
+  ready_low = 0;
+  for (int offset = 0; offset < 5; offset++) begin
+    int round[16];
+    for (int u = 0; u < 16; u++)
+      if (offset < 2 || u < 8)
+        post_alloc(request_word(KIND_ALLOC, u, offset, lba_in_set(next_set++)), round[u]);
+    for (int u = 0; u < 16; u++)
+      if (offset < 2 || u < 8) begin
+        wait_result(round[u], status, slot);
+        expect_status(status, ST_OK, $sformatf("back-to-back allocation of unit %0d offset %0d", u, offset));
+      end
+  end
+  for (int u = 0; u < 16; u++)
+    for (int offset = 0; offset < (u < 8 ? 5 : 2); offset++) begin
+      model.write_sector(u, offset);
+      post_alloc(request_word(KIND_COMMIT, u, offset, 36'd0), id);
+    end
+  begin
+    int seals[16];
+    longint low_start;
+    low_start = cycle;
+    for (int u = 0; u < 16; u++)
+      post_alloc(request_word(KIND_SEAL, u, 0, 36'd0), seals[u]);
+    while (alloc_queue.size() > 0) begin
+      @(posedge clk_core);
+      if (fe_alloc_valid && !fe_alloc_ready)
+        ready_low++;
+    end
+    for (int u = 0; u < 16; u++) begin
+      wait_result(seals[u], status, slot);
+      expect_status(status, ST_OK, $sformatf("seal of unit %0d in a burst", u));
+    end
+  end
+  $display("fe_alloc_ready low for %0d cycles in the burst of commits and seals", ready_low);
+  wait_drained(60000);
+
+  // sixteen units open while others are fetched, and BUSY
+  set_fetch(0);
+  for (int u = 0; u < 5; u++) begin
+    alloc_ok(lba_in_set(next_set++), u, 0, slot);
+    commit_all(u, 1);
+    seal_ok(u);
+  end
+  for (int u = 5; u < 21; u++)
+    alloc_ok(lba_in_set(next_set++), u, 0, slot);
+  alloc(lba_in_set(next_set++), 21, 0, status, slot);
+  expect_status(status, ST_BUSY, "seventeenth open unit");
+  seal_ok(20);
+  alloc(lba_in_set(next_set++), 21, 0, status, slot);
+  expect_status(status, ST_BUSY, "twenty-second unit number in use");
+  alloc(lba_in_set(next_set++), 0, 1, status, slot);
+  expect_status(status, ST_BUSY, "allocation into a complete unit");
+  alloc(lba_in_set(next_set++), 20, 1, status, slot);
+  expect_status(status, ST_BUSY, "allocation into a sealed unit");
+  reg_expect(REG_STATUS, {19'd0, 5'd15, 8'd1}, "STATUS with fifteen open units and fetch disabled");
+  set_fetch(1);
+  wait_unit_free(0);
+  alloc_ok(lba_in_set(next_set++), 21, 0, slot);
+  for (int u = 5; u < 20; u++)
+    alloc_ok(lba_in_set(next_set++), u, 1, slot);
+  for (int u = 5; u < 22; u++)
+    commit_all(u, u < 20 ? 2 : 1);
+  for (int u = 5; u < 22; u++)
+    if (u != 20)
+      seal_ok(u);
+  wait_drained(80000);
+  check_counters("after the unit cases");
+  expect_status_register("after the unit cases");
+endtask
+
+task automatic commit_all_one(int unit, int offset);
+  int status;
+  commit(unit, offset, status);
+  expect_status(status, ST_OK, $sformatf("commit of unit %0d offset %0d", unit, offset));
+endtask
+
+// DELIVERY
+task automatic test_delivery();
+  int slot;
+  int status;
+  logic [35:0] lba;
+  logic [35:0] shared_lba;
+  logic [35:0] error_lbas[2];
+  int error_slots[2];
+
+  watchdog_cycles = 150000;
+  read_latency_min = 20;
+  read_latency_max = 80;
+  start_block(64'h0000_0007_FFE0_0000);
+
+  // commits held back: no read of a slot comes before its commit
+  fork
+    fill_unit(0, lba_in_set(next_set++), 10, 5, 200, 1500);
+  join_none
+  wait_cycles(20);
+  while (fill_busy > 0)
+    @(posedge clk_core);
+  wait_drained(30000);
+
+  // nine and more tags' first beats interleaved beat by beat while the stream reads
+  interleave = 1;
+  hold_reads = 1;
+  rvalid_percent = 100;
+  fork
+    fill_unit(1, lba_in_set(next_set++), 3, 9, 0, 10);
+  join_none
+  while (reads.size() < 12)
+    @(posedge clk_core);
+  wait_cycles(10);
+  hold_reads = 0;
+  wait_drained(30000);
+  $display("rvalid high with rready low for %0d cycles", rready_low);
+  interleave = 0;
+  rvalid_percent = 90;
+
+  // three writes of one LBA while older copies are in flight; no other sector is dropped
+  read_latency_min = 150;
+  read_latency_max = 250;
+  shared_lba = lba_in_set(next_set++);
+  for (int round = 0; round < 3; round++) begin
+    int unit;
+    unit = 2 + round;
+    alloc_ok(lba_in_set(next_set++), unit, 0, slot);
+    alloc_ok(shared_lba, unit, 1, slot);
+    alloc_ok(lba_in_set(next_set++), unit, 2, slot);
+    commit_all(unit, 3);
+    seal_ok(unit);
+    while (!(model.walk.size() > 0 && model.read_walk >= model.walk.size() - 1 && reads.size() > 0))
+      @(posedge clk_core);
+    wait_cycles(round * 30);
+  end
+  wait_drained(40000);
+
+  // errors: one inside a sector and one on its last read; the credit is
+  // withheld until the LBA is staged again, and the new data is kept
+  read_latency_min = 20;
+  read_latency_max = 60;
+  for (int i = 0; i < 2; i++) begin
+    error_lbas[i] = lba_in_set(next_set++);
+    alloc_ok(error_lbas[i], 5, i, error_slots[i]);
+    error_plan[error_slots[i]] = i == 0 ? 53 : 120;
+  end
+  alloc_ok(lba_in_set(next_set++), 5, 2, slot);
+  commit_all(5, 3);
+  seal_ok(5);
+  stray_beats = 3;
+  wait_drained(30000);
+  if (model.withheld_slot.size() != 2)
+    fail($sformatf("%0d sectors delivered with the error bit, expected 2", model.withheld_slot.size()));
+  for (int i = 0; i < 2; i++)
+    alloc_ok(error_lbas[i], 6, i, slot);
+  commit_all(6, 2);
+  seal_ok(6);
+  wait_drained(30000);
+  for (int i = 0; i < 2; i++)
+    if (model.way_in_flight[error_slots[i]])
+      fail($sformatf("withheld credit of slot %h not returned after its LBA was staged again", error_slots[i]));
+  check_counters("after the delivery cases");
+endtask
+
+// RESETS
+task automatic test_resets();
+  int slot;
+  int status;
+  int alloc_id;
+  int lookup_id;
+  logic [35:0] lba;
+  logic [31:0] value;
+  int full_set;
+
+  watchdog_cycles = 150000;
+  read_latency_min = 200;
+  read_latency_max = 400;
+  credit_delay_min = 400;
+  credit_delay_max = 800;
+  start_block(64'h0000_0005_0000_0000);
+
+  // core reset with reads and credits outstanding
+  fork
+    fill_unit(0, lba_in_set(next_set++), 12, 3, 10, 50);
+    fill_unit(1, lba_in_set(next_set++), 12, 3, 10, 50);
+  join_none
+  while (!(credit_pending.size() > 0 && reads.size() >= 8))
+    @(posedge clk_core);
+  fork
+    begin
+      wait_cycles(4);
+      reg_expect(REG_ID, ID_VALUE, "ID read across a core reset");
+    end
+  join_none
+  @(negedge clk_core);
+  rst_core_n = 0;
+  core_in_reset = 1;
+  core_reset_t = cycle;
+  reset_epoch++;
+  cancel_environment();
+  repeat (30) @(negedge clk_core);
+  rst_core_n = 1;
+  core_release_t = cycle;
+
+  // requests wait at both ports for the first ready cycle
+  lba = lba_in_set(next_set++);
+  post_alloc(request_word(KIND_ALLOC, 7, 0, lba), alloc_id);
+  post_lookup(lba, lookup_id);
+  while (core_in_reset)
+    @(posedge clk_core);
+  if (ready_t - core_release_t < 128)
+    fail($sformatf("fe_alloc_ready high %0d cycles after the core reset", ready_t - core_release_t));
+  wait_result(alloc_id, status, slot);
+  expect_status(status, ST_OK, "allocation in the first ready cycle");
+  if (accept_t_of(alloc_id) != ready_t)
+    fail("allocation waiting at the port not taken in the first ready cycle");
+  begin
+    int hit_slot;
+    wait_result(lookup_id, status, hit_slot);
+    if (status != 1 || hit_slot != slot)
+      fail("lookup in the first ready cycle does not see the allocation beside it");
+  end
+  wait_cycles(200);
+  reg_expect(REG_CONTROL, 32'h1, "CONTROL after a core reset");
+  reg_expect(REG_BASE_LO, 32'h0, "HMB_BASE_LO after a core reset");
+  reg_expect(REG_BASE_HI, 32'h0, "HMB_BASE_HI after a core reset");
+  check_counters("after a core reset");
+
+  // the block works after the reset
+  credit_delay_min = 20;
+  credit_delay_max = 200;
+  read_latency_min = 20;
+  read_latency_max = 60;
+  set_base(64'h0000_0006_0000_0000);
+  commit_all(7, 1);
+  fork
+    fill_unit(8, lba_in_set(next_set++), 6, 7, 10, 50);
+  join_none
+  seal_ok(7);
+  wait_drained(40000);
+
+  // make FULL_RESULTS nonzero
+  full_set = next_set++;
+  begin
+    int set_number;
+    set_number = full_set;
+    for (int w = 0; w < 9; w++) begin
+      alloc(fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128), 9, w, status, slot);
+      expect_status(status, w < 8 ? ST_OK : ST_FULL, "filling a set");
+    end
+  end
+
+  // register reset alone, in mid-traffic: a clearing write raised k cycles before it
+  fork
+    fill_unit(10, lba_in_set(next_set++), 8, 5, 10, 100);
+  join_none
+  for (int k = 1; k <= 6; k++) begin
+    reg_expect(REG_FULL_RESULTS, model.count_full, "FULL_RESULTS before a register reset");
+    @(negedge clk_reg);
+    reg_write = 1;
+    reg_addr = REG_FULL_RESULTS;
+    reg_wdata = random32();
+    reg_req = 1;
+    repeat (k) @(negedge clk_reg);
+    reg_req = 0;
+    rst_reg_n = 0;
+    repeat (3) @(negedge clk_reg);
+    rst_reg_n = 1;
+
+    // first clk_reg cycle after the release
+    reg_write = 0;
+    reg_addr = REG_FULL_RESULTS;
+    reg_req = 1;
+    begin
+      int waited;
+      waited = 0;
+      do begin
+        @(posedge clk_reg);
+        waited++;
+      end while (reg_ack !== 1 && waited < 2000);
+      value = reg_rdata;
+      @(negedge clk_reg);
+      reg_req = 0;
+      while (reg_ack !== 0)
+        @(posedge clk_reg);
+    end
+    if (value == 0)
+      model.count_full = 0;
+    else if (value != model.count_full || k >= 3)
+      fail($sformatf("FULL_RESULTS reads %0d after a register reset %0d cycles into a clearing write, expected 0%s",
+                     value, k, k >= 3 ? "" : $sformatf(" or %0d", model.count_full)));
+    if (model.count_full == 0) begin
+      alloc(fresh_lba(full_set % 4, (full_set / 4) % 2, (full_set / 8) % 128), 9, 8, status, slot);
+      expect_status(status, ST_FULL, "allocation into the full set");
+    end
+  end
+  commit_all(9, 8);
+  seal_ok(9);
+  wait_drained(40000);
+  check_counters("after the register resets");
+endtask
+
+// REGISTERS
+task automatic test_registers();
+  logic [31:0] value;
+  logic [15:0] unmapped[8];
+  int slot;
+  int status;
+  int id;
+  int set_number;
+  logic [35:0] lba;
+  int bogus;
+
+  watchdog_cycles = 80000;
+  read_latency_min = 20;
+  read_latency_max = 40;
+  unmapped = '{16'h0014, 16'h0018, 16'h001C, 16'h0040, 16'h0044, 16'h0100, 16'h8000, 16'hFFFC};
+
+  // reset values
+  reg_expect(REG_ID, ID_VALUE, "ID");
+  reg_expect(REG_CONTROL, 32'h1, "CONTROL");
+  reg_expect(REG_BASE_LO, 32'h0, "HMB_BASE_LO");
+  reg_expect(REG_BASE_HI, 32'h0, "HMB_BASE_HI");
+  reg_expect(REG_STATUS, 32'h1, "STATUS");
+  check_counters("at reset");
+
+  // read and write
+  reg_write_value(REG_ID, 32'hFFFF_FFFF);
+  reg_expect(REG_ID, ID_VALUE, "ID after a write");
+  reg_write_value(REG_STATUS, 32'hFFFF_FFFF);
+  reg_expect(REG_STATUS, 32'h1, "STATUS after a write");
+  reg_write_value(REG_CONTROL, 32'hFFFF_FFFE);
+  reg_expect(REG_CONTROL, 32'h0, "CONTROL written 0");
+  reg_write_value(REG_CONTROL, 32'hFFFF_FFFF);
+  reg_expect(REG_CONTROL, 32'h1, "CONTROL written 1");
+  reg_write_value(REG_BASE_LO, 32'hFFFF_FFFF);
+  reg_expect(REG_BASE_LO, 32'hFFFF_F000, "HMB_BASE_LO all ones");
+  reg_write_value(REG_BASE_HI, 32'hA5A5_5A5A);
+  reg_expect(REG_BASE_HI, 32'hA5A5_5A5A, "HMB_BASE_HI");
+  foreach (unmapped[i]) begin
+    reg_write_value(unmapped[i], 32'hFFFF_FFFF);
+    reg_expect(unmapped[i], 32'h0, $sformatf("unmapped %h", unmapped[i]));
+  end
+  reg_expect(REG_BASE_LO, 32'hFFFF_F000, "HMB_BASE_LO after unmapped writes");
+  reg_expect(REG_BASE_HI, 32'hA5A5_5A5A, "HMB_BASE_HI after unmapped writes");
+  reg_expect(REG_CONTROL, 32'h1, "CONTROL after unmapped writes");
+  set_base(64'h0000_0009_1230_0000);
+
+  // FULL, BUSY and ORDER results
+  set_number = next_set++;
+  for (int w = 0; w < 9; w++) begin
+    alloc(fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128), 1, w, status, slot);
+    expect_status(status, w < 8 ? ST_OK : ST_FULL, "filling a set");
+  end
+  commit_all(1, 8);
+  post_alloc(request_word(KIND_COMMIT, 1, 0, 36'd0), id);
+  wait_result(id, status, slot);
+  expect_status(status, ST_ORDER, "commit beyond the allocations");
+  post_alloc(request_word(KIND_REFUSE, 1, 8, 36'd0), id);
+  wait_result(id, status, slot);
+  expect_status(status, ST_ORDER, "request of kind 3");
+  alloc(lba_in_set(next_set++), 1, 9, status, slot);
+  expect_status(status, ST_ORDER, "allocation at a skipped offset");
+  post_alloc(request_word(KIND_COMMIT, 4, 0, 36'd0), id);
+  wait_result(id, status, slot);
+  expect_status(status, ST_ORDER, "commit to a free unit number");
+  post_alloc(request_word(KIND_SEAL, 4, 0, 36'd0), id);
+  wait_result(id, status, slot);
+  expect_status(status, ST_ORDER, "seal of a free unit number");
+  reg_expect(REG_STATUS, {19'd0, 5'd1, 8'd1}, "STATUS with one open unit");
+
+  // a read error, then the unit sealed and delivered
+  error_plan[model.units[1].sectors[2].slot] = 7;
+  seal_ok(1);
+  alloc(lba_in_set(next_set++), 1, 8, status, slot);
+  expect_status(status, ST_BUSY, "allocation into a sealed unit");
+  seal(1, status);
+  expect_status(status, ST_ORDER, "second seal");
+  wait_drained(30000);
+
+  // a drop: the older copy is in flight and its data held back
+  hold_reads = 1;
+  lba = lba_in_set(next_set++);
+  alloc_ok(lba, 2, 0, slot);
+  commit_all(2, 1);
+  seal_ok(2);
+  while (reads.size() == 0)
+    @(posedge clk_core);
+  reg_read(REG_STATUS, value);
+  if (value[22:16] == 0)
+    fail($sformatf("STATUS %h shows no tag in use during a fetch", value));
+  alloc_ok(lba, 3, 0, slot);
+  commit_all(3, 1);
+  wait_cycles(DROP_WINDOW * 2);
+  hold_reads = 0;
+  seal_ok(3);
+
+  // stray read beats and credits for slots not in flight
+  stray_beats = 2;
+  wait_drained(30000);
+  bogus = set_of(fresh_lba(0, 1, 77)) * WAYS;
+  for (int i = 0; i < 2; i++) begin
+    credit_t entry;
+    entry.slot = bogus;
+    entry.due = cycle;
+    credit_pending.push_back(entry);
+  end
+  wait_drained(1000);
+  if (model.count_dropped_min != 1)
+    fail($sformatf("%0d certain drops, expected 1", model.count_dropped_min));
+  check_counters("after counted events");
+
+  // counters hold through reads and clear on any write
+  check_counters("read again");
+  reg_write_value(REG_CREDIT_UNEXPECTED, 32'h0);
+  reg_write_value(REG_READ_UNEXPECTED, 32'h1);
+  reg_write_value(REG_READ_ERRORS, 32'hFFFF_FFFF);
+  reg_write_value(REG_FULL_RESULTS, random32());
+  reg_write_value(REG_BUSY_RESULTS, random32());
+  reg_write_value(REG_ORDER_RESULTS, random32());
+  reg_write_value(REG_DROPPED_SECTORS, random32());
+  reg_write_value(REG_SECTORS_SENT, random32());
+  model.clear_counters();
+  check_counters("after clearing");
+  expect_status_register("at the end");
+endtask
+
+// MIXED
+// Random traffic over a small pool of LBAs, so that overwrites, drops, FULL
+// results and credits meet allocations all the time.
+logic [35:0] mixed_pool[24];
+
+task automatic mixed_unit(int unit);
+  int status;
+  int slot;
+  int count;
+  int offset;
+  bit hit;
+  count = random_range(4, 10);
+  offset = 0;
+  fill_busy++;
+  while (offset < count) begin
+    alloc(mixed_pool[random_range(0, 23)], unit, offset, status, slot);
+    if (status == ST_OK) begin
+      offset++;
+      if (random_range(0, 3) == 0)
+        lookup(mixed_pool[random_range(0, 23)], hit, slot);
+      commit_all_one(unit, offset - 1);
+    end else if (status == ST_FULL) begin
+      if (offset > 0)
+        break;
+      wait_cycles(50);
+    end else begin
+      fail($sformatf("mixed traffic: status %0d for unit %0d", status, unit));
+      break;
+    end
+  end
+  seal_ok(unit);
+  fill_busy--;
+endtask
+
+task automatic test_mixed();
+  watchdog_cycles = 150000;
+  read_latency_min = 10;
+  read_latency_max = 200;
+  arready_percent = 70;
+  rvalid_percent = 80;
+  tready_percent = 70;
+  credit_delay_min = 0;
+  credit_delay_max = 300;
+  interleave = 1;
+  start_block(64'h0000_000A_0000_0000);
+  for (int i = 0; i < 24; i++)
+    mixed_pool[i] = fresh_lba(i % 4, (i / 4) % 2, 3);
+
+  for (int round = 0; round < 12; round++) begin
+    wait_unit_free(round % 6);
+    fork
+      automatic int unit = round % 6;
+      mixed_unit(unit);
+    join_none
+    wait_cycles(random_range(50, 400));
+  end
+  wait_cycles(100);
+  while (fill_busy > 0)
+    @(posedge clk_core);
+  wait_drained(60000);
+  $display("overwrites of an older copy in its walk: %0d void, %0d whole", model.outcome_void, model.outcome_whole);
+  check_counters("after mixed traffic");
+endtask
+
+task automatic run_test();
+  next_set = 0;
+  dirrate_running = 0;
+  dirrate_set = '{0, 0};
+  case (test_name)
+    "workload":  test_workload();
+    "dirrate":   test_dirrate();
+    "idle":      test_idle();
+    "races":     test_races();
+    "units":     test_units();
+    "delivery":  test_delivery();
+    "resets":    test_resets();
+    "registers": test_registers();
+    "mixed":     test_mixed();
+    default:     fail($sformatf("unknown test %s", test_name));
+  endcase
+endtask
