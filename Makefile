@@ -69,7 +69,7 @@ endef
 $(eval $(call level_rules,hwc_slice,$(RTL_SLICE),,))
 
 # The top places the slice by the abstract and timing view of its placed stage.
-SLICE_VIEWS := build/hwc_slice/views/hwc_slice.lef build/hwc_slice/views/hwc_slice.lib
+SLICE_VIEWS := build/hwc_slice/views/hwc_slice.lef build/hwc_slice/views/hwc_slice_slow.lib
 $(eval $(call content_stamp,build/hwc_slice/stamps/views,build/hwc_slice/4_place.odb flow/hwc_slice/setup.tcl flow/hwc_slice/views.tcl $(FLOW_LIB)))
 $(SLICE_VIEWS) &: build/hwc_slice/stamps/views
 	$(call pnr,flow/hwc_slice/views.tcl,build/hwc_slice/logs/views.log) > /dev/null

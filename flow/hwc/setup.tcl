@@ -15,7 +15,7 @@ set sdc_func constraints/$level.func.sdc
 # The placed slice's abstract and timing view
 set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/hwc_slice/views"}]
 set extra_lefs [list $slice_views/hwc_slice.lef]
-set extra_libs [list $slice_views/hwc_slice.lib]
+set extra_libs [list $slice_views/hwc_slice_slow.lib]
 
 # OUTLINE
 # From south to north: the strip of front-end logic, the slice row, the band. The B0 outline

@@ -25,7 +25,7 @@ close $target
 read_sdc $views_sdc
 source $kit_dir/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_ss $views_dir/$level.lib
+write_timing_model -library_name ${level}_slow $views_dir/${level}_slow.lib
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
