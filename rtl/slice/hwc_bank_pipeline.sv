@@ -28,11 +28,8 @@ module hwc_bank_pipeline
   output logic                      busy,            // an operation is in the pipeline
 
   // TRACKER SEARCH AND UPDATE
-  output logic                      compare_valid,
-  output logic                      compare_lba,
-  output logic [SET_BITS-1:0]       compare_set,
-  output logic [TAG_BITS-1:0]       compare_tag,
-  output logic [WAY_BITS-1:0]       compare_way,
+  output logic                      search_valid,
+  output op_t                       search_key,
   output logic                      bypass_valid,
   output logic                      bypass_lba,
   output logic                      insert,
@@ -179,6 +176,9 @@ module hwc_bank_pipeline
     op1.unit_offset = fe_context1;
   end
 
+  assign search_valid = valid1 & (is_alloc(op1) | is_free_op(op1));
+  assign search_key = op1;
+
   // VALID CHAIN
   always_ff @(posedge clk) begin
     valid2 <= rst_n & valid1;
@@ -189,7 +189,7 @@ module hwc_bank_pipeline
 
   assign busy = valid1 | valid2 | valid3 | valid4 | valid5;
 
-  // SECOND EDGE: SRAM READ ADDRESS AND SEARCH KEY
+  // SECOND EDGE: SRAM READ ADDRESS
   hwc_clock_gate u_gate_stage2 (
     .clk       (clk),
     .enable    (valid1),
@@ -202,11 +202,6 @@ module hwc_bank_pipeline
     insert_equal2 <= key_equal(op1, op3, target_tag);
   end
 
-  assign compare_valid = valid2 & (is_alloc(op2) | is_free_op(op2));
-  assign compare_lba = op2.front;
-  assign compare_set = op2.set;
-  assign compare_tag = op2.tag;
-  assign compare_way = op2.way;
 
   // THIRD EDGE: WAY REGISTER
   // The SRAM row is up to three updates old. The forwarding register covers an operation two

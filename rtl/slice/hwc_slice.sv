@@ -52,11 +52,8 @@ module hwc_slice
   logic [SET_BITS-1:0]             clear_row;
   logic [BANKS-1:0]                busy;
 
-  logic [BANKS-1:0]                compare_valid;
-  logic [BANKS-1:0]                compare_lba;
-  logic [BANKS-1:0][SET_BITS-1:0]  compare_set;
-  logic [BANKS-1:0][TAG_BITS-1:0]  compare_tag;
-  logic [BANKS-1:0][WAY_BITS-1:0]  compare_way;
+  logic [BANKS-1:0]                search_valid;
+  op_t  [BANKS-1:0]                search_key;
   logic [BANKS-1:0]                bypass_valid;
   logic [BANKS-1:0]                bypass_lba;
   logic [BANKS-1:0]                insert;
@@ -114,11 +111,8 @@ module hwc_slice
       .clearing           (clearing),
       .clear_row          (clear_row),
       .busy               (busy[b]),
-      .compare_valid      (compare_valid[b]),
-      .compare_lba        (compare_lba[b]),
-      .compare_set        (compare_set[b]),
-      .compare_tag        (compare_tag[b]),
-      .compare_way        (compare_way[b]),
+      .search_valid       (search_valid[b]),
+      .search_key         (search_key[b]),
       .bypass_valid       (bypass_valid[b]),
       .bypass_lba         (bypass_lba[b]),
       .insert             (insert[b]),
@@ -157,11 +151,8 @@ module hwc_slice
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
-    .compare_valid      (compare_valid),
-    .compare_lba        (compare_lba),
-    .compare_set        (compare_set),
-    .compare_tag        (compare_tag),
-    .compare_way        (compare_way),
+    .search_valid       (search_valid),
+    .search_key         (search_key),
     .bypass_valid       (bypass_valid),
     .bypass_lba         (bypass_lba),
     .insert             (insert),

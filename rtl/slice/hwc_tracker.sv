@@ -7,12 +7,9 @@ module hwc_tracker
   input  logic                             rst_n,
   input  logic                             test_mode,
 
-  // SEARCH ENTERING THE COMPARE, SECOND EDGE
-  input  logic [BANKS-1:0]                 compare_valid,
-  input  logic [BANKS-1:0]                 compare_lba,
-  input  logic [BANKS-1:0][SET_BITS-1:0]   compare_set,
-  input  logic [BANKS-1:0][TAG_BITS-1:0]   compare_tag,
-  input  logic [BANKS-1:0][WAY_BITS-1:0]   compare_way,
+  // SEARCH FROM THE INPUT REGISTERS, FIRST EDGE
+  input  logic [BANKS-1:0]                 search_valid,
+  input  op_t  [BANKS-1:0]                 search_key,
 
   // SEARCH ENTERING THE BYPASS, THIRD EDGE
   input  logic [BANKS-1:0]                 bypass_valid,
@@ -32,6 +29,11 @@ module hwc_tracker
   output logic [BANKS-1:0]                 dropping       // allocation in the update stage marks an entry
 );
 
+  logic [BANKS-1:0]                           key_valid;
+  logic [BANKS-1:0]                           key_lba;
+  logic [BANKS-1:0][SET_BITS-1:0]             key_set;
+  logic [BANKS-1:0][TAG_BITS-1:0]             key_tag;
+  logic [BANKS-1:0][WAY_BITS-1:0]             key_way;
   logic [TRACKER_ENTRIES-1:0]                 next_valid;
   logic [TRACKER_ENTRIES-1:0][BANKS-1:0]      match;
   logic [TRACKER_ENTRIES-1:0][BANKS-1:0]      slot_found;
@@ -44,6 +46,7 @@ module hwc_tracker
   logic [BANKS-1:0]                           kill_bypass;
   logic                                       update_enable;
   logic                                       clk_update;
+  logic [BANKS-1:0]                           clk_key;
   logic [BANKS-1:0]                           clk_match3;
   logic [BANKS-1:0]                           clk_match4;
 
@@ -57,10 +60,42 @@ module hwc_tracker
     .gated_clk (clk_update)
   );
 
+  // SEARCH KEYS, SECOND EDGE
+  // Each port keeps its own key beside the entries, loaded only by searches.
+  always_ff @(posedge clk) begin
+    key_valid <= {BANKS{rst_n}} & search_valid;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_key
+    logic                key_lba_port;
+    logic [SET_BITS-1:0] key_set_port;
+    logic [TAG_BITS-1:0] key_tag_port;
+    logic [WAY_BITS-1:0] key_way_port;
+
+    hwc_clock_gate u_gate_key (
+      .clk       (clk),
+      .enable    (search_valid[b]),
+      .test_mode (test_mode),
+      .gated_clk (clk_key[b])
+    );
+
+    always_ff @(posedge clk_key[b]) begin
+      key_lba_port <= search_key[b].front;
+      key_set_port <= search_key[b].set;
+      key_tag_port <= search_key[b].tag;
+      key_way_port <= search_key[b].way;
+    end
+
+    assign key_lba[b] = key_lba_port;
+    assign key_set[b] = key_set_port;
+    assign key_tag[b] = key_tag_port;
+    assign key_way[b] = key_way_port;
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_gate
     hwc_clock_gate u_gate_match3 (
       .clk       (clk),
-      .enable    (compare_valid[b]),
+      .enable    (key_valid[b]),
       .test_mode (test_mode),
       .gated_clk (clk_match3[b])
     );
@@ -76,7 +111,7 @@ module hwc_tracker
   // PENDING UPDATE AGAINST EACH SEARCH
   // Only updates of the searching bank can change its matches, because the key holds the bank.
   // A drop leaves slot searches alone.
-  assign kill_compare = release_slot | (drop & compare_lba);
+  assign kill_compare = release_slot | (drop & key_lba);
   assign kill_bypass = release_slot | (drop & bypass_lba);
 
   // ENTRY PICKS
@@ -117,10 +152,10 @@ module hwc_tracker
       .clk_match4         (clk_match4),
       .rst_n              (rst_n),
       .test_mode          (test_mode),
-      .key_lba            (compare_lba),
-      .key_set            (compare_set),
-      .key_tag            (compare_tag),
-      .key_way            (compare_way),
+      .key_lba            (key_lba),
+      .key_set            (key_set),
+      .key_tag            (key_tag),
+      .key_way            (key_way),
       .pick_here          (pick_here[e]),
       .kill_compare       (kill_compare),
       .insert_hit_compare (insert_hit_compare),
