@@ -23,7 +23,7 @@ package hwc_pkg;
   localparam int BEAT_BITS     = 256;
   localparam int TUSER_BITS    = 26;
   localparam int CLEAR_CYCLES  = 128;                // one directory row a cycle
-  localparam int TRACKER_ENTRIES = 128;              // sizing parameter, 48 to 144
+  localparam int TRACKER_ENTRIES = 144;              // sizing parameter, 48 to 144; set from the trial synthesis
 
   // slice chains and top chains of the scan ports
   localparam int SLICE_SCAN_CHAINS = 6;
