@@ -296,12 +296,23 @@ module hwc_slice_tb;
 
   // DRIVERS
   // An operation is driven for one cycle and taken at the next rising edge.
+  int driven_cycle [BANKS];
+
+  task automatic claim_bank(input int bank);
+    if (driven_cycle[bank] == cycle) begin
+      $display("ERROR testbench drives bank %0d twice in cycle %0d", bank, cycle);
+      errors++;
+    end
+    driven_cycle[bank] = cycle;
+  endtask
+
   task automatic idle_inputs();
     fe_op_valid = '0;
     int_op_valid = '0;
   endtask
 
   task automatic drive_alloc(input int bank, input int set, input logic [TAG_BITS-1:0] tag, input int context_word);
+    claim_bank(bank);
     fe_op_valid[bank] = 1'b1;
     fe_op_lookup[bank] = 1'b0;
     fe_op_set[bank*SET_BITS +: SET_BITS] = SET_BITS'(set);
@@ -311,6 +322,7 @@ module hwc_slice_tb;
   endtask
 
   task automatic drive_lookup(input int bank, input int set, input logic [TAG_BITS-1:0] tag);
+    claim_bank(bank);
     fe_op_valid[bank] = 1'b1;
     fe_op_lookup[bank] = 1'b1;
     fe_op_set[bank*SET_BITS +: SET_BITS] = SET_BITS'(set);
@@ -320,6 +332,7 @@ module hwc_slice_tb;
   endtask
 
   task automatic drive_internal(input int bank, input logic [1:0] kind, input int set, input int way);
+    claim_bank(bank);
     int_op_valid[bank] = 1'b1;
     int_op_kind[bank*2 +: 2] = kind;
     int_op_set[bank*SET_BITS +: SET_BITS] = SET_BITS'(set);
@@ -722,6 +735,8 @@ module hwc_slice_tb;
     checks = 0;
     cycle = 0;
     random_state = 32'h1F2E3D4C;
+    driven_cycle[0] = -1;
+    driven_cycle[1] = -1;
     fe_op_lookup = '0;
     fe_op_set = '0;
     fe_op_tag = '0;
@@ -743,7 +758,7 @@ module hwc_slice_tb;
 
     for (int b = 0; b < BANKS; b++) begin
       case_fill_set(b, 5, 2);
-      case_fill_set(b, 6, 0);
+      case_fill_set(b, 6, 1);
     end
 
     for (int distance = 1; distance <= 4; distance++) begin
