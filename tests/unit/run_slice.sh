@@ -1,5 +1,4 @@
 #!/bin/sh
-# Builds and runs the slice unit testbench in Verilator.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out="$root/build/unit/slice"
