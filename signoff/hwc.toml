@@ -16,6 +16,35 @@ sdc = ["constraints/hwc.func.sdc"]
 name = "shift"
 sdc = ["constraints/hwc.shift.sdc"]
 
+# PORTS
+# Scan ports in functional mode get half a period; the clk_reg chain's pair is on clk_reg.
+[[timing.port]]
+name = "scan_in[31]"
+modes = ["func"]
+input_ns = [0.0, 1.666]
+
+[[timing.port]]
+name = "scan_out[31]"
+modes = ["func"]
+output_ns = [0.0, 1.666]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.416]
+output_ns = [0.0, 0.416]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -15,6 +15,25 @@ sdc = ["constraints/hwc_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/hwc_slice.shift.sdc"]
 
+# PORTS
+# The slice's ports face the top's registers. 60% of the period (500 ps) goes to the top's
+# side of each crossing, and shift mode gives the outside 60% of its 10 ns.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
