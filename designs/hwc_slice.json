@@ -50,6 +50,8 @@
       "rtl/top/delivery/hwc_int_arbiter.sv",
       "rtl/top/delivery/hwc_delivery.sv",
       "rtl/top/hwc.sv",
+      "macros/fakeram_256x128.v",
+      "macros/fakeram_256x64.v",
       "tb/hwc_ref_pkg.sv",
       "tb/hwc_tb.sv"
     ],

@@ -183,6 +183,14 @@ package hwc_ref_pkg;
     string       first_error;
 
     function new();
+      errors = 0;
+      first_error = "";
+      whole_beats = 0;
+      outcome_void = 0;
+      outcome_whole = 0;
+      next_content = 0;
+      for (int s = 0; s < SLOTS; s++)
+        memory[s] = 0;
       reset();
     endfunction
 

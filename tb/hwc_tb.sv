@@ -178,10 +178,12 @@ module hwc_tb;
     int          beat;
     longint      ready_t;
     int          error_beat;
+    logic [1:0]  error_response;
   } read_t;
   read_t       reads[$];
   bit          read_outstanding[64];
-  int          error_plan[int];         // slot to the sector beat that answers SLVERR
+  int          error_plan[int];         // slot to the sector beat that answers with an error
+  bit          decode_error[int];       // slots whose error is DECERR rather than SLVERR
   bit          r_taken;
   bit          r_stray;
   int          r_index;
@@ -331,9 +333,13 @@ module hwc_tb;
         read.beat = 0;
         read.ready_t = cycle + random_range(read_latency_min, read_latency_max);
         read.error_beat = -1;
+        read.error_response = 2'd2;
         if (error_plan.exists(read.slot) && error_plan[read.slot] / 16 == read.part) begin
           read.error_beat = error_plan[read.slot] % 16;
+          if (decode_error.exists(read.slot))
+            read.error_response = 2'd3;
           error_plan.delete(read.slot);
+          decode_error.delete(read.slot);
         end else if (chance(read_error_percent)) begin
           read.error_beat = random_range(0, 15);
         end
@@ -590,7 +596,7 @@ module hwc_tb;
             axi_rvalid = 1;
             axi_rid = 6'(read.id);
             axi_rdata = beat_data(model.memory[read.slot % SLOTS], read.slot, read.part * 16 + read.beat);
-            axi_rresp = read.beat == read.error_beat ? 2'd2 : 2'd0;
+            axi_rresp = read.beat == read.error_beat ? read.error_response : 2'd0;
             axi_rlast = read.beat == 15;
           end
         end
@@ -865,6 +871,7 @@ module hwc_tb;
     credit_held.delete();
     reads.delete();
     error_plan.delete();
+    decode_error.delete();
     for (int i = 0; i < 64; i++)
       read_outstanding[i] = 0;
     r_current = -1;

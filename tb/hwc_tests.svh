@@ -591,6 +591,8 @@ task automatic test_delivery();
     error_lbas[i] = lba_in_set(next_set++);
     alloc_ok(error_lbas[i], 5, i, error_slots[i]);
     error_plan[error_slots[i]] = i == 0 ? 53 : 120;
+    if (i == 1)
+      decode_error[error_slots[i]] = 1;
   end
   alloc_ok(lba_in_set(next_set++), 5, 2, slot);
   commit_all(5, 3);
@@ -917,6 +919,7 @@ task automatic test_mixed();
   credit_delay_min = 0;
   credit_delay_max = 300;
   interleave = 1;
+  read_error_percent = 3;
   start_block(64'h0000_000A_0000_0000);
   for (int i = 0; i < 24; i++)
     mixed_pool[i] = fresh_lba(i % 4, (i / 4) % 2, 3);
