@@ -76,3 +76,10 @@ reason = "scan flip-flops are swapped in and chains stitched after synthesis"
 scheme = "synchroniser"
 from = ["reg_req", "rst_reg_n"]
 reason = "register port request from the clk_reg domain and its reset pin"
+
+# POWER
+# The workload run's stream window gives the activity of full load.
+[power]
+workload = "test=workload"
+from_ns = "stream_window_start_ns"
+to_ns = "stream_window_end_ns"

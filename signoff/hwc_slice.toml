@@ -45,3 +45,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
+
+# POWER
+# The workload run's stream window gives the activity of full load.
+[power]
+workload = "test=workload"
+from_ns = "stream_window_start_ns"
+to_ns = "stream_window_end_ns"
