@@ -8,3 +8,8 @@ proc hook_after_constraints {} {
 proc hook_effort {} {
   set_effort normal
 }
+
+# The tree builder spends skew on timing unless a limit bounds it.
+proc hook_clock_tree_options {} {
+  return [list -max_skew $::clock_max_skew]
+}
