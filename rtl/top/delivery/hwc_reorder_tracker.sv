@@ -70,20 +70,34 @@ module hwc_reorder_tracker
   logic gate_enable;
 
   // TAG DESCRIPTORS
-  logic [TAGS-1:0][SLOT_BITS-1:0]   tag_slot;
-  logic [TAGS-1:0][2:0]             tag_read;
-  logic [TAGS-1:0]                  tag_void;
-  logic [TAGS-1:0]                  tag_dropped;
+  typedef struct packed {
+    logic [SLOT_BITS-1:0]           slot;
+    logic [2:0]                     read;
+    logic                           void_sector;
+    logic                           dropped;
+    logic                           pending;          // read beats still to come
+    logic [3:0]                     count;            // beats received
+    logic                           error;
+    logic [3:0]                     error_beat;
+  } descriptor_t;
+
+  descriptor_t [TAGS-1:0]           descriptor;
+  descriptor_t [TAGS-1:0]           descriptor_next;
   logic [TAGS-1:0]                  tag_droppable;    // first tag of a whole sector not yet started
-  logic [TAGS-1:0]                  tag_pending;      // read beats still to come
-  logic [TAGS-1:0][3:0]             tag_count;        // beats received
-  logic [TAGS-1:0]                  tag_error;
-  logic [TAGS-1:0][3:0]             tag_error_beat;
+
+  // HEAD DESCRIPTOR, A COPY OF THE HEAD TAG'S
+  descriptor_t                      head_entry;
+  descriptor_t                      head_stay;
+  descriptor_t                      head_advance;
+  descriptor_t                      following_entry;
+  logic                             drop_at_head;
+  logic                             drop_at_following;
 
   // RING
   logic [6:0]                       head;
   logic [6:0]                       tail;
   logic [TAG_ID_BITS-1:0]           head_tag;
+  logic [TAG_ID_BITS-1:0]           head_following;   // head tag plus one, kept as a register
   logic [TAG_ID_BITS-1:0]           tail_tag;
   logic [6:0]                       ring_used;
   logic                             ring_nonempty;
@@ -158,8 +172,8 @@ module hwc_reorder_tracker
   // BEAT INTAKE
   // A beat is expected only for a tag whose read address the link has taken
   // and whose 16 beats have not all arrived.
-  assign intake_expected = port_valid && tag_pending[port_id] && !(address_waiting && address_tag == port_id);
-  assign intake_beat = tag_count[port_id];
+  assign intake_expected = port_valid && descriptor[port_id].pending && !(address_waiting && address_tag == port_id);
+  assign intake_beat = descriptor[port_id].count;
   assign write_valid = intake_expected;
   assign write_bank = intake_beat[1:0];
   assign write_row = {port_id, intake_beat[3:2]};
@@ -188,7 +202,7 @@ module hwc_reorder_tracker
   // DROP SEARCH
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      drop_hits[t] = drop_valid && tag_droppable[t] && tag_slot[t] == drop_slot;
+      drop_hits[t] = drop_valid && tag_droppable[t] && descriptor[t].slot == drop_slot;
     end
   end
 
@@ -197,11 +211,13 @@ module hwc_reorder_tracker
   // READ CONTROL
   // The head tag is either the first tag of a void or dropped sector (one
   // void beat, then wait for its reads), a later tag of a dropped sector
-  // (wait for its reads, send nothing) or a tag of a whole sector.
-  assign head_first = tag_read[head_tag] == 3'd0;
-  assign head_void = head_first && (tag_void[head_tag] || tag_dropped[head_tag]);
+  // (wait for its reads, send nothing) or a tag of a whole sector. Its
+  // fields come from the head descriptor register, so no tag mux lies
+  // between the head pointer and the issue decision.
+  assign head_first = head_entry.read == 3'd0;
+  assign head_void = head_first && (head_entry.void_sector || head_entry.dropped);
   assign head_discard = !head_first && skip;
-  assign head_received = !tag_pending[head_tag] || tag_count[head_tag] > beat;
+  assign head_received = !head_entry.pending || head_entry.count > beat;
   assign read_bank = beat[1:0];
   assign read_row = {head_tag, beat[3:2]};
   assign head_buffered = (buffer_valid[read_bank][0] && buffer_row[read_bank][0] == read_row)
@@ -210,30 +226,30 @@ module hwc_reorder_tracker
   // A sector's first beat waits while a drop is searched, so the drop either
   // finds the sector unstarted or finds it no longer droppable.
   assign emit_void = ring_nonempty && head_void && !emitted && credits != 4'd0
-                     && (!tag_dropped[head_tag] || release_ready);
+                     && (!head_entry.dropped || release_ready);
   assign issue_read = ring_nonempty && !head_void && !head_discard && head_received && !head_buffered
                       && credits != 4'd0 && !(head_first && beat == 4'd0 && drop_valid);
-  assign free_tag = (ring_nonempty && head_void && (emitted || emit_void) && !tag_pending[head_tag])
-                    || (ring_nonempty && head_discard && !tag_pending[head_tag])
+  assign free_tag = (ring_nonempty && head_void && (emitted || emit_void) && !head_entry.pending)
+                    || (ring_nonempty && head_discard && !head_entry.pending)
                     || (issue_read && beat == 4'd15);
 
   assign sector_start = issue_read && head_first && beat == 4'd0;
-  assign sector_end = emit_void || (issue_read && tag_read[head_tag] == 3'd7 && beat == 4'd15);
+  assign sector_end = emit_void || (issue_read && head_entry.read == 3'd7 && beat == 4'd15);
   assign beat_error = (sticky_error && !sector_start)
-                      || (tag_error[head_tag] && beat >= tag_error_beat[head_tag]);
+                      || (head_entry.error && beat >= head_entry.error_beat);
   assign unit_delivered = sector_end && offset == 6'(UNIT_SECTORS - 1);
 
   // RELEASE OF A DROPPED SECTOR, WITH ITS VOID BEAT
-  assign release_possible = ring_nonempty && tag_dropped[head_tag];
-  assign release_valid = emit_void && tag_dropped[head_tag];
-  assign release_slot = tag_slot[head_tag];
+  assign release_possible = ring_nonempty && head_entry.dropped;
+  assign release_valid = emit_void && head_entry.dropped;
+  assign release_slot = head_entry.slot;
 
   // CONTROL REGISTERS
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
       head <= '0;
+      head_following <= 6'd1;
       tail <= '0;
-      tag_pending <= '0;
       tag_droppable <= '0;
       beat <= '0;
       emitted <= 1'b0;
@@ -252,15 +268,11 @@ module hwc_reorder_tracker
 
       // take
       if (take_valid) begin
-        tag_pending[tail_tag] <= !take_void;
         tag_droppable[tail_tag] <= !take_void && take_read == 3'd0;
         tail <= tail + 7'd1;
       end
 
       // intake
-      if (intake_expected && intake_beat == 4'd15) begin
-        tag_pending[port_id] <= 1'b0;
-      end
       count_read_unexpected <= port_valid && !intake_expected;
       count_read_error <= intake_expected && port_error;
 
@@ -282,6 +294,7 @@ module hwc_reorder_tracker
       end
       if (free_tag) begin
         head <= head + 7'd1;
+        head_following <= head_following + 6'd1;
         emitted <= 1'b0;
         if (head_first) begin
           skip <= head_void;
@@ -298,27 +311,77 @@ module hwc_reorder_tracker
     end
   end
 
-  // DESCRIPTOR FIELDS
-  always_ff @(posedge clk_gated) begin
-    if (take_valid) begin
-      tag_slot[tail_tag] <= take_slot;
-      tag_read[tail_tag] <= take_read;
-      tag_void[tail_tag] <= take_void;
-      tag_dropped[tail_tag] <= take_dropped;
-      tag_count[tail_tag] <= '0;
-      tag_error[tail_tag] <= 1'b0;
+  // DESCRIPTOR UPDATE
+  // One function gives the next value of a tag's descriptor, for the tags
+  // themselves and for the head descriptor register.
+  function automatic descriptor_t descriptor_update(input descriptor_t current, input logic take_here,
+                                                    input logic intake_here, input logic drop_here);
+    descriptor_update = current;
+    if (take_here) begin
+      descriptor_update.slot = take_slot;
+      descriptor_update.read = take_read;
+      descriptor_update.void_sector = take_void;
+      descriptor_update.dropped = take_dropped;
+      descriptor_update.pending = !take_void;
+      descriptor_update.count = '0;
+      descriptor_update.error = 1'b0;
     end
-    if (intake_expected) begin
-      tag_count[port_id] <= intake_beat + 4'd1;
-      if (port_error && !tag_error[port_id]) begin
-        tag_error[port_id] <= 1'b1;
-        tag_error_beat[port_id] <= intake_beat;
+    if (intake_here) begin
+      descriptor_update.count = intake_beat + 4'd1;
+      if (intake_beat == 4'd15) begin
+        descriptor_update.pending = 1'b0;
+      end
+      if (port_error && !current.error) begin
+        descriptor_update.error = 1'b1;
+        descriptor_update.error_beat = intake_beat;
       end
     end
+    if (drop_here) begin
+      descriptor_update.dropped = 1'b1;
+    end
+  endfunction
+
+  always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      if (drop_hits[t]) begin
-        tag_dropped[t] <= 1'b1;
+      descriptor_next[t] = descriptor_update(descriptor[t], take_valid && tail_tag == 6'(t),
+                                             intake_expected && port_id == 6'(t), drop_hits[t]);
+    end
+  end
+
+  // Only the pending bits need a reset, because a beat with an ID that is
+  // not outstanding must find its tag idle.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      for (int t = 0; t < TAGS; t++) begin
+        descriptor[t].pending <= 1'b0;
       end
+    end else begin
+      descriptor <= descriptor_next;
+    end
+  end
+
+  // HEAD DESCRIPTOR REGISTER
+  // It holds the head tag's descriptor, or loads the following tag's when
+  // the head moves on. Updates of this cycle are applied after the tag mux,
+  // by comparing registered tag numbers, so the drop search and the tag take
+  // reach the register through no 64-way mux.
+  assign following_entry = descriptor[head_following];
+  assign drop_at_head = drop_valid && tag_droppable[head_tag] && head_entry.slot == drop_slot;
+  assign drop_at_following = drop_valid && tag_droppable[head_following] && following_entry.slot == drop_slot;
+
+  // always_comb, because the function reads the take and intake fields
+  always_comb begin
+    head_stay = descriptor_update(head_entry, take_valid && tail_tag == head_tag,
+                                  intake_expected && port_id == head_tag, drop_at_head);
+    head_advance = descriptor_update(following_entry, take_valid && tail_tag == head_following,
+                                     intake_expected && port_id == head_following, drop_at_following);
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (free_tag) begin
+      head_entry <= head_advance;
+    end else begin
+      head_entry <= head_stay;
     end
   end
 
@@ -327,7 +390,7 @@ module hwc_reorder_tracker
     if (emit_void || issue_read) begin
       beat_bank <= read_bank;
       beat_row <= read_row;
-      beat_user <= {tag_slot[head_tag], issue_read && beat_error, emit_void, delivery_unit, offset};
+      beat_user <= {head_entry.slot, issue_read && beat_error, emit_void, delivery_unit, offset};
       beat_last <= sector_end;
     end
   end
