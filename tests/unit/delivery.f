@@ -8,6 +8,7 @@ tests/unit/cells.sv
 rtl/top/delivery/hwc_offset_table.sv
 rtl/top/delivery/hwc_fetch_scheduler.sv
 rtl/top/delivery/hwc_int_arbiter.sv
+rtl/top/delivery/hwc_drop_intake.sv
 rtl/top/delivery/hwc_credit_intake.sv
 rtl/top/delivery/hwc_reorder_tracker.sv
 rtl/top/delivery/hwc_reorder_buffer.sv

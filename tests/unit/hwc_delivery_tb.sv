@@ -702,6 +702,35 @@ module hwc_delivery_tb;
     end
   end
 
+  // HEAD DESCRIPTOR
+  always @(posedge clk) begin
+    if (rst_n && dut.u_tracker.ring_nonempty
+        && dut.u_tracker.head_entry != dut.u_tracker.descriptor[dut.u_tracker.head_tag]) begin
+      fail($sformatf("head descriptor of tag %0d differs from the tag's own", dut.u_tracker.head_tag));
+    end
+  end
+
+  // START OF DELIVERY WATCH
+  int start_slot = -1;
+  longint start_fetch = -1;         // fetch taken by the dispatch port
+  longint start_read = -1;          // first beat read by the read control
+  longint start_drop = -1;          // drop at the ports
+
+  always @(posedge clk) begin
+    if (rst_n && start_slot >= 0) begin
+      if (int_req_valid && int_req_ready && int_req_kind == INT_FETCH && int'(int_req_slot) == start_slot) begin
+        start_fetch = cycle;
+      end
+      if (dut.u_tracker.sector_start && int'(dut.u_tracker.head_entry.slot) == start_slot) begin
+        start_read = cycle;
+      end
+      if (drop_valid[start_slot >> 10] && int'(drop_set[start_slot >> 10]) == ((start_slot >> 3) & 127)
+          && int'(drop_way[start_slot >> 10]) == (start_slot & 7)) begin
+        start_drop = cycle;
+      end
+    end
+  end
+
   // WRITE BUFFER USE
   int buffer_peak = 0;
   int rready_low = 0;
@@ -1016,6 +1045,82 @@ module hwc_delivery_tb;
     check_tallies("drops in the ring");
   endtask
 
+  // A drop at the ports from five cycles before to two after the cycle in
+  // which the read control reads the sector's first beat. The sector must be
+  // void with a release or whole without one. A drop three or more cycles
+  // ahead must still find it, and one after the first beat must leave it whole.
+  // The sector is offset 1, so its first tag waits behind the last tag of
+  // offset 0 and some drops meet it as the head moves on.
+  task automatic test_drop_at_start();
+    int unit;
+    int slot;
+    int lead;
+    int relative;
+    int releases;
+    bit whole;
+    bit released;
+    bit covered[int];
+    link_mode = BURST;
+    link_latency_min = 20;
+    link_latency_max = 20;
+    tready_percent = 100;
+
+    // cycles from the fetch to the first beat read, without a drop
+    unit = next_unit();
+    build_unit(unit, 2, -1, all_staged);
+    start_slot = unit_sectors[unit][1].slot;
+    start_fetch = -1;
+    start_read = -1;
+    queue_unit(unit, 2);
+    wait_idle("drop at start, lead", 100000);
+    lead = int'(start_read - start_fetch);
+    if (start_fetch < 0 || start_read < 0) begin
+      fail("drop at start: no fetch or first beat seen");
+    end
+
+    for (int delay = lead - 6; delay <= lead + 1; delay++) begin
+      unit = next_unit();
+      build_unit(unit, 2, -1, all_staged);
+      slot = unit_sectors[unit][1].slot;
+      unit_sectors[unit][1].kind = EITHER;
+      drop_on_fetch[slot] = delay;
+      start_slot = slot;
+      start_fetch = -1;
+      start_read = -1;
+      start_drop = -1;
+      releases = released_slots.size();
+      queue_unit(unit, 2);
+      wait_idle("drop at start", 100000);
+      whole = start_read >= 0;
+      released = released_slots.size() == releases + 1 && released_slots[releases] == slot;
+      relative = int'(start_drop - (start_fetch + longint'(lead)));
+      covered[relative] = 1'b1;
+      $display("drop at start: drop %0d cycles from the first beat, sector %0s", relative, whole ? "whole" : "void");
+      if (start_drop < 0) begin
+        fail("drop at start: drop never reached the ports");
+      end
+      if (whole && start_read != start_fetch + longint'(lead)) begin
+        fail($sformatf("drop at start: first beat %0d cycles after the fetch, expected %0d", start_read - start_fetch, lead));
+      end
+      if (whole == released || released_slots.size() != releases + int'(!whole)) begin
+        fail($sformatf("drop at start: sector %s with %0d releases", whole ? "whole" : "void", released_slots.size() - releases));
+      end
+      if (relative <= -3 && whole) begin
+        fail($sformatf("drop at start: drop %0d cycles ahead was lost", -relative));
+      end
+      if (relative >= 1 && !whole) begin
+        fail($sformatf("drop at start: drop %0d cycles after the first beat made the sector void", relative));
+      end
+    end
+    start_slot = -1;
+    for (int k = -1; k <= 1; k++) begin
+      if (!covered.exists(k)) begin
+        fail($sformatf("drop at start: no drop %0d cycles from the first beat", k));
+      end
+    end
+    check_tallies("drop at start");
+  endtask
+
   // nine and more first beats of one bank while the stream reads that bank
   task automatic test_nine_tags();
     link_mode = BURST;
@@ -1145,6 +1250,7 @@ module hwc_delivery_tb;
     test_errors();
     test_unexpected();
     test_drops();
+    test_drop_at_start();
     test_nine_tags();
     test_interleave_rate();
     test_fetch_enable();

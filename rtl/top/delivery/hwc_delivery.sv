@@ -111,6 +111,9 @@ module hwc_delivery
   logic                             release_ready;
 
   // TAGS AND DROPS
+  logic [7:0]                       drop_arrival_valid;
+  logic [7:0][SET_BITS-1:0]         drop_arrival_set;
+  logic [7:0][WAY_BITS-1:0]         drop_arrival_way;
   logic                             take_window;
   logic                             tag_available;
   logic [TAG_ID_BITS-1:0]           tag_next;
@@ -241,6 +244,21 @@ module hwc_delivery
     .credit_grant     (credit_grant)
   );
 
+  // Drops cross the band to the tracker in the west, so they are registered
+  // first by the north edge. A drop may meet the start of delivery in either
+  // order, so the extra cycle changes no outcome that the interface fixes.
+  hwc_drop_intake u_drop_intake (
+    .clk_core      (clk_core),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .drop_valid    (drop_valid),
+    .drop_set      (drop_set),
+    .drop_way      (drop_way),
+    .arrival_valid (drop_arrival_valid),
+    .arrival_set   (drop_arrival_set),
+    .arrival_way   (drop_arrival_way)
+  );
+
   hwc_reorder_tracker #(
     .CREDITS (OUTPUT_QUEUE_DEPTH)
   ) u_tracker (
@@ -268,9 +286,9 @@ module hwc_delivery
     .write_row             (write_row),
     .count_read_unexpected (count_read_unexpected),
     .count_read_error      (count_read_error),
-    .drop_in_valid         (drop_valid),
-    .drop_in_set           (drop_set),
-    .drop_in_way           (drop_way),
+    .drop_in_valid         (drop_arrival_valid),
+    .drop_in_set           (drop_arrival_set),
+    .drop_in_way           (drop_arrival_way),
     .drop_valid            (drop_search_valid),
     .drop_slot             (drop_search_slot),
     .drop_tag_hit          (drop_tag_hit),
