@@ -69,11 +69,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # GUIDES
-# The output queue stays beside the east pins and the reorder tracker with the AXI port
-# registers beside the west pins, so that the port paths keep to their budgets.
-flow_guide output_queue u_delivery.u_stream_output.* \
-  [list [expr {$die_width - $east_guide_width}] $band_bottom [expr {$die_width - $core_margin}] [expr {$height - $core_margin}]]
-flow_guide reorder_tracker u_delivery.u_tracker.* \
+# The output queue and the credit port registers stay beside the east pins, the reorder tracker
+# and the read-address registers beside the west pins, so that the port paths keep to their budgets.
+flow_guide east_ports [list u_delivery.u_stream_output.* u_delivery.u_credit_intake.port_* u_delivery.u_credit_intake.seq_*] \
+  [list [expr {$die_width - $east_guide_width}] [expr {$side_pins_low - $east_guide_reach}] \
+     [expr {$die_width - $core_margin}] [expr {$side_pins_high + $east_guide_reach}]]
+flow_guide west_ports [list u_delivery.u_tracker.* u_delivery.u_scheduler.axi_*] \
   [list $core_margin $band_bottom [expr {$rob_west - $macro_halo}] [expr {$height - $core_margin}]]
 
 # ROWS AND TAPS
@@ -90,8 +91,28 @@ set front_east [expr {$middle + $front_pins_span / 2}]
 set_io_pin_constraint -pin_names [flow_port_pins {axi_*}] -region left:$side_pins_low-$side_pins_high
 set_io_pin_constraint -pin_names [flow_port_pins {seq_*}] -region right:$side_pins_low-$side_pins_high
 set_io_pin_constraint -pin_names [flow_port_pins {fe_*}] -region bottom:$front_west-$front_east
-set_io_pin_constraint -pin_names [flow_port_pins {clk_core rst_core_n scan_en test_mode scan_in scan_out}] \
+set_io_pin_constraint -pin_names [flow_port_pins {clk_core rst_core_n scan_en test_mode}] \
   -region bottom:[expr {$front_west - 60}]-$front_west
+
+# Each slice chain's pins stand right under the slice's own scan pins. The top's own chains are
+# stitched after global placement, which then moves their pins under the chains' ends.
+foreach slice $slices {
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} continue
+    foreach bterm [$net getBTerms] {
+      flow_south_pin [$bterm getName] [flow_iterm_x $iterm] $pin_layer_vertical
+    }
+  }
+}
+set own_chain_pins {}
+foreach chain $scan_chains {
+  lassign $chain clock first count
+  for {set index $first} {$index < $first + $count} {incr index} {
+    lappend own_chain_pins "scan_in\[$index\]" "scan_out\[$index\]"
+  }
+}
+set_io_pin_constraint -pin_names $own_chain_pins -region bottom:*
 set_io_pin_constraint -pin_names [flow_port_pins {reg_* clk_reg rst_reg_n}] \
   -region top:[join $register_pins_span -]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 4 \

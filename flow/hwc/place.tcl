@@ -13,6 +13,18 @@ foreach {chain length} $chain_lengths {
 }
 close $handle
 
+# Each chain's pins move under its ends, so that no chain end travels along the south edge.
+set block [ord::get_db_block]
+foreach {chain length} $chain_lengths {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+      flow_south_pin $port [flow_iterm_x $iterm] $pin_layer_vertical
+      break
+    }
+  }
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -12,10 +12,10 @@ set netlist $build_dir/synth/$level.v
 set sdc_func constraints/$level.func.sdc
 
 # SLICE VIEWS
-# The placed slice's abstract and timing view
+# The slice's abstract, and its timing views of the slow and fast corners after its clock tree
 set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/hwc_slice/views"}]
 set extra_lefs [list $slice_views/hwc_slice.lef]
-set extra_libs [list $slice_views/hwc_slice_slow.lib]
+set extra_libs [list $slice_views/hwc_slice_%s.lib]
 
 # OUTLINE
 # From south to north: the strip of front-end logic, the slice row, the band. The B0 outline
@@ -34,7 +34,11 @@ set rob_west 120.0
 set rob_pair_channel 10.8
 set offset_table_x 420.0
 set macro_halo 2.16
-set east_guide_width 110.0
+
+# The east guide spans the stream pins and reach beyond them, and holds about four times the
+# output queue's cell area.
+set east_guide_width 60.0
+set east_guide_reach 20.0
 
 # PINS
 # West and east pins lie between 150 and 225 um from the south edge, clear of the B0 cut.

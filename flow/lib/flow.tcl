@@ -14,24 +14,32 @@ proc flow_hook {name} {
 }
 
 # Corners timed in a session: the slow one alone up to placement, the fast one too from the
-# clock tree on. The SRAMs and the slice view are typical or slow only and serve both.
+# clock tree on. The SRAMs are typical only and serve both. A hardened level's views are named
+# by corner, and extra Liberty files hold %s where that name goes.
 set flow_corners {SS}
+set flow_view_names {SS slow FF fast TT typical}
 
 proc flow_read_libraries {{extra_lefs {}} {extra_libs {}}} {
-  global kit_tech_lef kit_cell_lefs kit_macro_lefs kit_dont_use flow_corners
+  global kit_tech_lef kit_cell_lefs kit_macro_lefs kit_dont_use flow_corners flow_view_names
   read_lef $kit_tech_lef
   foreach lef [concat $kit_cell_lefs $kit_macro_lefs $extra_lefs] {
     read_lef $lef
   }
   if {[llength $flow_corners] == 1} {
-    foreach lib [concat [kit_liberty $flow_corners] [kit_macro_liberty] $extra_libs] {
+    foreach lib [concat [kit_liberty $flow_corners] [kit_macro_liberty]] {
       read_liberty $lib
+    }
+    foreach lib $extra_libs {
+      read_liberty [format $lib [dict get $flow_view_names $flow_corners]]
     }
   } else {
     define_corners {*}$flow_corners
     foreach corner $flow_corners {
-      foreach lib [concat [kit_liberty $corner] [kit_macro_liberty] $extra_libs] {
+      foreach lib [concat [kit_liberty $corner] [kit_macro_liberty]] {
         read_liberty -corner $corner $lib
+      }
+      foreach lib $extra_libs {
+        read_liberty -corner $corner [format $lib [dict get $flow_view_names $corner]]
       }
     }
   }
@@ -192,8 +200,9 @@ proc flow_cell_areas {} {
   return [list $cells $macros]
 }
 
-# Keeps the instances whose names match a pattern inside a box (microns); other cells may share it.
-proc flow_guide {name pattern box} {
+# Keeps the instances whose names match any of the patterns inside a box (microns); other cells
+# may share it.
+proc flow_guide {name patterns box} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -203,10 +212,116 @@ proc flow_guide {name pattern box} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr count
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
     }
   }
   puts "guide $name: $count instances"
+}
+
+# Puts a port's pin on the south edge at x (microns), on the nearest free track of the layer
+proc flow_south_pin {port x layer} {
+  place_pin -pin_name $port -layer $layer -location [list $x 0] -force_to_die_boundary
+}
+
+# Centre of an instance's pin, in microns
+proc flow_iterm_x {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [lindex [[$iterm getInst] getLocation] 0]
+  }
+  return [ord::dbu_to_microns $x]
+}
+
+# SRAM CLOCK PINS
+# The tree builder gives macros that share a net with registers a tree of their own, balanced
+# apart from the registers. Such clock pins leave the net while the tree is built and join the
+# register tree after it. SRAMs behind a gate of their own stay, since that gate is balanced
+# with the registers.
+proc flow_detach_sram_clocks {} {
+  global kit_macros
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $kit_macros} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![flow_feeds_registers $net]} continue
+      lappend detached [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+  puts "[llength $detached] SRAM clock pins taken off the clock nets"
+  return $detached
+}
+
+# Each pin joins the leaf net nearest to it among those that its old net now feeds through
+# buffers, or its old net where that feeds no register.
+proc flow_attach_sram_clocks {detached} {
+  set block [ord::get_db_block]
+  foreach entry $detached {
+    lassign $entry iterm net_name
+    set root [$block findNet $net_name]
+    set best $root
+    set best_distance Inf
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach leaf [flow_leaf_nets $root] {
+      set driver [$leaf getFirstOutput]
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+  }
+}
+
+proc flow_feeds_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nets under a clock net, through buffers, that reach a register's clock pin
+proc flow_leaf_nets {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    set is_leaf 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# Extra options that the router's own commands take, from its hooks where present
+proc flow_hook_options {name} {
+  if {[info procs $name] ne ""} {
+    return [$name]
+  }
+  return {}
 }
