@@ -3,7 +3,7 @@ export NUM_THREADS
 
 include tools/tools.mk
 
-.PHONY: all place synth floorplan pdn views pictures check-floorplan test-check-floorplan model FORCE
+.PHONY: all place clock synth floorplan pdn views pictures check-floorplan test-check-floorplan model FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -68,11 +68,15 @@ endef
 # SLICE
 $(eval $(call level_rules,hwc_slice,$(RTL_SLICE),,))
 
-# The top places the slice by the abstract and timing view of its placed stage.
-SLICE_VIEWS := build/hwc_slice/views/hwc_slice.lef build/hwc_slice/views/hwc_slice_slow.lib
-$(eval $(call content_stamp,build/hwc_slice/stamps/views,build/hwc_slice/4_place.odb flow/hwc_slice/setup.tcl flow/hwc_slice/views.tcl $(FLOW_LIB)))
+# The top places the slice by the abstract and the timing views of its clock stage, one
+# session a corner.
+SLICE_VIEWS := build/hwc_slice/views/hwc_slice.lef \
+  $(foreach view,slow typical fast,build/hwc_slice/views/hwc_slice_$(view).lib)
+$(eval $(call content_stamp,build/hwc_slice/stamps/views,build/hwc_slice/5_clock.odb flow/hwc_slice/setup.tcl flow/hwc_slice/views.tcl $(FLOW_LIB)))
 $(SLICE_VIEWS) &: build/hwc_slice/stamps/views
-	$(call pnr,flow/hwc_slice/views.tcl,build/hwc_slice/logs/views.log) > /dev/null
+	for corner in SS TT FF; do \
+	  VIEWS_CORNER=$$corner $(call pnr,flow/hwc_slice/views.tcl,build/hwc_slice/logs/views_$$corner.log) > /dev/null || exit 1; \
+	done
 views-hwc_slice: $(SLICE_VIEWS)
 
 # TOP
@@ -82,6 +86,7 @@ synth: synth-hwc_slice synth-hwc
 floorplan: floorplan-hwc_slice floorplan-hwc
 pdn: pdn-hwc_slice pdn-hwc
 place: place-hwc_slice place-hwc
+clock: clock-hwc_slice clock-hwc
 views: views-hwc_slice
 pictures: picture-hwc_slice picture-hwc
 
@@ -95,6 +100,51 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 	! CHECK_LEVEL=hwc_slice CHECK_CASE=tests/cases/check_floorplan/bad_slice.tcl \
 	  $(call pnr,flow/check_floorplan.tcl,build/hwc_slice/logs/check_floorplan_bad.log) > /dev/null
 	grep -c '^FAIL' build/hwc_slice/logs/check_floorplan_bad.log
+
+# CONTINUOUS INTEGRATION
+# Each step runs on its own and counts once; the run fails if any step fails.
+SIGNOFF = signoff run -j $(NUM_THREADS)
+CI_LEVELS := hwc_slice hwc
+CI_STEPS := $(foreach level,$(CI_LEVELS),bench-$(level)) \
+  flow-hwc_slice flow-hwc \
+  $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level)) \
+  test-check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s (build/ci/$$step.log)"; \
+	done; \
+	for level in $(CI_LEVELS); do cat build/$$level/reports/*.summary 2>/dev/null; done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+ci: | build/ci
+
+build/ci:
+	mkdir -p $@
+
+ci-bench-%:
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/ci/$*.bench
+
+ci-flow-%: build/%/5_clock.odb
+	@cat build/$*/reports/5_clock.summary
+
+ci-early-%: build/%/4_place.odb
+	$(SIGNOFF) signoff/$*.toml --early build/$*/4_place.def --out build/ci/$*.early
+
+ci-check-floorplan-%: check-floorplan-%
+	@true
+
+ci-test-check-floorplan: test-check-floorplan
+	@true
+
+.PHONY: ci ci-test-check-floorplan
 
 # MODELS AND TESTS
 -include model/model.mk

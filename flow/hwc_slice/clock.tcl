@@ -2,12 +2,15 @@ source [file dirname [info script]]/setup.tcl
 set flow_corners {SS FF}
 flow_open_stage 4_place
 
+set sram_clocks [flow_detach_sram_clocks]
+
 # CLOCK TREE
 # The platform's clock wire estimate is far above M5's, where the tree runs.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -max_skew $clock_max_skew
+  -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options]
+flow_attach_sram_clocks $sram_clocks
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -1,7 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 
-# The placed stage serves the top until the slice is routed.
-set views_stage 4_place
+# The clock stage serves the top until the slice is routed. Each corner's view is written in a
+# session of its own, since with both corners loaded the fast view takes the slow clock-to-output.
+set views_stage 5_clock
+set views_corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "SS"}]
+set flow_corners [list $views_corner]
 set views_dir $build_dir/views
 file mkdir $views_dir
 
@@ -10,7 +13,8 @@ read_db $build_dir/$views_stage.odb
 
 # TIMING VIEW
 # Written from the constraints without their driving cells, which the timing model would
-# otherwise count into every arc.
+# otherwise count into every arc. The built tree's latency goes into the view, so that the top's
+# tree can be balanced against it.
 set source [open $sdc_func r]
 set text [read $source]
 close $source
@@ -23,9 +27,13 @@ foreach line [split $text \n] {
 }
 close $target
 read_sdc $views_sdc
+set_propagated_clock [all_clocks]
 source $kit_dir/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name ${level}_slow $views_dir/${level}_slow.lib
+set view_name [dict get $flow_view_names $views_corner]
+write_timing_model -library_name ${level}_$view_name $views_dir/${level}_$view_name.lib
 
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+if {$views_corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
+}
