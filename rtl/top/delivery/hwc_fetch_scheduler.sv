@@ -100,6 +100,8 @@ module hwc_fetch_scheduler
   logic                     take_read_tag;
   logic                     take_void_tag;
   logic                     offset_done;
+  logic [51:0]              base;             // copy of the base register
+  logic [51:0]              sector_base;      // host address of the sector under walk, bits 63:12
 
   // INTERNAL RESULT REGISTER
   logic [7:0]               result_valid;
@@ -383,9 +385,17 @@ module hwc_fetch_scheduler
     end
   end
 
+  // The base register is copied and the sector's address summed ahead of
+  // the reads. The slot is loaded before the fetch issue and the first read
+  // follows the fetch result, so the sum is settled long before a read takes it.
+  always_ff @(posedge clk_gated) begin
+    base <= hmb_base;
+    sector_base <= base + 52'(walk_slot);
+  end
+
   always_ff @(posedge clk_gated) begin
     if (take_read_tag) begin
-      axi_araddr[63:9] <= {hmb_base + 52'(walk_slot), walk_read};
+      axi_araddr[63:9] <= {sector_base, walk_read};
       axi_arid <= tag_next;
     end
   end
