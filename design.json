@@ -31,6 +31,7 @@
     "rtl/top/delivery/hwc_stream_output.sv",
     "rtl/top/delivery/hwc_credit_intake.sv",
     "rtl/top/delivery/hwc_int_arbiter.sv",
+    "rtl/top/delivery/hwc_drop_intake.sv",
     "rtl/top/delivery/hwc_delivery.sv",
     "rtl/top/hwc.sv"
   ],

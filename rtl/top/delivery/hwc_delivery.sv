@@ -98,6 +98,11 @@ module hwc_delivery
   logic                             read_done;
   logic [3:0][SLOT_BITS-1:0]        read_slots;
 
+  // PORT RESET
+  // The pin-facing units reset on the first edge of a core reset, one edge ahead of the rest,
+  // because ready falls with the reset pin while rst_n comes through one more register.
+  logic                             port_rst_n;
+
   // ARBITER
   logic                             fetch_valid;
   logic [SLOT_BITS-1:0]             fetch_slot;
@@ -147,6 +152,8 @@ module hwc_delivery
   logic                             mux_last;
   logic                             credit_return;
 
+  assign port_rst_n = rst_n & ready;
+
   hwc_offset_table u_offset_table (
     .clk_core           (clk_core),
     .rst_n              (rst_n),
@@ -170,7 +177,7 @@ module hwc_delivery
 
   hwc_fetch_scheduler u_scheduler (
     .clk_core                (clk_core),
-    .rst_n                   (rst_n),
+    .rst_n                   (port_rst_n),
     .test_mode               (test_mode),
     .unit_queue_valid        (unit_queue_valid),
     .unit_queue_number       (unit_queue_number),
@@ -340,7 +347,7 @@ module hwc_delivery
     .QUEUE_DEPTH (OUTPUT_QUEUE_DEPTH)
   ) u_stream_output (
     .clk_core          (clk_core),
-    .rst_n             (rst_n),
+    .rst_n             (port_rst_n),
     .test_mode         (test_mode),
     .in_valid          (mux_valid),
     .in_data           (mux_data),
