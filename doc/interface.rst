@@ -309,7 +309,10 @@ is full.
 A sector delivered with the error bit is not programmed. The sequencer reports
 its slot to firmware and withholds its credit until firmware has staged that
 LBA again, then returns the credit. Until then the slot stays in flight and
-keeps its tracker entry.
+keeps its tracker entry. When the allocation that stages the LBA again is
+answered FULL, its set may be held by errored sectors alone, whose credits
+are all withheld. Firmware then reads the errored slots' data from host
+memory itself and returns their credits, so that the set can drain.
 
 Throughput
 ~~~~~~~~~~

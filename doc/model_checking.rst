@@ -207,13 +207,15 @@ These go into the specification.
    result left is accepted, even if the front end has not seen the result
    yet.
 #. A sealed unit, and a unit that is queued or walked, answers an allocation
-   with BUSY and a seal with BUSY. A seal while an allocation of the unit is
-   in flight is answered with ORDER.
-#. A unit number is free again when its walk has issued the last offset.
-   Sector state for stream control (slot, sector state) travels with the walk
-   and the tags, not with the unit table. Holding the number until the last
-   sector is delivered would keep every allocation away from a delivery, so
-   that no overwrite could ever meet one.
+   with BUSY and a seal with ORDER, as does a seal while an allocation of the
+   unit is in flight.
+#. In the model a unit number is free again when its walk has issued the
+   last offset, earlier than in the block, which frees it after the last
+   beat. Sector state for stream control (slot, sector state) travels with
+   the walk and the tags, not with the unit table. With a single unit number,
+   holding it until the last sector is delivered would keep every allocation
+   away from a delivery, so that no overwrite could ever meet one. The
+   block's later free only delays the opening of a new unit.
 #. A dropped sector whose first beat has not left becomes one void beat in
    the place of its first tag. A read of it not yet issued is skipped, data
    returned for it is discarded, and a release goes to the slice. A drop

@@ -351,7 +351,7 @@ end;
 procedure TakeSeal(rogue: boolean);
 begin
   if unit_state != U_OPEN | unit_sealed then
-    PushResult(REQ_SEAL, RESULT_BUSY, false, rogue);
+    PushResult(REQ_SEAL, RESULT_ORDER, false, rogue);
   elsif unit_in_flight then
     PushResult(REQ_SEAL, RESULT_ORDER, false, rogue);
   else
