@@ -1,8 +1,10 @@
 # Settings of laypnr beyond OpenROAD's commands, sourced by the layout scripts
 
 # Timing, repairs and reports aim at the sign-off reading, with virtual clocks following the tree.
+# Sign-off times by the libraries' tables on extracted wires, without crosstalk, which is what
+# -plain reads; the default aim adds crosstalk at twice the coupling and a 4% share on late data.
 proc hook_after_constraints {} {
-  set_signoff_aim
+  set_signoff_aim -plain
 }
 
 proc hook_effort {} {

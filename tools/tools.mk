@@ -10,7 +10,7 @@ SYNTH_EFFORT ?= medium
 PNR_BIN = laypnr
 pnr = $(PNR_BIN) -no_init -no_splash -threads $(NUM_THREADS) -exit -log $(2) $(1)
 # Commands that the router has beyond OpenROAD's, sourced by the layout scripts where present
-PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
+export PNR_HOOKS = $(CURDIR)/tools/pnr_hooks.tcl
 
 # Pictures come from OpenROAD, which reads the router's DEF
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
