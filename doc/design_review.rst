@@ -1,18 +1,22 @@
 Design review
 =============
 
-The plan was reviewed in two rounds before design work, by readers who had
-only the requirements and the plan and who each worked concrete cases through
-it. Each row below is a fault shown by its failing case, with the change made
-in the *Specification* and the test or run that covers it. Runs are named as
-in the testbench, and a case named with a run is a directed test within it.
+The plan went through two review rounds before design work, each working
+concrete cases through it. Each row below is a fault shown by its failing
+case, with the change made in the *Specification* and what covers it now.
+
+Bench runs are named as in the design file, and a quoted case is a directed
+test within that run, as ``tb/hwc_tests.svh`` labels it. Unit testbenches are
+named by their file in ``tests/unit`` and the task or section that holds the
+case. Flow runs are named by their record in runs/. "Not covered yet" means
+that no run, testbench or model reaches the case.
 
 First round
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 28 25
+   :widths: 5 30 9 24 32
 
    * - ID
      - Failing case
@@ -26,108 +30,139 @@ First round
      - Serious
      - Offsets allocated in order, whole rows from row-assembly registers,
        write-queue headroom behind ``fe_alloc_ready``
-     - ``dirrate`` with allocations over several units. 'Allocations to one
-       row back to back' and 'write queue held full' in ``races``.
+     - ``dirrate``, allocations of 12 units at two requests a cycle. 'Back-to-
+       back allocations into one offset-table row' in ``units``.
+       ``hwc_delivery_tb.sv``, ``test_void``, writes a completed row and a
+       queued unit's partial row in one cycle. ``hwc_front_tb.sv``, HEADROOM,
+       closes the allocation port from a forced headroom. Not covered yet: the
+       queue filling up to its headroom. The queue drains a row a cycle and
+       gains one only when a completed row meets a queued unit's partial row,
+       so the block's ports do not fill it, and the delivery unit testbench
+       does not either.
    * - R2
      - Unit 3, offset 17 is delivered without its slot, so the sequencer
        cannot name the slot in its credit.
      - Serious
      - ``tuser`` carries the slot, void sectors get no credit
-     - ``workload``, every credit formed from the delivered ``tuser``
+     - Every bench run forms each credit from the delivered ``tuser`` and
+       checks every field of it. ``hwc_delivery_tb.sv`` checks ``tuser`` on
+       every beat.
    * - R3
      - 256 sequential LBAs share one tag and land in one slice and one bank,
        so the tracker fills at the 129th sector.
      - Serious
      - Slice and bank in the low bits of the index
-     - 'Sequential LBAs spread over slices and banks at 16 GB/s' in
-       ``workload``
+     - ``workload`` checks that each unit of sequential LBAs puts 6 sectors
+       in every slice and bank.
    * - R4
      - The 48th sector of a unit is fetched about 20 cycles after its
        allocation, before the front end has written it.
      - Serious
      - Commit per offset, a unit is queued only when complete
-     - 'Commits held back, no read of a slot before its commit' in ``races``
+     - 'Commits held back' in ``delivery``. The reference model fails a read
+       of an uncommitted slot in every run.
    * - R5
      - Nine writes of one LBA into one open unit fill its set, the ninth is
        FULL and the unit never fills.
      - Serious
      - Seal request, unallocated offsets delivered void
-     - 'Nine writes of one LBA, then seal' in ``fullseal``
+     - 'Nine writes of one LBA at queue depth 1' in ``units``, sealed and
+       retried until the walk frees the stale ways
    * - R6
      - The kit's SRAM models OR each write into the old row, so a reused
        reorder-buffer row reads old OR new data.
      - Serious
      - Behavioural models with plain writes for the three macros
-     - ``workload`` over more than one wrap of the tag ring. Netlist runs from
-       random and all-ones SRAM contents.
+     - ``workload`` with the behavioural models, over many wraps of the tag
+       ring. Not covered yet: netlist runs from random and all-ones SRAM
+       contents.
    * - R7
      - 16 open units and one being walked leave no number or rows for a
        replacement.
      - Serious
      - 5-bit unit numbers, 21 in use at most, 252 offset-table rows, BUSY
-     - '16 units open while others are walked' and 'BUSY on a number in use'
-       in ``units``
+     - 'Sixteen units open while others are fetched, and BUSY' in ``units``.
+       ``hwc_front_tb.sv``, OPEN AND IN-USE LIMITS.
    * - R8
      - Ungated slice input registers, ungated top groups and 35% SLVT give
        about 25% idle power.
      - Serious
      - Every register group gated, SLVT aimed at 10%, power table
-     - Idle-power script on the routed netlists, ``idle`` against
-       ``workload``
+     - ``idle`` gives the idle activity and checks that no port moves.
+       ``hwc_slice_tb.sv`` checks that no edge of the root clock reaches an
+       idle slice. Not covered yet: the idle-power script against
+       ``workload`` on routed netlists, as nothing is routed.
    * - R9
      - 12% of 260 um leaves 228.8 um, below the 229.0 um stack of the first
        B0 plan.
      - Serious
      - The strip comes from the band, slices keep their A0 outline
-     - B0 floorplan script (height from the A0 height), B0 utilization figure
+     - Not covered yet. The floorplan script takes the cut as a fraction of
+       the A0 height, but no B0 run is recorded.
    * - R10
      - A same-bank conflict delayed a lookup inside the slice, so a later
        allocation could overtake it.
      - Minor
      - Skid buffer in the top, lookup goes ahead of later requests
-     - 'Allocation and lookup on one bank in one cycle, then a request to
-       another slice' in ``races``
+     - 'Allocation and lookup in one cycle, one LBA, then a lookup to another
+       slice' and 'allocation and lookup in one cycle, one bank, other LBAs'
+       in ``races``. ``hwc_front_tb.sv``, SKID BUFFER, with one cycle of
+       lowered ready and a 7-edge latency.
    * - R11
      - Two IDs interleaved beat by beat halve the stream, because reads wait
        behind writes.
      - Minor
      - Stream read takes the bank, writes wait in a two-entry buffer
-     - 'Beat-by-beat interleaving, one stream beat a cycle' in ``interleave``
+     - ``hwc_delivery_tb.sv``, ``test_interleave_rate``, at least 0.42 beats
+       a cycle (the link's rate). Interleaved reads in ``delivery`` and
+       ``mixed``.
    * - R12
      - An error response cannot mark beats already sent.
      - Minor
      - Error bit from the failing beat through ``tlast``
-     - 'Error on the last read of a sector' in ``errors``
+     - 'Errors: one inside a sector and one on its last read' in
+       ``delivery``, one error in ``registers``, random errors in ``mixed``.
+       ``hwc_delivery_tb.sv``, ``test_errors``.
    * - R13
      - 64 tags cover 1.9 us, not the stated 2 us, as tags wait in ring order.
      - Minor
      - One tag per read, 1.9 us stated
-     - ``workload`` at the stated read latency
+     - Not covered yet at 1.9 us. ``workload`` runs at 0.3 to 0.5 us of read
+       latency.
    * - R14
      - A full tracker stalls the in-order walk, and below 48 entries a unit in
        one slice deadlocks.
      - Minor
      - Stall stated, 48 entries as a correctness floor
-     - 'A unit with all 48 sectors in one slice' in ``units``
+     - ``hwc_delivery_tb.sv``, ``test_tracker_full``: three units of 48
+       sectors in one slice with credits held stop the walk at
+       ``TRACKER_ENTRIES`` and resume with the credits.
+       ``hwc_slice_tb.sv``, ``case_tracker_full``. No bench run puts a unit
+       in one slice.
    * - R15
      - A 256-bit segment across the band exceeds 300 um without pipeline
        stages.
      - Minor
      - Register after the bank mux and a mid-band stage, output queue depth
        derived from them
-     - Placed timing of the band, recorded in runs/
+     - *Top placement: scan enable, clk_reg chain and port guides*: after the
+       guides the stream's paths leave the worst list. Its remaining misses
+       predate the head descriptor register and the drop intake, and the top
+       has not been placed since. ``hwc_delivery_tb.sv``, ``test_bursts``, at
+       least 0.95 beats a cycle through the output queue.
    * - R16
      - A registered port cannot wake a slice a cycle ahead of the request.
      - Minor
      - Wake travels with the request, edge 2 is the first gated edge
-     - 'Request to an idle slice, result on the sixth edge' in ``races``
+     - 'A lone request to an idle slice' in ``dirrate``, with the allocation
+       and lookup results on the sixth edge
 
 Second round
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 28 25
+   :widths: 5 30 9 24 32
 
    * - ID
      - Failing case
@@ -141,24 +176,30 @@ Second round
      - Serious
      - ``axi_rready`` falls before a bank's buffer can fill, with room kept
        for beats already accepted
-     - This case in ``interleave``, with the stream rate checked against
-       16 GB/s
+     - ``hwc_delivery_tb.sv``, ``test_nine_tags``: the buffers reach two
+       entries and ``axi_rready`` falls, and every case checks each bank for
+       overflow. 'Nine and more tags' first beats interleaved' in
+       ``delivery`` drives the pattern at the ports, but ``axi_rready`` does
+       not fall there.
    * - S2
      - Offset 7 is answered FULL six cycles late, while offset 8 succeeds in
        another slice and takes 7's place in the row.
      - Serious
      - One allocation in flight per unit, ORDER for any other offset or for an
        allocation or seal with one in flight
-     - 'FULL at offset 7 with offset 8 sent behind it' and ORDER cases in
-       ``units``
+     - 'A FULL among pipelined allocations of one unit' in ``units``.
+       ``hwc_front_tb.sv``, BACK-TO-BACK REQUESTS OF ONE UNIT. Counterexample
+       1 of *Model checking*.
    * - S3
      - A third write of one LBA matches a dropped and a live tracker entry,
        and the one-hot readout ORs two slots, voiding an unrelated sector.
      - Serious
      - Dropped entries are left out of the LBA search and its bypass. The
        message model gets three ways.
-     - 'Third write of one LBA with both earlier slots in flight' in
-       ``races``. Message model in *Model checking*.
+     - 'Three writes of one LBA while older copies are in flight' in
+       ``delivery``. ``hwc_slice_tb.sv``, ``case_three_writes`` at distances
+       1 to 4 and ``case_repeat_overwrite``. The lifecycle model and its
+       mutant 5 (*Model checking*).
    * - S4
      - Read data and credits from before a core reset are taken for new ones.
      - Serious
@@ -171,13 +212,27 @@ Second round
      - Serious
      - No block change. Front-end rules bind the host-read path (wait for the
        commit, write a new slot only after earlier reads of it finish).
-     - No block test, as the rules bind the front end. The testbench's front
-       end follows them.
+     - No block test, as the rules bind the front end. The bench's front end
+       follows them, and 'a lookup that hits an uncommitted slot' in
+       ``units`` holds its host read until the commit.
    * - S6
      - An errored sector either loses its data or holds its tracker entry for
        ever.
+
+       With that fixed, writing the lifecycle model found a deadlock. Every
+       way of a set holds an errored sector of a different LBA, each credit
+       withheld until its LBA is staged again. The staging allocation is
+       FULL, and the only credits that could free a way are the withheld
+       ones.
      - Serious
      - The sequencer reports the slot to firmware and returns its credit once
-       the LBA is staged again
-     - 'Errored sector, credit withheld until the LBA is staged again' in
-       ``errors``
+       the LBA is staged again.
+
+       When that allocation is FULL, firmware reads the errored slots' data
+       from host memory itself and returns their credits (*Interface*,
+       Credits).
+     - 'Errors ... the credit is withheld until the LBA is staged again' in
+       ``delivery``. ``mixed`` withholds the credit of every errored sector
+       in the same way. Not covered yet: the deadlock and its rule. The
+       lifecycle model cannot build it with two LBAs in three ways, and no
+       run fills a set with errored sectors.

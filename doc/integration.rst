@@ -5,9 +5,9 @@ The write coalescer is delivered as one hard block, ``hwc``, with four
 hardened copies of ``hwc_slice`` inside. It sits between the link controller
 on its west side, the command front end on its south side, the CPU cluster on
 its north side and the NAND channel sequencers across the die to the east.
-The A0 outline is about 780 x 260 um, and B0 gives up the north 12% of its
-height. The *Specification* gives the floorplan and its derivation, and
-*Interface* gives the ports and their behaviour.
+The A0 outline is 780 x 260 um, and B0 gives up the north 12% of its height.
+The *Specification* gives the floorplan and its derivation, and *Interface*
+gives the ports and their behaviour.
 
 Clocks and resets
 -----------------
@@ -25,8 +25,9 @@ The block needs two clocks and two resets:
 Sequencing of the core reset:
 
 - Hold ``rst_core_n`` low for at least 8 ``clk_core`` cycles with the clock
-  running. The block's flip-flops use synchronous reset behind a synchronizer,
-  and the logic is in reset within 4 edges of the assertion.
+  running. The ports close at the first edge after the assertion, and the
+  rest of the block's synchronous-reset flip-flops are in reset at the
+  second.
 - The link controller and the sequencers are reset with the block's core, or
   cancel every read and credit issued before the reset, before ``rst_core_n``
   is released (*Interface*, Resets). A read beat or credit from before the
@@ -56,8 +57,11 @@ The block relies on these rules, which its ports do not check:
 - The sequencers return a credit for each whole sector once it is programmed,
   and none for void sectors. For a sector delivered with the error bit, the
   sequencer reports the slot to firmware and returns the credit only after
-  firmware has staged that LBA again (*Interface*, Credits). Until then the
-  slot holds a tracker entry.
+  firmware has staged that LBA again. If that allocation is answered FULL,
+  firmware reads the errored slots' data from host memory itself and returns
+  their credits, since the set may be held by errored sectors alone
+  (*Interface*, Credits). Until its credit returns, a slot holds a tracker
+  entry.
 - The link controller may interleave read data between IDs beat by beat.
   ``axi_rready`` can then fall for a few cycles, and whole bursts run at one
   beat a cycle.
@@ -65,43 +69,45 @@ The block relies on these rules, which its ports do not check:
 Hand-off views
 --------------
 
-``make views`` builds the views from the routed database and writes them to
-``build/hwc/views/``, with those of the slice in ``build/hwc_slice/views/``.
-The B0 views are built the same way from the B0 database. Views are build
-outputs and are not committed.
+Nothing is routed yet, so the top's hand-off views (GDS, abstract, timing
+model, final netlist and parasitics) are not built. The flow builds these
+today, each under ``build/``, which is not committed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 24 40 36
 
    * - View
-     - Contents
-   * - GDS
-     - Merged layout of the top with the four slices and the SRAMs
-   * - LEF
-     - Abstract with signal pins, obstructions on M1 to M7 and the supply
-       pins on M9
-   * - Liberty
-     - Timing model per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each
-       written in a session with that corner alone
-   * - Netlist
-     - Final Verilog netlist of the top, and of ``hwc_slice`` for the
-       instances
-   * - SPEF
-     - Extracted parasitics per corner, of the top and of ``hwc_slice``
-   * - SDC
-     - One file per mode, ``func`` and ``shift``
+     - Path
+     - Built by
+   * - Netlist after synthesis
+     - ``build/hwc/synth/hwc.v``, ``build/hwc_slice/synth/hwc_slice.v``
+     - ``make synth``
+   * - Slice abstract
+     - ``build/hwc_slice/views/hwc_slice.lef``
+     - ``make views``, at the SS corner
+   * - Slice timing views
+     - ``build/hwc_slice/views/hwc_slice_slow.lib``, ``_typical.lib`` and
+       ``_fast.lib``
+     - ``make views``, one session per corner (SS, TT, FF)
+   * - Constraints
+     - ``constraints/hwc.func.sdc`` and ``constraints/hwc.shift.sdc``, with
+       the slice's pair beside them
+     - Kept in the repository
 
-The timing models are written from constraints with no driving cell on the
-clock ports, so their arcs do not include one and the chip top supplies the
-driver.
+The slice's views come from its clock-tree stage, with the built tree's
+latency in them, and serve the top until the slice is routed. They are
+written from the slice's constraints without the driving cells, so no arc
+includes one. The scan flip-flops are swapped in at the floorplan, so the
+netlist after synthesis has none. The top's floorplan takes the B0 cut as a
+setting of ``flow/hwc/setup.tcl``, and no B0 database has been built.
 
 Pins
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 48 40
+   :widths: 12 44 44
 
    * - Side
      - Ports
@@ -113,37 +119,48 @@ Pins
      - ``seq_*``
      - 150 to 225 um from the south edge
    * - South
-     - ``fe_*``, ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
-     - ``fe_*`` in the middle of the edge
+     - ``fe_*``
+     - The middle 200 um of the edge
+   * -
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
+     - The 60 um west of the ``fe_*`` pins
+   * -
+     - ``scan_in``, ``scan_out``
+     - Under each slice's own scan pins for its chains, under the chains'
+       ends for the top's own
    * - North
      - ``reg_*``, ``clk_reg``, ``rst_reg_n``
-     - Above the register file in the band
+     - 360 to 560 um from the west edge, above the offset table and register
+       file
 
 In B0 the west, east and south pins keep their positions measured from the
 southwest corner, which A0 places clear of the strip that B0 removes. North
-pins move with the new edge and may move along it. A pin comparison of the
-two revisions' LEF shows that no west, east or south pin has moved.
+pins move with the new edge and may move along it. The B0 pin comparison
+(*Specification*, Verification) checks that no west, east or south pin has
+moved.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, shared by the cells and
 the SRAMs. Its mesh runs on M8 and M9, and the supply pins are on M9, where
-the chip grid joins it. The mesh reaches the slices' M6 grid through M7. The
-chip routes no signal over the block. The static drop inside the block
-is held to 3% of the supply from its M9 pins, at the SRAM power estimates of
-the *Specification*, so the chip grid's drop to those pins comes on top.
+the chip grid joins it. M7 straps cross the whole die and reach the slices'
+M6 grid. The chip routes no signal over the block. The static drop inside the
+block is held to 3% of the supply from its M9 pins, at the SRAM power
+estimates of the *Specification*, so the chip grid's drop to those pins comes
+on top.
 
 Scan
 ----
 
 The block has 32 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``, of
-at most 2,000 flip-flops and in one clock domain. ``scan_en`` and
+at most 2,000 flip-flops and in one clock domain. Chain c of slice s is on
+bit 6s + c, so the slices take bits 0 to 23. The top's own ``clk_core`` chains
+are bits 24 to 30, and bit 31 is its ``clk_reg`` chain. ``scan_en`` and
 ``test_mode`` are held at 1 during shift and at 0 in functional mode.
 ``test_mode`` opens all clock gates and takes the resets straight from their
-pins. Shift runs both clocks at 100 MHz, and the chains of the register port
-shift on ``clk_reg``. Only the ``func`` and ``shift`` modes are timed.
+pins. Shift runs both clocks at 100 MHz. Only the ``func`` and ``shift``
+modes are timed.
 
 Timing at the ports
 -------------------
@@ -154,7 +171,7 @@ registered inside the block beside the pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 14 58
+   :widths: 12 18 14 56
 
    * - Side
      - Ports
@@ -168,6 +185,11 @@ registered inside the block beside the pins.
      - ``fe_*``
      - 375 ps
      - Command front end
+   * - South
+     - ``scan_*``, ``test_mode``
+     - 416 ps
+     - Chip test controller, functional mode. Bit 31 gets 1.666 ns of
+       ``clk_reg``.
    * - East
      - ``seq_*``
      - 455 ps
@@ -178,6 +200,9 @@ registered inside the block beside the pins.
      - CPU cluster, on ``clk_reg``
 
 The budgets hold at the SS corner with 5% OCV, 25 ps setup uncertainty and
-8 ps hold uncertainty, and hold is also met at FF. The ``reg_*`` paths are
+8 ps hold uncertainty, and hold is also met at FF. Inputs are taken as driven
+by a ``BUFx4`` and outputs as loaded with 10 fF. In shift every port gets
+half of the 10 ns period. Each reset pin reaches only its synchronizer, with a
+bound of one period of its clock and no hold check. The ``reg_*`` paths are
 synchronized inside the block, and the chip needs no path between
 ``clk_reg`` and ``clk_core`` across the block's pins.

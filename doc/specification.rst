@@ -68,8 +68,10 @@ alone, not in the way.
      - Unchanged, hit only on a STAGED way
      - Unchanged
 
-Each directory event is one operation of one bank pipeline, so two events on
-one set take effect in the order in which the pipeline accepts them.
+A credit or release whose slot has no tracker entry changes nothing and is
+answered as not found. Each directory event is one operation of one bank
+pipeline, so two events on one set take effect in the order in which the
+pipeline accepts them.
 
 A set whose ways are all STAGED or STALE frees them only at fetch issue or
 credit. Sealing a partly filled unit is therefore the way out of FULL.
@@ -92,46 +94,51 @@ Levels and units
      - In-flight tracker, ``TRACKER_ENTRIES`` entries, two search ports
      - Flip-flops
    * -
-     - Per-bank arbiter of front-end and internal operations, slice clock gate
+     - Directory clear after reset, slice clock gate
      -
    * - ``hwc`` (top)
-     - Front-end ports, hash, request distribution, result collection
+     - Front-end ports, hash, skid buffer, request distribution, result
+       collection, unit table, internal operation dispatch
      -
    * -
-     - Fetch scheduler, unit table, offset table with row assembly
+     - Fetch scheduler with the unit queue, offset table with row assembly
+       and write queue
      - One ``fakeram_256x64``
    * -
-     - Reorder tracker, 64 tags, one per AXI ID
+     - Reorder tracker, 64 tags, one per AXI ID, and the drop intake
      - Flip-flops
    * -
      - Reorder buffer, 4 banks of 256 bits
      - Eight ``fakeram_256x128``
    * -
-     - Stream output with its output queue, credit intake
+     - Stream output with its output queue, credit intake, internal
+       operation arbiter
      -
    * -
-     - Register port, clock-domain crossing, register file
+     - Register port, clock-domain crossing, register file, reset tree
      -
 
 SRAMs, clock gates and synchronizers sit behind wrappers in ``rtl/lib``. The
-three macros have behavioural models written for this block, with the LEF pin
-names and plain writes, because the kit's models OR each write into the old
-row.
+three macros have behavioural models written for this block (``macros/``),
+with the LEF pin names and plain writes, because the kit's models OR each
+write into the old row.
 
-``TRACKER_ENTRIES`` is the sizing parameter, with 128 planned and 48 to 144
-accepted. It is chosen to bring a slice nearest 70,000 cells and is set from
-the trial synthesis record in runs/. The floor of 48 is also a floor for
-correctness. The walk keeps offset order, and a unit is programmed and its
-credits returned only after all 48 of its sectors are delivered. A unit whose
-48 sectors fall in one slice must therefore fit that slice's tracker, or the
-walk stalls with no credit to release it. Sectors held for errors (see
-Credits) take entries from the same pool, so the planned 128 leaves room
-above that floor.
+``TRACKER_ENTRIES`` is the sizing parameter, accepted from 48 to 144 and
+chosen to bring a slice nearest 70,000 cells. Trial synthesis of the slice
+gives 20,206 cells at 48 entries, 39,196 at 128 and 42,822 at 144 (*Runs*,
+Synthesis). The 70,000 cells of the plan were an overestimate, so the
+parameter is set to 144, the value in the accepted range nearest them.
 
-With entries spread evenly, ``4 x TRACKER_ENTRIES`` slots (512 planned) can
-await program. At one sector per 256 ns this covers about 131 us from fetch
-issue to credit before the walk stalls. The peak rate does not depend on the
-value.
+The floor of 48 is also a floor for correctness. The walk keeps offset order,
+and a unit is programmed and its credits returned only after all 48 of its
+sectors are delivered. A unit whose 48 sectors fall in one slice must
+therefore fit that slice's tracker, or the walk stalls with no credit to
+release it. Sectors held for errors (see Credits) take entries from the same
+pool, so 144 leaves room above that floor.
+
+With entries spread evenly, 4 x 144 = 576 slots can await program. At one
+sector per 256 ns this covers about 147 us from fetch issue to credit before
+the walk stalls. The peak rate does not depend on the value.
 
 Directory pipeline
 ------------------
@@ -150,103 +157,121 @@ result reaches the port 6 edges after acceptance, against the limit of 8.
      - Action
    * - 0
      - Top port register (south strip)
-     - Request taken at the pins
+     - Request taken at the pins, LBA hashed on its way into the register
    * - 1
      - Slice input register
-     - Hashed request arrives with the slice's wake
+     - Request arrives with its valid, which opens the input register's own
+       clock gate
    * - 2
-     - SRAM address, CAM key
-     - Read address captured by the SRAMs, search key registered beside the
-       CAM (first gated edge of the slice)
+     - SRAM address, tracker key
+     - Read address captured by the SRAMs, search key loaded into the
+       tracker's own key registers (first edge of the slice's root gate)
    * - 3
-     - Way register, match register
-     - 256 bits of ways and the CAM match vector registered
+     - Way register, first match register
+     - SRAM row with its ranks decoded, through the forwarding mux, and the
+       tracker's match vector
    * - 4
-     - Forwarding register
-     - Compare, victim choice, rank update, SRAM write data
+     - Forwarding register, second match register
+     - Compare, victim choice, rank update, match corrected by the update one
+       operation ahead
    * - 5
-     - Slice output register
-     - SRAM write lands, tracker updated, result and messages to the top
+     - Slice output register, write-pending register
+     - Ranks re-encoded and the SRAM write lands, tracker updated, result and
+       messages to the top
    * - 6
      - Top result register
      - Result on ``fe_alloc_result_*`` or ``fe_lookup_result_*``
 
 The one-cycle loop runs from the forwarding register and the way register
 through the forwarding mux, the eight 26-bit tag compares, victim choice and
-the rank update back to the forwarding register. It holds no other logic. The
-victim is found by decoding the ranks into a one-hot vector per rank and
-taking the highest rank whose way is FREE, so no comparator tree sits in the
-loop.
+the rank update back to the forwarding register. It holds no other logic.
+Inside the pipeline a rank is a 7-bit thermometer code, decoded ahead of the
+way register and re-encoded for the SRAM write. Moving a rank up is then a
+shift, and a way is the victim when it is FREE and no FREE way ranks above
+it, so no comparator tree sits in the loop.
 
 Forwarding covers the three operations ahead on the same set:
 
 - One cycle ahead, the loop takes the forwarding register in place of the way
   register.
-- Two cycles ahead, the read was captured before the write landed. The first
-  write-pending register is muxed into the way register's input.
+- Two cycles ahead, the read was captured before the write landed. The
+  forwarding register is muxed into the way register's input.
 - Three cycles ahead, the read is captured on the edge where the write lands
-  and returns old data. The second write-pending register is muxed in the
-  same way.
+  and returns old data. The write-pending register, a copy of the forwarding
+  register taken at edge 5, is muxed in the same way.
 
-The nearest match wins. The write-pending muxes sit ahead of the way register
-and stay off the loop. An operation four cycles behind reads the written row
-from the SRAM.
+The nearest match wins, and the muxes ahead of the way register stay off the
+loop. The forwarding and write-pending registers hold the set after every
+operation, lookups and FULL allocations included, so each mux needs only a set
+compare. An operation four cycles behind reads the written row from the SRAM.
+A placed allocation writes the whole set. A fetch of a STALE way, a credit and
+a release write only the SRAM that holds their way (two ways to an SRAM).
 
 Results of requests decided in the top (commit, seal, BUSY, ORDER) pass
-through a delay matched to the pipeline, so results of the allocation port
-keep request order at a fixed latency.
+through a delay line matched to the pipeline, so results of the allocation
+port keep request order at a fixed latency.
 
 In-flight tracker
 -----------------
 
 An entry holds a key (bank, set and tag, 34 bits, which with the slice give
 back the whole LBA), the way, a valid bit and a drop bit. The tracker has two
-search ports, one for each bank pipeline. Search keys are registered at edge
-2, match vectors at edge 3, and updates are written at edge 5.
+search ports, one for each bank pipeline, and each port has its own key
+registers beside the entries, loaded only by searches. Keys are registered at
+edge 2, the match vector at edges 3 and 4, and updates are written at edge 5.
 
 - An allocation searches by LBA in parallel with its directory read. A match
-  sets the entry's drop bit and sends a drop message with the slot to the top.
+  sets the entry's drop bit and sends a drop message to the top. The message
+  names the way that the allocation turns from STAGED to STALE, which is the
+  way of the live entry.
 - Entries whose drop bit is set are left out of the LBA search and its bypass.
   At most one entry per LBA is then live, because each later allocation of
   that LBA drops the live one before a new slot of it can be fetched, and the
   one-hot readout of a match does not OR two slots.
-- A fetch issue, a credit and a release search by slot. Dropped entries take
-  part in these searches, so a credit or release still frees them.
+- A credit and a release search by slot. Dropped entries take part in these
+  searches, so a credit or release still frees them. A fetch issue does not
+  search, because the scheduler fetches only slots that are not in flight.
 - An insert takes the lowest free entry on bank 0's port and the highest on
   bank 1's. Two inserts in one cycle then take different entries whenever the
   top has reserved two.
 
 An update lands three edges after its operation's key is registered, so each
-search is compared against the updates of the two operations ahead of it in
-its pipeline. Inserts add matches, and drops and frees remove them, so an
-insert one cycle earlier is not missed. The search key fans out to 128 entries
-(planned) on each port, and the match register sits beside the CAM to keep
-that fan-out inside one stage.
+search is corrected against the updates of the two operations ahead of it in
+its own pipeline: the one two ahead at the first match register and the one
+ahead at the second. The key holds the bank, so the other bank's updates can
+never change a match and are not compared. Inserts add matches, and drops
+(for LBA searches) and frees remove them, so an insert one cycle earlier is
+not missed. The key fans out to 144 entries on each port, and the key and
+match registers sit beside the entries to keep that fan-out inside one stage.
 
 Internal operations and dispatch
 --------------------------------
 
 Fetch issue, credit and release come from the top and enter the slice on its
-north edge. The top's distribution stage owns the bank schedule, and the
-slice runs each operation in the cycle it arrives.
+north edge. An arbiter in the band grants fetch issues, credits and releases
+in turn to the dispatch, which holds one operation at a time. The top owns
+the bank schedule, and the slice runs each operation in the cycle it
+arrives.
 
 - A front-end request accepted at the pins is not delayed inside the slice. It
   takes its bank in the distribution cycle.
-- An internal operation takes any distribution cycle in which no front-end
-  request is bound for its bank.
-- An internal operation that has waited 4 cycles at the head of its bank's
-  queue lowers ``fe_alloc_ready`` and ``fe_lookup_ready`` until it has gone.
-  The readies are registered, and a lookup from the skid buffer can take the
-  first cycle without new requests, so the operation goes within two cycles
-  and waits at most 6 in all.
+- The held internal operation goes in any distribution cycle in which no
+  front-end request claims its bank. An allocation claims its bank whether or
+  not the unit table lets it through, which keeps the table off this path.
+- Once the operation has waited 7 cycles, the dispatch lowers
+  ``fe_alloc_ready`` and ``fe_lookup_ready`` until it has gone. The readys
+  are registered, so the ports close after it has waited 8 cycles. Requests
+  taken in the last open cycle and a lookup held in the skid buffer can claim
+  the bank for 3 more cycles, so the operation waits at most 11 cycles.
 - An allocation and a lookup bound for one bank in one cycle are a conflict,
-  found in the top after the hash. The allocation goes first. The lookup waits
-  one cycle in a skid buffer ahead of distribution and goes ahead of
-  later requests, ``fe_lookup_ready`` drops for that cycle, and internal
-  operations yield to it.
+  found in the top after the hash from the allocation's kind and bank alone.
+  The allocation goes first. The lookup waits one cycle in a skid buffer and
+  goes ahead of later requests, and an allocation to its bank waits that cycle
+  with it. Both readys fall for the cycle after the conflict, and internal
+  operations yield to the skid buffer's lookup.
 
 Results keep request order on each port. The rate of two requests a cycle
-and the 6-cycle latency hold for requests in different banks. Internal
+and the 6-edge latency hold for requests in different banks. Internal
 operations are rare at full load (a fetch issue and a credit or release per
 sector, so two per 307 cycles), and a forced cycle costs the front end one
 request slot.
@@ -258,8 +283,10 @@ Unit numbers are 5 bits. Up to 16 units are open, and up to 5 more are filled
 or sealed and waiting for commits, queued, or being walked, so at most 21
 numbers are in use. The five beyond 16 cover a unit being walked (about 12 us
 for 48 sectors at 16 GB/s) and those complete behind it. The unit table holds
-per number (32 entries in flip-flops) its state, next offset, count of OK
-allocations, count of commits, an allocation-in-flight bit and its row block.
+per number (32 entries in flip-flops) an in-use bit, an open bit, the next
+offset (which counts the OK allocations), the count of commits and an
+allocation-in-flight bit. Whether an allocation goes to its slice is decided a
+cycle ahead, on the request at the pins, and registered.
 
 .. list-table:: Unit states
    :header-rows: 1
@@ -294,26 +321,28 @@ result. The block answers ORDER to an offset that is not the unit's next, and
 to an allocation or seal of a unit with an allocation still in flight. A FULL
 result cannot then be overtaken by a later offset of its unit.
 
-The offset table holds each offset's slot in a 16-bit entry (bit 15
-allocated, bits 12:0 the slot), four entries to a row and 12 rows to a unit.
-The 21 numbers in use need 252 of the macro's 256 rows. Because there are 32
-numbers and 21 row blocks, a unit takes a row block from a free list when it
-opens and returns it when its walk ends.
+The offset table holds each offset's slot in the low 13 bits of a 16-bit lane,
+four lanes to a row and 12 rows to a unit. The 21 numbers in use need 252 of
+the macro's 256 rows. Because there are 32 numbers and 21 row blocks, a unit
+takes a row block from a free list when its offset 0 is placed and returns it
+when its walk ends.
 
 The ``fakeram_256x64`` is single-port with no bit mask, so rows are not
-updated by read-modify-write. Each row block has a 64-bit row-assembly
-register that collects the unit's entries in offset order, and a row is
-written whole when
-its fourth entry arrives or the unit is sealed. Full rows wait for the port in
-a write queue of 16 entries. The table then sees a quarter of an access per
-allocation and per walked offset, and the walk's reads take priority.
+updated by read-modify-write. Each row block has row-assembly registers for
+the first three entries of its open row. The fourth entry completes the row,
+which is written whole, and a unit that becomes complete with a partial row
+has that row written then (entries past its count are never read). Full rows
+wait for the port in a write queue of 10 entries. Writes go before reads, and
+a row read waits while rows are queued, so it always sees a queued unit's last
+row. The table sees a quarter of an access per allocation and per walked
+offset.
 
-An allocation's entry reaches the write queue with its result, at most 8
-cycles after acceptance, and the port takes at most one allocation a cycle,
-so at most 8 allocations are in flight. Each can complete at most one row.
-``fe_alloc_ready`` is therefore held low while the queue has fewer than 8 free
-entries after the allocations in flight are counted, and this 8-entry headroom
-keeps the queue from overflowing.
+``fe_alloc_ready`` is held low unless at least 8 queue entries are free. An
+allocation's entry reaches the table 6 edges after acceptance, and both the
+headroom and the ready are registered, so at most 8 allocations are in flight
+when the headroom falls. Each completes at most one row. Two more entries cover the rows already on their way from the
+assembly registers to the queue. The queue drains a row in every cycle in
+which it holds one, so its 10 entries do not overflow.
 
 Fetch and delivery
 ------------------
@@ -321,20 +350,27 @@ Fetch and delivery
 Walk
 ~~~~
 
-Complete units are walked in the order in which they became complete. The
-scheduler walks the head unit's offsets in order, reading one table row per
-four offsets. Offsets at or above a sealed unit's allocation count are void
-with slot 0 and are not read from the table.
+Complete units are walked in the order in which they became complete. They
+wait in a queue of 21 entries in the scheduler, which the walk reads at its
+own position and delivery at another, so an entry is reused only after its
+unit's last sector has left. The scheduler walks the head unit's offsets in
+order, reading one table row per four offsets. Offsets at or above a sealed
+unit's allocation count are void with slot 0 and are not read from the table.
 
 For each allocated offset the scheduler sends a fetch issue to the owning
-slice and waits for its result. The top keeps a count of free tracker entries
-per slice, reserved at fetch issue and returned when a credit or release
-frees the entry (or when the fetch finds the slot STALE). A slice with no free
-entry stalls the whole walk, because the walk keeps offset order.
+slice and waits for its result. The top keeps a count of reserved tracker
+entries per slice, reserved when the fetch issue is granted and returned when
+a credit or release frees the entry (or when the fetch finds no STAGED slot).
+A slice with no free entry stalls the whole walk, because the walk keeps
+offset order.
 
 A STAGED slot gets eight 512-byte reads in address order (ARLEN 15, ARSIZE 5,
 INCR), one tag per read, taken as tags free. A void sector takes one tag and
-no read. ``CONTROL.FETCH_ENABLE`` at 0 stops new fetch issues.
+no read. ``CONTROL.FETCH_ENABLE`` at 0 stops new fetch issues. The read
+address register is loaded only when empty, which keeps ``axi_arready`` off
+the tag take, so reads leave at most one every two cycles. Eight reads in 16
+cycles stay far ahead of the sector's 128 beats. The base register is copied
+and the sector's address summed before its first read.
 
 Tags and reorder buffer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -349,11 +385,19 @@ until its last beat leaves, so we count about 60 tags as covering read
 latency. The tags therefore cover about 1.9 us of read latency (an estimate,
 since it rests on the link's figure).
 
-The reorder tracker keeps per tag the sector's slot, unit, offset, read
-number, void and drop flags, the error position and a count of beats written.
-A tag is streamed once its 16 beats are written. Beats of one ID arrive in
-order, but writes to different banks can finish out of order, so the count
-and not the arrival order marks a tag ready.
+The reorder tracker keeps per tag the sector's slot, read number, void and
+drop flags, a pending bit, a count of beats written, and the error flag with
+the first failing beat. A tag is streamed once its 16 beats are written. Beats
+of one ID arrive in order, but writes to different banks can finish out of
+order, so the count and not the arrival order marks a tag ready. The unit and
+offset of a beat come from the scheduler's unit queue at the delivery position
+and an offset counter in the read control, not from the tag.
+
+The read control takes the head tag's fields from a head descriptor register.
+It holds a copy of the head tag's descriptor, loads the next tag's when the
+head moves on, and applies the cycle's take, beat and drop updates by
+comparing registered tag numbers, so no 64-way mux lies between the head
+pointer and the issue decision.
 
 Write buffer and rready
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,23 +408,26 @@ data does not slow delivery.
 
 Nine tags' first beats can arrive in cycles 0 to 8, all for bank 0, while the
 stream reads bank 0 in cycles 0, 4 and 8. Three writes then wait and the
-two-entry buffer would overflow. ``axi_rready`` is registered, so it is
-computed a cycle ahead. It is high for the next cycle only if each bank's
-buffer, after the beats already taken from the pins are counted against it,
-still has room for one more beat. A whole burst rotates over the four banks
-and meets the stream's read at most once in four cycles, so it runs at one
-beat a cycle. Interleaved reads lose some cycles but need only one beat in
-2.4 cycles to carry 16 GB/s.
+two-entry buffer would overflow. The stream reads the banks in rotation, so a
+buffer grows by at most one beat in any three consecutive cycles.
+``axi_rready`` is registered, and a beat taken at the pins is written a cycle
+later, so a decision covers three cycles of arrivals. ``axi_rready`` is
+therefore high for the next cycle only if every bank's buffer will hold at
+most one beat. A whole burst rotates over the four banks and meets the
+stream's read at most once in four cycles, so it runs at one beat a cycle.
+Interleaved reads lose some cycles but need only one beat in 2.4 cycles to
+carry 16 GB/s.
 
 Stream stages and output queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 256-bit beat crosses the band from the reorder buffer to the east pins.
-SRAM outputs go straight into a register, a register follows the bank mux,
-and a mid-band stage keeps each segment under 300 um. Beats leave through an
-output queue beside the east pins, fed by credits from the read control.
+The SRAM outputs pass the bank mux into a register, and a mid-band stage keeps
+each segment under 300 um. Beats leave through an output queue beside the east
+pins, fed by credits from the read control.
 
-The credit loop sets the queue's depth:
+The credit loop sets the queue's depth. Edges count from the cycle in which
+the read control spends a credit:
 
 .. list-table::
    :header-rows: 1
@@ -388,26 +435,27 @@ The credit loop sets the queue's depth:
 
    * - Edge
      - Step
-   * - 0
-     - Beat leaves the queue into the pin register, freeing an entry
    * - 1
-     - Credit registered at the queue
+     - Beat issue register
    * - 2
-     - Credit at the mid-band stage
+     - Read address captured by the SRAM
    * - 3
-     - Read control issues the read, address captured by the SRAM
-   * - 4
-     - SRAM data registered
-   * - 5
      - Register after the bank mux
-   * - 6
+   * - 4
      - Mid-band register
-   * - 7
+   * - 5
      - Beat written into the queue
+   * - 6
+     - Beat leaves the queue into the pin register, freeing an entry
+   * - 7
+     - Credit registered at the queue and counted at the read control
 
-A round trip of 7 cycles needs 7 entries for one beat a cycle, and we take 8
-so that one entry covers the pin register. A change to the band's stages
-changes the depth with it.
+The credit is spent again in the cycle after edge 7, so a round trip of 7
+cycles needs 7 entries for one beat a cycle. The pin register is not one of
+them, since the entry's credit returns as the beat moves into it. The credit
+crosses the band as one wire with no stage, because a single bit needs none
+over 600 um at this period. A change to the band's stages changes the depth
+with it.
 
 ``seq_tuser`` and ``seq_tlast`` are formed from the tag's fields. A void
 sector is one beat made at the read control, and takes a queue entry like a
@@ -416,8 +464,10 @@ data beat.
 Drop and error
 ~~~~~~~~~~~~~~
 
-A drop message names a slot. The top compares it with the slots of the
-sectors held in the reorder tracker and of the sector being issued.
+A drop message names a slot. It is registered where it enters the band (the
+drop intake, one register group per slice by its north edge) and again at the
+reorder tracker, which compares it with the slots of the sectors held there.
+The scheduler compares it with the sector being issued.
 
 - If stream control has not yet read the sector's first beat, the sector
   turns void. Its reads not yet issued are not issued, its returned data is
@@ -428,7 +478,10 @@ sectors held in the reorder tracker and of the sector being issued.
   it.
 
 The decision is taken when stream control reads the first beat, so an
-overwrite that meets the start of delivery may take either branch.
+overwrite that meets the start of delivery may take either branch. A first
+beat waits in a cycle in which a drop is searched, so a drop is never missed
+between the two. The void beat of a dropped sector waits until the arbiter
+can hold its release.
 
 An error response (SLVERR or DECERR) sets the error bit from the failing beat's
 position through the sector's ``tlast`` beat, including beats of the sector's
@@ -439,17 +492,17 @@ sector at ``tlast``.
 Credits
 ~~~~~~~
 
-A credit names the slot given in ``tuser``. The credit intake turns it into a
-credit operation for the owning slice. A slot found in the tracker is freed
-with its way. A slot that is not in flight is counted in
-``CREDIT_UNEXPECTED`` and dropped, and so is a read beat whose ID is not
-outstanding, in ``READ_UNEXPECTED``.
+A credit names the slot given in ``tuser``. The credit intake registers it at
+the pins and queues it in 4 entries, and the arbiter turns it into a credit
+operation for the owning slice. A slot found in the tracker is freed with its
+way. A slot that is not in flight is counted in ``CREDIT_UNEXPECTED`` and
+dropped, and so is a read beat whose ID is not outstanding, in
+``READ_UNEXPECTED``.
 
-An errored sector is not programmed. The sequencer reports its slot to
-firmware and withholds the credit until firmware has staged that LBA again,
-and then returns it. The slot keeps its tracker entry until then. The new
-allocation of that LBA marks the entry dropped, which changes nothing for a
-sector already delivered.
+An errored sector is not programmed, and its credit is withheld as
+*Interface*, Credits gives. The slot keeps its tracker entry until then. The
+new allocation of that LBA marks the entry dropped, which changes nothing for
+a sector already delivered.
 
 Clocks, resets and modes
 ------------------------
@@ -482,19 +535,25 @@ it, and ``reg_ack`` returns the same way with ``reg_rdata`` held stable. The
 qualified data paths are bounded by one ``clk_core`` period in both
 directions. The synchronized request or acknowledge qualifies the data no
 sooner than two destination edges after the first stage captures it, so data
-held to that bound has settled.
+held to that bound has settled. No access starts on the core side while the
+core is in reset or clearing its directory.
 
 Each reset is asserted asynchronously and released through a separate
 synchronizer. The flip-flops behind it use synchronous reset, so all of them
-map to scan flip-flops. The synchronized core reset is registered on its way
-to the slices, so logic enters reset within 4 ``clk_core`` edges of the
-assertion, and the ports refuse transfers from the edge at which the logic
-behind them is in reset. ``clk_core`` must therefore run during reset (see
-*Integration notes*, Clocks and resets).
+map to scan flip-flops. The reset tree registers the synchronized core reset
+once more, with one register beside each destination (the south strip, each
+slice and the band), so the logic enters reset at the second edge after the
+assertion. The ports close earlier. The readys and result valids of the front
+end fall with the synchronizer's output, and the pin-facing units of delivery
+(the fetch scheduler and the stream output) reset at the first edge through
+the same term, so no port takes a transfer after the edge at which *Interface*,
+Resets, says the reset takes effect. ``clk_core`` must therefore run during
+reset (see *Integration notes*, Clocks and resets).
 
 After the core reset is released, the directory is cleared in 128 cycles
 (one row of all directory SRAMs a cycle, about 107 ns). Each way becomes
-FREE with tag 0 and rank equal to its way number. The ports accept transfers
+FREE with tag 0 and rank equal to its way number. The ports open once all four
+slices have shown their clear not done and then done, and accept transfers
 from the first cycle after the clear.
 
 Scan
@@ -502,40 +561,47 @@ Scan
 
 The block uses full scan. Each chain holds at most 2,000 flip-flops and stays
 in one clock domain. Each slice has 6 chains and the top has 8 more, so the
-block has 32 ``scan_in`` and 32 ``scan_out`` ports.
+block has 32 ``scan_in`` and 32 ``scan_out`` ports. Chain c of slice s is on
+scan bit 6s + c (bits 0 to 23), the top's ``clk_core`` chains are bits 24 to
+30, and bit 31 is the ``clk_reg`` chain. The flow swaps the flip-flops for
+scan flip-flops at the floorplan and stitches the chains after placement.
 
-.. list-table:: Chain capacity (flip-flop counts are estimates)
+.. list-table:: Chain capacity (registers from synthesis, *Runs*, Synthesis)
    :header-rows: 1
    :widths: 20 40 20 20
 
    * - Level
      - Main flip-flop groups
-     - Estimate
+     - Registers
      - Capacity
-   * - Slice
-     - Tracker (128 x 39 bits), two bank pipelines with forwarding, ports
-     - 8,000
+   * - Slice, 144 entries
+     - Tracker (144 x 43 bits with its match registers), two bank pipelines
+       with forwarding, ports
+     - 8,458
      - 12,000
-   * - Top
+   * - Top, own logic
      - Output queue and band stages, write buffers, row assembly, unit table,
        reorder tracker, ports, register file
-     - 10,000
-     - 16,000
+     - 10,848
+     - 14,000
 
-The ``clk_reg`` flip-flops of the register port (about 100) fill one of the
-top's chains. Counts from synthesis replace these estimates.
+The top's capacity counts its seven ``clk_core`` chains. The ``clk_reg``
+flip-flops of the register port (about 100) fill its last chain alone.
 
 Floorplan
 ---------
 
 Utilization is cell and SRAM area over the core area, taken at the floorplan
-from the scan netlist. The first estimate of a slice is about 11,000 um2 of
-cells (70,000 cells) and 2,250 um2 of SRAM (eight 8.36 x 33.6 um
-``fakeregfile_128x64``). At 60% a slice needs about 22,100 um2, so it is
-182 x 122 um.
+from the scan netlist. The plan took a slice as about 11,000 um2 of cells
+(70,000 cells) and 2,250 um2 of SRAM (eight 8.36 x 33.6 um
+``fakeregfile_128x64``), which at 60% gave 182 x 122 um. Synthesis gives far
+fewer cells, so the floorplan script derives the slice outline from the scan
+netlist at 60% in the plan's 182 to 122 proportion, until the outline is
+frozen.
 
-The slice row is 4 x 182 um with three 12 um channels, 764 um in all, and the
-die is about 780 x 260 um (3.0 to 1). From south to north:
+The die is 780 x 260 um (3.0 to 1), planned for a row of four 182 um slices
+with three 12 um channels (764 um). Smaller slices keep the 12 um channels and
+sit in the middle of the row. From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -549,27 +615,27 @@ die is about 780 x 260 um (3.0 to 1). From south to north:
      - ``fe_*`` port registers, hash, distribution and result collection,
        ``fe_*`` pins in the middle of the south edge
    * - Slice row
-     - 122 um
+     - Slice height
      - ``u_slice0`` to ``u_slice3`` from west to east, all R0, 12 um channels
    * - Top band
-     - 122 um
+     - The rest
      - West to east: AXI port registers and reorder tracker, reorder buffer,
        fetch scheduler, offset table and register file below the ``reg_*``
        pins, output queue beside the ``seq_*`` pins
 
 The SRAMs' pins lie on their west edge in R0. A back-to-back pair is one
 macro in R0 on the west and one in MY on the east, so its pins face outward.
-Inside a slice each bank's four SRAMs form two such pairs, bank 0 at the slice's west edge and bank 1 at its east edge,
-and the CAM between them. Front-end operations and results, clock, reset and
-scan are on the slice's south edge. Fetch issue, credit, release, their
-results, allocation results for the offset table and drops are on its north
-edge.
+Inside a slice each bank's four SRAMs form two such pairs, bank 0 at the
+slice's west edge and bank 1 at its east edge, and the CAM between them.
+Front-end operations and results, clock, reset and scan are on the slice's
+south edge. Fetch issue, credit, release, their results, allocation results
+for the offset table and drops are on its north edge.
 
 The reorder buffer is four back-to-back pairs of ``fakeram_256x128`` (16.72 x
-84 um), one pair to a bank, on the band's south side. The band's height is set by these SRAMs and
-the 3 to 1 outline, not by area. The top's logic outside the slices, about
-4,700 um2 of cells (30,000 cells, estimate) and 11,900 um2 of SRAM, fills
-about 16% of band and strip, which leaves room to give up part of the band.
+84 um), one pair to a bank, on the band's south side. The band's height is
+set by these SRAMs and the 3 to 1 outline, not by area. The top's own logic
+is 36,386 cells and 17,300 um2 with its SRAMs (*Runs*, Synthesis), which
+leaves room to give up part of the band.
 
 The top routes over the slices only north to south on M7, so east-west
 traffic of the top runs in the band or the strip. West and east pins lie
@@ -583,20 +649,22 @@ B0 outline
 ~~~~~~~~~~
 
 B0 removes the north 12% of the height, 31.2 um of 260, computed in the
-script as 0.12 of the A0 height. The strip comes from the band, which keeps
-90.8 um, enough for the 84 um SRAMs and their rows. The slices keep their A0
-outline, so the A0 slice database, abstract and timing model carry over. If
-the band cannot route in 90.8 um, the four slices are reshaped alike to at
-most 66% (no more than 110.9 um tall at 182 um wide), which gives the band
-11.1 um back. West, east and south pins keep their positions from the
-southwest corner, and north pins may move along the new edge.
+script as 0.12 of the A0 height. The strip comes from the band, which with
+122 um slices keeps 90.8 um, enough for the 84 um SRAMs and their rows, and
+keeps more with smaller slices. The slices keep their A0 outline, so the A0
+slice database, abstract and timing model carry over. If the band cannot
+route, the four slices are reshaped alike to at most 66% utilization, which
+gives the band back height. West, east and south pins keep their positions
+from the southwest corner, and north pins may move along the new edge.
 
 Timing budgets
 --------------
 
 The corner is SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF
 (0.77 V, 0 C). Setup uncertainty is 25 ps and hold uncertainty 8 ps. All
-ports are registered at the pins.
+ports are registered at the pins. The resets are the exception, since the
+front end's readys and result valids follow ``rst_core_n`` through the
+synchronizer's asynchronous clear.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -623,17 +691,19 @@ ports are registered at the pins.
      - 1.65 ns
      - 1.658 ns
 
-The front-end clock gate takes its enable from the pins' valid, so that path
-has the 433 ps left inside the south budget.
+The front-end clock gate takes its enable from the pins' valid, and the unit
+table decides an allocation's dispatch from the request at the pins, so those
+paths have the 433 ps left inside the south budget.
 
 Slice ports are registered inside the slice beside its pins. The slice
 constraints give 60% of the period to the top's side of each crossing, 500 ps
 outside the slice, and leave 333 ps inside.
 
 The SRAMs' Liberty is typical only, so their paths carry a 10% derate and
-figures that rest on them are estimates. Their clock-to-output of 218 ps
-(240 ps derated) leaves no room for logic, so SRAM outputs go straight into a
-register.
+figures that rest on them are estimates. Their clock-to-output is 218 ps
+(240 ps derated), so an SRAM output passes at most a short decode or mux
+before its register: the rank decode and the forwarding mux in the slice, the
+bank mux in the band.
 
 Power
 -----
@@ -686,8 +756,10 @@ an LVT gate and 2 nW for an LVT flip-flop), which gives about 0.35 mW with LVT
 alone. SLVT leaks about ten times LVT, so 35% SLVT would raise leakage to about
 1.45 mW and use up the limit alone. LVT is the base Vt, since the first Vt
 named gives the flip-flops and clock buffers. SLVT goes only on paths that
-need it, and we aim at 10% of cells or less against the limit of 35%. The
-idle and workload runs on the routed netlists replace these figures.
+need it, and we aim at 10% of cells or less against the limit of 35%.
+Synthesis gives about 208,000 cells for the four slices and the top (*Runs*,
+Synthesis), so the leakage row, taken for 310,000 cells, is high. The idle and
+workload runs on the routed netlists replace these figures.
 
 IR drop and routing layers
 --------------------------
@@ -721,29 +793,83 @@ Verification
   before the RTL. The self-checking top-level testbench checks each result,
   beat, ``tuser`` field and register read against it, and is written by an
   engineer other than the RTL's author.
-- Testbench runs are named ``workload``, ``dirrate``, ``idle``, ``races``,
-  ``resets`` and ``registers``, with further directed runs for the cases in
-  *Design review*. The ``workload`` run sustains traffic, prints
-  ``FIGURE stream_gbps`` (limit 16.0) and gives the activity for power. The
-  ``dirrate`` run keeps both request ports busy on one slice in alternating
-  banks, with allocations spread over several units, and prints
-  ``FIGURE dir_ops_per_cycle`` (limit 2.0). It counts front-end requests over a
-  window with no internal operation pending, since a forced cycle for an
-  internal operation costs one request slot. The ``idle`` run gives the idle
-  activity.
+- The design file lists nine testbench runs: ``workload``, ``dirrate``,
+  ``idle``, ``races``, ``units``, ``delivery``, ``resets``, ``registers`` and
+  ``mixed`` (seed 3). *Design review* names the cases each run holds. The
+  ``workload`` run sustains traffic, prints ``FIGURE stream_gbps`` (limit
+  16.0) and gives the activity for power. The ``dirrate`` run keeps both
+  request ports busy on one slice in alternating banks, with allocations
+  spread over several units, and prints ``FIGURE dir_ops_per_cycle`` (limit
+  2.0) over a window of 320 cycles. The ``idle`` run gives the idle activity.
+- Unit testbenches in ``tests/unit`` drive the slice, the front end (with a
+  stand-in for the slices' behaviour and for delivery) and delivery (with a
+  stand-in for the slices) alone, each from its own script.
 - Each reset is tested alone, in mid-traffic, and with an access in the first
   cycle after it ends. A core reset with reads and credits outstanding checks
   the cancellation rule of *Interface*, Resets.
 - The Murphi models of the slot lifecycle's messages and of one bank pipeline
   are described in *Model checking*, with what they leave out. Each
   counterexample becomes a test.
-- Scripts of our own cover a scan shift simulation through each chain, a
-  four-state simulation in which no control output is unknown after reset,
-  flat timing across the hierarchy from each level's final netlist and
-  parasitics, and the targets that the sign-off command does not measure:
-  idle power against full load, the SLVT share, utilization, channel width,
-  pin sides and positions, macro orientation, chain length and domain,
-  routing layers, and the B0 pin comparison.
+- Scripts of our own cover the targets that the sign-off command does not
+  measure. The floorplan check (``make check-floorplan``, seen to fail on a
+  placement with deliberate faults by ``make test-check-floorplan``) holds
+  each placed level to utilization, keep-outs, pin sides, macro orientation,
+  chain length and domain, and routing layers. A scan shift simulation
+  through each chain, a four-state simulation in which no control output is
+  unknown after reset, flat timing across the hierarchy from each level's
+  final netlist and parasitics, idle power against full load, the SLVT share
+  and the B0 pin comparison are not written yet.
+
+.. list-table:: Testbench runs on the RTL, in Verilator
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Run
+     - Figure against its limit
+     - Result
+   * - ``workload``
+     - ``stream_gbps`` 37.2 against 16.0
+     - Pass
+   * - ``dirrate``
+     - ``dir_ops_per_cycle`` 2.000 against 2.0
+     - Pass
+   * - The other seven
+     -
+     - Pass
+
+The ``workload`` figure is above the link's rate because the bench's link
+model offers a beat in 97% of cycles, so it shows the block's own margin. The
+same runs in the simulator are not recorded here.
+
+Changes from the plan
+---------------------
+
+The RTL differs from the plan in these points, and the sections above give
+the RTL's version.
+
+- ``TRACKER_ENTRIES`` is set from the trial synthesis, above the planned 128.
+- The tracker has its own key registers per port. A fetch issue no longer
+  searches it, and its bypass compares only the updates of its own bank.
+- One write-pending register covers the operation three ahead, and the
+  forwarding register the one two ahead. Ranks are thermometer codes inside
+  the pipeline.
+- SRAM outputs pass a rank decode and the forwarding mux (slice) or the bank
+  mux (band) before their register, so the band has one stage less.
+- The output queue has 7 entries, with no credit stage in the band.
+- The offset-table write queue has 10 entries, with 8 kept free, and row
+  writes go before reads. A partial row is written when its unit is complete,
+  not when it is sealed, and the table holds the slot alone in each lane.
+- The dispatch holds one internal operation, not a queue per bank. It lowers
+  the readys after 7 cycles of waiting, not 4, so the wait is at most 11
+  cycles, not 6.
+- Drops are registered where they enter the band, one cycle more to the
+  search.
+- Unit and offset of a delivered beat come from the scheduler's unit queue
+  and a counter, and the read control reads the head tag from a head
+  descriptor register.
+- The core reset is registered once per destination, and the pin-facing units
+  reset at the first edge.
+- The slice outline follows the scan netlist instead of 182 x 122 um.
 
 Decisions
 ---------
@@ -771,7 +897,8 @@ Decisions
      - Front-end rules in *Interface*, Front-end rules
    * - An errored sector would lose its data or hold its entry for ever
      - The sequencer withholds its credit until firmware has staged the LBA
-       again
+       again, and firmware drains a set held by errored sectors alone
+       (*Interface*, Credits)
    * - When a unit number opens
      - At an accepted allocation at offset 0 that finds room among the open
        units and numbers in use, even when its result is FULL
@@ -780,7 +907,7 @@ Decisions
    * - Commit tracking
      - Commits are counted, not matched to offsets
    * - Offset table rows for 32 numbers
-     - 21 row blocks from a free list, one row-assembly register per block
+     - 21 row blocks from a free list, row-assembly registers per block
    * - A unit with 48 offsets allocated
      - FILLED, which takes commits but no allocation and counts toward the 21
        only
@@ -789,13 +916,15 @@ Decisions
    * - Register map
      - *Interface*, Register port
    * - Dispatch of internal operations
-     - Free bank cycles, with the readies lowered after a bounded wait
+     - Free bank cycles, with the readys lowered after a bounded wait
        (Internal operations and dispatch)
    * - Reset entry with synchronous-reset flip-flops
-     - Ports refuse transfers from the edge at which the logic behind them is
-       in reset, and ``clk_core`` runs during reset
+     - Ports refuse transfers from the first edge of the reset, and
+       ``clk_core`` runs during reset
    * - Output queue depth
      - Derived from the credit loop through the band (Stream stages and output
        queue)
    * - Offset-table write queue
      - Sized for the allocations in flight (Unit table and offset table)
+   * - Size of the tracker
+     - Set from the trial synthesis of the slice (Levels and units)
