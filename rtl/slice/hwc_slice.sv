@@ -69,7 +69,12 @@ module hwc_slice
   logic [BANKS-1:0][SET_BITS-1:0]  north_set;
   logic [BANKS-1:0][WAY_BITS-1:0]  north_way;
 
-  assign rst_n = rst_core_n;
+  // RESET REGISTER
+  // The reset pin is registered on the free-running clock before it reaches the root gate's
+  // enable, because that gate is clocked well ahead of the flip-flops that the port budget counts from.
+  always_ff @(posedge clk_core) begin
+    rst_n <= rst_core_n;
+  end
 
   // ROOT CLOCK GATE
   // Edge 2 is the first gated edge of an operation, since the input registers set busy.

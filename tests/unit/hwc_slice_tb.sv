@@ -458,7 +458,8 @@ module hwc_slice_tb;
         return;
       end
     end
-    check_field("clear cycles", 0, wait_count, CLEAR_CYCLES);
+    // one cycle for the slice's reset register, then one row a cycle
+    check_field("clear cycles", 0, wait_count, CLEAR_CYCLES + 1);
     check_cleared_rows();
   endtask
 
