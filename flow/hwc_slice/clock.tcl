@@ -11,6 +11,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options]
 flow_attach_sram_clocks $sram_clocks
+detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -259,27 +259,52 @@ proc flow_detach_sram_clocks {} {
   return $detached
 }
 
-# Each pin joins the leaf net nearest to it among those that its old net now feeds through
-# buffers, or its old net where that feeds no register.
+# Each pin gets a leaf buffer of its own beside it, driven from the net that feeds the nearest
+# leaf buffer of its old net, so that it is clocked with the registers of that leaf. A pin whose
+# old net feeds no register goes back to that net.
 proc flow_attach_sram_clocks {detached} {
+  global macro_halo
   set block [ord::get_db_block]
+  set count 0
   foreach entry $detached {
     lassign $entry iterm net_name
     set root [$block findNet $net_name]
-    set best $root
-    set best_distance Inf
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set best_distance Inf
     foreach leaf [flow_leaf_nets $root] {
-      set driver [$leaf getFirstOutput]
-      lassign [$driver getAvgXY] found x y
+      lassign [[$leaf getFirstOutput] getAvgXY] found x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
-        set best $leaf
+        set nearest [[$leaf getFirstOutput] getInst]
         set best_distance $distance
       }
     }
-    $iterm connect $best
+    if {$nearest eq ""} {
+      $iterm connect $root
+      continue
+    }
+    set macro [$iterm getInst]
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$count"]
+    set net [odb::dbNet_create $block "sram_clock_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    # Outside the halo on the pin's side of the macro; legalizing finds the site.
+    set box [$macro getBBox]
+    set offset [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]
+    if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+      set x [expr {[$box xMin] - $offset - [[$nearest getMaster] getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + $offset}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr count
   }
+  puts "$count SRAM clock pins on leaf buffers of their own"
 }
 
 proc flow_feeds_registers {net} {
