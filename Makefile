@@ -12,7 +12,7 @@ all: place
 RTL_COMMON := rtl/hwc_pkg.sv $(sort $(filter-out rtl/hwc_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(wildcard rtl/lib/*.sv))
 RTL_SLICE := $(RTL_COMMON) $(shell find rtl/slice -name '*.sv' | sort)
 RTL_TOP := $(RTL_SLICE) $(shell find rtl/top -name '*.sv' | sort)
-FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/scan.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/scan.tcl $(PNR_HOOKS)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the names or contents of its inputs change, so a stage reruns
@@ -52,9 +52,11 @@ $$(eval $$(call content_stamp,build/$(1)/stamps/clock,build/$(1)/4_place.odb flo
 build/$(1)/5_clock.odb: build/$(1)/stamps/clock
 	$$(call pnr,flow/$(1)/clock.tcl,build/$(1)/logs/5_clock.log) > /dev/null
 
+# Sixteen colours keep a picture small enough to commit.
 build/$(1)/4_place.png: build/$(1)/4_place.odb
 	PICTURE_DEF=build/$(1)/4_place.def PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(4))" \
 	  $(PICTURE) flow/lib/picture.tcl > build/$(1)/logs/picture.log 2>&1
+	convert $$@ -colors 16 $$@
 
 synth-$(1): build/$(1)/synth/$(1).v
 floorplan-$(1): build/$(1)/2_floorplan.odb
