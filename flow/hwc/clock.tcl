@@ -7,10 +7,11 @@ set sram_clocks [flow_detach_sram_clocks]
 # CLOCK TREE
 # The platform's clock wire estimate is far above M5's, where the tree runs. The slices' clock
 # pins carry the insertion delay of their own trees in their timing views, so the tree reaches
-# them earlier than the top's registers by that much.
+# them earlier than the top's registers by that much. The trunk crosses up to 400 um to the
+# slices, so it may use the largest buffers.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options]
 flow_attach_sram_clocks $sram_clocks
 detailed_placement
