@@ -53,6 +53,10 @@ build/$(1)/5_clock.odb: build/$(1)/stamps/clock
 	$$(call pnr,flow/$(1)/clock.tcl,build/$(1)/logs/5_clock.log) > /dev/null
 
 # Sixteen colours keep a picture small enough to commit.
+$$(eval $$(call content_stamp,build/$(1)/stamps/groute,build/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB)))
+build/$(1)/6_groute.odb: build/$(1)/stamps/groute
+	$$(call pnr,flow/$(1)/route.tcl,build/$(1)/logs/6_groute.log) > /dev/null
+
 build/$(1)/4_place.png: build/$(1)/4_place.odb
 	PICTURE_DEF=build/$(1)/4_place.def PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(4))" \
 	  $(PICTURE) flow/lib/picture.tcl > build/$(1)/logs/picture.log 2>&1
@@ -63,8 +67,9 @@ floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/4_place.odb
 clock-$(1): build/$(1)/5_clock.odb
+groute-$(1): build/$(1)/6_groute.odb
 picture-$(1): build/$(1)/4_place.png
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) groute-$(1) picture-$(1)
 endef
 
 # SLICE
