@@ -241,7 +241,7 @@ foreach chain $scan_chains {
       }
       set inst [$driver getInst]
       # repair buffers on the way count as wire
-      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         set net [[$inst findITerm A] getNet]
         continue
       }
