@@ -2,16 +2,22 @@ Runs
 ====
 
 Each row is one run of the flow at full size, on the RTL of the working tree at
-the time (slice and top still in progress, ``TRACKER_ENTRIES`` = 128). Slack is
-at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the SRAMs and the
-uncertainty in, scan flops and clock gates in. Before the clock tree the clocks
-are ideal, so hold is not yet meaningful there. Nothing is routed yet, so
-overflow and DRC count are not measured. Figures that rest on the SRAMs'
-typical-only Liberty or on the slice's placed-stage view are estimates.
+the time. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
+the SRAMs and the uncertainty in, scan flops and clock gates in. Hold is at
+both corners from the clock tree on. Before the clock tree the clocks are
+ideal, so hold is not yet meaningful there. Nothing is routed yet, so overflow
+and DRC count are not measured. Figures that rest on the SRAMs' typical-only
+Liberty or on the slice's views are estimates.
+
+The router's hook file reached the layout scripts only from the rows marked
+"plain aim" on, so the rows above them were read without the sign-off aim, and
+the 144-entry slice tree among them was built without the skew limit
+(``top_clock.rst``). The five rows at 128 entries came from the earlier flow
+and are kept for the record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 10 10 12 10 10 10 12
+   :widths: 10 26 9 10 11 8 7 8 11
 
    * - Level
      - Stage reached
@@ -23,7 +29,7 @@ typical-only Liberty or on the slice's placed-stage view are estimates.
      - Util.
      - Area (um2)
    * - hwc_slice
-     - placement
+     - placement, 128 entries
      - +47.9
      - 0
      - -10.5 (ideal)
@@ -32,7 +38,7 @@ typical-only Liberty or on the slice's placed-stage view are estimates.
      - 62.3%
      - 8,588
    * - hwc_slice
-     - clock tree, on an earlier placement (+34.9 ps)
+     - clock tree, 128 entries, earlier placement
      - -25.2
      - -50.6
      - +6.2
@@ -67,15 +73,143 @@ typical-only Liberty or on the slice's placed-stage view are estimates.
      - not run
      - 38.8%
      - 77,730
+   * - hwc_slice
+     - placement, 144 entries
+     - +58.5
+     - 0
+     - -9.2 (ideal)
+     - not run
+     - not run
+     - 62.5%
+     - 9,233
+   * - hwc_slice
+     - clock tree, 144 entries
+     - -18.3
+     - -29.9
+     - +6.2
+     - not run
+     - not run
+     - 65.2%
+     - 9,614
+   * - hwc
+     - placement, 144-entry slices
+     - -143.2
+     - -14,208
+     - -7.9 (ideal)
+     - not run
+     - not run
+     - not read
+     - 81,509
+   * - hwc
+     - placement, scan pins and port guides, tracker RTL half reworked
+     - -104.4
+     - -1,092
+     - -11.2 (ideal)
+     - not run
+     - not run
+     - not read
+     - 81,999
+   * - hwc
+     - placement, reorder tracker and drop RTL landed
+     - +17.6
+     - 0
+     - -9.2 (ideal)
+     - not run
+     - not run
+     - 40.9%
+     - 81,950
+   * - hwc_slice
+     - placement, plain aim
+     - +49.2
+     - 0
+     - -8.9 (ideal)
+     - not run
+     - not run
+     - 62.5%
+     - 9,228
+   * - hwc_slice
+     - clock tree, plain aim
+     - -36.4
+     - -72.0
+     - +6.8
+     - not run
+     - not run
+     - 66.0%
+     - 9,729
+   * - hwc
+     - placement, plain aim
+     - +24.3
+     - 0
+     - -11.2 (ideal)
+     - not run
+     - not run
+     - 40.9%
+     - 82,004
+   * - hwc
+     - clock tree, plain aim, SRAM leaf buffers
+     - -104.6
+     - -1,091
+     - +2.3
+     - not run
+     - not run
+     - 41.2%
+     - 82,491
+   * - hwc_slice
+     - placement, registered reset
+     - +132.9
+     - 0
+     - -10.7 (ideal)
+     - not run
+     - not run
+     - 62.9%
+     - 9,439
+   * - hwc_slice
+     - clock tree, registered reset
+     - +81.6
+     - 0
+     - +6.1
+     - not run
+     - not run
+     - 66.7%
+     - 9,992
+   * - hwc
+     - placement, slices with registered reset
+     - -28.4
+     - -33.4
+     - -11.2 (ideal)
+     - not run
+     - not run
+     - 41.3%
+     - 82,836
+   * - hwc
+     - clock tree, trunk of BUFx4 to BUFx12
+     - -131.7
+     - -1,516
+     - -102.4
+     - not run
+     - not run
+     - not read
+     - 83,685
+   * - hwc
+     - clock tree, trunk up to BUFx24
+     - -110.7
+     - -1,264
+     - +2.6
+     - not run
+     - not run
+     - 41.8%
+     - 83,672
 
 The top's area includes the four slices by their abstract and the nine SRAMs.
+Utilization after the clock tree is the detailed placer's reading of the
+core, taps and repair buffers included.
 
 Synthesis
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 30 16 18 18 18
 
    * - Level
      - TRACKER_ENTRIES
@@ -93,19 +227,35 @@ Synthesis
      - 7,768
      - 7,637
    * - hwc_slice
-     - 144
+     - 144, trial
      - 42,822
      - 8,458
      - 8,153
+   * - hwc_slice
+     - 144
+     - 42,868
+     - 8,534
+     - 8,163
+   * - hwc_slice
+     - 144, registered reset
+     - 44,813
+     - 8,535
+     - 8,311
    * - hwc (own, slices as boxes)
      - 128
      - 36,386
      - 10,848
      - 17,300
+   * - hwc (own, slices as boxes)
+     - 144, tracker and drop RTL landed
+     - 37,895
+     - 11,100
+     - 17,583
 
-The 48 and 144 rows come from a copy of the RTL with only the parameter
-changed. Areas include the SRAMs. At 128 entries the scan netlist of a slice
-gives 6,002 um2 of cells and 2,247 um2 of SRAM, so 60% makes an outline of
-145.6 x 98.3 um.
+The 48 and the trial 144 rows come from a copy of the RTL with only the
+parameter changed. Areas include the SRAMs. The slice's outline follows from
+its scan netlist at 60% (``slice_144.rst``): 151.632 x 102.600 um on the
+latest RTL.
 
-Records: ``top_place.rst``, ``slice_clock.rst``.
+Records: ``top_place.rst``, ``slice_clock.rst``, ``slice_144.rst``,
+``top_scan_pins.rst``, ``top_clock.rst``, ``ci.rst``.

@@ -1,0 +1,54 @@
+CI run time
+===========
+
+``make ci`` runs each step on its own, counts it once, prints one line a step
+and ends with the counts. It was timed from fresh clones of the repository
+into ``/tmp/ci-try``, with ``build`` pointing at an empty folder, at
+``NUM_THREADS=8``, while other simulations shared the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16
+
+   * - Step
+     - First clone (s)
+     - Second clone (s)
+   * - bench-hwc_slice (lock, design, bench)
+     - 155
+     - 164
+   * - bench-hwc (lock, design, bench)
+     - 160, failed
+     - 144
+   * - flow-hwc_slice (synthesis to clock tree)
+     - 87
+     - 61
+   * - flow-hwc (synthesis to clock tree, slice views)
+     - 224
+     - 170
+   * - early-hwc_slice (placed DEF)
+     - 186
+     - 168
+   * - check-floorplan-hwc_slice
+     - 2
+     - 1
+   * - early-hwc (placed DEF)
+     - 290
+     - 277
+   * - check-floorplan-hwc
+     - 2
+     - 2, failed
+   * - test-check-floorplan (bad case must fail)
+     - 2
+     - 1
+   * - Total
+     - 1,108
+     - 988
+
+Both clones ended ``8 passed, 1 failed``. In the first, the block's bench
+failed its reset test (``port active in reset: ... tvalid 1``), which later
+RTL mended. In the second, the top's chain trace stopped at clock inverters
+that repair had put on three chain ends, which the check now counts as wire.
+The two early runs take half the time; the flow itself takes under five
+minutes for both levels.
+
+Not in CI yet: global route, and a slack gate against the pending list.

@@ -1,0 +1,65 @@
+First global routes
+===================
+
+Both levels were routed globally from their clock stages
+(``flow/LEVEL/route.tcl``), with M2 keeping half its capacity, M3 70% and the
+layers above 85%. M2 gives tracks to the followpin rails and to pin access,
+and M3 to the vias down to it. The kit's technology LEF has no antenna rules
+and no diode cell, so ``check_antennas`` finds nothing and there is nothing to
+repair. No detailed route was started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 12 12 12 24
+
+   * - Level
+     - Overflow
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Run time
+   * - hwc_slice
+     - 1 gcell edge, by 1 track
+     - +48.5
+     - 0
+     - +3.7
+     - 9 s
+   * - hwc
+     - 18,796 gcell edges short
+     - -381.9
+     - -132,179
+     - -33.8
+     - 88 s
+
+The slice routes. One gcell edge at (77.0, 58.1) um carries 19 wires for 18
+adjusted tracks, and the router reports free tracks there
+(``GRT-9010``). Slack at global route is 33 ps under that after the tree,
+and hold at the fast corner falls from +6.1 to +3.7 ps, inside the 6 ps
+margin but met.
+
+The top does not route::
+
+  [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill, up to 349%
+  near (127.7, 94.6) um. With 77611 tracks over 115% and 18796 gcell edges short of free
+  tracks (2.5 tracks a crowded gcell), it is unlikely to close
+
+Summed over 60 x 40 um tiles from ``6_groute.congestion.rpt``, nearly all of
+the excess lies between x = 60 and 180 um, in the band (y above 120 um) and
+down into ``u_slice0``. That is the west guide, which holds the reorder
+tracker and the read-address registers in 118 um of width, and the first two
+reorder-buffer pairs beside it. The report lists 10,000 horizontal edges, where
+it may stop counting, against 3,869 vertical ones.
+Over the SRAMs only M5 and up are free, and M6 is the only horizontal layer
+there, so the beats from the AXI pins and the tracker's traffic to the
+middle of the band must pass over or around the pairs. The floorplan has to
+change there before any detailed route: a wider tracker region or the
+tracker above the pairs, and wider channels between the pairs, were the
+next tries.
+
+Channels of 21.6 um between the pairs, in place of 10.8, so that each bank's
+write buffer (512 flops) could stand beside its pair's pins, made it worse
+and were not kept: placement -67.5 ps (from -28.4), after the tree -113.3 ps,
+and at global route 27,164 gcell edges short of free tracks, up to 333% near
+(119.7, 200.6) um, where the west guide meets the first pair.
+
+Not run: detailed route, fill, routed timing, DRC.
