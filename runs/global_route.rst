@@ -62,4 +62,35 @@ and were not kept: placement -67.5 ps (from -28.4), after the tree -113.3 ps,
 and at global route 27,164 gcell edges short of free tracks, up to 333% near
 (119.7, 200.6) um, where the west guide meets the first pair.
 
+Mapping the 3,000 nets named most often in the congestion report to the
+cells on them showed 1,251 on the reorder tracker, 288 on the reorder buffer
+and 55 on the fetch scheduler. Held in the west guide, the tracker's
+descriptor muxes had crowded against the guide's east edge (up to 773 cells
+in a 40 x 40 um tile at x = 80 to 120 um, while the guide's west 80 um stayed
+empty). Only the tracker's port registers (``u_delivery.u_tracker.port_*``)
+and the read-address registers now stay in the west guide, 70 instances, and
+the rest of the tracker is placed freely:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Top, west guide
+     - Placement WNS (ps)
+     - Global route
+     - Global route WNS (ps)
+   * - Whole tracker
+     - -28.4
+     - 18,796 gcell edges short
+     - -381.9
+   * - Tracker's port registers only
+     - +32.0
+     - 206 edges over the adjusted capacity, all with free tracks
+     - -133.4
+
+The top now routes globally (``GRT-9010``: 206 gcell edges exceed the adjusted
+capacity by 307 tracks; all have free tracks). Its tree of that run missed
+setup by 162.9 ps and hold by 109.2 ps (``top_clock.rst``), so no detailed
+route was started at the top.
+
 Not run: detailed route, fill, routed timing, DRC.

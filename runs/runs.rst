@@ -5,8 +5,8 @@ Each row is one run of the flow at full size, on the RTL of the working tree at
 the time. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
 the SRAMs and the uncertainty in, scan flops and clock gates in. Hold is at
 both corners from the clock tree on. Before the clock tree the clocks are
-ideal, so hold is not yet meaningful there. Nothing is routed yet, so overflow
-and DRC count are not measured. Figures that rest on the SRAMs' typical-only
+ideal, so hold is not yet meaningful there. Overflow is read at global route;
+nothing is routed in detail yet, so no DRC count is measured. Figures that rest on the SRAMs' typical-only
 Liberty or on the slice's views are estimates.
 
 The router's hook file reached the layout scripts only from the rows marked
@@ -199,6 +199,51 @@ and are kept for the record.
      - not run
      - 41.8%
      - 83,672
+   * - hwc
+     - placement, tracker outside the west guide
+     - +32.0
+     - 0
+     - -10.8 (ideal)
+     - not run
+     - not run
+     - 41.4%
+     - 82,870
+   * - hwc
+     - clock tree, tracker outside the west guide
+     - -162.9
+     - -1,574
+     - -109.2
+     - not run
+     - not run
+     - 41.7%
+     - 83,513
+   * - hwc_slice
+     - global route
+     - +48.5
+     - 0
+     - +3.7
+     - 1 edge by 1 track
+     - not run
+     - 66.7%
+     - 9,992
+   * - hwc
+     - global route, tracker in the west guide
+     - -381.9
+     - -132,179
+     - -33.8
+     - 18,796 edges short
+     - not run
+     - 41.8%
+     - 83,672
+   * - hwc
+     - global route, tracker outside the west guide
+     - -133.4
+     - -3,168
+     - -113.2
+     - 206 edges, free tracks left
+     - not run
+     - 41.7%
+     - 83,513
 
 The top's area includes the four slices by their abstract and the nine SRAMs.
 Utilization after the clock tree is the detailed placer's reading of the

@@ -133,5 +133,14 @@ What is left
 - Offset-table writes from ``u_slice0`` and ``u_slice3`` cross 250 to 350 um
   of the band to the offset table's registers in the middle.
 
+With the tracker placed freely (``global_route.rst``) the same tree script
+gave -162.9 ps (TNS -1,574) and hold -109.2 ps at the slow corner: the front
+end's lookup registers, behind ``u_front.u_gate_lookup_data``, were clocked at
+667 ps against the port budget's reference register at 566 ps, and hold repair
+stopped at its cap of 12,416 buffers. The tree builder does not hold the gated
+port registers to the mean, and its outcome moves by 50 ps and more with the
+placement; a trunk of our own to the slices, the band and the strip, with the
+gates at its taps, is the next step.
+
 Not run: routing, sign-off timing. Slack rests on the slice's views of its
 clock stage and on the SRAMs' typical-only Liberty, so it is an estimate.
