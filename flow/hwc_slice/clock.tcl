@@ -5,10 +5,12 @@ flow_open_stage 4_place
 set sram_clocks [flow_detach_sram_clocks]
 
 # CLOCK TREE
-# The platform's clock wire estimate is far above M5's, where the tree runs.
+# The platform's clock wire estimate is far above M5's, where the tree runs. The top balances
+# its own registers against this tree's insertion delay, so the largest buffers are allowed to
+# keep it short.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options]
 flow_attach_sram_clocks $sram_clocks
 detailed_placement
