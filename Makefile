@@ -26,6 +26,8 @@ endef
 
 # LEVEL RULES
 # $(call level_rules,LEVEL,RTL,BLACKBOXES,EXTRA_INPUTS)
+# Every layout stage reads the constraints and the extra inputs (the slice's views), so each
+# stage's stamp holds them.
 define level_rules
 $(1)_build := build/$(1)
 
@@ -40,20 +42,20 @@ build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	$$(call pnr,flow/$(1)/floorplan.tcl,build/$(1)/logs/2_floorplan.log) > /dev/null
 
-$$(eval $$(call content_stamp,build/$(1)/stamps/pdn,build/$(1)/2_floorplan.odb flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(FLOW_LIB)))
+$$(eval $$(call content_stamp,build/$(1)/stamps/pdn,build/$(1)/2_floorplan.odb flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
 build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn
 	$$(call pnr,flow/$(1)/pdn.tcl,build/$(1)/logs/3_pdn.log) > /dev/null
 
-$$(eval $$(call content_stamp,build/$(1)/stamps/place,build/$(1)/3_pdn.odb flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_LIB)))
+$$(eval $$(call content_stamp,build/$(1)/stamps/place,build/$(1)/3_pdn.odb flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
 build/$(1)/4_place.odb: build/$(1)/stamps/place
 	$$(call pnr,flow/$(1)/place.tcl,build/$(1)/logs/4_place.log) > /dev/null
 
-$$(eval $$(call content_stamp,build/$(1)/stamps/clock,build/$(1)/4_place.odb flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB)))
+$$(eval $$(call content_stamp,build/$(1)/stamps/clock,build/$(1)/4_place.odb flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
 build/$(1)/5_clock.odb: build/$(1)/stamps/clock
 	$$(call pnr,flow/$(1)/clock.tcl,build/$(1)/logs/5_clock.log) > /dev/null
 
 # Sixteen colours keep a picture small enough to commit.
-$$(eval $$(call content_stamp,build/$(1)/stamps/groute,build/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB)))
+$$(eval $$(call content_stamp,build/$(1)/stamps/groute,build/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
 build/$(1)/6_groute.odb: build/$(1)/stamps/groute
 	$$(call pnr,flow/$(1)/route.tcl,build/$(1)/logs/6_groute.log) > /dev/null
 

@@ -223,9 +223,36 @@ proc flow_guide {name patterns box} {
   puts "guide $name: $count instances"
 }
 
-# Puts a port's pin on the south edge at x (microns), on the nearest free track of the layer
+# Puts a port's pin on the south edge at x (microns), or at the nearest x that keeps two of the
+# layer's pitches from every other pin there, since place_pin does not look at other pins.
 proc flow_south_pin {port x layer} {
-  place_pin -pin_name $port -layer $layer -location [list $x 0] -force_to_die_boundary
+  set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  set taken {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] eq $port} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMin] == 0} {
+        lappend taken [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      }
+    }
+  }
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach candidate [list [expr {$x + $step * $pitch}] [expr {$x - $step * $pitch}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $candidate) < 2 * $pitch - 1e-6} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        place_pin -pin_name $port -layer $layer -location [list $candidate 0] -force_to_die_boundary
+        return
+      }
+    }
+  }
+  error "no free place on the south edge near $x for $port"
 }
 
 # Centre of an instance's pin, in microns
