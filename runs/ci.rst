@@ -8,43 +8,55 @@ into ``/tmp/ci-try``, with ``build`` pointing at an empty folder, at
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16
+   :widths: 34 14 14 14
 
    * - Step
      - First clone (s)
      - Second clone (s)
+     - Third clone (s)
    * - bench-hwc_slice (lock, design, bench)
      - 155
      - 164
+     - 135
    * - bench-hwc (lock, design, bench)
      - 160, failed
      - 144
+     - 119
    * - flow-hwc_slice (synthesis to clock tree)
      - 87
      - 61
+     - 58
    * - flow-hwc (synthesis to clock tree, slice views)
      - 224
      - 170
+     - 149
    * - early-hwc_slice (placed DEF)
      - 186
      - 168
+     - 154
    * - check-floorplan-hwc_slice
      - 2
+     - 1
      - 1
    * - early-hwc (placed DEF)
      - 290
      - 277
+     - 267
    * - check-floorplan-hwc
      - 2
      - 2, failed
+     - 2
    * - test-check-floorplan (bad case must fail)
      - 2
+     - 1
      - 1
    * - Total
      - 1,108
      - 988
+     - 886
 
-Both clones ended ``8 passed, 1 failed``. In the first, the block's bench
+The first two clones ended ``8 passed, 1 failed``, and the third, after the
+chain trace's fix, ``9 passed, 0 failed``. In the first, the block's bench
 failed its reset test (``port active in reset: ... tvalid 1``), which later
 RTL mended. In the second, the top's chain trace stopped at clock inverters
 that repair had put on three chain ends, which the check now counts as wire.

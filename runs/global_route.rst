@@ -93,4 +93,10 @@ capacity by 307 tracks; all have free tracks). Its tree of that run missed
 setup by 162.9 ps and hold by 109.2 ps (``top_clock.rst``), so no detailed
 route was started at the top.
 
+On the latest placements (slice tree up to BUFx24, scan pins kept two tracks
+from other pins) the slice has 7 gcell edges over the adjusted capacity by 7
+tracks and the top 656 edges by 1,389 tracks, all with free tracks (9 s and
+51 s). Slack at global route is +33.6 ps for the slice (hold +1.9 ps) and
+-153.7 ps for the top (hold -30.1 ps at the fast corner).
+
 Not run: detailed route, fill, routed timing, DRC.

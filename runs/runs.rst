@@ -244,6 +244,69 @@ and are kept for the record.
      - not run
      - 41.7%
      - 83,513
+   * - hwc_slice
+     - clock tree, buffers up to BUFx24
+     - +70.4
+     - 0
+     - +6.6
+     - not run
+     - not run
+     - 66.7%
+     - 9,994
+   * - hwc_slice
+     - global route, buffers up to BUFx24
+     - +33.6
+     - 0
+     - +1.9
+     - 7 edges, free tracks left
+     - not run
+     - 66.7%
+     - 9,994
+   * - hwc
+     - placement, slice tree up to BUFx24
+     - +22.9
+     - 0
+     - -11.1 (ideal)
+     - not run
+     - not run
+     - 41.2%
+     - 82,475
+   * - hwc
+     - clock tree, slice tree up to BUFx24
+     - -103.9
+     - -966
+     - +2.5
+     - not run
+     - not run
+     - 41.7%
+     - 83,396
+   * - hwc
+     - placement, scan pins kept off other pins
+     - +19.4
+     - 0
+     - -11.1 (ideal)
+     - not run
+     - not run
+     - 41.2%
+     - 82,471
+   * - hwc
+     - clock tree, scan pins kept off other pins
+     - -161.2
+     - -1,645
+     - +1.0
+     - not run
+     - not run
+     - 41.7%
+     - 83,456
+   * - hwc
+     - global route, scan pins kept off other pins
+     - -153.7
+     - -10,294
+     - -30.1
+     - 656 edges, free tracks left
+     - not run
+     - 41.7%
+     - 83,456
 
 The top's area includes the four slices by their abstract and the nine SRAMs.
 Utilization after the clock tree is the detailed placer's reading of the
@@ -303,4 +366,4 @@ its scan netlist at 60% (``slice_144.rst``): 151.632 x 102.600 um on the
 latest RTL.
 
 Records: ``top_place.rst``, ``slice_clock.rst``, ``slice_144.rst``,
-``top_scan_pins.rst``, ``top_clock.rst``, ``ci.rst``.
+``top_scan_pins.rst``, ``top_clock.rst``, ``global_route.rst``, ``ci.rst``.

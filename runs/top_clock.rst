@@ -142,5 +142,15 @@ port registers to the mean, and its outcome moves by 50 ps and more with the
 placement; a trunk of our own to the slices, the band and the strip, with the
 gates at its taps, is the next step.
 
+With the slice's tree on the largest buffers too (30 ps less insertion) the
+top's tree gave -103.9 ps (TNS -966) with hold met (+2.5 ps). The next run,
+whose only change moved one chain's output pin off ``fe_lookup_data[7]``, gave
+-161.2 ps (TNS -1,645), hold +1.0 ps. Both times the worst paths were the same
+four kinds, in the same order: the credit intake's gate from
+``seq_credit_valid``, ``seq_tready`` into the queue's adder, the tracker's gate
+from ``axi_rvalid``, and the dispatch decision from ``fe_alloc_data``. The
+credit gate's own clock moves with the tree, so that miss varies by 60 ps from
+run to run.
+
 Not run: routing, sign-off timing. Slack rests on the slice's views of its
 clock stage and on the SRAMs' typical-only Liberty, so it is an estimate.
