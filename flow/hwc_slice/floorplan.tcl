@@ -26,7 +26,9 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 # DIRECTORY SRAMS
 # Bank 0 at the west edge, bank 1 at the east edge, the tracker between them. Macro rows are
-# snapped to 2.16 um so that their M4 pins fall on the M4 tracks.
+# snapped to 2.16 um so that their M4 pins fall on the M4 tracks. Columns stand 0.216 um past a
+# multiple of 0.432 um (the site width and the M5 pitch both divide it), where bank 0's west pins
+# met the tracks when they routed clean; snapped to the site alone, bank 1's inner pins did not.
 set ram_width 8.36
 set ram_height 33.6
 set pair_width [expr {2 * $ram_width}]
@@ -37,8 +39,8 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_middle [expr {([ord::dbu_to_microns [$core yMin]] + [ord::dbu_to_microns [$core yMax]]) / 2}]
 set stack_bottom [flow_snap [expr {$core_middle - $stack_height / 2}] 2.16]
 set stack_top [expr {$stack_bottom + $ram_height + $pair_gap}]
-set bank_x [list [flow_snap [expr {$core_left + $edge_channel}] $kit_site_width] \
-                 [flow_snap [expr {$core_right - $edge_channel - $pair_width}] $kit_site_width]]
+set bank_x [list [expr {[flow_snap [expr {$core_left + $edge_channel - 0.216}] 0.432] + 0.216}] \
+                 [expr {[flow_snap [expr {$core_right - $edge_channel - $pair_width - 0.216}] 0.432] + 0.216}]]
 set stack_top [flow_snap $stack_top 2.16]
 foreach pattern $bank_patterns x $bank_x {
   set rams [flow_find_macros fakeregfile_128x64 $pattern]

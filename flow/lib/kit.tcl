@@ -45,6 +45,12 @@ foreach macro $kit_macros {
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set kit_site asap7sc7p5t
 set kit_tap_cell TAPCELL_ASAP7_75t_L
-set kit_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill of both thresholds, so that each row's implant stays continuous beside either
+set kit_fill_cells {}
+foreach tag {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend kit_fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
 set kit_row_height 0.270
 set kit_site_width 0.054
