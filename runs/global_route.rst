@@ -99,4 +99,58 @@ tracks and the top 656 edges by 1,389 tracks, all with free tracks (9 s and
 51 s). Slack at global route is +33.6 ps for the slice (hold +1.9 ps) and
 -153.7 ps for the top (hold -30.1 ps at the fast corner).
 
-Not run: detailed route, fill, routed timing, DRC.
+Detailed route of the slice
+---------------------------
+
+The slice meets after its tree and routes globally with free tracks on every
+edge, so its detailed route was tried from the same script, with these lines
+after the global route (M2 to M6, then fill of both thresholds)::
+
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $build_dir/reports/7_route.drc.rpt
+  filler_placement $kit_fill_cells
+
+It took 43 s and did not close::
+
+  Violations left: 108 Metal Spacing on M4, 74 Lef58SpacingEndOfLine on M4, 36 Short on M4,
+  25 Cut Spacing on V4, 20 Lef58EolKeepOut on M4, 6 Lef58EolKeepOut on M5, ...
+  [WARNING DRT-9910] 285 violations are left after 6 rounds; this layout does not close.
+
+Of the 285, 265 lay on bank 1's inner pins (x = 123.0 um), whose macros stood
+at 123.012 um, against 12 on bank 0's outer pins at 11.880 um. The fakeregfile's
+pins are 24 nm squares on M4 at the macro's edge, so the macro's offset from
+the M5 and M4 track grids decides how the router reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Macro columns
+     - Bank 0 x (um)
+     - Bank 1 x (um)
+     - Violations
+   * - Snapped to the site (0.054 um)
+     - 11.880
+     - 123.012
+     - 285
+   * - Halo of 4.32 um in place of 2.16 (not kept)
+     - 11.880
+     - 123.012
+     - 270
+   * - Snapped to 0.432 um (not kept)
+     - 11.664
+     - 122.688
+     - 2,098
+   * - 0.216 um past a multiple of 0.432 um (kept)
+     - 11.880
+     - 122.904
+     - 205
+
+With the kept columns bank 1's inner pins route clean, and 199 of the 205
+violations lie on bank 1's outer pins (x = 139.6 um), whose offset from the
+tracks equals that of bank 0's inner pins, which route clean. That cause was
+not found. Extraction then stops on the shorts (``RCX-0577``), so no routed
+timing exists. The detailed route is left out of the committed script until
+the slice routes clean; both levels' scripts end at global route.
+
+Not run: routed timing, DRC by the kit's deck, fill on a clean route.

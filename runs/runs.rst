@@ -307,8 +307,63 @@ and are kept for the record.
      - not run
      - 41.7%
      - 83,456
+   * - hwc_slice
+     - placement, SRAM columns on the track grid
+     - +115.0
+     - 0
+     - -9.7 (ideal)
+     - not run
+     - not run
+     - 62.6%
+     - 9,400
+   * - hwc_slice
+     - clock tree, SRAM columns on the track grid
+     - +60.8
+     - 0
+     - +6.4
+     - not run
+     - not run
+     - 66.6%
+     - 9,974
+   * - hwc_slice
+     - global route, SRAM columns on the track grid
+     - +26.5
+     - 0
+     - +1.5
+     - 2 edges, free tracks left
+     - not run
+     - 66.6%
+     - 9,974
+   * - hwc
+     - placement, latest slice
+     - +23.5
+     - 0
+     - -11.2 (ideal)
+     - not run
+     - not run
+     - 41.2%
+     - 82,456
+   * - hwc
+     - clock tree, latest slice
+     - -108.6
+     - -919
+     - +2.4
+     - not run
+     - not run
+     - 41.7%
+     - 83,452
+   * - hwc
+     - global route, latest slice
+     - -107.4
+     - -5,904
+     - -73.8
+     - 581 edges, free tracks left
+     - not run
+     - 41.7%
+     - 83,452
 
-The top's area includes the four slices by their abstract and the nine SRAMs.
+The last six rows are the state of the committed scripts. The top's area
+includes the four slices by their abstract and the nine SRAMs.
 Utilization after the clock tree is the detailed placer's reading of the
 core, taps and repair buffers included.
 

@@ -75,16 +75,23 @@ so it follows the RTL until the outline is frozen. Each bank's SRAM stack is
      - +6.6
      - 66.7%
      - 9,994
+   * - Clock tree, SRAM columns on the track grid
+     - +60.8
+     - 0
+     - +6.4
+     - 66.6%
+     - 9,974
 
 The first three rows ran before the router's hook file reached the layout
 scripts, so they had no sign-off aim and no skew limit on the tree. The plain
 aim (tables on extracted wires, as sign-off times) reads the port paths from a
 register of the built tree, which took the root gate's path from -18.3 to
--36.4 ps. The last three rows are on the RTL whose slice registers its reset
+-36.4 ps. The last four rows are on the RTL whose slice registers its reset
 pin (44,813 cells, outline 151.632 x 102.600 um). In the last, the tree may
 use BUFx16f and BUFx24 as the top's trunk does: its latency falls from 279 to
 288 ps to 247 to 269 ps, which the top's tree no longer has to match, for
-11 ps of setup slack.
+11 ps of setup slack. The last moves the SRAM columns onto the track grid
+for the detailed route (``global_route.rst``).
 
 Root gate enable
 ----------------
