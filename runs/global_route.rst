@@ -32,16 +32,13 @@ repair. No detailed route was started.
      - 88 s
 
 The slice routes. One gcell edge at (77.0, 58.1) um carries 19 wires for 18
-adjusted tracks, and the router reports free tracks there
-(``GRT-9010``). Slack at global route is 33 ps under that after the tree,
+adjusted tracks, and the router reports free tracks there. Slack at global route is 33 ps under that after the tree,
 and hold at the fast corner falls from +6.1 to +3.7 ps, inside the 6 ps
 margin but met.
 
-The top does not route::
-
-  [WARNING GRT-9012] 5% of the die asks for more than detailed routing can fill, up to 349%
-  near (127.7, 94.6) um. With 77611 tracks over 115% and 18796 gcell edges short of free
-  tracks (2.5 tracks a crowded gcell), it is unlikely to close
+The top does not route. The router finds 5% of the die asking for more
+than a detailed route can fill, up to 349% near (127.7, 94.6) um, with 77,611
+tracks over 115% and 18,796 gcell edges short of free tracks.
 
 Summed over 60 x 40 um tiles from ``6_groute.congestion.rpt``, nearly all of
 the excess lies between x = 60 and 180 um, in the band (y above 120 um) and
@@ -88,8 +85,8 @@ the rest of the tracker is placed freely:
      - 206 edges over the adjusted capacity, all with free tracks
      - -133.4
 
-The top now routes globally (``GRT-9010``: 206 gcell edges exceed the adjusted
-capacity by 307 tracks; all have free tracks). Its tree of that run missed
+The top now routes globally: 206 gcell edges exceed the adjusted capacity, by
+307 tracks in all, and every one of them has free tracks left. Its tree of that run missed
 setup by 162.9 ps and hold by 109.2 ps (``top_clock.rst``), so no detailed
 route was started at the top.
 
@@ -110,11 +107,9 @@ after the global route (M2 to M6, then fill of both thresholds)::
     -output_drc $build_dir/reports/7_route.drc.rpt
   filler_placement $kit_fill_cells
 
-It took 43 s and did not close::
-
-  Violations left: 108 Metal Spacing on M4, 74 Lef58SpacingEndOfLine on M4, 36 Short on M4,
-  25 Cut Spacing on V4, 20 Lef58EolKeepOut on M4, 6 Lef58EolKeepOut on M5, ...
-  [WARNING DRT-9910] 285 violations are left after 6 rounds; this layout does not close.
+It took 43 s and did not close: 285 violations were left after six rounds,
+108 metal spacing, 74 end-of-line spacing, 36 shorts and 20 end-of-line
+keep-outs on M4, 25 cut spacing on V4, and a few on M5 and V5.
 
 Of the 285, 265 lay on bank 1's inner pins (x = 123.0 um), whose macros stood
 at 123.012 um, against 12 on bank 0's outer pins at 11.880 um. The fakeregfile's
@@ -149,8 +144,7 @@ the M5 and M4 track grids decides how the router reaches them:
 With the kept columns bank 1's inner pins route clean, and 199 of the 205
 violations lie on bank 1's outer pins (x = 139.6 um), whose offset from the
 tracks equals that of bank 0's inner pins, which route clean. That cause was
-not found. Extraction then stops on the shorts (``RCX-0577``), so no routed
-timing exists. The detailed route is left out of the committed script until
+not found. Extraction then stops on the shorts, so no routed timing exists. The detailed route is left out of the committed script until
 the slice routes clean; both levels' scripts end at global route.
 
 Not run: routed timing, DRC by the kit's deck, fill on a clean route.

@@ -10,7 +10,7 @@ nothing is routed in detail yet, so no DRC count is measured. Figures that rest 
 Liberty or on the slice's views are estimates.
 
 The router's hook file reached the layout scripts only from the rows marked
-"plain aim" on, so the rows above them were read without the sign-off aim, and
+"table reading" on, so the rows above them were read without the sign-off reading, and
 the 144-entry slice tree among them was built without the skew limit
 (``top_clock.rst``). The five rows at 128 entries came from the earlier flow
 and are kept for the record.
@@ -119,7 +119,7 @@ and are kept for the record.
      - 40.9%
      - 81,950
    * - hwc_slice
-     - placement, plain aim
+     - placement, table reading
      - +49.2
      - 0
      - -8.9 (ideal)
@@ -128,7 +128,7 @@ and are kept for the record.
      - 62.5%
      - 9,228
    * - hwc_slice
-     - clock tree, plain aim
+     - clock tree, table reading
      - -36.4
      - -72.0
      - +6.8
@@ -137,7 +137,7 @@ and are kept for the record.
      - 66.0%
      - 9,729
    * - hwc
-     - placement, plain aim
+     - placement, table reading
      - +24.3
      - 0
      - -11.2 (ideal)
@@ -146,7 +146,7 @@ and are kept for the record.
      - 40.9%
      - 82,004
    * - hwc
-     - clock tree, plain aim, SRAM leaf buffers
+     - clock tree, table reading, SRAM leaf buffers
      - -104.6
      - -1,091
      - +2.3

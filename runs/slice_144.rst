@@ -27,13 +27,13 @@ so it follows the RTL until the outline is frozen. Each bank's SRAM stack is
      - Hold (ps)
      - Util.
      - Area (um2)
-   * - Placement, no sign-off aim
+   * - Placement, no sign-off reading
      - +58.5
      - 0
      - -9.2 (ideal)
      - 62.5%
      - 9,233
-   * - Clock tree, no sign-off aim
+   * - Clock tree, no sign-off reading
      - -18.3
      - -29.9
      - +6.2
@@ -45,25 +45,25 @@ so it follows the RTL until the outline is frozen. Each bank's SRAM stack is
      - +1.0
      -
      - 10,133
-   * - Placement, plain aim
+   * - Placement, table reading
      - +49.2
      - 0
      - -8.9 (ideal)
      - 62.5%
      - 9,228
-   * - Clock tree, plain aim
+   * - Clock tree, table reading
      - -36.4
      - -72.0
      - +6.8
      - 66.0%
      - 9,729
-   * - Placement, plain aim, registered reset
+   * - Placement, table reading, registered reset
      - +132.9
      - 0
      - -10.7 (ideal)
      - 62.9%
      - 9,439
-   * - Clock tree, plain aim, registered reset
+   * - Clock tree, table reading, registered reset
      - +81.6
      - 0
      - +6.1
@@ -83,9 +83,9 @@ so it follows the RTL until the outline is frozen. Each bank's SRAM stack is
      - 9,974
 
 The first three rows ran before the router's hook file reached the layout
-scripts, so they had no sign-off aim and no skew limit on the tree. The plain
-aim (tables on extracted wires, as sign-off times) reads the port paths from a
-register of the built tree, which took the root gate's path from -18.3 to
+scripts, so they had no sign-off reading and no skew limit on the tree. The
+table reading (tables on extracted wires, as sign-off times) reads the port
+paths from a register of the built tree, which took the root gate's path from -18.3 to
 -36.4 ps. The last four rows are on the RTL whose slice registers its reset
 pin (44,813 cells, outline 151.632 x 102.600 um). In the last, the tree may
 use BUFx16f and BUFx24 as the top's trunk does: its latency falls from 279 to
@@ -123,7 +123,7 @@ The cure is in the RTL: take the reset term of the root enable (and of the
 tracker's update gate) from a register inside the slice, on the free-running
 clock, so that the enable is launched inside the slice with a whole period.
 The RTL now does so, and the slice meets after its tree with +81.6 ps, hold
-+6.1 ps at the fast corner. The tree's skew is 9.0 ps (CTS-0901), and the root
++6.1 ps at the fast corner. The tree builder reports 9.0 ps of skew, and the root
 gate still stands 247 ps ahead of the latest register, which no path minds
 now. The rerun with the new clock script before the RTL change, which changes
 nothing for the slice's SRAMs, read -18.3 ps against -21.7 ps on an equal

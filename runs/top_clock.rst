@@ -1,5 +1,5 @@
-Top clock tree: SRAM clocks, sign-off aim and trunk
-====================================================
+Top clock tree: SRAM clocks, sign-off reading and trunk
+=======================================================
 
 The top's tree is balanced against the slices' own trees. The slice's timing
 views are now written from its clock stage with propagated clocks, one
@@ -26,19 +26,20 @@ nearest leaf's size and driven from the net above that leaf. The slice's
 directory SRAMs have a gate of their own, which the tree balances with the
 registers (``rclk`` at 266 ps against 240 to 260 ps), so they stay on it.
 
-Sign-off aim
-------------
+Sign-off reading
+----------------
 
-The hook file that sets the router's sign-off aim was never read by the layout
-scripts, because make did not export its path. Once read, the default aim took
-the top's placement from +17.6 to -346 ps and the tree to -640 ps, by its
-reading of crosstalk at twice the coupling. Sign-off times by the libraries'
-tables on extracted wires, so the flow now uses the plain aim.
+The hook file that sets the router's sign-off reading was never read by the
+layout scripts, because make did not export its path. Once read, the default
+reading took the top's placement from +17.6 to -346 ps and the tree to
+-640 ps, by its reading of crosstalk at twice the coupling. Sign-off times by
+the libraries' tables on extracted wires, so the flow now uses the table
+reading (``tools/pnr_hooks.tcl``).
 
 Trunk
 -----
 
-With the plain aim the registers' arrivals were read one by one
+With the table reading the registers' arrivals were read one by one
 (``get_property arrival_max_rise`` on every clock pin, slow corner, the run
 with a trunk of BUFx4 to BUFx12):
 
@@ -93,7 +94,7 @@ hold repair at its cap). The trunk may now use BUFx16f and BUFx24:
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
-     - Tree latency, CTS-0901 (ps)
+     - Tree latency, as the tree builder reports it (ps)
    * - Trunk of BUFx4 to BUFx12
      - -131.7
      - -1,516

@@ -58,8 +58,8 @@ so they must be frozen with the outline before the B0 revision.
      - 0
      - -9.2
 
-These three runs were read without the sign-off aim (``top_clock.rst``); with
-the plain aim the third placement reads +24.3 ps, TNS 0.
+These three runs were read without the sign-off reading (``top_clock.rst``); with
+the table reading the third placement reads +24.3 ps, TNS 0.
 
 The second run used the reorder tracker's RTL as it stood in the working tree
 then, half reworked; all of its remaining misses above -71 ps were the
