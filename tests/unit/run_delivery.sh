@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out="$root/build/unit/delivery"
 mkdir -p "$out"
 cd "$root"
-verilator --binary --timing -j 4 -Wno-INITIALDLY --top-module hwc_delivery_tb \
+verilator --binary --timing --assert -j 4 -Wno-INITIALDLY --top-module hwc_delivery_tb \
   -f tests/unit/delivery.f -Mdir "$out/obj" -o hwc_delivery_tb > "$out/build.log" 2>&1 || {
   cat "$out/build.log"
   exit 1

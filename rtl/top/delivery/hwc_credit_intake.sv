@@ -20,25 +20,36 @@ module hwc_credit_intake
 
   localparam int QUEUE_DEPTH = 4;
 
+  logic clk_port;
+  logic port_enable;
   logic clk_gated;
   logic gate_enable;
 
   // PORT REGISTER
   logic                                 port_valid;
   logic [SLOT_BITS-1:0]                 port_slot;
-  logic                                 accept;
 
   // QUEUE
   logic [QUEUE_DEPTH-1:0][SLOT_BITS-1:0] queue_slot;
   logic [1:0]                           queue_write;
   logic [1:0]                           queue_read;
   logic [2:0]                           queue_used;
-  logic [2:0]                           occupancy_next;
+  logic [2:0]                           occupancy_bound;
   logic                                 ready_next;
 
-  // CLOCK GATE
-  assign gate_enable = !rst_n || seq_credit_valid || port_valid || queue_used != 3'd0
-                       || ready != seq_credit_ready;
+  // CLOCK GATES
+  // The port register has a gate of its own, the only one that the pin's valid reaches, so that
+  // its shallow tree leaves the pin its budget. The queue's gate sees registered terms only.
+  assign port_enable = !rst_n || seq_credit_valid || port_valid;
+
+  hwc_clock_gate u_port_gate (
+    .clk       (clk_core),
+    .enable    (port_enable),
+    .test_mode (test_mode),
+    .gated_clk (clk_port)
+  );
+
+  assign gate_enable = !rst_n || port_valid || queue_used != 3'd0 || ready != seq_credit_ready;
 
   hwc_clock_gate u_gate (
     .clk       (clk_core),
@@ -48,28 +59,26 @@ module hwc_credit_intake
   );
 
   // PORT REGISTER
-  assign accept = seq_credit_valid && seq_credit_ready;
-
-  always_ff @(posedge clk_gated) begin
+  // The slot is taken with or without a transfer, since it counts only with port_valid.
+  always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= accept;
+      port_valid <= seq_credit_valid && seq_credit_ready;
     end
   end
 
-  always_ff @(posedge clk_gated) begin
-    if (accept) begin
-      port_slot <= seq_credit_slot;
-    end
+  always_ff @(posedge clk_port) begin
+    port_slot <= seq_credit_slot;
   end
 
   // READY
-  // The port register and the queue together never hold more than the
-  // queue's depth, so the port register always moves on. Ready is
-  // registered, so one more credit may arrive after it is computed.
-  assign occupancy_next = queue_used + 3'(port_valid) + 3'(accept) - 3'(credit_grant);
-  assign ready_next = ready && occupancy_next < 3'(QUEUE_DEPTH);
+  // Ready is registered and computed without the pin's valid, so a credit is counted whenever
+  // ready is high, taken or not. The port register and the queue then never hold more than the
+  // queue's depth, and ready is low whenever they are full; a credit that did not come can hold
+  // ready low for one cycle with one entry free.
+  assign occupancy_bound = queue_used + 3'(port_valid) + 3'(seq_credit_ready) - 3'(credit_grant);
+  assign ready_next = ready && occupancy_bound < 3'(QUEUE_DEPTH);
 
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
@@ -104,5 +113,9 @@ module hwc_credit_intake
       queue_slot[queue_write] <= port_slot;
     end
   end
+
+  // The queue never overflows.
+  queue_within_depth: assert property (@(posedge clk_core) disable iff (!rst_n)
+    queue_used + 3'(port_valid) <= 3'(QUEUE_DEPTH));
 
 endmodule

@@ -68,6 +68,7 @@ module hwc_reorder_tracker
 
   logic clk_gated;
   logic gate_enable;
+  logic clk_port;
 
   // TAG DESCRIPTORS
   typedef struct packed {
@@ -133,8 +134,17 @@ module hwc_reorder_tracker
   logic                             sector_end;
   logic                             beat_error;
 
-  // CLOCK GATE
-  assign gate_enable = !rst_n || take_window || ring_nonempty || (axi_rvalid && axi_rready) || port_valid
+  // CLOCK GATES
+  // Only the port register's own gate sees the pin's valid; the tracker's gate opens on the
+  // registered beat.
+  hwc_clock_gate u_port_gate (
+    .clk       (clk_core),
+    .enable    (axi_rvalid || port_valid || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (clk_port)
+  );
+
+  assign gate_enable = !rst_n || take_window || ring_nonempty || port_valid
                        || (|drop_in_valid) || drop_valid || beat_valid || credit_return
                        || count_read_unexpected || count_read_error || count_sector_dropped;
 
@@ -154,7 +164,8 @@ module hwc_reorder_tracker
   assign tag_next = tail_tag;
 
   // READ DATA PORT REGISTER
-  always_ff @(posedge clk_gated) begin
+  // ID and response are taken with or without a transfer, since they count only with port_valid.
+  always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
     end else begin
@@ -162,11 +173,9 @@ module hwc_reorder_tracker
     end
   end
 
-  always_ff @(posedge clk_gated) begin
-    if (axi_rvalid && axi_rready) begin
-      port_id <= axi_rid;
-      port_error <= axi_rresp[1];
-    end
+  always_ff @(posedge clk_port) begin
+    port_id <= axi_rid;
+    port_error <= axi_rresp[1];
   end
 
   // BEAT INTAKE
