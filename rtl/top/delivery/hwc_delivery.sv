@@ -76,11 +76,15 @@ module hwc_delivery
   // after the read control spends a credit:
   //   1 beat issue register, 2 SRAM address, 3 register after the bank mux,
   //   4 mid-band register, 5 written into the queue, 6 beat leaves the queue
-  //   into the pin register, 7 credit registered at the queue and counted
+  //   into the output stage, 7 credit registered at the queue and counted
   //   at the read control.
   // The credit is spent again in the cycle after edge 7, so seven entries
-  // carry one beat a cycle. The credit crosses the band as one wire with no
-  // stage, because a single bit needs none over 600 um at this period.
+  // carry one beat a cycle. A beat leaves the queue on edge 6 whenever the
+  // pin register or its skid entry is free, without waiting for seq_tready,
+  // so seq_tready adds no edge to the loop; the skid entry takes
+  // the one beat that leaves while the pin register's beat waits, and needs
+  // no credit. The credit crosses the band as one wire with no stage,
+  // because a single bit needs none over 600 um at this period.
   localparam int OUTPUT_QUEUE_DEPTH = 7;
 
   // The read length, size and burst are the same for every read.

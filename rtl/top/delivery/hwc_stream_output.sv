@@ -1,4 +1,4 @@
-// Stream output: mid-band stage, output queue and pin register of the sequencer stream.
+// Stream output: mid-band stage, output queue, and pin register with a skid entry for the sequencer stream.
 module hwc_stream_output
   import hwc_pkg::*;
 #(
@@ -36,6 +36,7 @@ module hwc_stream_output
   logic gate_enable;
   logic clk_middle;
   logic clk_pins;
+  logic clk_skid;
 
   // MID-BAND STAGE
   logic                                 middle_valid;
@@ -47,14 +48,23 @@ module hwc_stream_output
   logic [2:0]                           queue_write;
   logic [2:0]                           queue_read;
   logic [3:0]                           queue_used;
+  logic [ENTRY_BITS-1:0]                head_entry;
   logic                                 load;
+
+  // OUTPUT STAGE, PIN REGISTER AND SKID ENTRY
+  logic                                 skid_valid;
+  logic [ENTRY_BITS-1:0]                skid_entry;
+  logic [ENTRY_BITS-1:0]                stage_entry;
+  logic                                 advance;
   logic                                 taken;
+  logic                                 pins_unit_end;    // last beat of a unit's last sector
 
   function automatic logic [2:0] queue_step(input logic [2:0] position);
     queue_step = (position == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : position + 3'd1;
   endfunction
 
   // CLOCK GATES
+  // seq_tready reaches no gate enable; the pin and skid gates open on registered terms.
   assign gate_enable = !rst_n || in_valid || middle_valid || queue_used != 4'd0 || seq_tvalid
                        || credit_return || unit_free_valid || count_sector_sent;
 
@@ -74,9 +84,16 @@ module hwc_stream_output
 
   hwc_clock_gate u_pins_gate (
     .clk       (clk_core),
-    .enable    (load || !rst_n),
+    .enable    (load || seq_tvalid || !rst_n),
     .test_mode (test_mode),
     .gated_clk (clk_pins)
+  );
+
+  hwc_clock_gate u_skid_gate (
+    .clk       (clk_core),
+    .enable    (load && seq_tvalid),
+    .test_mode (test_mode),
+    .gated_clk (clk_skid)
   );
 
   // MID-BAND STAGE
@@ -112,8 +129,17 @@ module hwc_stream_output
     assign queue_entry[e] = entry;
   end
 
-  assign load = (!seq_tvalid || seq_tready) && queue_used != 4'd0;
+  assign head_entry = queue_entry[queue_read];
+
+  // OUTPUT STAGE
+  // The queue side does not see seq_tready: a beat leaves the queue whenever the pin register
+  // or the skid entry is free, and the skid entry takes it if the pin register's beat is not
+  // taken on that edge. seq_tready itself only advances the pin register and the valid bits,
+  // so one beat a cycle flows while it stays high.
+  assign load = !(seq_tvalid && skid_valid) && queue_used != 4'd0;
+  assign advance = !seq_tvalid || seq_tready;
   assign taken = seq_tvalid && seq_tready;
+  assign stage_entry = skid_valid ? skid_entry : head_entry;
 
   always_ff @(posedge clk_gated) begin
     if (!rst_n) begin
@@ -121,6 +147,7 @@ module hwc_stream_output
       queue_read <= '0;
       queue_used <= '0;
       seq_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
       credit_return <= 1'b0;
       unit_free_valid <= 1'b0;
       count_sector_sent <= 1'b0;
@@ -132,19 +159,23 @@ module hwc_stream_output
         queue_read <= queue_step(queue_read);
       end
       queue_used <= queue_used + 4'(middle_valid) - 4'(load);
-      if (!seq_tvalid || seq_tready) begin
-        seq_tvalid <= queue_used != 4'd0;
+      if (advance) begin
+        seq_tvalid <= skid_valid || load;
       end
+      skid_valid <= !advance && (skid_valid || load);
       credit_return <= load;
-      unit_free_valid <= taken && seq_tlast && seq_tuser[OFFSET_BITS-1:0] == 6'(UNIT_SECTORS - 1);
+      unit_free_valid <= taken && pins_unit_end;
       count_sector_sent <= taken && seq_tlast;
     end
   end
 
+  // The number counts only beside unit_free_valid, which follows the beat's take.
   always_ff @(posedge clk_gated) begin
-    if (taken) begin
-      unit_free_number <= seq_tuser[OFFSET_BITS +: UNIT_BITS];
-    end
+    unit_free_number <= seq_tuser[OFFSET_BITS +: UNIT_BITS];
+  end
+
+  always_ff @(posedge clk_skid) begin
+    skid_entry <= head_entry;
   end
 
   // PIN REGISTER
@@ -152,14 +183,24 @@ module hwc_stream_output
     if (!rst_n) begin
       seq_tuser <= '0;
       seq_tlast <= 1'b0;
-    end else begin
-      seq_tuser <= queue_entry[queue_read][BEAT_BITS +: TUSER_BITS];
-      seq_tlast <= queue_entry[queue_read][ENTRY_BITS-1];
+    end else if (advance) begin
+      seq_tuser <= stage_entry[BEAT_BITS +: TUSER_BITS];
+      seq_tlast <= stage_entry[ENTRY_BITS-1];
     end
   end
 
   always_ff @(posedge clk_pins) begin
-    seq_tdata <= queue_entry[queue_read][BEAT_BITS-1:0];
+    if (advance) begin
+      seq_tdata <= stage_entry[BEAT_BITS-1:0];
+      pins_unit_end <= stage_entry[ENTRY_BITS-1]
+                       && stage_entry[BEAT_BITS +: OFFSET_BITS] == 6'(UNIT_SECTORS - 1);
+    end
   end
+
+  // The output stage holds two beats at most, and the queue never overflows.
+  skid_only_behind_pins: assert property (@(posedge clk_core) disable iff (!rst_n)
+    skid_valid |-> seq_tvalid);
+  queue_within_depth: assert property (@(posedge clk_core) disable iff (!rst_n)
+    queue_used <= 4'(QUEUE_DEPTH));
 
 endmodule
