@@ -31,15 +31,24 @@ module hwc_offset_table
   localparam int BLOCKS        = UNITS_IN_USE;
   localparam int ROWS_PER_UNIT = UNIT_SECTORS / 4;
 
-  // An allocation that completes a row or a queued unit adds one entry, and
-  // at most 8 allocations are in flight when the headroom falls. The queue
-  // drains one row a cycle because reads wait for it, so 8 entries of headroom
-  // and two for the rows in the assembly path are enough.
-  localparam int QUEUE_DEPTH    = 10;
-  localparam int QUEUE_HEADROOM = 8;
+  // An allocation that completes a row or a queued unit adds one entry. An
+  // allocation reaches the table 7 edges after acceptance (slice output on
+  // edge 5, intake on edge 6, input register on edge 7), and the headroom and
+  // fe_alloc_ready are registered, so at most 9 requests are in flight when
+  // the headroom falls. The queue drains one row a cycle because reads wait
+  // for it, so 9 entries of headroom and two for the rows in the assembly path
+  // are enough. The ready still falls above two queued rows.
+  localparam int QUEUE_DEPTH    = 11;
+  localparam int QUEUE_HEADROOM = 9;
 
   logic clk_gated;
   logic gate_enable;
+
+  // ALLOCATION INTAKE, BY EACH SLICE'S NORTH EDGE
+  logic [7:0]               intake_valid;
+  logic [7:0][SET_BITS-1:0] intake_set;
+  logic [7:0][WAY_BITS-1:0] intake_way;
+  logic [7:0][10:0]         intake_context;
 
   // ALLOCATION INPUT REGISTER
   logic                     alloc_valid;
@@ -96,7 +105,7 @@ module hwc_offset_table
   endfunction
 
   // CLOCK GATE
-  assign gate_enable = !rst_n || (|alloc_done_valid) || alloc_valid || queue_valid || free_valid
+  assign gate_enable = !rst_n || (|intake_valid) || alloc_valid || queue_valid || free_valid
                        || (queue_used != 4'd0) || read_request || read_pending || read_issued || read_done;
 
   hwc_clock_gate u_gate (
@@ -106,6 +115,47 @@ module hwc_offset_table
     .gated_clk (clk_gated)
   );
 
+  // ALLOCATION INTAKE
+  // The east slice's outputs cross about 600 um of the band, so each slice's
+  // allocations are registered where they enter it, one group and gate per
+  // slice. The table still has them before the unit can be queued: a commit
+  // or seal that completes the unit follows the allocation's result (edge 6),
+  // so the unit reaches the queue on edge 9 at the earliest.
+  for (genvar s = 0; s < SLICES; s++) begin : g_intake
+    logic                     clk_intake;
+    logic [1:0]               valid;
+    logic [1:0][SET_BITS-1:0] set;
+    logic [1:0][WAY_BITS-1:0] way;
+    logic [1:0][10:0]         position;       // {unit, offset}
+
+    hwc_clock_gate u_gate (
+      .clk       (clk_core),
+      .enable    (!rst_n || (|alloc_done_valid[2*s +: 2]) || (|valid)),
+      .test_mode (test_mode),
+      .gated_clk (clk_intake)
+    );
+
+    always_ff @(posedge clk_intake) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        valid <= alloc_done_valid[2*s +: 2];
+      end
+    end
+
+    // set, way and position count only with their valid bit
+    always_ff @(posedge clk_intake) begin
+      set <= alloc_done_set[2*s +: 2];
+      way <= alloc_done_way[2*s +: 2];
+      position <= alloc_done_context[2*s +: 2];
+    end
+
+    assign intake_valid[2*s +: 2] = valid;
+    assign intake_set[2*s +: 2] = set;
+    assign intake_way[2*s +: 2] = way;
+    assign intake_context[2*s +: 2] = position;
+  end
+
   // ALLOCATION MERGE
   // The allocation port takes one request a cycle and every slice answers
   // after the same latency, so at most one index is valid in a cycle.
@@ -113,8 +163,8 @@ module hwc_offset_table
     alloc_slot_in = '0;
     alloc_context_in = '0;
     for (int i = 0; i < 8; i++) begin
-      alloc_slot_in = alloc_slot_in | ({3'(i), alloc_done_set[i], alloc_done_way[i]} & {SLOT_BITS{alloc_done_valid[i]}});
-      alloc_context_in = alloc_context_in | (alloc_done_context[i] & {11{alloc_done_valid[i]}});
+      alloc_slot_in = alloc_slot_in | ({3'(i), intake_set[i], intake_way[i]} & {SLOT_BITS{intake_valid[i]}});
+      alloc_context_in = alloc_context_in | (intake_context[i] & {11{intake_valid[i]}});
     end
   end
 
@@ -122,7 +172,7 @@ module hwc_offset_table
     if (!rst_n) begin
       alloc_valid <= 1'b0;
     end else begin
-      alloc_valid <= |alloc_done_valid;
+      alloc_valid <= |intake_valid;
     end
   end
 
@@ -278,5 +328,9 @@ module hwc_offset_table
     .write_data (ram_write_data),
     .read_data  (ram_read_data)
   );
+
+  // The write queue never overflows.
+  queue_within_depth: assert property (@(posedge clk_core) disable iff (!rst_n)
+    queue_used <= 4'(QUEUE_DEPTH));
 
 endmodule
