@@ -1,0 +1,2 @@
+# STREAM VALID RESET
+/^      seq_tvalid <= 1'b0;$/d

@@ -1,0 +1,3 @@
+# NETLIST
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_OUT)
