@@ -166,7 +166,7 @@ module hwc_front
   );
 
   // The hash and the unit's one-hot decode are taken on the way in, two gate levels behind the pins,
-  // to keep them off the dispatch path.
+  // so the dispatch picks the unit's registered decision with one AND-OR level.
   always_ff @(posedge clk_alloc_data) begin
     alloc_index_q  <= lba_index(fe_alloc_data[35:0]);
     alloc_tag_q    <= fe_alloc_data[35:10];
@@ -255,8 +255,6 @@ module hwc_front
     .rst_n             (rst_n),
     .test_mode         (test_mode),
     .pin_valid         (fe_alloc_valid),
-    .pin_kind          (fe_alloc_data[49:48]),
-    .pin_select        (pin_select),
     .pin_offset        (fe_alloc_data[41:36]),
     .take_pin          (alloc_ready_q),
     .request_valid     (alloc_valid_q),

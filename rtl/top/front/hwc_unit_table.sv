@@ -8,8 +8,6 @@ module hwc_unit_table
 
   // REQUEST ON THE PINS
   input  logic                   pin_valid,
-  input  logic [1:0]             pin_kind,
-  input  logic [UNIT_NUMBERS-1:0] pin_select,      // pin unit decoded one-hot
   input  logic [OFFSET_BITS-1:0] pin_offset,
   input  logic                   take_pin,         // the port register loads from the pins next
 
@@ -78,17 +76,11 @@ module hwc_unit_table
   logic                   complete;
 
   // DISPATCH DECISION FOR THE NEXT REQUEST
-  logic [1:0]             candidate_kind;
-  logic [UNIT_NUMBERS-1:0] candidate_select;
-  logic [OFFSET_BITS-1:0] candidate_offset;
-  logic                   candidate_in_use;
-  logic                   candidate_open;
-  logic                   candidate_pending;
-  logic [OFFSET_BITS-1:0] candidate_next;
-  logic                   limits_next;
-  logic                   dispatch_d;
-  logic                   dispatch_q;
-  logic                   clk_decision;
+  logic [OFFSET_BITS-1:0]  candidate_offset;
+  logic                    limits_next;
+  logic [UNIT_NUMBERS-1:0] dispatch_d;
+  logic [UNIT_NUMBERS-1:0] dispatch_q;      // the unit would take the request's offset
+  logic                    clk_decision;
 
   // UPDATES FROM RESULTS AND FREES
   logic                   result_fills;
@@ -129,8 +121,9 @@ module hwc_unit_table
   assign seal_ok        = entry_open & !entry_pending;
   assign commits_plus   = entry_commits + 1'b1;
 
-  // The decision whether an allocation goes to its slice comes registered from the cycle before.
-  assign request_dispatch = dispatch_q;
+  // Each unit's part of the decision comes registered from the cycle before, so only the
+  // request's own unit is picked here.
+  assign request_dispatch = is_alloc & (|(request_select & dispatch_q));
 
   always_comb begin
     request_status = RESULT_ORDER;
@@ -276,30 +269,20 @@ module hwc_unit_table
   assign open_units = open_count_q;
 
   // DISPATCH DECISION
-  // fe_op_valid must reach the slices early, so the check of an allocation's dispatch is made one
-  // cycle ahead, on the request at the pins (or on the held request while the port is closed),
-  // against the table and counts as the next edge leaves them. A free number has next offset 0, so
+  // fe_op_valid must reach the slices early, so each unit's check of an allocation is made one
+  // cycle ahead, on the offset at the pins (or on the held request's while the port is closed),
+  // against the table and counts as the next edge leaves them. Only the offset compare follows
+  // the pins; the unit's pick waits for the port register. A free number has next offset 0, so
   // the offset compare also covers the opening allocation.
-  assign candidate_kind   = take_pin ? pin_kind : request_kind;
-  assign candidate_select = take_pin ? pin_select : request_select;
   assign candidate_offset = take_pin ? pin_offset : request_offset;
+  assign limits_next      = (open_count_d >= UNIT_BITS'(OPEN_UNITS)) | (use_count_d >= UNIT_BITS'(UNITS_IN_USE));
 
   always_comb begin
-    candidate_in_use  = 1'b0;
-    candidate_open    = 1'b0;
-    candidate_pending = 1'b0;
-    candidate_next    = '0;
     for (int unit = 0; unit < UNIT_NUMBERS; unit++) begin
-      candidate_in_use  = candidate_in_use | (candidate_select[unit] & in_use_d[unit]);
-      candidate_open    = candidate_open | (candidate_select[unit] & open_d[unit]);
-      candidate_pending = candidate_pending | (candidate_select[unit] & pending_d[unit]);
-      candidate_next    = candidate_next | ({OFFSET_BITS{candidate_select[unit]}} & next_d[unit]);
+      dispatch_d[unit] = (next_d[unit] == candidate_offset) &
+                         (in_use_d[unit] ? (open_d[unit] & !pending_d[unit]) : !limits_next);
     end
   end
-
-  assign limits_next = (open_count_d >= UNIT_BITS'(OPEN_UNITS)) | (use_count_d >= UNIT_BITS'(UNITS_IN_USE));
-  assign dispatch_d  = (candidate_kind == REQ_ALLOC) & (candidate_next == candidate_offset) &
-                       (candidate_in_use ? (candidate_open & !candidate_pending) : !limits_next);
 
   hwc_clock_gate u_gate_decision (
     .clk       (clk_core),
@@ -310,7 +293,7 @@ module hwc_unit_table
 
   always_ff @(posedge clk_decision) begin
     if (!rst_n) begin
-      dispatch_q <= 1'b0;
+      dispatch_q <= '0;
     end else begin
       dispatch_q <= dispatch_d;
     end
@@ -318,6 +301,6 @@ module hwc_unit_table
 
   // The decision taken ahead agrees with the table's own check of the request.
   dispatch_matches_check: assert property (@(posedge clk_core) disable iff (!rst_n)
-    request_valid |-> (dispatch_q == (is_alloc & !alloc_busy & !alloc_order)));
+    request_valid |-> (request_dispatch == (is_alloc & !alloc_busy & !alloc_order)));
 
 endmodule
