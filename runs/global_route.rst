@@ -96,6 +96,11 @@ tracks and the top 656 edges by 1,389 tracks, all with free tracks (9 s and
 51 s). Slack at global route is +33.6 ps for the slice (hold +1.9 ps) and
 -153.7 ps for the top (hold -30.1 ps at the fast corner).
 
+On the top's latest RTL (port gates, stream ready and dispatch registered)
+the top has 292 edges over the adjusted capacity by 373 tracks, all with free
+tracks, and reads -87.5 ps at global route (hold -64.9 ps, after hold repair
+had stopped at its cap).
+
 Detailed route of the slice
 ---------------------------
 

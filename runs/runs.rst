@@ -361,8 +361,36 @@ and are kept for the record.
      - not run
      - 41.7%
      - 83,452
+   * - hwc
+     - placement, RTL of the port gates, stream ready and dispatch fixes
+     - +38.6
+     - 0
+     - -11.2 (ideal)
+     - not run
+     - not run
+     - 41.4%
+     - 82,880
+   * - hwc
+     - clock tree, same RTL
+     - -28.8
+     - -1,490
+     - -28.1
+     - not run
+     - not run
+     - 41.9%
+     - 83,800
+   * - hwc
+     - global route, same RTL
+     - -87.5
+     - -7,389
+     - -64.9
+     - 292 edges, free tracks left
+     - not run
+     - 41.9%
+     - 83,800
 
-The last six rows are the state of the committed scripts. The top's area
+The last nine rows are the state of the committed scripts, the last three on
+the top's RTL with its port gates, stream ready and dispatch check registered. The top's area
 includes the four slices by their abstract and the nine SRAMs.
 Utilization after the clock tree is the detailed placer's reading of the
 core, taps and repair buffers included.
@@ -414,6 +442,11 @@ Synthesis
      - 37,895
      - 11,100
      - 17,583
+   * - hwc (own, slices as boxes)
+     - 144, port gates and dispatch registered
+     - 39,397
+     - 11,652
+     - 17,854
 
 The 48 and the trial 144 rows come from a copy of the RTL with only the
 parameter changed. Areas include the SRAMs. The slice's outline follows from

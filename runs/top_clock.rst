@@ -153,5 +153,25 @@ from ``axi_rvalid``, and the dispatch decision from ``fe_alloc_data``. The
 credit gate's own clock moves with the tree, so that miss varies by 60 ps from
 run to run.
 
+Latest RTL
+----------
+
+The RTL then gave the read-data and credit port registers gates of their own,
+took ``seq_tready`` into the pin register and valid bits only, registered the
+slices' allocations where they enter the band and the dispatch check after
+the port register. On it the same scripts give +38.6 ps at placement and,
+after the tree, -28.8 ps (TNS -1,490), within 5% of the period::
+
+  -28.8 seq_tready -> u_delivery.u_stream_output.seq_tdata[252]   (setup)
+  -28.1 reg_addr[4] -> u_reg_port.addr_q[4]                       (hold, slow corner)
+
+Hold repair stopped at its cap after 13,194 buffers, with the register
+port's inputs still short. Counted from the database, the buffers stand in
+chains of about four ahead of 3,154 pins: 883 scan inputs, 431 flop data
+inputs and about 1,400 gate inputs of the logic. A tree some 600 ps deep
+parts its early and late clock paths by about 60 ps under the 5% derates
+where they share little of the trunk, and that is what these chains pay for.
+A shorter trunk to the slices and the band is the cure, not a higher cap.
+
 Not run: routing, sign-off timing. Slack rests on the slice's views of its
 clock stage and on the SRAMs' typical-only Liberty, so it is an estimate.
