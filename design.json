@@ -81,7 +81,9 @@
       "+test=delivery",
       "+test=resets",
       "+test=registers",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=3",
+      "+test=capacity",
+      "+test=directory"
     ]
   },
   "spec": "doc/specification.rst",

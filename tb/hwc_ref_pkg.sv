@@ -10,6 +10,7 @@ package hwc_ref_pkg;
   localparam int IN_USE_LIMIT   = 21;
   localparam int SECTOR_BEATS   = 128;
   localparam int TAGS           = 64;
+  localparam int TRACKER_ENTRIES = 144;   // per slice
   localparam longint NEVER      = 64'sh3fff_ffff_ffff_ffff;
   localparam logic [31:0] ID_VALUE = 32'h4857_4300;
 
@@ -451,6 +452,15 @@ package hwc_ref_pkg;
       end
     endfunction
 
+    function void open_unit(unit_rec unit);
+      unit.state = UNIT_OPEN;
+      unit.next_offset = 0;
+      unit.ok_allocs = 0;
+      unit.commits = 0;
+      for (int o = 0; o < UNIT_SECTORS; o++)
+        unit.sectors[o] = null;
+    endfunction
+
     function void allocate(longint t, longint stalls, logic [35:0] lba, int number, int offset,
                            int status, int slot, longint result_t, string what);
       int set;
@@ -464,12 +474,15 @@ package hwc_ref_pkg;
       for (int w = 0; w < WAYS; w++)
         classes[w] = free_class(set * WAYS + w, t);
 
+      // an accepted allocation at offset 0 opens its number even when FULL
       if (status == ST_FULL) begin
         for (int w = 0; w < WAYS; w++)
           if (classes[w] == 2) begin
             fail(result_t, $sformatf("%s: FULL while way %0d of set %h is free", what, w, set));
             return;
           end
+        if (unit.state == UNIT_FREE)
+          open_unit(unit);
         return;
       end
 
@@ -521,14 +534,8 @@ package hwc_ref_pkg;
       way_credit_t[slot] = NEVER;
       way_in_flight[slot] = 0;
 
-      if (unit.state == UNIT_FREE) begin
-        unit.state = UNIT_OPEN;
-        unit.next_offset = 0;
-        unit.ok_allocs = 0;
-        unit.commits = 0;
-        for (int o = 0; o < UNIT_SECTORS; o++)
-          unit.sectors[o] = null;
-      end
+      if (unit.state == UNIT_FREE)
+        open_unit(unit);
       unit.sectors[offset] = sector;
       unit.ok_allocs++;
       unit.next_offset++;

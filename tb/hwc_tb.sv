@@ -182,6 +182,7 @@ module hwc_tb;
   } read_t;
   read_t       reads[$];
   bit          read_outstanding[64];
+  int          first_reads[$];          // slots whose first read was taken
   int          error_plan[int];         // slot to the sector beat that answers with an error
   bit          decode_error[int];       // slots whose error is DECERR rather than SLVERR
   bit          r_taken;
@@ -334,6 +335,8 @@ module hwc_tb;
         read.ready_t = cycle + random_range(read_latency_min, read_latency_max);
         read.error_beat = -1;
         read.error_response = 2'd2;
+        if (read.part == 0)
+          first_reads.push_back(read.slot);
         if (error_plan.exists(read.slot) && error_plan[read.slot] / 16 == read.part) begin
           read.error_beat = error_plan[read.slot] % 16;
           if (decode_error.exists(read.slot))
@@ -870,6 +873,7 @@ module hwc_tb;
     credit_pending.delete();
     credit_held.delete();
     reads.delete();
+    first_reads.delete();
     error_plan.delete();
     decode_error.delete();
     for (int i = 0; i < 64; i++)

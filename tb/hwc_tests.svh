@@ -392,6 +392,27 @@ task automatic test_units();
   read_latency_max = 40;
   start_block(64'h0000_0003_0000_0000);
 
+  // numbers never opened: a seal or commit is ORDER, an allocation past offset 0 is BUSY
+  begin
+    int seals[UNITS];
+    int commits[UNITS];
+    int allocs[UNITS];
+    for (int u = 0; u < UNITS; u++) begin
+      post_alloc(request_word(KIND_SEAL, u, 0, 36'(random32())), seals[u]);
+      post_alloc(request_word(KIND_COMMIT, u, u % UNIT_SECTORS, 36'(random32())), commits[u]);
+      post_alloc(request_word(KIND_ALLOC, u, 1 + u % (UNIT_SECTORS - 1), lba_in_set(next_set++)), allocs[u]);
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      wait_result(seals[u], status, slot);
+      expect_status(status, ST_ORDER, $sformatf("seal of unit %0d, never opened", u));
+      wait_result(commits[u], status, slot);
+      expect_status(status, ST_ORDER, $sformatf("commit of unit %0d, never opened", u));
+      wait_result(allocs[u], status, slot);
+      expect_status(status, ST_BUSY, $sformatf("allocation past offset 0 of unit %0d, never opened", u));
+    end
+  end
+  reg_expect(REG_STATUS, 32'h1, "STATUS before any unit is opened");
+
   // nine writes of one LBA at queue depth 1: eight fill the set, the ninth is
   // FULL until the sealed unit's walk frees the stale ways
   lba = lba_in_set(next_set++);
@@ -518,6 +539,29 @@ task automatic test_units();
   wait_drained(80000);
   check_counters("after the unit cases");
   expect_status_register("after the unit cases");
+
+  // an allocation at offset 0 answered FULL still opens its number
+  set_number = next_set++;
+  for (int w = 0; w < WAYS; w++)
+    alloc_ok(fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128), 31, w, slot);
+  for (int u = 0; u < OPEN_LIMIT - 1; u++) begin
+    alloc(fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128), u, 0, status, slot);
+    expect_status(status, ST_FULL, $sformatf("allocation of unit %0d at offset 0 into a full set", u));
+  end
+  reg_expect(REG_STATUS, {19'd0, 5'd16, 8'd1}, "STATUS with fifteen units opened by FULL results");
+  alloc(lba_in_set(next_set++), OPEN_LIMIT - 1, 0, status, slot);
+  expect_status(status, ST_BUSY, "seventeenth open unit after openings by FULL results");
+  for (int u = 0; u < OPEN_LIMIT - 1; u++)
+    seal_ok(u);
+  alloc(lba_in_set(next_set++), OPEN_LIMIT - 2, 0, status, slot);
+  expect_status(status, ST_BUSY, "allocation into a unit sealed with no sector");
+  seal(OPEN_LIMIT - 2, status);
+  expect_status(status, ST_ORDER, "second seal of a unit with no sector");
+  commit_all(31, WAYS);
+  seal_ok(31);
+  wait_drained(40000);
+  check_counters("after openings by FULL results");
+  expect_status_register("after openings by FULL results");
 endtask
 
 task automatic commit_all_one(int unit, int offset);
@@ -872,7 +916,319 @@ task automatic test_registers();
   reg_write_value(REG_SECTORS_SENT, random32());
   model.clear_counters();
   check_counters("after clearing");
+  expect_status_register("after clearing");
+
+  // counters past bit 12: BUSY results and stray read beats, cleared and counted again
+  for (int round = 0; round < 2; round++) begin
+    int ids[$];
+    int count;
+    count = round == 0 ? 4100 : 3;
+    stray_beats = count;
+    for (int i = 0; i < count; i++) begin
+      post_alloc(request_word(KIND_ALLOC, 30, 1 + i % (UNIT_SECTORS - 1), 36'(random32())), id);
+      ids.push_back(id);
+    end
+    foreach (ids[i]) begin
+      wait_result(ids[i], status, slot);
+      expect_status(status, ST_BUSY, "allocation past offset 0 of a free number");
+    end
+    wait_drained(20000);
+    check_counters($sformatf("after %0d BUSY results and stray beats", count));
+    reg_write_value(REG_BUSY_RESULTS, random32());
+    reg_write_value(REG_READ_UNEXPECTED, random32());
+    model.count_busy = 0;
+    model.count_read_unexpected = 0;
+    check_counters($sformatf("after clearing %0d BUSY results and stray beats", count));
+  end
   expect_status_register("at the end");
+endtask
+
+// CAPACITY
+// Credits are held back, so every fetched sector keeps its tracker entry
+// until the walk stalls on a full slice. Bank 0 takes tracker entries from
+// the low end and bank 1 from the high end, so slice 2 is filled through
+// bank 0 alone and slice 1 through bank 1 alone. Each set of a fill gets
+// exactly eight sectors, so the probe at the end finds every credited way.
+int capacity_count[8];
+
+function automatic logic [35:0] capacity_lba(int slice, int bank, int first_set, int sets);
+  int k;
+  k = capacity_count[slice * 2 + bank]++;
+  return fresh_lba(slice, bank, first_set + k % sets);
+endfunction
+
+// per unit 18 sectors in slice 2, 18 in slice 1, 9 in slice 0 and 3 in slice 3
+function automatic logic [35:0] weighted_lba(int offset);
+  case (offset % 8)
+    0, 3, 6: return capacity_lba(2, 0, 0, 18);
+    1, 4, 7: return capacity_lba(1, 1, 0, 18);
+    5:       return offset < 24 ? capacity_lba(3, 0, 0, 3) : capacity_lba(0, 0, 0, 9);
+    default: return capacity_lba(0, 0, 0, 9);
+  endcase
+endfunction
+
+// a whole unit in slice 3, both banks
+function automatic logic [35:0] floor_lba(int offset);
+  return capacity_lba(3, offset % 2, 20, 9);
+endfunction
+
+task automatic capacity_unit(int unit, bit one_slice);
+  int slot;
+  fill_busy++;
+  for (int offset = 0; offset < UNIT_SECTORS; offset++) begin
+    alloc_ok(one_slice ? floor_lba(offset) : weighted_lba(offset), unit, offset, slot);
+    commit_all_one(unit, offset);
+  end
+  fill_busy--;
+endtask
+
+// a short unit walked behind a fill, one sector in each slice listed
+task automatic stall_unit(int unit, int slices[]);
+  int slot;
+  foreach (slices[offset]) begin
+    alloc_ok(fresh_lba(slices[offset], 0, 100 + offset), unit, offset, slot);
+    commit_all_one(unit, offset);
+  end
+  seal_ok(unit);
+endtask
+
+function automatic int whole_sectors(int slice);
+  int count;
+  count = 0;
+  foreach (model.walk[w])
+    foreach (model.walk[w].sectors[o])
+      if (model.walk[w].sectors[o] != null && model.walk[w].sectors[o].whole
+          && model.walk[w].sectors[o].slot / 2048 == slice)
+        count++;
+  return count;
+endfunction
+
+task automatic wait_stream_quiet(int quiet, int limit);
+  longint start;
+  longint last_change;
+  longint beats;
+  int sent;
+  start = cycle;
+  last_change = cycle;
+  beats = model.whole_beats;
+  sent = model.count_sent;
+  while (cycle - last_change < quiet && cycle - start < limit) begin
+    @(posedge clk_core);
+    if (model.whole_beats != beats || model.count_sent != sent) begin
+      beats = model.whole_beats;
+      sent = model.count_sent;
+      last_change = cycle;
+    end
+  end
+  if (cycle - start >= limit)
+    fail($sformatf("stream still running %0d cycles into a fill that should stall", limit));
+endtask
+
+task automatic expect_stall(int unit, int offset, int expected[4], string what);
+  int walk_index;
+  walk_index = model.stream_walk;
+  $display("%s: stream stopped at cycle %0d with %0d %0d %0d %0d whole sectors of slices 0 to 3", what, cycle,
+           whole_sectors(0), whole_sectors(1), whole_sectors(2), whole_sectors(3));
+  if (walk_index >= model.walk.size() || model.walk[walk_index].unit != unit || model.stream_offset != offset)
+    fail($sformatf("%s: stream stopped at walk %0d offset %0d, expected unit %0d offset %0d", what, walk_index,
+                   model.stream_offset, unit, offset));
+  for (int slice = 0; slice < 4; slice++)
+    if (whole_sectors(slice) != expected[slice])
+      fail($sformatf("%s: %0d whole sectors of slice %0d delivered before the stall, expected %0d", what,
+                     whole_sectors(slice), slice, expected[slice]));
+endtask
+
+task automatic test_capacity();
+  int status;
+  int slot;
+  int probe_ids[$];
+  int probe_sets[$];
+  int id;
+  int expected[4];
+
+  watchdog_cycles = 120000;
+  read_latency_min = 20;
+  read_latency_max = 40;
+  arready_percent = 100;
+  rvalid_percent = 100;
+  tready_percent = 100;
+  credit_manual = 1;
+  start_block(64'h0000_000C_0000_0000);
+
+  // eight units fill slices 1 and 2 to 144 together; the ninth stalls at its slice 2 sector
+  for (int u = 0; u < 8; u++) begin
+    fork
+      automatic int unit = u;
+      capacity_unit(unit, 0);
+    join_none
+  end
+  wait_cycles(1);
+  while (fill_busy > 0)
+    @(posedge clk_core);
+  stall_unit(8, '{0, 3, 2, 0, 1});
+  wait_stream_quiet(600, 80000);
+  expected = '{8 * 9 + 1, TRACKER_ENTRIES, TRACKER_ENTRIES, 8 * 3 + 1};
+  expect_stall(8, 2, expected, "fill of slices 1 and 2");
+
+  // credits free every entry and the walk goes on
+  credit_manual = 0;
+  return_held_credits();
+  wait_drained(20000);
+  capacity_count = '{default: 0};
+  for (int slice = 0; slice < 4; slice++)
+    expected[slice] = whole_sectors(slice);
+
+  // three units of 48 sectors in slice 3 alone fill it again; the fourth stalls at once
+  credit_manual = 1;
+  for (int u = 9; u < 12; u++) begin
+    fork
+      automatic int unit = u;
+      capacity_unit(unit, 1);
+    join_none
+  end
+  wait_cycles(1);
+  while (fill_busy > 0)
+    @(posedge clk_core);
+  stall_unit(12, '{3, 0});
+  wait_stream_quiet(600, 40000);
+  expected[3] += TRACKER_ENTRIES;
+  expect_stall(12, 0, expected, "fill of slice 3 with units of one slice");
+  credit_manual = 0;
+  return_held_credits();
+  wait_drained(20000);
+  wait_cycles(FREE_BOUND);
+  check_counters("after the fills");
+
+  // eight allocations into every set of both fills all find a free way
+  for (int set = 0; set < 18; set++) begin
+    probe_sets.push_back(1 * 256 + 128 + set);
+    probe_sets.push_back(2 * 256 + set);
+    if (set < 9) begin
+      probe_sets.push_back(0 * 256 + set);
+      probe_sets.push_back(3 * 256 + 20 + set);
+      probe_sets.push_back(3 * 256 + 128 + 20 + set);
+    end
+    if (set < 3)
+      probe_sets.push_back(3 * 256 + set);
+  end
+  for (int offset = 0; offset < UNIT_SECTORS; offset++)
+    for (int unit = 0; unit < 11; unit++) begin
+      int place;
+      place = probe_sets[(offset * 11 + unit) % probe_sets.size()];
+      post_alloc(request_word(KIND_ALLOC, unit, offset, fresh_lba(place / 256, (place / 128) % 2, place % 128)), id);
+      probe_ids.push_back(id);
+    end
+  foreach (probe_ids[i]) begin
+    wait_result(probe_ids[i], status, slot);
+    expect_status(status, ST_OK, $sformatf("allocation %0d into the sets of the fills after their credits", i));
+  end
+  check_counters("after the probe of freed ways");
+endtask
+
+// DIRECTORY
+// LBAs 0 to 1023 carry tag 0 and fall one to a set, so after a clear each
+// lookup must miss and each first allocation must take way 7. Eleven units
+// take the allocations in turn, which leaves more than the result latency
+// between two requests of one unit.
+task automatic clear_sweep(int first, int count);
+  int ids[$];
+  int lbas[$];
+  int id;
+  int status;
+  int slot;
+
+  for (int i = 0; i < count; i++) begin
+    post_lookup(36'(first + i), id);
+    ids.push_back(id);
+  end
+  foreach (ids[i]) begin
+    wait_result(ids[i], status, slot);
+    if (status != 0)
+      fail($sformatf("lookup of %h after the clear hits slot %h", first + i, slot));
+  end
+  ids.delete();
+
+  for (int offset = 0; offset * 11 < count; offset++)
+    for (int unit = 0; unit < 11; unit++)
+      if (offset * 11 + unit < count) begin
+        post_alloc(request_word(KIND_ALLOC, unit, offset, 36'(first + offset * 11 + unit)), id);
+        ids.push_back(id);
+        lbas.push_back(first + offset * 11 + unit);
+      end
+  foreach (ids[i]) begin
+    wait_result(ids[i], status, slot);
+    expect_status(status, ST_OK, $sformatf("first allocation of %h after the clear", lbas[i]));
+    if (status == ST_OK && slot != set_of(36'(lbas[i])) * WAYS + 7)
+      fail($sformatf("first allocation of %h after the clear takes slot %h, expected way 7", lbas[i], slot));
+  end
+endtask
+
+// One set per slice and bank. Unit k+1 writes the eight LBAs of unit k
+// again as soon as the first read of each is seen, long before its data
+// returns, so every sector of units 0 to 7 is dropped. The victims of nine
+// writes of one set run through all eight ways.
+task automatic drop_chain();
+  logic [35:0] lbas[8];
+  int slots[9][8];
+  int previous[8];
+  int slot;
+  int status;
+
+  read_latency_min = 200;
+  read_latency_max = 200;
+  arready_percent = 25;
+  rvalid_percent = 100;
+  tready_percent = 100;
+  set_base(64'h0000_000D_0000_0000);
+  first_reads.delete();
+  for (int place = 0; place < 8; place++) begin
+    lbas[place] = fresh_lba(place / 2, place % 2, 9);
+    alloc_ok(lbas[place], 0, place, slots[0][place]);
+  end
+  commit_all(0, 8);
+  seal_ok(0);
+
+  for (int unit = 1; unit < 9; unit++) begin
+    for (int offset = 0; offset < 8; offset++) begin
+      int place;
+      while (first_reads.size() == 0)
+        @(posedge clk_core);
+      slot = first_reads.pop_front();
+      place = slot / 1024;
+      if (slot != slots[unit - 1][place])
+        fail($sformatf("first read of slot %h, expected a slot of unit %0d", slot, unit - 1));
+      alloc_ok(lbas[place], unit, offset, slots[unit][place]);
+    end
+    commit_all(unit, 8);
+    seal_ok(unit);
+  end
+  wait_drained(40000);
+
+  for (int place = 0; place < 8; place++) begin
+    logic [7:0] ways;
+    ways = '0;
+    for (int unit = 0; unit < 8; unit++)
+      ways[slots[unit][place] % WAYS] = 1;
+    if (ways != 8'hFF)
+      fail($sformatf("drops in slice %0d bank %0d reached ways %b, expected all eight", place / 2, place % 2, ways));
+  end
+  for (int unit = 0; unit < 8; unit++)
+    foreach (model.walk[unit].sectors[offset])
+      if (offset < 8 && model.walk[unit].sectors[offset].void_t == NEVER)
+        fail($sformatf("sector of unit %0d offset %0d in flight when overwritten, not delivered void", unit, offset));
+  $display("drops before the first beat: %0d sectors void, %0d delivered whole", model.outcome_void, model.outcome_whole);
+  if (model.count_dropped_min != 64)
+    fail($sformatf("%0d sectors dropped with reads issued, expected 64", model.count_dropped_min));
+endtask
+
+task automatic test_directory();
+  watchdog_cycles = 40000;
+  for (int half = 0; half < 2; half++) begin
+    clear_sweep(half * 512, 512);
+    core_reset(10);
+  end
+  drop_chain();
+  check_counters("after the drops");
 endtask
 
 // MIXED
@@ -954,6 +1310,8 @@ task automatic run_test();
     "resets":    test_resets();
     "registers": test_registers();
     "mixed":     test_mixed();
+    "capacity":  test_capacity();
+    "directory": test_directory();
     default:     fail($sformatf("unknown test %s", test_name));
   endcase
 endtask
