@@ -35,8 +35,9 @@ module hwc_stream_output
   logic clk_gated;
   logic gate_enable;
   logic clk_middle;
-  logic clk_pins;
   logic clk_skid;
+  logic pins_enable;
+  logic clk_sideband;
 
   // MID-BAND STAGE
   logic                                 middle_valid;
@@ -56,6 +57,7 @@ module hwc_stream_output
   logic [ENTRY_BITS-1:0]                skid_entry;
   logic [ENTRY_BITS-1:0]                stage_entry;
   logic                                 advance;
+  logic                                 refill;           // a beat is ready for the pin register
   logic                                 taken;
   logic                                 pins_unit_end;    // last beat of a unit's last sector
 
@@ -64,7 +66,7 @@ module hwc_stream_output
   endfunction
 
   // CLOCK GATES
-  // seq_tready reaches no gate enable; the pin and skid gates open on registered terms.
+  // seq_tready reaches only the pin register's gates; every other gate opens on registered terms.
   assign gate_enable = !rst_n || in_valid || middle_valid || queue_used != 4'd0 || seq_tvalid
                        || credit_return || unit_free_valid || count_sector_sent;
 
@@ -80,13 +82,6 @@ module hwc_stream_output
     .enable    (in_valid),
     .test_mode (test_mode),
     .gated_clk (clk_middle)
-  );
-
-  hwc_clock_gate u_pins_gate (
-    .clk       (clk_core),
-    .enable    (load || seq_tvalid || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (clk_pins)
   );
 
   hwc_clock_gate u_skid_gate (
@@ -138,6 +133,7 @@ module hwc_stream_output
   // so one beat a cycle flows while it stays high.
   assign load = !(seq_tvalid && skid_valid) && queue_used != 4'd0;
   assign advance = !seq_tvalid || seq_tready;
+  assign refill = skid_valid || load;
   assign taken = seq_tvalid && seq_tready;
   assign stage_entry = skid_valid ? skid_entry : head_entry;
 
@@ -179,22 +175,49 @@ module hwc_stream_output
   end
 
   // PIN REGISTER
-  always_ff @(posedge clk_pins) begin
+  // seq_tready drives the enables of nine gates, one per group of about 32 flops, and no
+  // select of the 284 flops: each gate then sits one buffer above its flops and the pin needs
+  // no fan-out tree inside its budget.
+  assign pins_enable = (advance && refill) || !rst_n;
+
+  hwc_clock_gate u_sideband_gate (
+    .clk       (clk_core),
+    .enable    (pins_enable),
+    .test_mode (test_mode),
+    .gated_clk (clk_sideband)
+  );
+
+  always_ff @(posedge clk_sideband) begin
     if (!rst_n) begin
       seq_tuser <= '0;
       seq_tlast <= 1'b0;
-    end else if (advance) begin
+    end else begin
       seq_tuser <= stage_entry[BEAT_BITS +: TUSER_BITS];
       seq_tlast <= stage_entry[ENTRY_BITS-1];
     end
   end
 
-  always_ff @(posedge clk_pins) begin
-    if (advance) begin
-      seq_tdata <= stage_entry[BEAT_BITS-1:0];
-      pins_unit_end <= stage_entry[ENTRY_BITS-1]
-                       && stage_entry[BEAT_BITS +: OFFSET_BITS] == 6'(UNIT_SECTORS - 1);
+  always_ff @(posedge clk_sideband) begin
+    pins_unit_end <= stage_entry[ENTRY_BITS-1]
+                     && stage_entry[BEAT_BITS +: OFFSET_BITS] == 6'(UNIT_SECTORS - 1);
+  end
+
+  for (genvar g = 0; g < BEAT_BITS / 32; g++) begin : g_pins
+    logic        clk_pins;
+    logic [31:0] data;
+
+    hwc_clock_gate u_pins_gate (
+      .clk       (clk_core),
+      .enable    (pins_enable),
+      .test_mode (test_mode),
+      .gated_clk (clk_pins)
+    );
+
+    always_ff @(posedge clk_pins) begin
+      data <= stage_entry[32*g +: 32];
     end
+
+    assign seq_tdata[32*g +: 32] = data;
   end
 
   // The output stage holds two beats at most, and the queue never overflows.
