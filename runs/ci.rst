@@ -56,7 +56,9 @@ into ``/tmp/ci-try``, with ``build`` pointing at an empty folder, at
      - 886
 
 The first two clones ended ``8 passed, 1 failed``, and the third, after the
-chain trace's fix, ``9 passed, 0 failed``. In the first, the block's bench
+chain trace's fix, ``9 passed, 0 failed``. A fourth clone, of the scripts with
+the slice's columns on the track grid and the freed reorder tracker, also
+ended ``9 passed, 0 failed``, in 1,022 s. In the first, the block's bench
 failed its reset test (``port active in reset: ... tvalid 1``), which later
 RTL mended. In the second, the top's chain trace stopped at clock inverters
 that repair had put on three chain ends, which the check now counts as wire.
