@@ -111,16 +111,24 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 	grep -c '^FAIL' build/hwc_slice/logs/check_floorplan_bad.log
 
 # CONTINUOUS INTEGRATION
-# Each step runs on its own and counts once; the run fails if any step fails.
+# Each step runs on its own and counts once; the run fails if any step fails. The bench and
+# mutant steps run beside the flow, since they take the longest and need no layout.
 SIGNOFF = signoff run -j $(NUM_THREADS)
+CI_SIGNOFF = signoff run -j $(CI_BENCH_THREADS)
+CI_BENCH_THREADS ?= 4
 CI_LEVELS := hwc_slice hwc
-CI_STEPS := $(foreach level,$(CI_LEVELS),bench-$(level)) \
-  flow-hwc_slice flow-hwc \
+CI_BACKGROUND := $(foreach level,$(CI_LEVELS),bench-$(level))
+CI_STEPS := flow-hwc_slice flow-hwc \
   $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level)) \
-  test-check-floorplan
+  test-check-floorplan own-checks test-own-checks
 
-ci:
+ci: | build/ci
 	@passed=0; failed=0; \
+	for step in $(CI_BACKGROUND); do \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > build/ci/$$step.result ) & \
+	done; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
@@ -130,19 +138,33 @@ ci:
 	  fi; \
 	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s (build/ci/$$step.log)"; \
 	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  read result seconds < build/ci/$$step.result || result=FAILED; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "ci: $$step $$result in $$seconds s (build/ci/$$step.log)"; \
+	done; \
 	for level in $(CI_LEVELS); do cat build/$$level/reports/*.summary 2>/dev/null; done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-ci: | build/ci
 
 build/ci:
 	mkdir -p $@
 
 ci-bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/ci/$*.bench
+	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*.bench
 
+# Negative setup or hold slack of the flow fails unless signoff/pending lists LEVEL:slack.
 ci-flow-%: build/%/5_clock.odb
 	@cat build/$*/reports/5_clock.summary
+	@set -- $$(cat build/$*/reports/5_clock.summary); \
+	if awk -v setup="$$3" -v hold="$$7" 'BEGIN { exit !(setup < 0 || hold < 0) }'; then \
+	  if grep -q '^$*:slack ' signoff/pending; then \
+	    echo "negative slack, listed in signoff/pending:"; grep '^$*:slack ' signoff/pending; \
+	  else \
+	    echo "negative slack that signoff/pending does not list"; exit 1; \
+	  fi; \
+	fi
 
 ci-early-%: build/%/4_place.odb
 	$(SIGNOFF) signoff/$*.toml --early build/$*/4_place.def --out build/ci/$*.early
@@ -153,11 +175,26 @@ ci-check-floorplan-%: check-floorplan-%
 ci-test-check-floorplan: test-check-floorplan
 	@true
 
-.PHONY: ci ci-test-check-floorplan
+# An own check that fails passes here only while signoff/pending lists its target by name.
+ci-own-checks:
+	@for check in scan layout xcheck-rtl; do \
+	  if $(MAKE) --no-print-directory $$check; then continue; fi; \
+	  if grep -q "^$$check " signoff/pending; then \
+	    echo "$$check failed, listed in signoff/pending:"; grep "^$$check " signoff/pending; \
+	  else \
+	    echo "$$check failed and signoff/pending does not list it"; exit 1; \
+	  fi; \
+	done
+
+ci-test-own-checks: test-own-checks
+	@true
+
+.PHONY: ci ci-test-check-floorplan ci-own-checks ci-test-own-checks
 
 # MODELS AND TESTS
 -include model/model.mk
 -include tb/tb.mk
+include tests/own_checks.mk
 ifeq ($(wildcard model/model.mk),)
 model:
 	@echo "model/model.mk is missing" >&2
