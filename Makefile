@@ -3,10 +3,19 @@ export NUM_THREADS
 
 include tools/tools.mk
 
-.PHONY: all place clock synth floorplan pdn views pictures check-floorplan test-check-floorplan model FORCE
+.PHONY: all place clock groute route eco final synth floorplan pdn views pictures check-floorplan test-check-floorplan model FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# KIT VIEWS FOR THE GDS
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LYT := $(KIT)/KLayout/asap7.lyt
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeregfile_128x64 fakeram_256x128 fakeram_256x64,$(KIT)/lef/$(macro).lef)
+KIT_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT := klayout
 
 # SOURCES
 RTL_COMMON := rtl/hwc_pkg.sv $(sort $(filter-out rtl/hwc_pkg.sv,$(wildcard rtl/*.sv))) $(sort $(wildcard rtl/lib/*.sv))
@@ -25,7 +34,7 @@ $(1): FORCE $(2)
 endef
 
 # LEVEL RULES
-# $(call level_rules,LEVEL,RTL,BLACKBOXES,EXTRA_INPUTS)
+# $(call level_rules,LEVEL,RTL,BLACKBOXES,EXTRA_INPUTS,BLOCK_GDS)
 # Every layout stage reads the constraints and the extra inputs (the slice's views), so each
 # stage's stamp holds them.
 define level_rules
@@ -54,13 +63,30 @@ $$(eval $$(call content_stamp,build/$(1)/stamps/clock,build/$(1)/4_place.odb flo
 build/$(1)/5_clock.odb: build/$(1)/stamps/clock
 	$$(call pnr,flow/$(1)/clock.tcl,build/$(1)/logs/5_clock.log) > /dev/null
 
-# Sixteen colours keep a picture small enough to commit.
-$$(eval $$(call content_stamp,build/$(1)/stamps/groute,build/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
+$$(eval $$(call content_stamp,build/$(1)/stamps/groute,build/$(1)/5_clock.odb flow/$(1)/setup.tcl flow/$(1)/groute.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
 build/$(1)/6_groute.odb: build/$(1)/stamps/groute
-	$$(call pnr,flow/$(1)/route.tcl,build/$(1)/logs/6_groute.log) > /dev/null
+	$$(call pnr,flow/$(1)/groute.tcl,build/$(1)/logs/6_groute.log) > /dev/null
 
-build/$(1)/4_place.png: build/$(1)/4_place.odb
-	PICTURE_DEF=build/$(1)/4_place.def PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(4))" \
+$$(eval $$(call content_stamp,build/$(1)/stamps/route,build/$(1)/6_groute.odb flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
+build/$(1)/7_route.odb: build/$(1)/stamps/route
+	$$(call pnr,flow/$(1)/route.tcl,build/$(1)/logs/7_route.log) > /dev/null
+
+$$(eval $$(call content_stamp,build/$(1)/stamps/eco,build/$(1)/7_route.odb flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_LIB) constraints/$(1).func.sdc $(4)))
+build/$(1)/8_eco.odb: build/$(1)/stamps/eco
+	$$(call pnr,flow/$(1)/eco.tcl,build/$(1)/logs/8_eco.log) > /dev/null
+
+# The final DEF is the ECO stage's; its GDS takes the kit's cells and the hardened blocks' GDS.
+build/$(1)/final/$(1).gds: build/$(1)/8_eco.odb flow/lib/stream.py $(5)
+	@mkdir -p build/$(1)/final
+	cp build/$(1)/8_eco.def build/$(1)/final/$(1).def
+	$(KLAYOUT) -zz -r flow/lib/stream.py -rd tech=$(KIT_LYT) -rd def_file=build/$(1)/final/$(1).def \
+	  -rd lefs="$(KIT_LEFS) $(filter %.lef,$(4))" -rd gds_files="$(5) $(KIT_GDS)" -rd empty="fake*" \
+	  -rd gds_out=$$@ > build/$(1)/logs/8_stream.log 2>&1
+
+# Sixteen colours keep a picture small enough to commit.
+
+build/$(1)/%.png: build/$(1)/%.odb
+	PICTURE_DEF=build/$(1)/$$*.def PICTURE_PNG=$$@ PICTURE_LEFS="$(filter %.lef,$(4))" \
 	  $(PICTURE) flow/lib/picture.tcl > build/$(1)/logs/picture.log 2>&1
 	convert $$@ -colors 16 $$@
 
@@ -70,18 +96,20 @@ pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/4_place.odb
 clock-$(1): build/$(1)/5_clock.odb
 groute-$(1): build/$(1)/6_groute.odb
-picture-$(1): build/$(1)/4_place.png
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) groute-$(1) picture-$(1)
+route-$(1): build/$(1)/7_route.odb
+eco-$(1): build/$(1)/8_eco.odb
+final-$(1): build/$(1)/final/$(1).gds
+picture-$(1): build/$(1)/4_place.png build/$(1)/8_eco.png
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) clock-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) picture-$(1)
 endef
 
 # SLICE
 $(eval $(call level_rules,hwc_slice,$(RTL_SLICE),,))
 
-# The top places the slice by the abstract and the timing views of its clock stage, one
-# session a corner.
+# The top places the routed slice by its abstract and timing views, one session a corner.
 SLICE_VIEWS := build/hwc_slice/views/hwc_slice.lef \
   $(foreach view,slow typical fast,build/hwc_slice/views/hwc_slice_$(view).lib)
-$(eval $(call content_stamp,build/hwc_slice/stamps/views,build/hwc_slice/5_clock.odb flow/hwc_slice/setup.tcl flow/hwc_slice/views.tcl $(FLOW_LIB)))
+$(eval $(call content_stamp,build/hwc_slice/stamps/views,build/hwc_slice/8_eco.odb flow/hwc_slice/setup.tcl flow/hwc_slice/views.tcl $(FLOW_LIB)))
 $(SLICE_VIEWS) &: build/hwc_slice/stamps/views
 	for corner in SS TT FF; do \
 	  VIEWS_CORNER=$$corner $(call pnr,flow/hwc_slice/views.tcl,build/hwc_slice/logs/views_$$corner.log) > /dev/null || exit 1; \
@@ -89,13 +117,17 @@ $(SLICE_VIEWS) &: build/hwc_slice/stamps/views
 views-hwc_slice: $(SLICE_VIEWS)
 
 # TOP
-$(eval $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(SLICE_VIEWS)))
+$(eval $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(SLICE_VIEWS),build/hwc_slice/final/hwc_slice.gds))
 
 synth: synth-hwc_slice synth-hwc
 floorplan: floorplan-hwc_slice floorplan-hwc
 pdn: pdn-hwc_slice pdn-hwc
 place: place-hwc_slice place-hwc
 clock: clock-hwc_slice clock-hwc
+groute: groute-hwc_slice groute-hwc
+route: route-hwc_slice route-hwc
+eco: eco-hwc_slice eco-hwc
+final: final-hwc_slice final-hwc
 views: views-hwc_slice
 pictures: picture-hwc_slice picture-hwc
 

@@ -1,8 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 
-# The clock stage serves the top until the slice is routed. Each corner's view is written in a
-# session of its own, since with both corners loaded the fast view takes the slow clock-to-output.
-set views_stage 5_clock
+# Each corner's view is written in a session of its own, since with both corners loaded the
+# fast view takes the slow clock-to-output.
+set views_stage 8_eco
 set views_corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "SS"}]
 set flow_corners [list $views_corner]
 set views_dir $build_dir/views
@@ -28,8 +28,7 @@ foreach line [split $text \n] {
 close $target
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
-source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $build_dir/$views_stage.spef
 set view_name [dict get $flow_view_names $views_corner]
 write_timing_model -library_name ${level}_$view_name $views_dir/${level}_$view_name.lib
 

@@ -377,3 +377,102 @@ proc flow_hook_options {name} {
   }
   return {}
 }
+
+# Width and height of a macro in a LEF file, read before the LEF is loaded
+proc flow_lef_size {lef macro} {
+  set handle [open $lef r]
+  set text [read $handle]
+  close $handle
+  if {![regexp "MACRO $macro\\s.*?SIZE (\[0-9.\]+) BY (\[0-9.\]+) *;" $text -> width height]} {
+    error "no size of $macro in $lef"
+  }
+  return [list $width $height]
+}
+
+# PIN ACCESS
+# The SRAMs' pins are 24 nm squares on M4 at the macro's edge. A via from M5 onto such a pin
+# takes M4 enclosure that reaches the macro's own rails and obstruction behind the pin, so M5
+# is blocked over each pin column, and two M5 tracks beyond it, while the detailed route runs:
+# the router then enters every pin on M4 from outside. Returns the blockages, which are removed
+# after the route.
+proc flow_pin_access_blockages {masters} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set inside [ord::microns_to_dbu 0.028]
+  set outside [expr {2 * [$layer getPitch]}]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+      set x0 [expr {[$box xMin] - $outside}]
+      set x1 [expr {[$box xMin] + $inside}]
+    } else {
+      set x0 [expr {[$box xMax] - $inside}]
+      set x1 [expr {[$box xMax] + $outside}]
+    }
+    lappend blockages [odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]]
+  }
+  puts "[llength $blockages] pin columns blocked on M5 for the detailed route"
+  return $blockages
+}
+
+proc flow_remove_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
+# Violations that the detailed route left, from its report
+proc flow_count_violations {report} {
+  set handle [open $report r]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# CLOCK TRUNK
+# A placed clock buffer at x y (database units) driven from a net, with a new clock net on its output
+proc flow_clock_buffer {master_name name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc flow_iterm_dbu_x {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set x [lindex [[$iterm getInst] getLocation] 0]
+  }
+  return $x
+}
+
+# ECO
+# Master and place of every cell but fill, to find what a repair changed
+proc flow_cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+proc flow_changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}

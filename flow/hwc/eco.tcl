@@ -1,0 +1,82 @@
+source [file dirname [info script]]/setup.tcl
+set flow_corners {SS FF}
+flow_open_stage 7_route
+set ::clock_tree_built 1
+flow_read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed database, or sign-off's own where ECO_SPEF names a folder of them
+set spef_dir [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+foreach corner $flow_corners {
+  if {$spef_dir ne ""} {
+    read_spef -corner $corner $spef_dir/[dict get $flow_view_names $corner].spef
+  } else {
+    read_spef -corner $corner $build_dir/7_route.spef
+  }
+}
+flow_report_timing 8_eco_before
+set block [ord::get_db_block]
+set before [flow_cell_state]
+
+# REPAIR
+# Only sizing and buffering, so that the logic stays as it was proved. Cells that stand stay
+# locked while the new and resized ones are legalized.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
+set touched [flow_changed_cells $before]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $touched} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# INCREMENTAL ROUTE
+# Wires of every net on a changed cell are taken up and routed again.
+set nets {}
+foreach name $touched {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco: [llength $touched] cells changed, [dict size $nets] nets to route again"
+global_route -end_incremental -allow_congestion
+set blockages [flow_pin_access_blockages $kit_macros]
+detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+  -output_drc $build_dir/reports/8_eco.drc.rpt
+flow_remove_blockages $blockages
+set violations [flow_count_violations $build_dir/reports/8_eco.drc.rpt]
+puts "router violations $violations"
+
+# FILL
+filler_placement $kit_fill_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
+flow_save_stage 8_eco
+
+# ROUTED TIMING
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/8_eco.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/8_eco.spef
+}
+flow_report_timing 8_eco
+set handle [open $build_dir/reports/8_eco.summary a]
+puts $handle "router_violations $violations"
+close $handle
