@@ -285,8 +285,10 @@ numbers are in use. The five beyond 16 cover a unit being walked (about 12 us
 for 48 sectors at 16 GB/s) and those complete behind it. The unit table holds
 per number (32 entries in flip-flops) an in-use bit, an open bit, the next
 offset (which counts the OK allocations), the count of commits and an
-allocation-in-flight bit. Whether an allocation goes to its slice is decided a
-cycle ahead, on the request at the pins, and registered.
+allocation-in-flight bit. Each unit's part of the dispatch decision (its
+next offset and in-flight bit against the request's offset) is registered as
+one bit per unit, and after the port register the one-hot unit number picks
+its bit with one level of logic.
 
 .. list-table:: Unit states
    :header-rows: 1
@@ -332,17 +334,19 @@ updated by read-modify-write. Each row block has row-assembly registers for
 the first three entries of its open row. The fourth entry completes the row,
 which is written whole, and a unit that becomes complete with a partial row
 has that row written then (entries past its count are never read). Full rows
-wait for the port in a write queue of 10 entries. Writes go before reads, and
+wait for the port in a write queue of 11 entries. Writes go before reads, and
 a row read waits while rows are queued, so it always sees a queued unit's last
 row. The table sees a quarter of an access per allocation and per walked
 offset.
 
-``fe_alloc_ready`` is held low unless at least 8 queue entries are free. An
-allocation's entry reaches the table 6 edges after acceptance, and both the
-headroom and the ready are registered, so at most 8 allocations are in flight
-when the headroom falls. Each completes at most one row. Two more entries cover the rows already on their way from the
-assembly registers to the queue. The queue drains a row in every cycle in
-which it holds one, so its 10 entries do not overflow.
+``fe_alloc_ready`` is held low unless at least 9 queue entries are free. An
+allocation's entry is registered where it enters the band, beside the slice's
+north edge, and reaches the table 7 edges after acceptance. Both the headroom
+and the ready are registered, so at most 9 allocations are in flight when the
+headroom falls. Each completes at most one row. Two more entries cover the
+rows already on their way from the assembly registers to the queue. The queue
+drains a row in every cycle in which it holds one, so its 11 entries do not
+overflow.
 
 Fetch and delivery
 ------------------
@@ -691,9 +695,13 @@ synchronizer's asynchronous clear.
      - 1.65 ns
      - 1.658 ns
 
-The front-end clock gate takes its enable from the pins' valid, and the unit
-table decides an allocation's dispatch from the request at the pins, so those
-paths have the 433 ps left inside the south budget.
+The front-end port registers' clock gate takes its enable from the pins'
+valid, so that path has the 433 ps left inside the south budget. Every other
+input is registered at the pins before it reaches logic or a gate, with one
+exception. ``seq_tready`` enables the small gates of the stream's two-entry
+output stage (pin register and skid entry) and nothing else, because a
+registered ready would show a taken beat for a second cycle at one beat a
+cycle.
 
 Slice ports are registered inside the slice beside its pins. The slice
 constraints give 60% of the period to the top's side of each crossing, 500 ps
@@ -793,9 +801,12 @@ Verification
   before the RTL. The self-checking top-level testbench checks each result,
   beat, ``tuser`` field and register read against it, and is written by an
   engineer other than the RTL's author.
-- The design file lists nine testbench runs: ``workload``, ``dirrate``,
-  ``idle``, ``races``, ``units``, ``delivery``, ``resets``, ``registers`` and
-  ``mixed`` (seed 3). *Design review* names the cases each run holds. The
+- The design file lists eleven testbench runs: ``workload``, ``dirrate``,
+  ``idle``, ``races``, ``units``, ``delivery``, ``resets``, ``registers``,
+  ``mixed`` (seed 3), ``capacity`` (credits withheld until the walk stalls on
+  a full tracker, then a refill) and ``directory`` (every set after the clear,
+  and a drop of every way of every bank). *Design review* names the cases
+  each run holds. The
   ``workload`` run sustains traffic, prints ``FIGURE stream_gbps`` (limit
   16.0) and gives the activity for power. The ``dirrate`` run keeps both
   request ports busy on one slice in alternating banks, with allocations
@@ -815,10 +826,15 @@ Verification
   placement with deliberate faults by ``make test-check-floorplan``) holds
   each placed level to utilization, keep-outs, pin sides, macro orientation,
   chain length and domain, and routing layers. A scan shift simulation
-  through each chain, a four-state simulation in which no control output is
-  unknown after reset, flat timing across the hierarchy from each level's
-  final netlist and parasitics, idle power against full load, the SLVT share
-  and the B0 pin comparison are not written yet.
+  flushes patterns through every chain of both levels' stitched netlists
+  (``make scan``), a four-state simulation checks that no control output is
+  unknown after reset (``make xcheck``), and a layout check holds each level
+  to the SLVT share, slice utilization and channel width (``make layout``).
+  Each is seen to fail on a deliberate fault (``make test-own-checks``).
+  Flat timing across the hierarchy from each level's final netlist and
+  parasitics, idle power against full load, IR drop against each level's
+  share and the B0 pin comparison are not written yet, since no level is
+  routed.
 
 .. list-table:: Testbench runs on the RTL, in Verilator
    :header-rows: 1
@@ -833,7 +849,7 @@ Verification
    * - ``dirrate``
      - ``dir_ops_per_cycle`` 2.000 against 2.0
      - Pass
-   * - The other seven
+   * - The other nine
      -
      - Pass
 
@@ -856,7 +872,7 @@ the RTL's version.
 - SRAM outputs pass a rank decode and the forwarding mux (slice) or the bank
   mux (band) before their register, so the band has one stage less.
 - The output queue has 7 entries, with no credit stage in the band.
-- The offset-table write queue has 10 entries, with 8 kept free, and row
+- The offset-table write queue has 11 entries, with 9 kept free, and row
   writes go before reads. A partial row is written when its unit is complete,
   not when it is sealed, and the table holds the slot alone in each lane.
 - The dispatch holds one internal operation, not a queue per bank. It lowers
