@@ -134,7 +134,7 @@ module hwc_tracker
   end
 
   // The block reserves an entry for every fetch it issues, so two inserts always find two.
-  assert property (@(posedge clk) disable iff (!rst_n) &insert |-> pick[0] != pick[1]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &insert |-> pick[0] != pick[1]);
 
   always_comb begin
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin

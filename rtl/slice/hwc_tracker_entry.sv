@@ -98,7 +98,7 @@ module hwc_tracker_entry
     dropped <= ~insert_here & (dropped | drop_mark);
   end
 
-  assert property (@(posedge clk_update) disable iff (!rst_n) insert_here |-> !valid);
+  assert property (@(posedge clk_update) disable iff (rst_n !== 1'b1) insert_here |-> !valid);
 
   // ENTRY DATA
   hwc_clock_gate u_gate_data (

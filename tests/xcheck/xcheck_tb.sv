@@ -10,8 +10,8 @@ module xcheck_tb;
 
   logic clk_core = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b1;
-  logic rst_reg_n = 1'b1;
+  logic rst_core_n = 1'b0;                // power-on reset, as the specification asks
+  logic rst_reg_n = 1'b0;
 
   logic         fe_alloc_valid = 1'b0;
   logic         fe_alloc_ready;

@@ -115,7 +115,7 @@ module hwc_credit_intake
   end
 
   // The queue never overflows.
-  queue_within_depth: assert property (@(posedge clk_core) disable iff (!rst_n)
+  queue_within_depth: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     queue_used + 3'(port_valid) <= 3'(QUEUE_DEPTH));
 
 endmodule

@@ -330,7 +330,7 @@ module hwc_offset_table
   );
 
   // The write queue never overflows.
-  queue_within_depth: assert property (@(posedge clk_core) disable iff (!rst_n)
+  queue_within_depth: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     queue_used <= 4'(QUEUE_DEPTH));
 
 endmodule

@@ -221,9 +221,9 @@ module hwc_stream_output
   end
 
   // The output stage holds two beats at most, and the queue never overflows.
-  skid_only_behind_pins: assert property (@(posedge clk_core) disable iff (!rst_n)
+  skid_only_behind_pins: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     skid_valid |-> seq_tvalid);
-  queue_within_depth: assert property (@(posedge clk_core) disable iff (!rst_n)
+  queue_within_depth: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     queue_used <= 4'(QUEUE_DEPTH));
 
 endmodule

@@ -376,13 +376,13 @@ module hwc_front
   // INVARIANTS
   // A request held in a port register always leaves in the next cycle, so the port never takes a
   // new one over it. A slice answers every operation sent to it on the cycle its line entry is due.
-  port_holds_only_when_closed: assert property (@(posedge clk_core) disable iff (!rst_n)
+  port_holds_only_when_closed: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     (alloc_valid_q & !alloc_leave) |-> !alloc_ready_q);
-  lookup_holds_only_when_closed: assert property (@(posedge clk_core) disable iff (!rst_n)
+  lookup_holds_only_when_closed: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     (lookup_valid_q & !lookup_leave) |-> !lookup_ready_q);
-  slice_answers_alloc: assert property (@(posedge clk_core) disable iff (!rst_n)
+  slice_answers_alloc: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     (alloc_out_valid & alloc_out_dispatched) |-> fe_result_valid[alloc_out_target]);
-  slice_answers_lookup: assert property (@(posedge clk_core) disable iff (!rst_n)
+  slice_answers_lookup: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     lookup_out_valid |-> fe_result_valid[lookup_out_target]);
 
 endmodule

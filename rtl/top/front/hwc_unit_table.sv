@@ -300,7 +300,7 @@ module hwc_unit_table
   end
 
   // The decision taken ahead agrees with the table's own check of the request.
-  dispatch_matches_check: assert property (@(posedge clk_core) disable iff (!rst_n)
+  dispatch_matches_check: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     request_valid |-> (request_dispatch == (is_alloc & !alloc_busy & !alloc_order)));
 
 endmodule
