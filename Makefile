@@ -152,7 +152,8 @@ CI_LEVELS := hwc_slice hwc
 CI_BACKGROUND := $(foreach level,$(CI_LEVELS),bench-$(level))
 CI_STEPS := flow-hwc_slice flow-hwc \
   $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level)) \
-  test-check-floorplan own-checks test-own-checks
+  test-check-floorplan own-checks test-own-checks \
+  $(foreach level,$(CI_LEVELS),equiv-$(level)) test-equiv
 
 ci: | build/ci
 	@passed=0; failed=0; \
@@ -221,12 +222,25 @@ ci-own-checks:
 ci-test-own-checks: test-own-checks
 	@true
 
-.PHONY: ci ci-test-check-floorplan ci-own-checks ci-test-own-checks
+# The last netlist of each level's flow against the RTL; a failure must be listed by target name.
+ci-equiv-%:
+	@if $(MAKE) --no-print-directory equiv-$*; then exit 0; fi; \
+	if grep -q "^equiv-$* " signoff/pending; then \
+	  echo "equiv-$* failed, listed in signoff/pending:"; grep "^equiv-$* " signoff/pending; \
+	else \
+	  echo "equiv-$* failed and signoff/pending does not list it"; exit 1; \
+	fi
+
+ci-test-equiv: test-equiv
+	@true
+
+.PHONY: ci ci-test-check-floorplan ci-own-checks ci-test-own-checks ci-test-equiv
 
 # MODELS AND TESTS
 -include model/model.mk
 -include tb/tb.mk
 include tests/own_checks.mk
+include tools/eqcheck.mk
 ifeq ($(wildcard model/model.mk),)
 model:
 	@echo "model/model.mk is missing" >&2
