@@ -7,7 +7,7 @@ EQUIV_JOB = tclsh tools/equiv_job.tcl
 EQUIV_BUILD := $(or $(realpath build),$(CURDIR)/build)
 
 ifeq ($(RTL_SLICE),)
-$(error tools/eqcheck.mk needs the RTL lists of the Makefile, so it must be included after them)
+$(error tools/equiv.mk needs the RTL lists of the Makefile, so it must be included after them)
 endif
 
 .PHONY: equiv test-equiv
