@@ -240,7 +240,7 @@ ci-test-equiv: test-equiv
 -include model/model.mk
 -include tb/tb.mk
 include tests/own_checks.mk
-include tools/eqcheck.mk
+include tools/equiv.mk
 ifeq ($(wildcard model/model.mk),)
 model:
 	@echo "model/model.mk is missing" >&2
