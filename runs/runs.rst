@@ -388,6 +388,24 @@ and are kept for the record.
      - not run
      - 41.9%
      - 83,800
+   * - hwc_slice
+     - detailed route, M5 blocked over the SRAM pin columns, extracted
+     - +67.6
+     - 0
+     - +2.0
+     - 2 edges, free tracks left
+     - 0
+     - 66.6%
+     - 9,974
+   * - hwc_slice
+     - ECO stage on the routed slice, extracted
+     - +67.6
+     - 0
+     - +9.7
+     - not run
+     - 0
+     - not read
+     - 10,034
 
 The last nine rows are the state of the committed scripts, the last three on
 the top's RTL with its port gates, stream ready and dispatch check registered. The top's area

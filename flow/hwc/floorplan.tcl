@@ -10,6 +10,8 @@ scan_swap scan_en
 
 # OUTLINE
 set height [expr {$die_height * (1.0 - $north_cut)}]
+puts [format "outline %.3f x %.3f um, slice row %.3f um, channels %.3f um, band %.2f to %.2f um" \
+  $die_width $height $row_width $slice_channel $band_bottom $height]
 initialize_floorplan -site $kit_site \
   -die_area [list 0 0 $die_width $height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$height - $core_margin}]]
@@ -17,26 +19,17 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 # SLICES
 # Four alike, all R0, west to east in the order of their names (u_slice0 to u_slice3) in the
-# slice row above the strip. Origins are snapped to 0.432 um and 2.16 um so that the slices'
+# slice row above the strip. Origins stay on the 0.432 um and 2.16 um grids so that the slices'
 # pins fall on the top's tracks.
-set slice_master [[ord::get_db] findMaster hwc_slice]
-set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
-set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
-set row_width [expr {4 * $slice_width + 3 * $slice_channel}]
-if {$row_width > $die_width - 2 * $core_margin} {
-  error "slice row of $row_width um does not fit a die of $die_width um"
-}
-set slice_x [flow_snap [expr {($die_width - $row_width) / 2}] 0.432]
-set slice_y [expr {ceil($strip_height / 2.16) * 2.16}]
+set slice_x [flow_snap [expr {($die_width - $row_width) / 2}] $slice_grid]
 set slices [flow_find_macros hwc_slice]
 if {[llength $slices] != 4} {
   error "[llength $slices] slices found, 4 expected"
 }
 foreach slice $slices {
   place_macro -macro_name [$slice getName] -location [list $slice_x $slice_y] -orientation R0
-  set slice_x [flow_snap [expr {$slice_x + $slice_width + $slice_channel + 0.431}] 0.432]
+  set slice_x [flow_snap [expr {$slice_x + $slice_width + $slice_channel + $slice_grid / 2}] $slice_grid]
 }
-set band_bottom [expr {$slice_y + $slice_height}]
 
 # REORDER BUFFER
 # Four back-to-back pairs along the band's south side, each pair's pins facing the logic on
@@ -45,11 +38,10 @@ set rob_rams [flow_find_macros fakeram_256x128]
 if {[llength $rob_rams] != 8} {
   error "[llength $rob_rams] reorder-buffer SRAMs found, 8 expected"
 }
-set rob_y [expr {ceil(($band_bottom + $macro_halo + 1.0) / 2.16) * 2.16}]
 set rob_x $rob_west
 foreach {west east} $rob_rams {
   flow_place_pair $west $east [flow_snap $rob_x $kit_site_width] $rob_y
-  set rob_x [expr {$rob_x + 2 * 16.72 + $rob_pair_channel}]
+  set rob_x [expr {$rob_x + 2 * $rob_width + $rob_pair_channel}]
 }
 
 # OFFSET TABLE
@@ -58,7 +50,8 @@ set offset_rams [flow_find_macros fakeram_256x64]
 if {[llength $offset_rams] != 1} {
   error "[llength $offset_rams] offset-table SRAMs found, 1 expected"
 }
-set offset_y [flow_snap [expr {$height - $core_margin - 42.0 - 10.8}] 2.16]
+set offset_height [ord::dbu_to_microns [[[lindex $offset_rams 0] getMaster] getHeight]]
+set offset_y [flow_snap [expr {$height - $core_margin - $offset_height - $offset_table_clearance}] $row_grid]
 place_macro -macro_name [[lindex $offset_rams 0] getName] \
   -location [list [flow_snap $offset_table_x $kit_site_width] $offset_y] -orientation R0
 

@@ -18,22 +18,41 @@ set extra_lefs [list $slice_views/hwc_slice.lef]
 set extra_libs [list $slice_views/hwc_slice_%s.lib]
 
 # OUTLINE
-# From south to north: the strip of front-end logic, the slice row, the band. The B0 outline
-# takes north_cut of the A0 height from the band.
-set die_width 780.0
-set die_height 260.0
-set north_cut 0.0
-set strip_height 16.0
-set slice_channel 12.0
+# Derived from the slice's abstract and the reorder buffer's SRAM, from south to north: the
+# strip, the slice row and the band. The row holds four slices and three channels of at most
+# the specification's 12 um, snapped down to the 0.432 um grid that the slices stand on. The
+# band keeps the reorder buffer's SRAMs with rob_clearance of halo and rows above and below
+# them under the B0 cut, which removes b0_cut of the A0 height. The die is die_aspect times as
+# wide as tall. The B0 outline takes north_cut of the A0 height from the band.
 set core_margin 1.08
+set macro_halo 2.16
+set strip_height 16.0
+set channel_limit 12.0
+set slice_grid 0.432
+set row_grid 2.16
+set b0_cut 0.12
+set north_cut 0.0
+set die_aspect 3.0
+lassign [flow_lef_size $slice_views/hwc_slice.lef hwc_slice] slice_width slice_height
+lassign [flow_lef_size $kit_dir/lef/fakeram_256x128.lef fakeram_256x128] rob_width rob_height
+set rob_clearance [expr {$macro_halo + 4 * $kit_row_height}]
+
+set slice_channel [flow_snap $channel_limit $slice_grid]
+set row_width [expr {4 * $slice_width + 3 * $slice_channel}]
+set slice_y [expr {ceil($strip_height / $row_grid - 1e-6) * $row_grid}]
+set band_bottom [expr {$slice_y + $slice_height}]
+set rob_y [expr {ceil(($band_bottom + $rob_clearance) / $row_grid - 1e-6) * $row_grid}]
+set b0_height [expr {$rob_y + $rob_height + $rob_clearance + $core_margin}]
+set die_height [expr {ceil($b0_height / (1.0 - $b0_cut) / $row_grid - 1e-6) * $row_grid}]
+set die_width [expr {ceil(max($die_aspect * $die_height, $row_width + 2 * $core_margin) / $slice_grid - 1e-6) * $slice_grid}]
 
 # BAND
 # Reorder buffer: four back-to-back pairs on the band's south side, east of the AXI port
-# registers and reorder tracker. Offset table under the reg_* pins.
+# registers and reorder tracker. Offset table under the reg_* pins, east of the middle.
 set rob_west 120.0
 set rob_pair_channel 10.8
-set offset_table_x 420.0
-set macro_halo 2.16
+set offset_table_x [expr {$die_width / 2 + 30.0}]
+set offset_table_clearance 10.8
 
 # The east guide spans the stream pins and reach beyond them, and holds about four times the
 # output queue's cell area.
@@ -41,11 +60,13 @@ set east_guide_width 60.0
 set east_guide_reach 20.0
 
 # PINS
-# West and east pins lie between 150 and 225 um from the south edge, clear of the B0 cut.
-set side_pins_low 150.0
-set side_pins_high 225.0
+# West and east pins lie in the band, side_pin_margin above its bottom and below the B0 cut,
+# so that B0 keeps them where A0 has them.
+set side_pin_margin 10.8
+set side_pins_low [expr {$band_bottom + $side_pin_margin}]
+set side_pins_high [expr {(1.0 - $b0_cut) * $die_height - $side_pin_margin}]
 set front_pins_span 200.0
-set register_pins_span {360 560}
+set register_pins_span [list [expr {$die_width / 2 - 30.0}] [expr {$die_width / 2 + 170.0}]]
 
 # ROUTING
 # Over the slices the top routes north to south on M7 only.
@@ -64,5 +85,12 @@ set sync_first_stage *stage1*
 set place_density 0.60
 
 # CLOCK TREE
+# The routed slice's view gives 232 to 272 ps from its clock pin to its registers at the slow
+# corner (max_clock_tree_path).
+set slice_clock_latency 250.0
+set spine_pitch 60.0
+set spine_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 2
