@@ -5,8 +5,8 @@ Each row is one run of the flow at full size, on the RTL of the working tree at
 the time. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on
 the SRAMs and the uncertainty in, scan flops and clock gates in. Hold is at
 both corners from the clock tree on. Before the clock tree the clocks are
-ideal, so hold is not yet meaningful there. Overflow is read at global route;
-nothing is routed in detail yet, so no DRC count is measured. Figures that rest on the SRAMs' typical-only
+ideal, so hold is not yet meaningful there. Overflow is read at global route,
+and the DRC count is the router's own after the detailed route. Figures that rest on the SRAMs' typical-only
 Liberty or on the slice's views are estimates.
 
 The router's hook file reached the layout scripts only from the rows marked
@@ -406,6 +406,78 @@ and are kept for the record.
      - 0
      - not read
      - 10,034
+   * - hwc
+     - placement, outline 725.76 x 241.92 um
+     - +49.1
+     - 0
+     - -11.2 (ideal)
+     - not run
+     - not run
+     - 47.8%
+     - 82,934
+   * - hwc
+     - clock tree, slices on a spine balanced to the top's tree
+     - -83.3
+     - -376
+     - +1.9
+     - not run
+     - not run
+     - not read
+     - 83,811
+   * - hwc
+     - global route, same
+     - -283.2
+     - -8,478
+     - -29.4
+     - 1,380 gcell edges congested
+     - not run
+     - not read
+     - 83,811
+   * - hwc
+     - detailed route trial, same, stopped after four rounds
+     - not read
+     - not read
+     - not read
+     - as above
+     - 17,390, not falling
+     - not read
+     - 83,811
+   * - hwc
+     - clock tree, cells kept out of the slice channels
+     - -131.7
+     - -731
+     - +1.5
+     - not run
+     - not run
+     - not read
+     - 83,507
+   * - hwc
+     - global route, same
+     - -124.9
+     - -5,639
+     - -36.4
+     - 749 gcell edges congested
+     - not run
+     - not read
+     - 83,507
+   * - hwc
+     - clock tree, same and port buffers
+     - -125.5
+     - -291
+     - +2.0
+     - not run
+     - not run
+     - not read
+     - 83,861
+   * - hwc
+     - global route, same and port buffers
+     - -215.6
+     - -8,162
+     - -43.8
+     - 1,219 gcell edges congested
+     - not run
+     - not read
+     - 83,861
 
 The last nine rows are the state of the committed scripts, the last three on
 the top's RTL with its port gates, stream ready and dispatch check registered. The top's area

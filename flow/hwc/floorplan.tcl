@@ -31,6 +31,21 @@ foreach slice $slices {
   set slice_x [flow_snap [expr {$slice_x + $slice_width + $slice_channel + $slice_grid / 2}] $slice_grid]
 }
 
+# Soft blockages keep the placer's cells out of the channels between the slices, out of the
+# columns beside the row's ends and out of their mouths under the band's SRAMs, where the
+# strip's and the band's wires pass. Filled with logic, a channel's mouth and the east column
+# overflowed global routing.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set blockage_top [ord::microns_to_dbu [expr {$band_bottom + $rob_clearance}]]
+set west_edge [$core xMin]
+foreach slice $slices {
+  set box [$slice getBBox]
+  [odb::dbBlockage_create $block $west_edge [$box yMin] [$box xMin] $blockage_top] setSoft
+  set west_edge [$box xMax]
+}
+[odb::dbBlockage_create $block $west_edge [$box yMin] [$core xMax] $blockage_top] setSoft
+
 # REORDER BUFFER
 # Four back-to-back pairs along the band's south side, each pair's pins facing the logic on
 # either side of it.

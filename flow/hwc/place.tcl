@@ -25,6 +25,10 @@ foreach {chain length} $chain_lengths {
   }
 }
 
+# PORT BUFFERS
+# Both directions are named, so that ports whose outside the constraints give get a buffer too.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

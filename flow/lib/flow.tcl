@@ -445,14 +445,6 @@ proc flow_clock_buffer {master_name name x y input_net} {
   return $buffer
 }
 
-proc flow_iterm_dbu_x {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set x [lindex [[$iterm getInst] getLocation] 0]
-  }
-  return $x
-}
-
 # ECO
 # Master and place of every cell but fill, to find what a repair changed
 proc flow_cell_state {} {

@@ -2,12 +2,14 @@
 # Run as: klayout -zz -r flow/lib/stream.py -rd tech=LYT -rd def_file=DEF -rd lefs="..." \
 #   -rd gds_files="..." -rd empty="fake*" -rd gds_out=GDS
 import fnmatch
+import os
 import re
 import sys
 
 import pya
 
-lef_files = lefs.split()
+# The reader takes a relative LEF path from the DEF's folder, so every path is made absolute.
+lef_files = [os.path.abspath(lef) for lef in lefs.split()]
 cell_gds = gds_files.split()
 allowed_empty = empty.split()
 
