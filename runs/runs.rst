@@ -478,10 +478,56 @@ and are kept for the record.
      - not run
      - not read
      - 83,861
+   * - hwc
+     - placement, channels and end columns blocked, port buffers, mesh spacing 1.0 um
+     - +46.1
+     - 0
+     - +7.1 (ideal)
+     - not run
+     - not run
+     - 47.8%
+     - 82,900
+   * - hwc
+     - clock tree, same
+     - -12.4
+     - -195
+     - -78.8
+     - not run
+     - not run
+     - not read
+     - 83,715
+   * - hwc
+     - global route, same
+     - -166.0
+     - -8,958
+     - -107.6
+     - 218 gcell edges congested
+     - not run
+     - not read
+     - 83,715
+   * - hwc
+     - detailed route, same, extracted
+     - -39.8
+     - -2,518
+     - -75.8
+     - as above
+     - 0
+     - not read
+     - 83,715
+   * - hwc
+     - ECO stage, same, extracted, without slew repair
+     - -5.6
+     - -23
+     - +1.4
+     - not run
+     - 0
+     - not read
+     - 84,214
 
-The last nine rows are the state of the committed scripts, the last three on
-the top's RTL with its port gates, stream ready and dispatch check registered. The top's area
-includes the four slices by their abstract and the nine SRAMs.
+The last five top rows, and the slice's three rows "SRAM columns on the track grid" with its two
+routed rows, are the state of the committed scripts. The top's rows from the
+outline of 725.76 x 241.92 um on are on the RTL with the stream's pin register gates. The top's
+area includes the four slices by their abstract and the nine SRAMs.
 Utilization after the clock tree is the detailed placer's reading of the
 core, taps and repair buffers included.
 
@@ -544,4 +590,5 @@ its scan netlist at 60% (``slice_144.rst``): 151.632 x 102.600 um on the
 latest RTL.
 
 Records: ``top_place.rst``, ``slice_clock.rst``, ``slice_144.rst``,
-``top_scan_pins.rst``, ``top_clock.rst``, ``global_route.rst``, ``ci.rst``.
+``top_scan_pins.rst``, ``top_clock.rst``, ``global_route.rst``, ``ci.rst``, ``slice_route.rst``,
+``top_outline.rst``, ``top_slice_spine.rst``, ``top_route.rst``, ``signoff_hwc_slice.rst``.

@@ -111,20 +111,29 @@ the mesh had 0.8. With 1.0 the same scripts route the top with no violation, in 
      - -2,518
      - -75.8
      - 0
-   * - ECO stage, extracted
+   * - ECO stage with slew repair, extracted (not kept)
      - -150.5
      - -2,235
      - -1.1
      - 0
+   * - ECO stage without slew repair, extracted (kept)
+     - -5.6
+     - -23
+     - +1.4
+     - 0
 
-The ECO stage brought hold from -75.8 to -1.1 ps with 5,315 hold buffers, and its repair of
-slew put 3,640 buffers on 3,540 nets; 13,452 cells changed and 6,269 nets were routed again, with
-no violation. Its worst path is new: the read-data ready register of the reorder buffer to the
-``axi_rready`` pin, through a chain of nine slew buffers that the repair laid along the rerouted
-net (-150.5 ps). The next worst are the tracker's bank select into the first reorder-buffer
-SRAM (-58.9 ps) and slice outputs into the offset table and the scan-out pins (-57 ps). The ECO
-stage needs a setup repair after its slew repair on the extracted wires, or a slew repair that
-leaves port nets to the port buffers.
+The first ECO stage brought hold from -75.8 to -1.1 ps with 5,315 hold buffers, but its repair
+of slew on the extracted wires put 3,640 buffers on 3,540 nets, up to nine along one net over
+the slices, and timed them without wires. Once routed, the read-data ready register of the
+reorder buffer reached the ``axi_rready`` pin at -150.5 ps. The ECO stage now leaves slew to
+the placement's repair: with sizing, 6,082 hold buffers and setup repair alone, 6,689 cells
+changed and 1,041 nets were routed again, with no violation, in 17 s of detailed route. The
+worst paths left are the tracker's bank select into the reorder buffer's SRAMs::
+
+  -5.6 u_delivery.u_tracker.beat_bank[1] -> u_delivery.u_reorder_buffer.g_bank[2].u_ram_low.u_ram
+  -1.8 u_delivery.u_tracker.port_id[3] -> u_delivery.u_reorder_buffer.g_bank[0].u_ram_high.u_ram
+
+Slew after the ECO was not read by the flow; sign-off's electrical check judges it.
 
 The top's final DEF and GDS come from the ECO stage. Its tree keeps the slices on the spine
 (``top_slice_spine.rst``), 5 delay buffers, slice pins at 327.5 ps for an aim of 305.1 ps.

@@ -20,10 +20,11 @@ set before [flow_cell_state]
 
 # REPAIR
 # Only sizing and buffering, so that the logic stays as it was proved. Cells that stand stay
-# locked while the new and resized ones are legalized.
+# locked while the new and resized ones are legalized. Slew is left to the placement's repair:
+# repaired here on the extracted wires, it chained up to nine buffers along long nets over the
+# slices, which the repair then timed without their wires (-150 ps on axi_rready once routed).
 remove_fillers
 global_route -start_incremental
-repair_design
 repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
 set touched [flow_changed_cells $before]
