@@ -1,0 +1,63 @@
+Sign-off of the slice, first whole run
+======================================
+
+``signoff run signoff/hwc_slice.toml --out build/signoff/hwc_slice.full -j 4`` on the slice of
+the committed scripts: synthesized netlist, final DEF and GDS from the ECO stage
+(``slice_route.rst``). The run took 77 minutes while other simulations shared the machine.
+
+The verdict::
+
+  SIGNOFF FAIL hwc_slice (not signed off): 23 passed; failed: coverage, mutants, gatesim,
+  electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Checks that passed, with the lines that matter::
+
+  PASS  placement    4 of 4 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  lvs          7 of 7 items passed
+        note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+  PASS  equiv        6 of 6 items passed
+  PASS  slack        36 of 36 items passed
+        note: paths that touch fakeregfile_128x64 are estimates: the timing views are typical only
+  PASS  corners      11 of 11 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 36 of the die's 176 windows; --seed draws others
+        note: 19977 markers lie in 11 rules that stock blocks break too, and are not judged
+
+Failing items, each listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Figure
+     - Cause
+   * - ``electrical:port_buffers``
+     - 10 ports meet logic with no buffer between
+     - The slice's placement puts no buffers on its ports (``fe_op_valid``, ``int_op_valid``,
+       ``scan_out`` among them). The top's placement now does (``buffer_ports -inputs
+       -outputs``); the slice's was not rebuilt while this run read its layout.
+   * - ``coverage:branches``
+     - 84.8%, at least 90%
+     - Seven branches of ``hwc_bank_pipeline`` and ``hwc_way_update`` are not reached by the
+       benches (``coverage/uncovered.txt``), among them the lookup branch at
+       ``hwc_bank_pipeline.sv:300`` and the stale mark at ``hwc_way_update.sv:105``.
+   * - ``mutants:all``, ``mutants:control``
+     - 4 of 30 caught (at least 85%), 10 of 20 control mutants (at least 70%)
+     - Stuck tracker entry bits, a forwarding select of the bank pipeline and inverted state
+       constants survive the benches (``mutants/mutants.csv``); not analysed further here.
+   * - ``record:run``
+     - no row in ``runs/signoff.csv``
+     - No run with ``--record`` has been made yet.
+   * - ``gatesim:synth/test=workload``, ``gatesim:final/test=workload``
+     - fails from seed 3
+     - ``BENCH FAIL cycle 2: reg_ack rose while the core is in reset``, on the synthesized and on
+       the final netlist alike, so the layout is not its cause.
+
+The slack of the sign-off reading passes at both corners, as the flow's extracted reading did
+(+67.6 ps setup, +9.7 ps hold after the ECO stage). The DRC deck ran on a sample of 36 windows,
+as sign-off does for a die of this size.
