@@ -62,7 +62,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=dirrate",
+      "+test=idle",
+      "+test=races",
+      "+test=units",
+      "+test=delivery",
+      "+test=resets",
+      "+test=registers",
+      "+test=mixed +seed=3",
+      "+test=capacity",
+      "+test=directory"
     ]
   },
   "spec": "doc/specification.rst",
