@@ -205,6 +205,7 @@ module hwc_tb;
   logic        reg_ack_previous;
   logic [31:0] reg_rdata_previous;
   int          reg_reset_cycles;
+  bit          reg_reset_acted;
   int          reset_epoch;
   int          fill_busy;
   int          r_index_rotate;
@@ -608,15 +609,21 @@ module hwc_tb;
   end
 
   // REGISTER PORT
+  // The port's registers hold their power-on value until the first clk_reg edge in reset, so
+  // reg_ack is judged only from the edge after it.
   always @(posedge clk_reg) begin
-    if (core_in_reset && reg_ack === 1 && reg_ack_previous === 0)
-      fail("reg_ack rose while the core is in reset");
-    if (rst_reg_n === 0 && reg_reset_cycles >= 1 && reg_ack !== 0)
-      fail("reg_ack high while rst_reg_n is asserted");
-    if (rst_reg_n === 1 && reg_ack === 1 && reg_ack_previous === 0 && reg_req !== 1)
-      fail("reg_ack rose without a request");
-    if (reg_ack === 1 && reg_ack_previous === 1 && reg_rdata !== reg_rdata_previous)
-      fail("reg_rdata changed while reg_ack is high");
+    if (reg_reset_acted) begin
+      if (core_in_reset && reg_ack === 1 && reg_ack_previous === 0)
+        fail("reg_ack rose while the core is in reset");
+      if (rst_reg_n === 0 && reg_reset_cycles >= 1 && reg_ack !== 0)
+        fail("reg_ack high while rst_reg_n is asserted");
+      if (rst_reg_n === 1 && reg_ack === 1 && reg_ack_previous === 0 && reg_req !== 1)
+        fail("reg_ack rose without a request");
+      if (reg_ack === 1 && reg_ack_previous === 1 && reg_rdata !== reg_rdata_previous)
+        fail("reg_rdata changed while reg_ack is high");
+    end
+    if (rst_reg_n === 0)
+      reg_reset_acted = 1;
     reg_reset_cycles = rst_reg_n ? 0 : reg_reset_cycles + 1;
     reg_ack_previous = reg_ack;
     reg_rdata_previous = reg_rdata;
@@ -939,6 +946,7 @@ module hwc_tb;
     next_tag = 26'h2A5000;
     r_current = -1;
     reg_reset_cycles = 0;
+    reg_reset_acted = 0;
     reg_ack_previous = 0;
     reg_rdata_previous = 0;
     core_in_reset = 1;
