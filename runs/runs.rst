@@ -591,4 +591,5 @@ latest RTL.
 
 Records: ``top_place.rst``, ``slice_clock.rst``, ``slice_144.rst``,
 ``top_scan_pins.rst``, ``top_clock.rst``, ``global_route.rst``, ``ci.rst``, ``slice_route.rst``,
-``top_outline.rst``, ``top_slice_spine.rst``, ``top_route.rst``, ``signoff_hwc_slice.rst``.
+``top_outline.rst``, ``top_slice_spine.rst``, ``top_route.rst``, ``signoff_hwc_slice.rst``,
+``signoff_hwc.rst``.

@@ -1,0 +1,60 @@
+Sign-off of the top, first whole run
+====================================
+
+``signoff run signoff/hwc.toml --out build/signoff/hwc.full -j 6`` on the top of the committed
+scripts: the outline of 725.76 x 241.92 um, the slices on their spine, final DEF and GDS from
+the ECO stage (``top_route.rst``), with the slice's views and GDS from its own first run
+(``signoff_hwc_slice.rst``). This record holds the checks that had ended after 23 minutes; the
+run went on with routing, DRC, power, IR drop, the benches, mutants, gate simulation and the
+levels check, whose lines are not in it yet.
+
+Checks that had passed::
+
+  PASS  size         2 of 2 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  design       14 of 14 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  lvs          7 of 7 items passed
+        note: traced to their pins, and not checked inside: hwc_slice
+
+Slack, open under the pending row ``hwc:slack``::
+
+  OPEN  slack        39 of 42 items passed
+        fail setup/func/SS: -0.005196 ns, seq_tready to
+             u_delivery.u_stream_output.g_pins[4].u_pins_gate.u_icg/ENA; 9 of 25028 endpoints miss
+        fail hold/func/FF: -0.006088 ns, u_delivery.u_reorder_buffer.port_data[129] to
+             u_delivery.u_reorder_buffer.g_bank[0].u_ram_high.u_ram/wd_in[1]; 2 of 25025 endpoints miss
+        fail hold/shift/FF: the same path
+
+Sign-off reads the routed top within 6 ps of the period and of hold, close to the flow's own
+extracted reading after the ECO stage (-5.6 ps setup, +1.4 ps hold). The setup misses are the
+stream's pin register gates enabled from ``seq_tready``; the hold misses are the reorder buffer's
+write data into its first SRAM at the fast corner, where the SRAM asks 50 ps of hold.
+
+Failing items, each listed in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Figure
+   * - ``structure:constant_output``
+     - 22 constant outputs not listed under an allowance (``axi_araddr[0]`` to ``[4]`` among them)
+   * - ``structure:unread_input``
+     - 45 unread inputs not listed under an allowance (``axi_rlast``, ``axi_rresp[0]``,
+       ``fe_alloc_data[47]`` among them)
+   * - ``crossings:unlisted/func``
+     - 6,022 crossings with no entry, among them the register port's synchronisers, both resets
+       and the register port's data into the register file
+   * - ``crossings:synchroniser/reg_req``
+     - ``reg_req`` reaches the register port's input gate enable besides its first stage
+
+The top's levels check needs the slice's own run to pass; that run failed, so the top cannot
+pass before it does.
