@@ -143,7 +143,8 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 	grep -c '^FAIL' build/hwc_slice/logs/check_floorplan_bad.log
 
 # CONTINUOUS INTEGRATION
-# Each step runs on its own and counts once; the run fails if any step fails. The bench and
+# Each step runs on its own and counts once; the run fails if any step fails. The flow runs to
+# the routed, ECO-repaired database and its GDS at each level. The bench and
 # mutant steps run beside the flow, since they take the longest and need no layout.
 SIGNOFF = signoff run -j $(NUM_THREADS)
 CI_SIGNOFF = signoff run -j $(CI_BENCH_THREADS)
@@ -187,16 +188,22 @@ build/ci:
 ci-bench-%:
 	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*.bench
 
-# Negative setup or hold slack of the flow fails unless signoff/pending lists LEVEL:slack.
-ci-flow-%: build/%/5_clock.odb
-	@cat build/$*/reports/5_clock.summary
-	@set -- $$(cat build/$*/reports/5_clock.summary); \
+# Negative setup or hold slack of the flow's last stage fails unless signoff/pending lists
+# LEVEL:slack, and a router violation unless it lists LEVEL:routing.
+ci-flow-%: final-%
+	@cat build/$*/reports/8_eco.summary
+	@set -- $$(head -1 build/$*/reports/8_eco.summary); \
 	if awk -v setup="$$3" -v hold="$$7" 'BEGIN { exit !(setup < 0 || hold < 0) }'; then \
 	  if grep -q '^$*:slack ' signoff/pending; then \
 	    echo "negative slack, listed in signoff/pending:"; grep '^$*:slack ' signoff/pending; \
 	  else \
 	    echo "negative slack that signoff/pending does not list"; exit 1; \
 	  fi; \
+	fi
+	@violations=$$(awk '/^router_violations/ { print $$2 }' build/$*/reports/8_eco.summary); \
+	if [ -z "$$violations" ]; then echo "no router violation count in the summary"; exit 1; fi; \
+	if [ "$$violations" -gt 0 ] && ! grep -q '^$*:routing' signoff/pending; then \
+	  echo "$$violations router violations that signoff/pending does not list"; exit 1; \
 	fi
 
 ci-early-%: build/%/4_place.odb

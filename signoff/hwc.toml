@@ -71,11 +71,62 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after synthesis"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is a 512-byte INCR burst of sixteen 32-byte beats on a 512-byte boundary, so the burst fields and the low address bits are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "axi_rresp[0]"]
+reason = "bursts have a fixed length, so the beat count ends a read; an error is SLVERR or DECERR, which bit 1 of the response alone tells from OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["fe_alloc_data[47]", "fe_alloc_data[50]", "fe_alloc_data[51]", "fe_alloc_data[52]", "fe_alloc_data[53]", "fe_alloc_data[54]", "fe_alloc_data[55]", "fe_alloc_data[56]", "fe_alloc_data[57]", "fe_alloc_data[58]", "fe_alloc_data[59]", "fe_alloc_data[60]", "fe_alloc_data[61]", "fe_alloc_data[62]", "fe_alloc_data[63]"]
+reason = "bits of the allocation request word that the interface leaves ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["fe_lookup_data[36]", "fe_lookup_data[37]", "fe_lookup_data[38]", "fe_lookup_data[39]", "fe_lookup_data[40]", "fe_lookup_data[41]", "fe_lookup_data[42]", "fe_lookup_data[43]", "fe_lookup_data[44]", "fe_lookup_data[45]", "fe_lookup_data[46]", "fe_lookup_data[47]", "fe_lookup_data[48]", "fe_lookup_data[49]", "fe_lookup_data[50]", "fe_lookup_data[51]", "fe_lookup_data[52]", "fe_lookup_data[53]", "fe_lookup_data[54]", "fe_lookup_data[55]", "fe_lookup_data[56]", "fe_lookup_data[57]", "fe_lookup_data[58]", "fe_lookup_data[59]", "fe_lookup_data[60]", "fe_lookup_data[61]", "fe_lookup_data[62]", "fe_lookup_data[63]"]
+reason = "bits of the lookup request word above the LBA, which the interface leaves ignored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["reg_req", "rst_reg_n"]
-reason = "register port request from the clk_reg domain and its reset pin"
+from = ["u_reg_port.req_q", "u_reg_port.ack_core_q"]
+reason = "four-phase register port: the request crosses into clk_core and the acknowledge back into clk_reg, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.addr_q", "u_reg_port.write_q", "u_reg_port.wdata_q"]
+reason = "address, direction and write data are held from the request's rise until the acknowledge falls, and the core uses them only after the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_core_q"]
+reason = "read data is held while the acknowledge is high, and reg_rdata loads it only after the synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset pin into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_reg_n"]
+to = ["u_reg_reset_sync.stage1", "u_reg_reset_sync.stage2"]
+reason = "register port reset pin into its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "the synchronizer's output asserts with the pin through its clear, and the pin-facing units and the reset tree take it as a synchronous reset, so the ports close on the first edge after assertion whatever value that edge leaves; release is synchronous"
 
 # POWER
 # The workload run's stream window gives the activity of full load.
