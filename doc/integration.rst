@@ -5,8 +5,8 @@ The write coalescer is delivered as one hard block, ``hwc``, with four
 hardened copies of ``hwc_slice`` inside. It sits between the link controller
 on its west side, the command front end on its south side, the CPU cluster on
 its north side and the NAND channel sequencers across the die to the east.
-The A0 outline is 780 x 260 um, and B0 gives up the north 12% of its height.
-The *Specification* gives the floorplan and its derivation, and *Interface*
+The A0 outline is 725.76 x 241.92 um on the current RTL, to be fixed at RTL
+freeze, and B0 gives up the north 12% of its height. The *Specification* gives the floorplan and its derivation, and *Interface*
 gives the ports and their behaviour.
 
 Clocks and resets
@@ -114,10 +114,10 @@ Pins
      - Position
    * - West
      - ``axi_*``
-     - 150 to 225 um from the south edge
+     - 130.68 to 202.09 um from the south edge
    * - East
      - ``seq_*``
-     - 150 to 225 um from the south edge
+     - 130.68 to 202.09 um from the south edge
    * - South
      - ``fe_*``
      - The middle 200 um of the edge

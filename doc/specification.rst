@@ -603,9 +603,20 @@ fewer cells, so the floorplan script derives the slice outline from the scan
 netlist at 60% in the plan's 182 to 122 proportion, until the outline is
 frozen.
 
-The die is 780 x 260 um (3.0 to 1), planned for a row of four 182 um slices
-with three 12 um channels (764 um). Smaller slices keep the 12 um channels and
-sit in the middle of the row. From south to north:
+The plan's die of 780 x 260 um was drawn for 182 x 122 um slices. The
+floorplan script now derives the die from the slice (151.632 x 102.600 um on
+the current RTL) and the reorder buffer's 84 um SRAMs, as *Runs*, Top outline
+from the slice, sets out:
+
+- Channels of 11.664 um (12 um snapped down to the slices' 0.432 um grid), so
+  the slice row is 641.52 um wide.
+- The slice row's south edge at 17.28 um (the 16 um strip on the row grid),
+  the band from 119.88 um.
+- The reorder buffer from 123.12 to 207.12 um, and B0 needing 211.44 um.
+- An A0 height of 211.44 / 0.88, up to the row grid, of 241.92 um, and a width
+  of three times that, 725.76 um.
+
+From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +631,8 @@ sit in the middle of the row. From south to north:
        ``fe_*`` pins in the middle of the south edge
    * - Slice row
      - Slice height
-     - ``u_slice0`` to ``u_slice3`` from west to east, all R0, 12 um channels
+     - ``u_slice0`` to ``u_slice3`` from west to east, all R0, 11.664 um
+       channels, centred in the die
    * - Top band
      - The rest
      - West to east: AXI port registers and reorder tracker, reorder buffer,
@@ -643,7 +655,8 @@ leaves room to give up part of the band.
 
 The top routes over the slices only north to south on M7, so east-west
 traffic of the top runs in the band or the strip. West and east pins lie
-between 150 and 225 um from the south edge, clear of the B0 strip.
+between 130.68 and 202.09 um from the south edge, 10.8 um below the B0 cut at
+212.89 um.
 
 The outline is fixed at RTL freeze, which has not been reached. Until then
 these figures are the floorplan's targets. The floorplan script takes the
@@ -652,10 +665,9 @@ outline and the slice shape as variables and finds each object by query.
 B0 outline
 ~~~~~~~~~~
 
-B0 removes the north 12% of the height, 31.2 um of 260, computed in the
-script as 0.12 of the A0 height. The strip comes from the band, which with
-122 um slices keeps 90.8 um, enough for the 84 um SRAMs and their rows, and
-keeps more with smaller slices. The slices keep their A0 outline, so the A0
+B0 removes the north 12% of the height, 29.03 um of 241.92, computed in the
+script as 0.12 of the A0 height. The strip comes from the band, which keeps
+93.0 um, enough for the 84 um SRAMs and their rows. The slices keep their A0 outline, so the A0
 slice database, abstract and timing model carry over. If the band cannot
 route, the four slices are reshaped alike to at most 66% utilization, which
 gives the band back height. West, east and south pins keep their positions
