@@ -11,27 +11,29 @@ in-flight tracker) in a top (level `hwc`: request distribution, unit table,
 fetch scheduler, offset table, reorder tracker and a 32 KiB reorder buffer
 on nine SRAMs, stream output and the register port).
 
-![Top level after placement](runs/hwc.place.png)
+![Top level after routing](runs/hwc.route.png)
 
-The design is **not signed off**. Both levels are placed and have clock
-trees; routing, GDS and the whole sign-off runs have not been done yet.
-What is open stands in `signoff/pending`.
+The design is **not signed off**. Both levels are routed with no router
+violation and streamed to GDS, and each has had one whole run of the sign-off
+command (`runs/signoff_hwc_slice.rst`, `runs/signoff_hwc.rst`). What failed
+there stands in `signoff/pending` with its figure and cause. The RTL is not
+frozen yet.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, slice, slow corner | 833 ps, slack >= 0 | +60.8 ps setup, +6.4 ps hold after the clock tree (flow timing, not routed) | *Runs*: hwc_slice, clock tree, SRAM columns on the track grid |
-| Clock, top, slow corner | 833 ps, slack >= 0 | -28.8 ps setup, -28.1 ps hold after the clock tree (flow timing, not routed) | *Runs*: hwc, clock tree, same RTL |
+| Clock, slice | 833 ps, slack >= 0 at SS and FF | met: sign-off's slack check passes at every corner and mode (flow reading after the ECO stage +67.6 ps setup, +9.7 ps hold) | first whole sign-off run of hwc_slice |
+| Clock, top | 833 ps, slack >= 0 at SS and FF | -5.2 ps setup (9 endpoints), -6.1 ps hold at FF (2 endpoints) | first whole sign-off run of hwc |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | testbench run `workload` |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | testbench run `dirrate` |
 | Directory result latency | <= 8 cycles | 6 edges without conflict, 8 at most (16,605 results at 6, 252 later, seed 1) | front-end unit testbench, `tests/unit/run_front.sh` |
 | Tracker entries a slice | 48 to 144 | 144 (44,813 cells a slice) | *Runs*: synthesis, 144, registered reset |
 | Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.6% after the tree | *Runs*: hwc_slice rows above |
-| Channels between slices | <= 12 um | 12.10 um (listed in `signoff/pending`) | `make layout` on the placed top |
+| Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 10.3%, block 2.5% | `make layout` on the latest databases |
 | Idle power | <= 15% of full load | not measured yet (needs routed netlists) | |
-| Static IR drop | 1.0% slice, 2.0% top | not measured yet | |
+| Static IR drop | 1.0% slice, 2.0% top | slice passes sign-off's ir check at its 1.0% limit; top not yet read | whole sign-off runs |
 | Mutants caught | 85% all, 70% control | 93% (28 of 30) all, 90% (18 of 20) control | `signoff run signoff/hwc.toml --only mutants` |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
@@ -46,8 +48,8 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench and lock through `signoff`, mutants, the flow at full size at both levels, the early sign-off run on each placed level and the floorplan and scan check |
-| `make place`, `make clock` | The flow of both levels up to placement or the clock tree |
+| `make ci` | The test command: lock, design, bench and mutants through `signoff` at both levels, the flow at full size at both levels, the early sign-off run on each placed level, the floorplan and scan check, the own checks (scan shift, four-state reset, layout) with their deliberate faults, and equivalence of each level's last netlist |
+| `make place`, `make clock`, `make route` | The flow of both levels up to placement, the clock tree or detailed routing |
 | `make model` | The Murphi models of the slot lifecycle and the bank pipeline (needs the Debian package rumur; outside CI) |
 | `make -f tools/sim.mk bench-verilator` | Every testbench run in Verilator |
 
