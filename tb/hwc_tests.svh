@@ -951,6 +951,11 @@ endtask
 // exactly eight sectors, so the probe at the end finds every credited way.
 int capacity_count[8];
 
+localparam int FILL_WEIGHTED = 0;
+localparam int FILL_FLOOR = 1;
+localparam int FILL_REFILL = 2;
+localparam int REFILL_FIRST_UNIT = 13;
+
 function automatic logic [35:0] capacity_lba(int slice, int bank, int first_set, int sets);
   int k;
   k = capacity_count[slice * 2 + bank]++;
@@ -972,11 +977,25 @@ function automatic logic [35:0] floor_lba(int offset);
   return capacity_lba(3, offset % 2, 20, 9);
 endfunction
 
-task automatic capacity_unit(int unit, bit one_slice);
+// Slice 2 takes bank 0 alone and slice 1 takes 22 entries in bank 0 first, then 122 in bank 1,
+// so bank 1's last picks fall in a group of four entries that bank 0 has half filled.
+function automatic logic [35:0] refill_lba(int unit, int offset);
+  int sector;
+  if (unit == REFILL_FIRST_UNIT)
+    return offset < 22 ? capacity_lba(1, 0, 40, 9) : capacity_lba(2, 0, 0, 18);
+  sector = (unit - REFILL_FIRST_UNIT - 1) * UNIT_SECTORS + offset;
+  return sector % 2 == 0 || sector >= 236 ? capacity_lba(1, 1, 0, 18) : capacity_lba(2, 0, 0, 18);
+endfunction
+
+task automatic capacity_unit(int unit, int pattern);
   int slot;
   fill_busy++;
   for (int offset = 0; offset < UNIT_SECTORS; offset++) begin
-    alloc_ok(one_slice ? floor_lba(offset) : weighted_lba(offset), unit, offset, slot);
+    case (pattern)
+      FILL_WEIGHTED: alloc_ok(weighted_lba(offset), unit, offset, slot);
+      FILL_FLOOR:    alloc_ok(floor_lba(offset), unit, offset, slot);
+      default:       alloc_ok(refill_lba(unit, offset), unit, offset, slot);
+    endcase
     commit_all_one(unit, offset);
   end
   fill_busy--;
@@ -1038,7 +1057,41 @@ task automatic expect_stall(int unit, int offset, int expected[4], string what);
                      whole_sectors(slice), slice, expected[slice]));
 endtask
 
+// credits of slots that are not in flight are counted and free nothing
+task automatic send_credits(int slots[$]);
+  foreach (slots[i]) begin
+    credit_t entry;
+    entry.slot = slots[i];
+    entry.due = cycle;
+    credit_pending.push_back(entry);
+  end
+  while (credit_pending.size() > 0 || seq_credit_valid)
+    @(posedge clk_core);
+endtask
+
+// Keeps a credit of a slot that is not in flight queued at all times, so that credits meet the
+// fetch issues of both banks within a few cycles. Sets 64 to 95 of slices 1 and 2 hold nothing.
+bit stray_running;
+
+task automatic stray_credits();
+  int count;
+  count = 0;
+  while (stray_running) begin
+    if (credit_pending.size() == 0) begin
+      credit_t entry;
+      entry.slot = (count % 2 == 0 ? 2 * 2048 : 1 * 2048 + 1024) + (64 + count / 2 % 32) * 8 + count % 8;
+      entry.due = cycle;
+      credit_pending.push_back(entry);
+      count++;
+    end
+    @(posedge clk_core);
+  end
+  $display("stray credits during the refill: %0d", count);
+endtask
+
 task automatic test_capacity();
+  int twins[$];
+  int freed[$];
   int status;
   int slot;
   int probe_ids[$];
@@ -1059,7 +1112,7 @@ task automatic test_capacity();
   for (int u = 0; u < 8; u++) begin
     fork
       automatic int unit = u;
-      capacity_unit(unit, 0);
+      capacity_unit(unit, FILL_WEIGHTED);
     join_none
   end
   wait_cycles(1);
@@ -1070,10 +1123,21 @@ task automatic test_capacity();
   expected = '{8 * 9 + 1, TRACKER_ENTRIES, TRACKER_ENTRIES, 8 * 3 + 1};
   expect_stall(8, 2, expected, "fill of slices 1 and 2");
 
+  // credits of the bank twins of slice 1's entries, all of them bank 1
+  foreach (credit_held[i])
+    if (credit_held[i] / 2048 == 1) begin
+      twins.push_back(credit_held[i] ^ 1024);
+      freed.push_back(credit_held[i]);
+    end
+  send_credits(twins);
+
   // credits free every entry and the walk goes on
   credit_manual = 0;
   return_held_credits();
   wait_drained(20000);
+
+  // a second credit of each freed slot finds nothing
+  send_credits(freed);
   capacity_count = '{default: 0};
   for (int slice = 0; slice < 4; slice++)
     expected[slice] = whole_sectors(slice);
@@ -1083,7 +1147,7 @@ task automatic test_capacity();
   for (int u = 9; u < 12; u++) begin
     fork
       automatic int unit = u;
-      capacity_unit(unit, 1);
+      capacity_unit(unit, FILL_FLOOR);
     join_none
   end
   wait_cycles(1);
@@ -1093,6 +1157,34 @@ task automatic test_capacity();
   wait_stream_quiet(600, 40000);
   expected[3] += TRACKER_ENTRIES;
   expect_stall(12, 0, expected, "fill of slice 3 with units of one slice");
+  credit_manual = 0;
+  return_held_credits();
+  wait_drained(20000);
+
+  // slices 1 and 2 refilled to 144 after every entry was used and credited
+  for (int slice = 0; slice < 4; slice++)
+    expected[slice] = whole_sectors(slice);
+  credit_manual = 1;
+  capacity_unit(REFILL_FIRST_UNIT, FILL_REFILL);
+  stray_running = 1;
+  fork
+    stray_credits();
+  join_none
+  for (int u = REFILL_FIRST_UNIT + 1; u < REFILL_FIRST_UNIT + 6; u++) begin
+    fork
+      automatic int unit = u;
+      capacity_unit(unit, FILL_REFILL);
+    join_none
+  end
+  wait_cycles(1);
+  while (fill_busy > 0)
+    @(posedge clk_core);
+  stall_unit(REFILL_FIRST_UNIT + 6, '{1, 2});
+  wait_stream_quiet(600, 60000);
+  stray_running = 0;
+  expected[1] += TRACKER_ENTRIES;
+  expected[2] += TRACKER_ENTRIES;
+  expect_stall(REFILL_FIRST_UNIT + 6, 0, expected, "refill of slices 1 and 2");
   credit_manual = 0;
   return_held_credits();
   wait_drained(20000);
