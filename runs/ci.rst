@@ -65,4 +65,36 @@ that repair had put on three chain ends, which the check now counts as wire.
 The two early runs take half the time; the flow itself takes under five
 minutes for both levels.
 
-Not in CI yet: global route, and a slack gate against the pending list.
+Later clones ran the reworked ``make ci``: both levels' bench and mutant
+runs beside the flow, the flow through detailed route, the ECO stage and the
+GDS with slack and router-violation gates against ``signoff/pending``, the own
+checks and their faults, and the equivalence proofs. The clone of commit
+8a25cfa ended ``14 passed, 0 failed`` in 25 minutes 43 seconds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Step
+     - Time (s)
+   * - flow-hwc_slice (synthesis to GDS)
+     - 149
+   * - flow-hwc (synthesis to GDS, slice views)
+     - 348
+   * - early-hwc_slice, early-hwc
+     - 176, 237
+   * - check-floorplan of both levels and its bad case
+     - 7
+   * - own-checks (scan shift, layout, four-state reset)
+     - 348
+   * - test-own-checks (each check on its fault)
+     - 91
+   * - equiv-hwc_slice, equiv-hwc, test-equiv
+     - 15, 23, 49
+   * - bench-hwc_slice with mutants, beside the above
+     - 1,423 (mutants open at 24 of 30, listed)
+   * - bench-hwc with mutants, beside the above
+     - 1,543
+
+The bench and mutant runs set the total, since the serial steps end after
+about 24 minutes.
