@@ -24,17 +24,18 @@ frozen yet.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock, slice | 833 ps, slack >= 0 at SS and FF | met: sign-off's slack check passes at every corner and mode (flow reading after the ECO stage +67.6 ps setup, +9.7 ps hold) | first whole sign-off run of hwc_slice |
-| Clock, top | 833 ps, slack >= 0 at SS and FF | -5.2 ps setup (9 endpoints), -6.1 ps hold at FF (2 endpoints) | first whole sign-off run of hwc |
+| Clock, top | 833 ps, slack >= 0 at SS and FF | -5.2 ps setup (9 endpoints), -6.1 ps hold at FF (2 endpoints) | first whole sign-off run of hwc (stopped before its end) |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | testbench run `workload` |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | testbench run `dirrate` |
 | Directory result latency | <= 8 cycles | 6 edges without conflict, 8 at most (16,605 results at 6, 252 later, seed 1) | front-end unit testbench, `tests/unit/run_front.sh` |
 | Tracker entries a slice | 48 to 144 | 144 (44,813 cells a slice) | *Runs*: synthesis, 144, registered reset |
-| Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.6% after the tree | *Runs*: hwc_slice rows above |
+| Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.6% after the tree | *Runs*: hwc_slice placement and clock tree rows |
 | Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 10.3%, block 2.5% | `make layout` on the latest databases |
-| Idle power | <= 15% of full load | not measured yet (needs routed netlists) | |
+| Idle power | <= 15% of full load | not measured yet: the idle run against the workload run on the routed netlists has no script yet | |
 | Static IR drop | 1.0% slice, 2.0% top | slice passes sign-off's ir check at its 1.0% limit; top not yet read | whole sign-off runs |
-| Mutants caught | 85% all, 70% control | 93% (28 of 30) all, 90% (18 of 20) control | `signoff run signoff/hwc.toml --only mutants` |
+| Mutants caught, top | 85% all, 70% control | 93% (28 of 30) all, 90% (18 of 20) control | `signoff run signoff/hwc.toml --only mutants` |
+| Mutants caught, slice | 85% all, 70% control | 80% (24 of 30) all, 70% control on the last full count; four of the six survivors fail the capacity run added since | CI clone of 8a25cfa, *CI run time* |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
 placed-stage abstract are estimates.
