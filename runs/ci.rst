@@ -97,4 +97,7 @@ checks and their faults, and the equivalence proofs. The clone of commit
      - 1,543
 
 The bench and mutant runs set the total, since the serial steps end after
-about 24 minutes.
+about 24 minutes. The clone of commit 83a97f3, with the capacity run's
+refills, ended ``14 passed, 0 failed`` in 33 minutes 20 seconds, the slice's
+mutants now caught 30 of 30 over all modules and 14 of 20 in control logic,
+and the top's 28 of 30 and 19 of 20.

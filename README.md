@@ -34,8 +34,8 @@ frozen yet.
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 10.3%, block 2.5% | `make layout` on the latest databases |
 | Idle power | <= 15% of full load | not measured yet: the idle run against the workload run on the routed netlists has no script yet | |
 | Static IR drop | 1.0% slice, 2.0% top | slice passes sign-off's ir check at its 1.0% limit; top not yet read | whole sign-off runs |
-| Mutants caught, top | 85% all, 70% control | 93% (28 of 30) all, 90% (18 of 20) control | `signoff run signoff/hwc.toml --only mutants` |
-| Mutants caught, slice | 85% all, 70% control | 80% (24 of 30) all, 70% control on the last full count; four of the six survivors fail the capacity run added since | CI clone of 8a25cfa, *CI run time* |
+| Mutants caught, top | 85% all, 70% control | 93% (28 of 30) all, 95% (19 of 20) control | CI clone of 83a97f3, *CI run time* |
+| Mutants caught, slice | 85% all, 70% control | 100% (30 of 30) all, 70% (14 of 20) control | CI clone of 83a97f3, *CI run time* |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
 placed-stage abstract are estimates.
