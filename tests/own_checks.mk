@@ -111,3 +111,5 @@ own-checks: scan layout
 test-own-checks: test-scan test-layout
 
 include tools/own_checks.mk
+-include tests/flat/flat.mk
+-include tests/power/power.mk

@@ -13,6 +13,12 @@ foreach {chain length} $chain_lengths {
 }
 close $handle
 
+# PORT BUFFERS
+# Every port meets a buffer of its own, so that the slice's pins see one known load and drive,
+# whatever the top joins to them. Both directions are named, so that ports whose outside the
+# constraints give get a buffer too.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
