@@ -1,0 +1,72 @@
+# FLAT TIMING
+# The top with every slice copy in one design, from each level's ECO database and SPEF, timed in
+# one session per corner and mode.
+FLAT_DIR := $(OWN_DIR)/flat
+FLAT_INPUTS := $(FLAT_DIR)/inputs
+FLAT_CASES := $(FLAT_DIR)/cases
+FLAT_CORNERS ?= SS FF
+FLAT_MODES := func shift
+FLAT_LEVELS := hwc_slice hwc
+FLAT_SLICE_SPEF := $(FLAT_INPUTS)/hwc_slice.spef
+
+.PHONY: flat-timing flat-inputs test-flat-timing
+
+# INPUTS
+# A level whose database is newer than its SPEF is still in its ECO stage, and one whose files
+# change while they are taken is refused, so that no run mixes two builds.
+flat-inputs:
+	@mkdir -p $(FLAT_INPUTS)
+	@for level in $(FLAT_LEVELS); do \
+	  db=build/$$level/8_eco.odb; spef=build/$$level/8_eco.spef; \
+	  if [ ! -s $$db ] || [ ! -s $$spef ]; then echo "FAIL  flat inputs: no $$db or $$spef"; exit 1; fi; \
+	  if [ $$spef -ot $$db ]; then echo "FAIL  flat inputs: $$spef is older than $$db; run again once the ECO stage ends"; exit 1; fi; \
+	  before=$$(stat -c '%Y %s' $$db $$spef); \
+	  cp $$spef $(FLAT_INPUTS)/$$level.spef || exit 1; \
+	  FLAT_DB=$$db FLAT_NETLIST=$(FLAT_INPUTS)/$$level.v FLAT_PINS=$(FLAT_INPUTS)/$$level.pins \
+	    $(call pnr,tests/flat/write_netlist.tcl,$(FLAT_INPUTS)/$$level.log) > /dev/null \
+	    && grep -q '^module' $(FLAT_INPUTS)/$$level.v \
+	    || { echo "FAIL  flat inputs: no netlist from $$db ($(FLAT_INPUTS)/$$level.log)"; exit 1; }; \
+	  if [ "$$before" != "$$(stat -c '%Y %s' $$db $$spef)" ]; then echo "FAIL  flat inputs: $$db changed while it was read; run again"; exit 1; fi; \
+	  source="$$db of $$(date -r $$db '+%F %T'), sha256 $$(sha256sum $$db | cut -c1-12), SPEF of $$(date -r $$spef '+%F %T')"; \
+	  newer=$$(find build/$$level -maxdepth 1 -name '[2-7]_*.odb' -newer $$db -printf '%f\n' | sort | xargs); \
+	  if [ -n "$$newer" ]; then source="$$source; a rebuild is under way ($$newer newer)"; fi; \
+	  echo "$$source" > $(FLAT_INPUTS)/$$level.source; \
+	  echo "flat: $$level $$(cat $(FLAT_INPUTS)/$$level.source)"; \
+	done
+
+# RUNS
+# $(call flat_run,CORNER,MODE,NAME,SLICE_SPEFS) writes NAME.txt; SLICE_SPEFS, one a slice copy,
+# stand in for the slice's own
+flat_run = rm -f $(FLAT_DIR)/$(3).txt; FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_INPUTS=$(FLAT_INPUTS) \
+  FLAT_SLICE_SPEFS="$(4)" FLAT_OUT=$(FLAT_DIR)/$(3).txt \
+  $(call pnr,tests/flat/flat_timing.tcl,$(FLAT_DIR)/$(3).log) > /dev/null
+
+# Every corner and mode runs, and the target fails at the end if any of them failed.
+flat-timing: flat-inputs
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    name=$${corner}_$${mode}; \
+	    $(call flat_run,$$corner,$$mode,$$name,) || failed=1; \
+	    grep -E '^(pass|FAIL|WARN|note)' $(FLAT_DIR)/$$name.txt \
+	      || echo "FAIL  $$corner $$mode no result ($(FLAT_DIR)/$$name.log)"; \
+	    grep -q '^failures 0$$' $(FLAT_DIR)/$$name.txt 2>/dev/null || failed=1; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# TEST
+# Slice copy u_slice2 with wires three times as heavy must fail setup inside that copy, and a
+# missing SPEF must fail before anything is timed.
+test-flat-timing: flat-inputs tests/cases/flat/scale_spef.py
+	@mkdir -p $(FLAT_CASES)
+	$(OWN_PYTHON) tests/cases/flat/scale_spef.py 3 $(FLAT_SLICE_SPEF) $(FLAT_CASES)/heavy.spef
+	! { $(call flat_run,SS,func,cases/heavy_slice2,$(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_CASES)/heavy.spef $(FLAT_SLICE_SPEF)); }
+	grep -E '^FAIL' $(FLAT_DIR)/cases/heavy_slice2.txt
+	grep -q '^FAIL  SS func setup u_slice2 ' $(FLAT_DIR)/cases/heavy_slice2.txt
+	! { $(call flat_run,SS,func,cases/missing_spef,$(FLAT_SLICE_SPEF) $(FLAT_CASES)/none.spef $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF)); }
+	cat $(FLAT_DIR)/cases/missing_spef.txt
+	grep -q '^FAIL  SS func input $(FLAT_CASES)/none.spef is missing' $(FLAT_DIR)/cases/missing_spef.txt
+
+own-checks: flat-timing
+test-own-checks: test-flat-timing
