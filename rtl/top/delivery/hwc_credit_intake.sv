@@ -114,8 +114,17 @@ module hwc_credit_intake
     end
   end
 
+`ifndef SYNTHESIS
+  // The assertions below start once the reset has acted: a start from any state, such as a
+  // gate-level run from all ones, is judged only after its reset.
+  logic assertions_armed;
+  initial assertions_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) if (!rst_n) assertions_armed <= 1'b1;
+
   // The queue never overflows.
-  queue_within_depth: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  queue_within_depth: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     queue_used + 3'(port_valid) <= 3'(QUEUE_DEPTH));
+`endif
 
 endmodule

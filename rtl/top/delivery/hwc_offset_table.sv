@@ -329,8 +329,17 @@ module hwc_offset_table
     .read_data  (ram_read_data)
   );
 
+`ifndef SYNTHESIS
+  // The assertions below start once the reset has acted: a start from any state, such as a
+  // gate-level run from all ones, is judged only after its reset.
+  logic assertions_armed;
+  initial assertions_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) if (!rst_n) assertions_armed <= 1'b1;
+
   // The write queue never overflows.
-  queue_within_depth: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  queue_within_depth: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     queue_used <= 4'(QUEUE_DEPTH));
+`endif
 
 endmodule

@@ -220,10 +220,20 @@ module hwc_stream_output
     assign seq_tdata[32*g +: 32] = data;
   end
 
+`ifndef SYNTHESIS
+  // The assertions below start once the reset has acted: a start from any state, such as a
+  // gate-level run from all ones, is judged only after its reset.
+  logic assertions_armed;
+  initial assertions_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) if (!rst_n) assertions_armed <= 1'b1;
+
   // The output stage holds two beats at most, and the queue never overflows.
-  skid_only_behind_pins: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  skid_only_behind_pins: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     skid_valid |-> seq_tvalid);
-  queue_within_depth: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  queue_within_depth: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     queue_used <= 4'(QUEUE_DEPTH));
+`endif
 
 endmodule

@@ -373,16 +373,28 @@ module hwc_front
   assign event_busy  = alloc_result_valid_q & (alloc_result_q[15:13] == RESULT_BUSY);
   assign event_order = alloc_result_valid_q & (alloc_result_q[15:13] == RESULT_ORDER);
 
+`ifndef SYNTHESIS
+  // The assertions below start once the reset has acted: a start from any state, such as a
+  // gate-level run from all ones, is judged only after its reset.
+  logic assertions_armed;
+  initial assertions_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) if (!rst_n) assertions_armed <= 1'b1;
+
   // INVARIANTS
   // A request held in a port register always leaves in the next cycle, so the port never takes a
   // new one over it. A slice answers every operation sent to it on the cycle its line entry is due.
-  port_holds_only_when_closed: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  port_holds_only_when_closed: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     (alloc_valid_q & !alloc_leave) |-> !alloc_ready_q);
-  lookup_holds_only_when_closed: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  lookup_holds_only_when_closed: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     (lookup_valid_q & !lookup_leave) |-> !lookup_ready_q);
-  slice_answers_alloc: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  slice_answers_alloc: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     (alloc_out_valid & alloc_out_dispatched) |-> fe_result_valid[alloc_out_target]);
-  slice_answers_lookup: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  slice_answers_lookup: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     lookup_out_valid |-> fe_result_valid[lookup_out_target]);
+`endif
 
 endmodule

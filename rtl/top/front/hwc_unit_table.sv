@@ -299,8 +299,17 @@ module hwc_unit_table
     end
   end
 
+`ifndef SYNTHESIS
+  // The assertions below start once the reset has acted: a start from any state, such as a
+  // gate-level run from all ones, is judged only after its reset.
+  logic assertions_armed;
+  initial assertions_armed = 1'b0;
+  always @(posedge clk_core or negedge rst_n) if (!rst_n) assertions_armed <= 1'b1;
+
   // The decision taken ahead agrees with the table's own check of the request.
-  dispatch_matches_check: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  dispatch_matches_check: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
     request_valid |-> (request_dispatch == (is_alloc & !alloc_busy & !alloc_order)));
+`endif
 
 endmodule
