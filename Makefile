@@ -3,7 +3,7 @@ export NUM_THREADS
 
 include tools/tools.mk
 
-.PHONY: all place clock groute route eco final synth floorplan pdn views pictures check-floorplan test-check-floorplan model FORCE
+.PHONY: all place clock groute route eco final synth floorplan pdn views views-hwc handoff signoff pictures check-floorplan test-check-floorplan model FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -119,6 +119,58 @@ views-hwc_slice: $(SLICE_VIEWS)
 # TOP
 $(eval $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(SLICE_VIEWS),build/hwc_slice/final/hwc_slice.gds))
 
+# The top's views for the chip top, one session a corner, as the slice's are written
+TOP_VIEWS := build/hwc/views/hwc.lef $(foreach view,slow typical fast,build/hwc/views/hwc_$(view).lib)
+$(eval $(call content_stamp,build/hwc/stamps/views,build/hwc/8_eco.odb flow/hwc/setup.tcl flow/hwc/views.tcl $(FLOW_LIB) $(SLICE_VIEWS)))
+$(TOP_VIEWS) &: build/hwc/stamps/views
+	for corner in SS TT FF; do \
+	  VIEWS_CORNER=$$corner $(call pnr,flow/hwc/views.tcl,build/hwc/logs/views_$$corner.log) > /dev/null || exit 1; \
+	done
+views-hwc: $(TOP_VIEWS)
+
+# HAND-OFF
+# Each level's GDS, abstract, timing views, netlist, parasitics and constraints, from its ECO
+# database, with a checksum list.
+HANDOFF_DIR := build/handoff
+build/%/views/netlist.v: build/%/8_eco.odb tests/scan/write_netlist.tcl
+	NETLIST_DB=$< NETLIST_OUT=$@ $(call pnr,tests/scan/write_netlist.tcl,build/$*/logs/netlist.log) > /dev/null
+
+handoff: final-hwc_slice final-hwc $(SLICE_VIEWS) $(TOP_VIEWS) build/hwc_slice/views/netlist.v build/hwc/views/netlist.v
+	rm -rf $(HANDOFF_DIR)
+	for level in hwc_slice hwc; do \
+	  mkdir -p $(HANDOFF_DIR)/$$level && \
+	  cp build/$$level/final/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib \
+	    constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ && \
+	  cp build/$$level/views/netlist.v $(HANDOFF_DIR)/$$level/$$level.v && \
+	  cp build/$$level/8_eco.spef $(HANDOFF_DIR)/$$level/$$level.spef || exit 1; \
+	done
+	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
+	@cat $(HANDOFF_DIR)/SHA256SUMS
+
+# SIGN-OFF
+# Every level from its sources to GDS, ECO included, then a whole sign-off run of each level
+# and the project's own checks. Every step runs even after one fails, and any failure fails the
+# target. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_LEVELS := hwc_slice hwc
+SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power
+SIGNOFF_RECORD ?=
+signoff:
+	$(MAKE) --no-print-directory handoff
+	@mkdir -p build/signoff
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_RECORD) --out build/signoff/$$level > build/signoff/$$level.log 2>&1 || failed=1; \
+	  echo "signoff $$level: $$(tail -1 build/signoff/$$level.log)"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
+	    echo "own check $$check: passed"; \
+	  else \
+	    failed=1; echo "own check $$check: FAILED (build/signoff/$$check.log)"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
 synth: synth-hwc_slice synth-hwc
 floorplan: floorplan-hwc_slice floorplan-hwc
 pdn: pdn-hwc_slice pdn-hwc
@@ -128,7 +180,7 @@ groute: groute-hwc_slice groute-hwc
 route: route-hwc_slice route-hwc
 eco: eco-hwc_slice eco-hwc
 final: final-hwc_slice final-hwc
-views: views-hwc_slice
+views: views-hwc_slice views-hwc
 pictures: picture-hwc_slice picture-hwc
 
 # FLOORPLAN AND SCAN CHECK
