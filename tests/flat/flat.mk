@@ -35,8 +35,8 @@ flat-inputs:
 	done
 
 # RUNS
-# $(call flat_run,CORNER,MODE,NAME,SLICE_SPEFS) writes NAME.txt; SLICE_SPEFS, one a slice copy,
-# stand in for the slice's own
+# $(call flat_run,CORNER,MODE,NAME,SLICE_SPEFS) writes NAME.txt. SLICE_SPEFS, one for each slice
+# copy, stand in for the slice's own SPEF.
 flat_run = rm -f $(FLAT_DIR)/$(3).txt; FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_INPUTS=$(FLAT_INPUTS) \
   FLAT_SLICE_SPEFS="$(4)" FLAT_OUT=$(FLAT_DIR)/$(3).txt \
   $(call pnr,tests/flat/flat_timing.tcl,$(FLAT_DIR)/$(3).log) > /dev/null

@@ -81,7 +81,7 @@ proc level_of {name} {
   return hwc
 }
 
-# Load pins on the net of a pin or port; 0 where it has no net
+# Load pins on the net of a pin or port, or 0 where it has no net
 proc loads_of {name} {
   set object [get_pins -quiet $name]
   if {$object eq ""} {
@@ -135,7 +135,7 @@ if {[llength [lsort -unique $slice_spefs]] == 1} {
 result note "the SRAMs have typical views only, so their paths at $corner are an estimate"
 
 # LIBRARIES
-# One corner a session: with several loaded, their clock latencies mix.
+# One corner a session, since with several loaded their clock latencies mix
 if {[catch {
   read_lef $kit_tech_lef
   foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
@@ -197,7 +197,7 @@ if {[llength $unresolved] > 0} {
 }
 
 # SLICE PINS
-# The top is placed against the slice's abstract of its own build; pins that have moved since
+# The top is placed against the slice's abstract of its own time. Pins that have moved since
 # mean that the two databases were never built together.
 set top_pins $inputs/hwc.pins
 set slice_pins $inputs/hwc_slice.pins
@@ -244,8 +244,8 @@ if {[catch {read_sdc $sdc} message]} {
 }
 flow_hook hook_after_constraints
 set_propagated_clock [all_clocks]
-# The specification's 5% on-chip variation, also in the mode files; the SRAMs keep the wider
-# derate that those files give them.
+# The specification's 5% on-chip variation is set again, though the mode files hold it too. The
+# SRAMs keep the wider derate that those files give them.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -348,8 +348,8 @@ foreach {check delay} {setup max hold min} {
 }
 
 # SLICE BOUNDARIES
-# The worst path through the input and the output pins of each copy; the level runs see only
-# one side of these.
+# The worst path through the input and the output pins of each copy, of which the level runs
+# see only one side
 set boundary_worst [dict create]
 foreach slice $slices {
   foreach {direction pin_direction} {into input "out of" output} {
@@ -373,7 +373,7 @@ foreach slice $slices {
 }
 
 # CLOCK INSERTION DELAY
-# Late arrival of the rising edge at register and SRAM clock pins, derates included; the spread
+# Late arrival of the rising edge at register and SRAM clock pins, derates included. The spread
 # is the largest less the smallest.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {

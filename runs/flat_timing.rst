@@ -1,0 +1,333 @@
+Flat timing of the block
+========================
+
+The block is the top ``hwc`` with four copies of the hardened slice, ``u_slice0`` to
+``u_slice3``. The flow and sign-off time each level alone, the top against the slice's timing
+view, so neither sees the slice's registers driven and loaded by the top's wires, nor both halves
+of a path that crosses a slice pin. ``make flat-timing`` times the block as one design in the
+router's timer, and ``make test-flat-timing`` shows it failing on a bad input. Both belong to the
+own checks (``tests/flat/flat.mk``).
+
+How it runs
+-----------
+
+- Each level's netlist is written from its ECO database (``8_eco.odb``, without fill, decap and
+  tap cells), and its ``8_eco.spef`` is copied beside it. A level whose SPEF is older than its
+  database, or whose files change while they are read, is refused.
+- One session per corner and mode links the top's netlist with the slice's, keeping the
+  hierarchy. It reads the top's SPEF, then the slice's SPEF once for each copy with
+  ``read_spef -path``, and then the mode's constraints as written. The tree is marked as built,
+  the clocks are propagated, the specification's 5% derate is set and the router's hook file
+  gives the sign-off reading by tables, as in the flow.
+- One corner is loaded per session, since with several the clock latencies mix. SS and FF are
+  judged for setup and hold in both modes. TT ran once for this record and is not in the
+  default set. The SRAM views are typical at every corner, so every SRAM path is an estimate.
+- A run fails on negative setup or hold slack, on an unconstrained endpoint, on a missing or
+  unread input, on a driver with a load but no parasitics, and on a cell or slice copy that the
+  link leaves unresolved. Input ports that no cell reads (45, all in the top's allowed list of
+  unread inputs) and drivers without a load (45 in this build, such as unused full-adder carries
+  and unread SRAM bits) are counted, not failed.
+- It also compares the slice's pins in the top's abstract with the slice's own database. A
+  difference, which means that the two databases were never built together, is a warning only.
+
+One run takes about 30 s and peaks at 2.6 GB for 288,262 cells. The six runs of
+``FLAT_CORNERS="SS TT FF"`` took 2 min 36 s on four threads. Each writes
+``build/own_checks/flat/<corner>_<mode>.txt``: one result line per figure, the worst path through
+each slice boundary, clock insertion delay by level, the skew report and the worst paths in full.
+
+Databases read
+--------------
+
+The top was rebuilt twice while this check was written, and the figures below are of its last
+database, built against the slice's current views. All 245 slice pins in the top's abstract match
+the slice's database. A rebuild of the slice began after the final runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 24 14 14
+
+   * - Level
+     - Database
+     - Written
+     - sha256, first 12
+     - SPEF written
+   * - hwc
+     - ``build/hwc/8_eco.odb``
+     - 2026-12-20 23:18:54
+     - ``de22cb6f5a41``
+     - 23:19:02
+   * - hwc_slice
+     - ``build/hwc_slice/8_eco.odb``
+     - 2026-12-20 22:51:57
+     - ``a7f26b8b3bb8``
+     - 22:52:01
+
+Results
+-------
+
+Slack in ps, with the uncertainty, the 5% derate and the SRAMs' 10% in. "Between registers"
+leaves out the paths that start or end at a port. The boundary columns give the worst path
+through the input or the output pins of any copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 12 13 9 15 15 14
+
+   * - Corner
+     - Mode
+     - Setup
+     - Between registers
+     - Hold
+     - Into a slice, setup
+     - Out of a slice, setup
+     - Boundary, hold
+   * - SS
+     - func
+     - **-10.7**
+     - **-5.1**
+     - +17.1
+     - +4.3 (u_slice3)
+     - +40.0 (u_slice3)
+     - +57.8
+   * - SS
+     - shift
+     - +4,244.6
+     - +9,161.9
+     - +17.1
+     - +4,587.3
+     - +4,623.0
+     - +57.8
+   * - TT
+     - func
+     - +99.3
+     - +211.4
+     - +14.1
+     - +127.2
+     - +136.5
+     - +41.2
+   * - TT
+     - shift
+     - +4,440.5
+     - +9,378.4
+     - +14.1
+     - +4,710.2
+     - +4,719.5
+     - +41.2
+   * - FF
+     - func
+     - +151.6
+     - +287.8
+     - +5.2
+     - +196.1
+     - +196.7
+     - +24.3
+   * - FF
+     - shift
+     - +4,553.8
+     - +9,454.8
+     - +5.9
+     - +4,779.1
+     - +4,779.7
+     - +24.3
+
+Inside the copies, setup at SS is +53.3 ps in ``u_slice0`` to ``u_slice2`` and +4.3 ps in
+``u_slice3``, where the worst endpoint takes a scan input from the top's port. Hold at FF is
++10.5 ps in every copy. The failing SS functional paths are both in the top::
+
+  FAIL  SS func setup -10.7 ps at u_front.alloc_index_q[7]$_DFF_P_/D
+        (from fe_alloc_data[17], input budget 375 ps)
+  FAIL  SS func setup registers -5.1 ps from u_delivery.u_tracker.beat_bank[1]$_DFFE_PP_/QN
+        to u_delivery.u_reorder_buffer.g_bank[0].u_ram_high.u_ram/wd_in[122]
+  pass  FF func hold +5.2 ps from u_delivery.u_reorder_buffer.g_bank[0].entry_data_0[98]$_DFF_P_/QN
+        to u_delivery.u_reorder_buffer.g_bank[0].u_ram_low.u_ram/wd_in[98]
+
+The worst functional paths across the slice pins meet with some margin::
+
+  pass  SS func setup into u_slice0 +83.7 ps from u_front.skid_valid_q$_DFF_P_/QN
+        to u_slice0/g_bank[0].u_pipeline.u_gate_fe_input.u_icg/ENA
+  pass  SS func setup out of u_slice0 +92.2 ps from u_slice0/g_bank[1].u_pipeline.fe_result_status[0]$_DFF_P_/QN
+        to u_front.lookup_result_q[9]$_DFF_P_/D
+  pass  FF func hold out of u_slice2 +24.3 ps from u_slice2/g_bank[0].u_pipeline.alloc_done_context[0]$_DFF_P_/QN
+        to u_delivery.u_offset_table.g_intake[2].position[0]$_DFF_P_/D
+
+Against the levels alone
+------------------------
+
+The flow's summaries are the worst over SS and FF, read in one session with the scan enable
+left free. For a like reading of the top alone we also ran one session a corner of the top with
+the slice's view, with the same constraints, order and derates as the flat run (not part of the
+check).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, ps
+     - Flow summary
+     - Top alone, one corner
+     - Flat
+   * - Top, setup (SS)
+     - -5.4
+     - -5.4
+     - -10.7
+   * - Top, setup between registers (SS)
+     - -5.4
+     - -5.4
+     - -5.1
+   * - Top, hold (FF)
+     - +5.9
+     - +5.1
+     - +5.2
+   * - Slice, setup (SS)
+     - +53.1
+     -
+     - +53.3
+   * - Slice, hold (FF)
+     - +10.5
+     -
+     - +10.5
+
+Paths between registers read within 0.3 ps of the top alone, and the worst setup path is the
+same reorder-buffer write in every reading. The slice reads the same in every copy as alone.
+The worst hold path, from ``entry_data_0[98]`` into the reorder buffer SRAM's ``wd_in[98]``, reads
++5.1 ps alone and +5.2 ps flat, but +7.8 ps in the flow's report, which loads both corners in
+one session. The flow's summary therefore overstates hold at FF by 0.7 ps.
+
+Port paths do not compare directly. The constraints take every port budget from the register
+nearest the mean clock arrival of the registers that the session sees. Alone, the top sees its
+own registers and SRAMs, whose mean in the flat run is 489.6 ps at SS, and the session took
+``u_delivery.u_offset_table.queue_address[37]`` at 489.6 ps. Flat, the 34,204 sinks of the copies
+come in, the mean is 509.1 ps and the reference is ``u_delivery.u_drop_intake.g_slice[0].set[10]``
+at 506.4 ps. Every ``clk_core`` input path therefore loses 16.8 ps in the flat run, and every
+output path gains as much. The fe_alloc_data[17] path reads +6.1 ps alone and -10.7 ps flat,
+and ``u_slice3``'s scan input path +22.9 ps alone and +4.3 ps flat. This comes from the
+constraints, not from the layout, and which reference the block's ports should take is left open
+here. The check reports port paths as the constraints give them and lists the paths between
+registers apart.
+
+The flat run reads the SPEF before the constraints, so that the reference register is chosen on
+the extracted tree. The flow's ECO stage reads them the other way round. On the first top read
+(below) that moved the top-alone setup by 1.8 ps.
+
+Clock insertion delay
+---------------------
+
+Late arrival of the rising edge at register and SRAM clock pins, SS, functional mode, derates
+included (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 12 12 12 12
+
+   * - Clock
+     - Level
+     - Sinks
+     - Min
+     - Max
+     - Mean
+     - Spread
+   * - clk_core
+     - hwc
+     - 11,573
+     - 458.5
+     - 576.7
+     - 489.6
+     - 118.2
+   * - clk_core
+     - u_slice0
+     - 8,551
+     - 441.2
+     - 463.6
+     - 454.4
+     - 22.4
+   * - clk_core
+     - u_slice1
+     - 8,551
+     - 446.2
+     - 468.6
+     - 459.4
+     - 22.4
+   * - clk_core
+     - u_slice2
+     - 8,551
+     - 527.4
+     - 549.8
+     - 540.6
+     - 22.4
+   * - clk_core
+     - u_slice3
+     - 8,551
+     - 595.3
+     - 617.7
+     - 608.5
+     - 22.4
+   * - clk_core
+     - block
+     - 45,777
+     - 441.2
+     - 617.7
+     - 509.1
+     - 176.4
+   * - clk_reg
+     - hwc
+     - 88
+     - 127.3
+     - 130.5
+     - 128.1
+     - 3.3
+
+Each copy's own tree spreads 22.4 ps, but the copies sit 154 ps apart. The spine reaches
+``u_slice0`` through one repeater and ``u_slice3`` through five (``slice_spine_1`` to
+``slice_spine_5``), and its delay chain balances only the mean of the four pins against the
+top's registers. The largest related skew at SS (``report_clock_skew``) is 378.1 ps, from
+``u_slice3``'s ``int_result_valid`` to the fetch scheduler's clock gate, a path that meets on
+this build. At FF the copies' means are 278.3 to 383.9 ps against the top's 311.3 ps.
+
+Failure on bad input
+--------------------
+
+``make test-flat-timing`` scales every resistance and capacitance of ``u_slice2``'s SPEF by 3
+(``tests/cases/flat/scale_spef.py``, 2,118,960 values) and times SS functional mode. The check
+must fail with a setup line for ``u_slice2``, which it does::
+
+  FAIL  SS func setup u_slice2 -556.5 ps at u_slice2/u_tracker.g_entry[121].u_entry.g_port[0].early_match_port$_DFF_P_/D
+  FAIL  SS func hold u_slice2 -134.3 ps at u_slice2/g_bank[0].u_pipeline.fe_tag1[24]$_DFF_P_/D
+
+A second case names a SPEF file that does not exist for ``u_slice1``, and the run stops before
+anything is read::
+
+  FAIL  SS func input build/own_checks/flat/cases/none.spef is missing or empty
+
+By hand, with scratch inputs outside the check, a slice netlist whose module has another name
+and one with a cell of an unknown type both failed the link, and the top's SPEF given for a
+slice copy was refused by the reader.
+
+The earlier tops
+----------------
+
+The first runs read the top's database of 20:10:08 (``95caa16aaecd``), built before the slice was
+rebuilt at 22:52. That pair read -42.3 ps setup at SS, on ``seq_tready`` into a stream output
+clock gate, with the reference register 34.7 ps later than alone (an SRAM clock pin at
+516.8 ps). Between registers it read -13.9 ps, from ``u_slice1``'s ``int_result_valid`` into
+the fetch scheduler's clock gate. The top alone read that gate at -16.5 ps against the new slice
+view, while its own summary, against the older view, gave -5.6 ps. Hold at FF was +1.4 ps, as
+in the flow. The top of 23:10:04 (``edf409219a7b``) read -13.3 ps flat against -12.6 ps in the
+flow, -12.2 ps between registers, and +7.0 ps hold at FF as in the flow. On both later tops the
+gate paths out of the slices meet.
+
+Open and unchecked
+------------------
+
+- SS functional setup fails at -10.7 ps on a port path and at -5.1 ps between registers. The
+  second is the flow's own -5.4 ps reorder-buffer path.
+- Every SRAM path rests on typical views, with a 10% derate on the top's SRAMs and the 5% of
+  every cell on the slices' register files.
+- While the copies' SPEF is read, the reader warns for 26 nets that several entries are summed.
+  The two looked up by name (``net15591``, ``net21088``) are top nets that each drive two pins of
+  one copy, so two of the copy's port wires join one top net. The other 24 were not looked up.
+  The joining itself was checked on one boundary net of the first top (``net21174``), whose wire
+  capacitance went from 5.95 fF with the top's SPEF alone to 6.07 fF with the copy's, and no
+  driver is left partly annotated.
+- Crosstalk is not timed, as in the flow's sign-off reading by tables.
+- The check shows that the slice's pins match the top's abstract, not that the top was timed
+  against the slice's current views.
