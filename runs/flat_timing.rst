@@ -298,7 +298,7 @@ anything is read::
 
   FAIL  SS func input build/own_checks/flat/cases/none.spef is missing or empty
 
-By hand, with scratch inputs outside the check, a slice netlist whose module has another name
+Outside the check, with scratch inputs, a slice netlist whose module has another name
 and one with a cell of an unknown type both failed the link, and the top's SPEF given for a
 slice copy was refused by the reader.
 
