@@ -599,13 +599,12 @@ Utilization is cell and SRAM area over the core area, taken at the floorplan
 from the scan netlist. The plan took a slice as about 11,000 um2 of cells
 (70,000 cells) and 2,250 um2 of SRAM (eight 8.36 x 33.6 um
 ``fakeregfile_128x64``), which at 60% gave 182 x 122 um. Synthesis gives far
-fewer cells, so the floorplan script derives the slice outline from the scan
-netlist at 60% in the plan's 182 to 122 proportion, until the outline is
-frozen.
+fewer cells, so the slice outline was derived from the scan netlist at 60%
+in the plan's 182 to 122 proportion, and is now frozen (RTL freeze, below).
 
 The plan's die of 780 x 260 um was drawn for 182 x 122 um slices. The
 floorplan script now derives the die from the slice (151.632 x 102.600 um on
-the current RTL) and the reorder buffer's 84 um SRAMs, as *Runs*, Top outline
+the frozen RTL) and the reorder buffer's 84 um SRAMs, as *Runs*, Top outline
 from the slice, sets out:
 
 - Channels of 11.664 um (12 um snapped down to the slices' 0.432 um grid), so
@@ -658,9 +657,22 @@ traffic of the top runs in the band or the strip. West and east pins lie
 between 130.68 and 202.09 um from the south edge, 10.8 um below the B0 cut at
 212.89 um.
 
-The outline is fixed at RTL freeze, which has not been reached. Until then
-these figures are the floorplan's targets. The floorplan script takes the
-outline and the slice shape as variables and finds each object by query.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``e44ce77`` (the last RTL change made the top's
+assertions wait for the reset, so that a gate-level start from all ones is
+judged only after it). Later RTL changes need a reason from a report, a
+review or a failing test, and each is recorded in *Runs*.
+
+The A0 outline is fixed with it:
+
+- Slice 151.632 x 102.600 um, from 6,731.5 um2 of cells and 2,247.2 um2 of
+  SRAM of the frozen scan netlist at the starting utilization of 60%, in the
+  plan's 182 to 122 proportion. The slice floorplan holds these numbers, so a
+  later netlist no longer moves the outline.
+- Top 725.76 x 241.92 um (3.0 to 1), derived as above from the slice and the
+  reorder buffer's SRAMs, with 11.664 um channels.
 
 B0 outline
 ~~~~~~~~~~

@@ -14,11 +14,12 @@ set extra_lefs {}
 set extra_libs {}
 
 # OUTLINE
-# Cells and SRAMs of the scan netlist over the core make target_utilization. The outline keeps
-# the plan's 182 x 122 um proportion unless slice_outline fixes it.
+# Cells and SRAMs of the scan netlist over the core make target_utilization, in the plan's
+# 182 x 122 um proportion. The frozen RTL gave 6731.5 um2 of cells and 2247.2 um2 of SRAM, so
+# 151.632 x 102.600 um, which slice_outline now holds: later netlists no longer move it.
 set target_utilization 0.60
 set slice_aspect [expr {182.0 / 122.0}]
-set slice_outline {}
+set slice_outline {151.632 102.600}
 set core_margin 1.08
 
 # DIRECTORY SRAMS
