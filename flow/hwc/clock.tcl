@@ -10,8 +10,6 @@ proc flow_mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-set sram_clocks [flow_detach_sram_clocks]
-
 # SLICE CLOCK PINS
 # Each slice adds a tree of about 250 ps behind its clock pin. Balanced as sinks of the top's
 # tree, the slices' pins made that tree wait on a trunk across the die. They leave the clock net
@@ -29,12 +27,18 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # CLOCK TREE
-# The platform's clock wire estimate is far above M5's, where the tree runs.
+# The platform's clock wire estimate is far above M5's, where the tree runs. The SRAMs stay on
+# their gated clocks as sinks of the tree, and the tree may copy a clock gate to reach them.
+# Taken off the tree and hung on a buffer each, the reorder buffer's SRAMs shared one 500 um net
+# from a single gate east of them and came 110 ps after the registers that write them at the
+# fast corner, against their 50 ps hold, so write data took chains of hold buffers that then
+# missed setup (-12.6 to -28.0 ps after the ECO stage). With copies of the gate, the worst hold
+# into an SRAM before repair went from -81.0 to -26.7 ps, setup into them stayed +64.6 ps.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options]
-flow_attach_sram_clocks $sram_clocks
+  -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options] \
+  {*}[flow_hook_options hook_clock_gate_copies]
 
 # SLICE CLOCK SPINE
 # From a buffer beside the clock pin, west and east along the middle of the strip, with a
@@ -69,6 +73,32 @@ foreach side {-1 1} {
   }
 }
 
+# The clock pin is off the middle, so the spine reached the nearest slice 154 ps before the
+# farthest. Each nearer slice's tap gets delay buffers ahead of it until its pin comes within
+# tap_balance of the latest, so that the four copies are clocked alike.
+estimate_parasitics -placement
+set slice_clock_pins [lmap iterm $slice_pins {get_pins [[$iterm getInst] getName]/clk_core}]
+set latest 0.0
+foreach pin $slice_clock_pins {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+set tap_delays 0
+foreach iterm $slice_pins pin $slice_clock_pins {
+  set tap [[[$iterm getNet] getFirstOutput] getInst]
+  set count 0
+  while {[get_property $pin arrival_max_rise] < $latest - $tap_balance && $count < 20} {
+    set tap_input [$tap findITerm A]
+    lassign [[$tap findITerm Y] getAvgXY] found x y
+    set delay [flow_clock_buffer $delay_buffer "[$tap getName]_delay_$count" $x $y [$tap_input getNet]]
+    $tap_input disconnect
+    $tap_input connect [[$delay findITerm Y] getNet]
+    incr count
+    incr tap_delays
+    estimate_parasitics -placement
+  }
+}
+puts [format "slice clock taps: %d delay buffers, pins within %.1f ps of %.1f ps" $tap_delays $tap_balance $latest]
+
 # The spine is far shorter than the top's tree, so a chain of delay buffers at its root brings
 # the slices' pins to the top registers' mean arrival less the slices' own trees.
 estimate_parasitics -placement
@@ -80,7 +110,6 @@ foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
 }
 set top_mean [flow_mean_arrival $top_clock_pins]
 set target [expr {$top_mean - $slice_clock_latency}]
-set slice_clock_pins [lmap iterm $slice_pins {get_pins [[$iterm getInst] getName]/clk_core}]
 set delays 0
 while {[flow_mean_arrival $slice_clock_pins] < $target && $delays < 40} {
   set delay [flow_clock_buffer $delay_buffer "slice_spine_delay_$delays" $root_x $spine_y $clock_net]

@@ -92,5 +92,8 @@ set spine_pitch 60.0
 set spine_buffer BUFx24_ASAP7_75t_L
 set tap_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
+set tap_balance 10.0
 set clock_max_skew 30
-set hold_margin 2
+# Sign-off read the fast corner's hold 7.5 ps below the flow's extracted reading at the last
+# ECO (-6.1 against +1.4 ps), so the top repairs hold with that much in hand.
+set hold_margin 8
