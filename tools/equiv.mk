@@ -1,4 +1,4 @@
-EQUIV_STAGE ?= 5_clock
+EQUIV_STAGE ?= 8_eco
 EQUIV_WALL_S ?= 1800
 EQUIV_JOB = tclsh tools/equiv_job.tcl
 
