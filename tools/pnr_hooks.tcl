@@ -15,8 +15,3 @@ proc hook_effort {} {
 proc hook_clock_tree_options {} {
   return [list -max_skew $::clock_max_skew]
 }
-
-# Copies of a clock gate, where the equivalence check proves them, for the top's tree
-proc hook_clock_gate_copies {} {
-  return [list -clone_clock_gates]
-}
