@@ -28,17 +28,14 @@ foreach iterm [$clock_net getITerms] {
 
 # CLOCK TREE
 # The platform's clock wire estimate is far above M5's, where the tree runs. The SRAMs stay on
-# their gated clocks as sinks of the tree, and the tree may copy a clock gate to reach them.
-# Taken off the tree and hung on a buffer each, the reorder buffer's SRAMs shared one 500 um net
-# from a single gate east of them and came 110 ps after the registers that write them at the
-# fast corner, against their 50 ps hold, so write data took chains of hold buffers that then
-# missed setup (-12.6 to -28.0 ps after the ECO stage). With copies of the gate, the worst hold
-# into an SRAM before repair went from -81.0 to -26.7 ps, setup into them stayed +64.6 ps.
+# their gated clocks as sinks of the tree. Taken off it and hung on a buffer each, the reorder
+# buffer's SRAMs shared one 500 um net from a single buffer east of them and came 110 ps after
+# the registers that write them at the fast corner, against their 50 ps hold, so write data took
+# chains of hold buffers that then missed setup (-12.6 to -28.0 ps after the ECO stage).
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options] \
-  {*}[flow_hook_options hook_clock_gate_copies]
+  -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options]
 
 # SLICE CLOCK SPINE
 # From a buffer beside the clock pin, west and east along the middle of the strip, with a
