@@ -132,9 +132,9 @@ Fix
 - Hold is repaired with 8 ps in hand, since sign-off read hold 7.5 ps below the flow at FF.
 
 Letting the tree copy clock gates as well gave the better SRAM hold and an ECO stage at +21.1 ps
-setup and +8.1 ps hold, but the equivalence proof of that netlist had not ended after 18 minutes
-of its 30 (the same proof of a netlist without copies ends in about 2 minutes), so the copies
-were dropped.
+setup and +8.1 ps hold, but the equivalence proof of that netlist ended inconclusive when its
+30-minute budget ran out (exit 2), where the same proof of a netlist without copies ends in
+about 2 minutes, so the copies were dropped.
 
 Result, from the same placed database (``FLOW_BUILD`` run of the committed scripts):
 
