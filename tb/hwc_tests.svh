@@ -377,6 +377,10 @@ function automatic longint accept_t_of(int id);
 endfunction
 
 // UNITS
+// A seal posted this many cycles after a unit's 48th allocation meets its
+// fill result in one cycle of the unit table.
+localparam int FILL_SEAL_GAP = 6;
+
 task automatic test_units();
   int slot;
   int status;
@@ -562,6 +566,31 @@ task automatic test_units();
   wait_drained(40000);
   check_counters("after openings by FULL results");
   expect_status_register("after openings by FULL results");
+
+  // rows of unit 0 against seals that queue other units, gaps of 0 to 10
+  // cycles, then its last allocation fills it beside a seal
+  for (int row = 0; row < UNIT_SECTORS / 4; row++) begin
+    int sealed_unit;
+    int seal_id;
+    sealed_unit = row + 1;
+    for (int offset = 4 * row; offset < 4 * row + 3; offset++) begin
+      alloc_ok(lba_in_set(next_set++), 0, offset, slot);
+      commit_all_one(0, offset);
+    end
+    alloc_ok(lba_in_set(next_set++), sealed_unit, 0, slot);
+    commit_all_one(sealed_unit, 0);
+    @(negedge clk_core);
+    post_alloc(request_word(KIND_ALLOC, 0, 4 * row + 3, lba_in_set(next_set++)), id);
+    wait_cycles(row < 11 ? row : FILL_SEAL_GAP);
+    post_alloc(request_word(KIND_SEAL, sealed_unit, 0, 36'(random32())), seal_id);
+    wait_result(id, status, slot);
+    expect_status(status, ST_OK, $sformatf("allocation of unit 0 offset %0d beside a seal", 4 * row + 3));
+    wait_result(seal_id, status, slot);
+    expect_status(status, ST_OK, $sformatf("seal of unit %0d beside a row of unit 0", sealed_unit));
+    commit_all_one(0, 4 * row + 3);
+  end
+  wait_drained(40000);
+  check_counters("after rows and seals side by side");
 endtask
 
 task automatic commit_all_one(int unit, int offset);
@@ -578,6 +607,7 @@ task automatic test_delivery();
   logic [35:0] shared_lba;
   logic [35:0] error_lbas[2];
   int error_slots[2];
+  sector_rec waiting_sector;
 
   watchdog_cycles = 150000;
   read_latency_min = 20;
@@ -653,6 +683,29 @@ task automatic test_delivery();
   for (int i = 0; i < 2; i++)
     if (model.way_in_flight[error_slots[i]])
       fail($sformatf("withheld credit of slot %h not returned after its LBA was staged again", error_slots[i]));
+
+  // overwrite of a fetched sector that waits for a tag: read data is held, so
+  // eight sectors take all 64 tags and the ninth stays fetched with no read
+  hold_reads = 1;
+  for (int offset = 0; offset <= 8; offset++) begin
+    lba = lba_in_set(next_set++);
+    alloc_ok(lba, 7, offset, slot);
+  end
+  waiting_sector = model.units[7].sectors[8];
+  commit_all(7, 9);
+  seal_ok(7);
+  while (reads.size() < TAGS)
+    @(posedge clk_core);
+  wait_cycles(40);
+  alloc_ok(lba, 8, 0, slot);
+  commit_all(8, 1);
+  seal_ok(8);
+  wait_cycles(DROP_WINDOW);
+  hold_reads = 0;
+  wait_drained(30000);
+  if (waiting_sector.void_t == NEVER || waiting_sector.reads != 0)
+    fail($sformatf("sector overwritten while it waited for a tag: %0d reads, %s", waiting_sector.reads,
+                   waiting_sector.void_t == NEVER ? "delivered whole" : "void"));
   check_counters("after the delivery cases");
 endtask
 
@@ -792,6 +845,19 @@ task automatic test_resets();
   seal_ok(9);
   wait_drained(40000);
   check_counters("after the register resets");
+
+  // core reset in test mode, which takes it straight from the pin; the clear
+  // still holds the ports closed for its 128 cycles
+  @(negedge clk_core);
+  test_mode = 1;
+  core_reset(10);
+  @(negedge clk_core);
+  test_mode = 0;
+  reg_expect(REG_BASE_LO, 32'h0, "HMB_BASE_LO after a core reset in test mode");
+  set_base(64'h0000_0006_8000_0000);
+  fill_unit(11, lba_in_set(next_set++), 5, 3, 10, 50);
+  wait_drained(40000);
+  check_counters("after a core reset in test mode");
 endtask
 
 // REGISTERS
