@@ -69,38 +69,44 @@ The block relies on these rules, which its ports do not check:
 Hand-off views
 --------------
 
-Nothing is routed yet, so the top's hand-off views (GDS, abstract, timing
-model, final netlist and parasitics) are not built. The flow builds these
-today, each under ``build/``, which is not committed:
+``make handoff`` builds both levels to their ECO stage and GDS and collects
+each level's views in ``build/handoff/LEVEL/``, with a ``SHA256SUMS`` list.
+``build/`` is never committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 40 36
+   :widths: 24 36 40
 
    * - View
-     - Path
-     - Built by
-   * - Netlist after synthesis
-     - ``build/hwc/synth/hwc.v``, ``build/hwc_slice/synth/hwc_slice.v``
-     - ``make synth``
-   * - Slice abstract
-     - ``build/hwc_slice/views/hwc_slice.lef``
-     - ``make views``, at the SS corner
-   * - Slice timing views
-     - ``build/hwc_slice/views/hwc_slice_slow.lib``, ``_typical.lib`` and
-       ``_fast.lib``
-     - ``make views``, one session per corner (SS, TT, FF)
+     - File
+     - Source
+   * - Layout
+     - ``LEVEL.gds``
+     - The ECO stage's DEF, merged with the kit's cells (and at the top
+       with the slice's GDS)
+   * - Abstract
+     - ``LEVEL.lef``
+     - The ECO database, written at the SS corner
+   * - Timing models
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - The ECO database and its extracted SPEF, one session per corner
+       (SS, TT, FF), with the built tree's latency
+   * - Netlist
+     - ``LEVEL.v``
+     - The ECO database (the top's instantiates ``hwc_slice`` four times)
+   * - Parasitics
+     - ``LEVEL.spef``
+     - The ECO stage's extraction
    * - Constraints
-     - ``constraints/hwc.func.sdc`` and ``constraints/hwc.shift.sdc``, with
-       the slice's pair beside them
-     - Kept in the repository
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``constraints/``
 
-The slice's views come from its clock-tree stage, with the built tree's
-latency in them, and serve the top until the slice is routed. They are
-written from the slice's constraints without the driving cells, so no arc
-includes one. The scan flip-flops are swapped in at the floorplan, so the
-netlist after synthesis has none. The top's floorplan takes the B0 cut as a
-setting of ``flow/hwc/setup.tcl``, and no B0 database has been built.
+The timing models are written from the functional constraints without the
+driving cells, so no arc includes one. One corner is loaded per session,
+since with several loaded the fast model took the slow clock-to-output.
+SRAM paths in them rest on the SRAMs' typical-only views and are estimates.
+The top's floorplan takes the B0 cut as a setting of ``flow/hwc/setup.tcl``,
+and no B0 database has been built.
 
 Pins
 ----
