@@ -61,3 +61,68 @@ Failing items, each listed in ``signoff/pending``:
 The slack of the sign-off reading passes at both corners, as the flow's extracted reading did
 (+67.6 ps setup, +9.7 ps hold after the ECO stage). The DRC deck ran on a sample of 36 windows,
 as sign-off does for a die of this size.
+
+Second whole run
+----------------
+
+``signoff run signoff/hwc_slice.toml --out build/signoff/hwc_slice -j 4`` on the slice rebuilt
+with a buffer on every port and its outline held at RTL freeze (``runs.rst``, the slice's last
+row), with the top's assertions waiting for the reset. It took 124 minutes beside the top's flow
+and other simulations. The verdict::
+
+  SIGNOFF FAIL hwc_slice (not signed off): 24 passed; failed: coverage, gatesim, electrical;
+  open: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every check measured passes. The three failures are the pending rows of the first run, which the
+run found stale and asked to remove::
+
+  FAIL  electrical   13 of 14 items passed
+        fail pending/port_buffers: nothing fails under the pending row
+        hwc_slice:electrical:port_buffers: remove the row
+  FAIL  coverage     3 of 4 items passed
+        fail pending/branches: nothing fails under the pending row ...: remove the row
+  FAIL  gatesim      22 of 24 items passed
+        fail pending/synth/test=workload: nothing fails under the pending row ...: remove the row
+        fail pending/final/test=workload: nothing fails under the pending row ...: remove the row
+
+The rows were taken out of ``signoff/pending`` during the run, but the command reads the list
+when it starts. The gate-level runs now pass from three random starts and from all ones on both
+netlists. ``record`` stays open until a run with ``--record`` (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - First run
+     - Second run
+   * - Setup slack, SS (ps)
+     - passed
+     - +77.6
+   * - Hold slack, FF (ps)
+     - passed
+     - +10.1
+   * - Lines and branches covered
+     - 84.8% branches
+     - 100% and 100%
+   * - Mutants caught, all and control
+     - 4 of 30, 10 of 20
+     - 30 of 30 (100%), 14 of 20 (70%)
+   * - Ports without a buffer
+     - 10
+     - 0
+   * - Static IR drop
+     - passed
+     - 0.28% (1.97 mV), limit 1.0%
+   * - Power in the workload window
+     -
+     - 17.40 mW, of it 17.18 mW SRAMs (estimates) and 1.12 mW leakage
+   * - Clock latency and skew
+     -
+     - 245 ps at SS, 21.8 ps
+   * - DRC
+     - 0
+     - 0 (20,087 markers in the 11 rules that stock blocks break, not judged)
+
+The deck ran on 36 of the 176 windows, as for the first run. SRAM paths and power rest on the
+SRAMs' typical-only views and are estimates.
