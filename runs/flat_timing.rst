@@ -331,3 +331,56 @@ Open and unchecked
 - Crosstalk is not timed, as in the flow's sign-off reading by tables.
 - The check shows that the slice's pins match the top's abstract, not that the top was timed
   against the slice's current views.
+
+Run on the rebuilt top
+----------------------
+
+The check ran again (SS and FF, both modes) on the top rebuilt with its SRAMs on the tree and
+padded slice taps (``top_sram_clock.rst``), and on the slice with buffered ports. Between
+registers the block meets timing flat: +9.2 ps setup at SS (a reorder-buffer SRAM write path)
+and +8.7 ps hold at FF. It fails on port paths::
+
+  FAIL  SS func setup -45.6 ps at u_front.alloc_index_q[3]$_DFF_P_/D
+  FAIL  SS func hold -20.1 ps at seq_tdata[230]
+  FAIL  FF func hold -10.5 ps at fe_lookup_result_valid
+
+(and the same holds in shift mode). Clock arrivals at SS, read flat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 14
+
+   * - Level
+     - Sinks
+     - Min (ps)
+     - Max (ps)
+     - Mean (ps)
+   * - hwc (own registers)
+     - 11,573
+     - 428.5
+     - 474.4
+     - 453.8
+   * - u_slice0
+     - 8,551
+     - 546.4
+     - 568.8
+     - 559.6
+   * - u_slice3
+     - 8,551
+     - 492.4
+     - 514.8
+     - 505.6
+   * - block
+     - 45,777
+     - 428.5
+     - 568.8
+     - 511.5
+
+Two causes show. The constraints anchor every port budget to the register nearest the mean
+arrival of all registers in the session, and flat that mean takes in the slices' 34,204
+clock sinks, 58 ps after the top's own. And the slices' taps were padded by the placement's wire
+estimate, so the copies, 10 ps apart then, are 54 ps apart routed, and all four lie 50 to 105 ps
+after the top's registers, which the tree stage had estimated at 553 ps where routing gives 454.
+The level-by-level reading passes (the top's sign-off reads +8.0 ps hold at FF). The fix is open:
+the slice taps should be padded and aimed on routed wires, and the ports' reference in a flat
+session should stay the top's own registers.
