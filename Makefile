@@ -196,8 +196,8 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 
 # CONTINUOUS INTEGRATION
 # Each step runs on its own and counts once; the run fails if any step fails. The flow runs to
-# the routed, ECO-repaired database and its GDS at each level. The bench and
-# mutant steps run beside the flow, since they take the longest and need no layout.
+# the routed, ECO-repaired database and its GDS at each level. The bench, mutant and coverage
+# steps run beside the flow, since they take the longest and need no layout.
 SIGNOFF = signoff run -j $(NUM_THREADS)
 CI_SIGNOFF = signoff run -j $(CI_BENCH_THREADS)
 CI_BENCH_THREADS ?= 4
@@ -238,7 +238,7 @@ build/ci:
 	mkdir -p $@
 
 ci-bench-%:
-	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants --out build/ci/$*.bench
+	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/ci/$*.bench
 
 # Negative setup or hold slack of the flow's last stage fails unless signoff/pending lists
 # LEVEL:slack, and a router violation unless it lists LEVEL:routing.
