@@ -138,17 +138,16 @@ endtask
 // bank 0 and bank 1 of slice 0, and the lookup port takes the other bank.
 bit dirrate_running;
 int dirrate_set[2];
+int dirrate_offset[12];
 
 task automatic dirrate_unit(int unit, int bank);
   int status;
   int slot;
-  int offset;
-  offset = 0;
-  while (dirrate_running && offset < UNIT_SECTORS) begin
-    alloc(fresh_lba(0, bank, dirrate_set[bank] % 128), unit, offset, status, slot);
+  while (dirrate_running && dirrate_offset[unit] < UNIT_SECTORS) begin
+    alloc(fresh_lba(0, bank, dirrate_set[bank] % 128), unit, dirrate_offset[unit], status, slot);
     dirrate_set[bank]++;
-    expect_status(status, ST_OK, $sformatf("allocation of unit %0d offset %0d", unit, offset));
-    offset++;
+    expect_status(status, ST_OK, $sformatf("allocation of unit %0d offset %0d", unit, dirrate_offset[unit]));
+    dirrate_offset[unit]++;
   end
 endtask
 
@@ -160,6 +159,8 @@ task automatic test_dirrate();
   longint window_start;
   real rate;
   logic [35:0] probe;
+  logic [35:0] fetched_lbas[12];
+  sector_rec fetched[12];
 
   watchdog_cycles = 20000;
   start_block(64'h0000_0000_4000_0000);
@@ -213,6 +214,42 @@ task automatic test_dirrate();
     @(posedge clk_core);
   wait_cycles(20);
   check_counters("after the directory rate run");
+
+  // fetches of slice 0 while allocations take its banks in turn, so that an
+  // allocation with another key follows a fetch one or two cycles behind in
+  // its bank. Read data is held, and each fetched LBA written again after the
+  // stream must still turn its sector void.
+  fetched_lbas[0] = probe;
+  fetched[0] = model.units[31].sectors[0];
+  for (int offset = 1; offset < 12; offset++) begin
+    fetched_lbas[offset] = fresh_lba(0, offset % 2, 100 + offset);
+    alloc_ok(fetched_lbas[offset], 31, offset, slot);
+    fetched[offset] = model.units[31].sectors[offset];
+  end
+  commit_all(31, 12);
+  hold_reads = 1;
+  dirrate_running = 1;
+  for (int u = 0; u < 12; u++) begin
+    fork
+      automatic int unit = u;
+      dirrate_unit(unit, unit < 6 ? unit / 2 % 2 : unit % 2);
+    join_none
+  end
+  wait_cycles(20);
+  seal_ok(31);
+  wait_cycles(300);
+  dirrate_running = 0;
+  while (alloc_queue.size() > 0 || timeline.size() > 0)
+    @(posedge clk_core);
+  for (int offset = 0; offset < 12; offset++)
+    alloc_ok(fetched_lbas[offset], 30, offset, slot);
+  wait_cycles(2 * DROP_WINDOW);
+  hold_reads = 0;
+  wait_drained(10000);
+  foreach (fetched[offset])
+    if (fetched[offset].void_t == NEVER)
+      fail($sformatf("sector of unit 31 offset %0d, written again before its first beat, delivered whole", offset));
+  check_counters("after fetches between allocations");
 endtask
 
 // IDLE
@@ -1458,6 +1495,7 @@ task automatic run_test();
   next_set = 0;
   dirrate_running = 0;
   dirrate_set = '{0, 0};
+  dirrate_offset = '{default: 0};
   case (test_name)
     "workload":  test_workload();
     "dirrate":   test_dirrate();
