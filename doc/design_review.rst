@@ -74,8 +74,10 @@ First round
      - Serious
      - Behavioural models with plain writes for the three macros
      - ``workload`` with the behavioural models, over many wraps of the tag
-       ring. Not covered yet: netlist runs from random and all-ones SRAM
-       contents.
+       ring, and the sign-off command's gate-level runs of the slice's
+       synthesized and final netlists from three random starts and from all
+       ones, SRAM contents included (``runs/signoff_hwc_slice.rst``, second
+       run).
    * - R7
      - 16 open units and one being walked leave no number or rows for a
        replacement.
