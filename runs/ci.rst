@@ -101,3 +101,39 @@ about 24 minutes. The clone of commit 83a97f3, with the capacity run's
 refills, ended ``14 passed, 0 failed`` in 33 minutes 20 seconds, the slice's
 mutants now caught 30 of 30 over all modules and 14 of 20 in control logic,
 and the top's 28 of 30 and 19 of 20.
+
+The clone of commit 7e816cf, the first with coverage in the bench steps, the top's SRAMs on its
+tree and the equivalence proofs on the ECO stage's netlists, ended ``14 passed, 0 failed`` in
+about 56 minutes, beside two whole sign-off runs and the idle-power check's simulator builds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Step
+     - Time (s)
+   * - flow-hwc_slice (synthesis to GDS)
+     - 209
+   * - flow-hwc (synthesis to GDS, slice views)
+     - 292
+   * - early-hwc_slice, early-hwc
+     - 185, 345
+   * - check-floorplan of both levels and its bad case
+     - 8
+   * - own-checks (scan shift, layout, four-state reset)
+     - 481
+   * - test-own-checks (each check on its fault, flat timing's included)
+     - 157
+   * - equiv-hwc_slice, equiv-hwc, test-equiv
+     - 19, 30, 61
+   * - bench-hwc_slice with mutants and coverage, beside the above
+     - 3,403
+   * - bench-hwc with mutants and coverage, beside the above
+     - 3,534
+
+The flow's last stages matched the working builds exactly (top +7.6 ps setup and +8.7 ps hold,
+slice +53.1 and +10.5 ps, no router violation). Coverage was 100% of lines and branches at both
+levels; mutants were caught 28 of 30 and 19 of 20 at the top, 30 of 30 and 14 of 20 at the slice.
+The bench steps set the total, now near an hour on a loaded machine, against the aim of 30
+minutes. Commit 45550de, which followed, changes only the bench (a phase of ``dirrate``); its two
+bench steps ran again from a clone of their own.

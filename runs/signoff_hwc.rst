@@ -58,3 +58,69 @@ Failing items, each listed in ``signoff/pending``:
 
 The top's levels check needs the slice's own run to pass; that run failed, so the top cannot
 pass before it does.
+
+Second whole run
+----------------
+
+``signoff run signoff/hwc.toml --out build/signoff/hwc -j 4`` on the top rebuilt with its SRAMs
+on the tree, padded slice taps and 8 ps of hold margin (``top_sram_clock.rst``), on the slice of
+the slice's second run. It ran beside that slice run, a second slice run and the own checks, so
+its times are long. Lines from the report as the checks ended::
+
+  PASS  structure    7 of 7 items passed
+        note: constant outputs that are listed: 22
+        note: unread inputs that are listed: 45
+  PASS  crossings    8 of 8 items passed
+        note: listed with a reason, and not verified: other/rst_core_n
+  PASS  lvs          7 of 7 items passed
+        note: traced to their pins, and not checked inside: hwc_slice
+  PASS  electrical   13 of 13 items passed
+  FAIL  slack        42 of 43 items passed
+        fail pending/*: nothing fails under the pending row hwc:slack: remove the row
+        note: timed by the project's Liberty views as given, not flat: hwc_slice
+  PASS  power        4 of 4 items passed
+        note: each hwc_slice counts with the 17.4 mW of its own run
+  PASS  coverage     3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+        note: static, with ideal supplies: VDD over its 34 pin shapes on M9; VSS over its 34
+        pin shapes on M9
+  PASS  routing      6 of 6 items passed
+
+The slack check's only failure is the first run's pending row, which the run read at its start;
+the row is gone from ``signoff/pending`` since. Worst slack by mode and corner, from the run's
+timing reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - First run
+   * - func
+     - SS
+     - +16.7
+     - +21.1
+     - -5.2 setup
+   * - func
+     - TT
+     - +126.1
+     - +15.6
+     -
+   * - func
+     - FF
+     - +168.6
+     - +8.0
+     - -6.1 hold
+   * - shift
+     - SS, FF
+     - +4,299.6, +4,577.3
+     - +21.1, +8.0
+     -
+
+The static IR drop is 1.38% on VDD and 1.46% on VSS (9.7 and 10.2 mV), against the top's share
+of 2.0%. With the slice's own 0.28% the block drops 1.74%, within the specification's 3% per rail.
+The top's supplies are fed over its M9 pins, not over bump positions, which the command's note
+states. Power and IR drop rest on the SRAMs' typical-only views and are estimates.

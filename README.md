@@ -13,32 +13,36 @@ on nine SRAMs, stream output and the register port).
 
 ![Top level after routing](runs/hwc.route.png)
 
-The design is **not signed off**. Both levels are routed with no router
-violation and streamed to GDS, and each has had one whole run of the sign-off
-command (`runs/signoff_hwc_slice.rst`, `runs/signoff_hwc.rst`). What failed
-there stands in `signoff/pending` with its figure and cause. The RTL is not
-frozen yet.
+The design is **not signed off**. The RTL is frozen at commit `e44ce77`,
+with the A0 outline of 725.76 x 241.92 um (slices 151.632 x 102.600 um), as
+the specification states under Floorplan, RTL freeze. Both levels are routed
+with no router violation, meet timing in the flow, and are streamed to GDS.
+The slice's second whole run of the sign-off command passed every check it
+measured (`runs/signoff_hwc_slice.rst`); what fails or is not yet measured
+stands in `signoff/pending` and in the table below.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, slice | 833 ps, slack >= 0 at SS and FF | met: sign-off's slack check passes at every corner and mode (flow reading after the ECO stage +67.6 ps setup, +9.7 ps hold) | first whole sign-off run of hwc_slice |
-| Clock, top | 833 ps, slack >= 0 at SS and FF | -5.2 ps setup (9 endpoints), -6.1 ps hold at FF (2 endpoints) | first whole sign-off run of hwc (stopped before its end) |
+| Clock, slice | 833 ps, slack >= 0 at SS and FF | met: +77.6 ps setup at SS, +10.1 ps hold at FF | second whole sign-off run of hwc_slice |
+| Clock, top | 833 ps, slack >= 0 at SS and FF | met: +16.7 ps setup at SS, +8.0 ps hold at FF (flow after the ECO stage +7.6 ps, +8.7 ps) | second whole sign-off run of hwc, `runs/signoff_hwc.rst` |
+| Clock, block read flat | slack >= 0 | registers meet (+9.2 ps setup at SS, +8.7 ps hold at FF); port paths miss by up to 45.6 ps setup and 20.1 ps hold, listed in `signoff/pending` (`runs/flat_timing.rst`) | `make flat-timing` |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | testbench run `workload` |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | testbench run `dirrate` |
 | Directory result latency | <= 8 cycles | 6 edges without conflict, 8 at most (16,605 results at 6, 252 later, seed 1) | front-end unit testbench, `tests/unit/run_front.sh` |
-| Tracker entries a slice | 48 to 144 | 144 (44,813 cells a slice) | *Runs*: synthesis, 144, registered reset |
-| Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.6% after the tree | *Runs*: hwc_slice placement and clock tree rows |
+| Tracker entries a slice | 48 to 144 | 144 (44,649 cells a slice) | *Runs*: synthesis |
+| Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.7% routed | second whole sign-off run of hwc_slice |
 | Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
-| SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 10.3%, block 2.5% | `make layout` on the latest databases |
-| Idle power | <= 15% of full load | not measured yet: the idle run against the workload run on the routed netlists has no script yet | |
-| Static IR drop | 1.0% slice, 2.0% top | slice passes sign-off's ir check at its 1.0% limit; top not yet read | whole sign-off runs |
-| Mutants caught, top | 85% all, 70% control | 93% (28 of 30) all, 95% (19 of 20) control | CI clone of 83a97f3, *CI run time* |
-| Mutants caught, slice | 85% all, 70% control | 100% (30 of 30) all, 70% (14 of 20) control | CI clone of 83a97f3, *CI run time* |
+| SLVT share of cells | <= 35% (aim 10%) | slice 0.1%, top's own 7.2%, block 1.8% | `make layout` on the latest databases |
+| Idle power | <= 15% of full load | 6.81%: 2.29 mW idle against 33.66 mW in the workload window, standard cells of the whole block, SRAMs left out | `make idle-power`, `runs/idle_power.rst` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.28%, top 1.46% (VSS; VDD 1.38%), 1.74% in all against 3% | whole sign-off runs |
+| Line and branch coverage | >= 90% | slice 100% and 100%; top 100% and 100% (coverage check passes) | whole sign-off runs, `runs/coverage.rst` |
+| Mutants caught, slice | 85% all, 70% control | 100% (30 of 30) all, 70% (14 of 20) control; 15 of 20 after the bench's later dirrate phase, measured outside the command's whole runs | second whole sign-off run of hwc_slice, `runs/coverage.rst` |
+| Mutants caught, top | 85% all, 70% control | 93% (28 of 30) all, 95% (19 of 20) control | CI clone of 7e816cf, `runs/ci.rst` |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
-placed-stage abstract are estimates.
+views are estimates.
 
 ## Building
 
@@ -49,8 +53,11 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutants through `signoff` at both levels, the flow at full size at both levels, the early sign-off run on each placed level, the floorplan and scan check, the own checks (scan shift, four-state reset, layout) with their deliberate faults, and equivalence of each level's last netlist |
-| `make place`, `make clock`, `make route` | The flow of both levels up to placement, the clock tree or detailed routing |
+| `make ci` | The test command: lock, design, bench, mutants and coverage through `signoff` at both levels, the flow at full size at both levels through the ECO stage and GDS, the early sign-off run on each placed level, the floorplan and scan check, the own checks (scan shift, four-state reset, layout) with their deliberate faults, the flat timing check's fault, and equivalence of each level's last netlist |
+| `make signoff` | Both levels rebuilt to GDS and hand-off views, a whole run of `signoff` on each level, then the own checks (scan shift, layout, four-state reset, flat timing, idle power); outside CI |
+| `make handoff` | Each level's GDS, abstract, timing models per corner, netlist, SPEF and constraints in `build/handoff/` |
+| `make flat-timing`, `make idle-power` | The block read flat across the hierarchy at every corner and mode, and the idle-power ratio on the final netlists |
+| `make place`, `make clock`, `make route`, `make final` | The flow of both levels up to placement, the clock tree, detailed routing or the GDS |
 | `make model` | The Murphi models of the slot lifecycle and the bank pipeline (needs the Debian package rumur; outside CI) |
 | `make -f tools/sim.mk bench-verilator` | Every testbench run in Verilator |
 
