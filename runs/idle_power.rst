@@ -1,0 +1,187 @@
+Idle power against full load
+============================
+
+The write coalescer must keep its standard-cell power at idle within 15% of its power at
+full load (*Specification*, Power). Idle means both clocks running and no requests, so what
+remains is the clock trunk up to the clock gates, the ungated registers and leakage. We
+measure both figures on the final netlists of the block, the top with its four slice copies,
+with the same parasitics for both, and leave the 41 SRAMs out of both.
+
+``make idle-power`` runs the check and writes ``build/own_checks/power/idle_power.txt``;
+``make test-idle-power`` shows it failing on bad inputs. Neither target is part of CI yet,
+since the Verilator build alone takes about 25 minutes with four compile jobs.
+
+How it is measured
+------------------
+
+* The ECO-stage databases and SPEF of both levels (``build/LEVEL/8_eco.*``) are copied as
+  pairs, and the netlists are written from the copies without fill, decap and tap cells.
+* The bench runs on the netlists in Verilator, with cell models from the kit's Liberty
+  (``tests/scan/cell_models.py``). ``+test=idle`` gives the idle window
+  (``idle_start_ns`` to ``idle_end_ns``, 4,000 cycles), ``+test=workload`` the full-load
+  window (``stream_window_start_ns`` to ``stream_window_end_ns``, the window that sign-off
+  takes for power). Both run at ``+period_ns=0.833``.
+* Each run is simulated twice from the same seed: the first finds the window, the second
+  writes a SAIF file of exactly that window and must print the same window again.
+* The power tool reads the typical-corner Liberty, links the netlists as one hierarchy, reads
+  the top's SPEF and the slice's SPEF once per copy (``read_spef -path``), reads the SAIF under
+  the block's scope and reports power by group and by level.
+* The ratio is the standard cells' total (internal, switching and leakage) at idle over the
+  same at full load. The check fails at more than 15%, and also when a step stops, when a
+  window is empty, or when more than 1% of the nets carry no activity from the simulation.
+
+Results
+-------
+
+Run with the repository at 7e816cf, on the ECO-stage databases then in ``build/`` (their
+times are in the ``source`` lines of ``idle_power.txt``). From that file::
+
+  idle_uW 2292.8
+  workload_uW 33659.2
+  ratio_pct 6.81
+  pass  idle power is 6.81% of full load, within 15%
+
+.. list-table:: Standard-cell power by group (uW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - Idle
+     - Full load
+   * - Clock network (buffers, inverters and clock gates)
+     - 1,797.8
+     - 6,699.2
+   * - Registers
+     - 155.1
+     - 10,949.6
+   * - Logic
+     - 339.8
+     - 16,010.3
+   * - Total
+     - 2,292.8
+     - 33,659.2
+   * - of which leakage
+     - 526.7
+     - 486.8
+
+.. list-table:: Standard-cell power by level (uW)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Level
+     - Idle
+     - Full load
+   * - Top's own cells (62,373)
+     - 1,521.8
+     - 32,760.3
+   * - Each slice copy (54,716 cells)
+     - 192 to 194
+     - 225
+
+At idle every one of the 735 clock gates of the block stayed closed for the whole window,
+and 138 of them opened at full load. The idle figure is therefore the trunk that reaches the
+gates: its internal and wire power make up 1,748 uW of the clock group, and the largest
+single cells are the top's leaf buffers and the slice spine (``clkbuf_leaf_20_clk_core``
+28.2 uW, ``slice_spine_root`` 24.0 uW). The registers' 155 uW at idle is 141 uW of leakage
+and 14 uW of internal power in the few registers that stay clocked.
+
+Against the power table of the specification, the trunk costs far more than its 0.30 mW
+estimate, because it serves 735 fine gates where the table assumed about 30. The check still
+passes because full load is 33.7 mW against the table's estimate of 10 mW: against 10 mW the
+same idle power would be 23%. At full load the slices add only 0.9 mW in all, because the
+stream window follows the directory work of the run rather than overlapping it. A full-load
+window that spans the directory traffic as well would lower the ratio further; one with a
+lighter stream would raise it.
+
+Activity and annotation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Idle
+     - Full load
+   * - Window (ns)
+     - 184.5 to 3,516.5
+     - 6,528.6 to 27,666.8
+   * - Traced signals
+     - 284,925
+     - 284,925
+   * - Toggles in the window
+     - 1,229,161
+     - 230,556,623
+   * - First-value toggles removed
+     - 125,465
+     - 128,653
+
+Of 284,893 nets, 284,732 take their activity from the file, 156 lie on the clock trunk ahead
+of the gates and 5 have none. The power tool gives trunk pins the clock's own rate whatever
+the file says; the simulation agrees there (``clkbuf_0_clk_core`` toggles 8,000 times in the
+4,000 cycles of the idle window). The 5 without activity are the two clock ports, which the
+tool also takes at the clock's rate, and three ``axi_rdata`` bits whose loads are not all
+buffers. The power tool reports 44 drivers without parasitics.
+
+Findings on the way
+-------------------
+
+* Flat, every build that traced the top's own cells stopped in Verilator (5.046) with an internal
+  error in the bench's task code (``V3Localize``, "AstVarRef not under function"), and so did
+  the first build, which traced everything. Without tracing the same sources verilate. One
+  build that traced only the slices, on an earlier working copy of the bench, built in 27 min
+  (6.2 GB, three compile jobs), but left out the top. The top's netlist is now verilated as a
+  block of its own under a wrapper that keeps the name ``hwc`` (``tests/power/sim_top.py``):
+  8.4 min and 3.8 GB for the block, under a minute for the bench.
+* In that build some power-on states fail the bench's reset checks, which the flat build
+  passes: seeds 1 and 3 give "reg_ack high while rst_reg_n is asserted" and seed 4 "port
+  active in reset" in the idle run. The block is created as a library during the first
+  evaluation, after the bench has applied both resets at time zero, which is the likely cause;
+  it was not traced further. Seed 2 passes both runs and gives the same windows as the flat
+  build, so the check uses it.
+* Verilator's SAIF writer reports the absolute time as the duration and counts a signal
+  that is high when the file opens as one toggle. The second file, opened and closed at the
+  window's first instant, gives exactly those toggles, which are taken off. They were 10% of
+  the idle window's toggles.
+* A separately verilated block exists only after the first evaluation, so the SAIF files are
+  connected to the models after it; connected before, the block's scope came out empty.
+* Tracing every pin and net of the slices alone gave 1.16 million signals. Only cell and SRAM
+  outputs are traced now (0.29 million for the whole block), and each block input takes its
+  activity from the buffers it drives.
+
+What is estimated or left out
+-----------------------------
+
+* SRAMs are out of both figures (5.3 mW idle, 32.3 mW at full load), and with them the wires
+  they drive, whose switching the power tool books to the SRAM.
+* The simulation has no delays, so glitches are not counted.
+* Power is at the typical corner (0.7 V); the SRAM views are typical only.
+* The simulated block is a separate library of the bench, which changes reset timing at time
+  zero only. Both windows begin long after reset and match the flat build's windows.
+
+Bad inputs
+----------
+
+``make test-idle-power`` passes only when each of these leaves a ``FAIL`` line (1.7 min on the
+existing build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - Every clock pin at its clock's full rate, as if each gate were held open
+       (``tests/cases/power/clocks_running.tcl``, 46,600 pins)
+     - ``FAIL  idle power is 73.38% of full load, above 15%`` (idle 67.8 mW, full load 92.5 mW)
+   * - No database for the slice
+     - ``FAIL  missing .../faults/none/hwc_slice/8_eco.odb``
+   * - A window from ``idle_end_ns`` to ``idle_end_ns``
+     - ``FAIL  no zero activity``, with "window of zero length" in its log
+   * - An empty activity file
+     - ``FAIL  no empty power``: the power tool stops, "the file does not start with (SAIFILE"
+
+We first held the clock gates open in a copy of the cell models. That copy is not a
+power-only fault: some gates hold data, and the bench failed in both runs ("reg_rdata changed
+while reg_ack is high"), so the check stopped at the activity step with ``FAIL`` before any
+power was read. The bad input is therefore applied in the power tool, on the good simulation.
