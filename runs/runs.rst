@@ -523,11 +523,64 @@ and are kept for the record.
      - 0
      - not read
      - 84,214
+   * - hwc_slice
+     - ECO stage, ports buffered, outline held at RTL freeze (placed 62.6%)
+     - +53.1
+     - 0
+     - +10.5
+     - 3 cells
+     - 0
+     - 62.6%
+     - 10,011
+   * - hwc
+     - placement on that slice
+     - +69.3
+     - 0
+     - +7.1 (ideal)
+     - not run
+     - not run
+     - 47.8%
+     - 82,863
+   * - hwc
+     - clock tree, SRAMs on the tree, slice taps padded, hold margin 8 ps
+     - +4.2
+     - 0
+     - +8.0
+     - not run
+     - not run
+     - not read
+     - 83,373
+   * - hwc
+     - global route, same
+     - -107.8
+     - -1,159
+     - -33.2
+     - 92 cells
+     - not run
+     - not read
+     - 83,373
+   * - hwc
+     - detailed route, same, extracted
+     - +7.9
+     - 0
+     - -28.6
+     - as above
+     - 0
+     - not read
+     - 83,373
+   * - hwc
+     - ECO stage, same, extracted
+     - +7.6
+     - 0
+     - +8.7
+     - as above
+     - 0
+     - not read
+     - 83,606
 
-The last five top rows, and the slice's three rows "SRAM columns on the track grid" with its two
-routed rows, are the state of the committed scripts. The top's rows from the
-outline of 725.76 x 241.92 um on are on the RTL with the stream's pin register gates. The top's
-area includes the four slices by their abstract and the nine SRAMs.
+The last slice row and the last four top rows are the state of the committed scripts
+(``top_sram_clock.rst`` for the top's variants on the way). The top's area includes the four
+slices by their abstract and the nine SRAMs. Overflow counts the global router's congested cells.
 Utilization after the clock tree is the detailed placer's reading of the
 core, taps and repair buffers included.
 
@@ -587,9 +640,9 @@ Synthesis
 The 48 and the trial 144 rows come from a copy of the RTL with only the
 parameter changed. Areas include the SRAMs. The slice's outline follows from
 its scan netlist at 60% (``slice_144.rst``): 151.632 x 102.600 um on the
-latest RTL.
+frozen RTL, now held in the slice's floorplan settings.
 
 Records: ``top_place.rst``, ``slice_clock.rst``, ``slice_144.rst``,
 ``top_scan_pins.rst``, ``top_clock.rst``, ``global_route.rst``, ``ci.rst``, ``slice_route.rst``,
 ``top_outline.rst``, ``top_slice_spine.rst``, ``top_route.rst``, ``signoff_hwc_slice.rst``,
-``signoff_hwc.rst``.
+``signoff_hwc.rst``, ``top_sram_clock.rst``, ``flat_timing.rst``, ``coverage.rst``, ``idle_power.rst``.
