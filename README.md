@@ -18,8 +18,11 @@ with the A0 outline of 725.76 x 241.92 um (slices 151.632 x 102.600 um), as
 the specification states under Floorplan, RTL freeze. Both levels are routed
 with no router violation, meet timing in the flow, and are streamed to GDS.
 The slice's second whole run of the sign-off command passed every check it
-measured (`runs/signoff_hwc_slice.rst`); what fails or is not yet measured
-stands in `signoff/pending` and in the table below.
+measured (`runs/signoff_hwc_slice.rst`). The top's second whole run passes
+timing, IR drop, power, coverage and routing, and its gate-level runs stop at
+time 0 on the slice RTL's own assertions from two of their four starts
+(`runs/signoff_hwc.rst`). What fails or is not yet measured stands in
+`signoff/pending` and in the table below.
 
 ## Targets and results
 
