@@ -126,3 +126,22 @@ netlists. ``record`` stays open until a run with ``--record`` (below).
 
 The deck ran on 36 of the 176 windows, as for the first run. SRAM paths and power rest on the
 SRAMs' typical-only views and are estimates.
+
+Third whole run, recorded
+-------------------------
+
+``signoff run signoff/hwc_slice.toml --record --out build/signoff/hwc_slice.rec -j 4``, on the
+same layout, with the stale rows gone from ``signoff/pending`` and the bench of commit 45550de
+(the ``dirrate`` phase that catches the tracker's insert bypass). It wrote ``runs/signoff.csv``,
+which the command generates and which is committed as it wrote it. The verdict::
+
+  SIGNOFF PASS hwc_slice: 27 passed; not applicable: record
+
+  PASS  gatesim      22 of 22 items passed
+  PASS  mutants      2 of 2 items passed
+  N/A   record       19 figures were written to runs/signoff.csv
+
+Setup +77.6 ps at SS, hold +10.1 ps at FF, lines and branches 100%, mutants 30 of 30 (100%) and
+15 of 20 in control logic (75%), IR drop 0.28%, 17.40 mW in the workload window (17.18 mW of it
+the SRAMs' estimates). The slice is signed off at A0 by the command. Later runs compare their
+main figures with this row.

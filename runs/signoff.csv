@@ -1,0 +1,20 @@
+name,figure,value
+hwc_slice,bench_cycles,40146
+hwc_slice,bench_dir_ops_per_cycle,2
+hwc_slice,bench_idle_end_ns,3516.5
+hwc_slice,bench_idle_start_ns,184.5
+hwc_slice,bench_stream_gbps,37.2
+hwc_slice,bench_stream_window_end_ns,27666.8
+hwc_slice,bench_stream_window_start_ns,6528.6
+hwc_slice,cell_area_um2,7690.69
+hwc_slice,core_area_um2,15013
+hwc_slice,die_area_um2,15557.4
+hwc_slice,excepted_endpoints,0
+hwc_slice,exceptions,4
+hwc_slice,hold_slack_ns,0.010065
+hwc_slice,period_ns,0.833
+hwc_slice,power_mw,17.4021
+hwc_slice,setup_slack_ns,0.077638
+hwc_slice,synth_cells,44805
+hwc_slice,timed_endpoints,35952
+hwc_slice,wire_length_um,379787
