@@ -136,4 +136,6 @@ slice +53.1 and +10.5 ps, no router violation). Coverage was 100% of lines and b
 levels; mutants were caught 28 of 30 and 19 of 20 at the top, 30 of 30 and 14 of 20 at the slice.
 The bench steps set the total, now near an hour on a loaded machine, against the aim of 30
 minutes. Commit 45550de, which followed, changes only the bench (a phase of ``dirrate``); its two
-bench steps ran again from a clone of their own.
+bench steps ran again from a clone of their own and passed (bench, coverage and mutants at both
+levels, 3,279 s for the top and 3,073 s for the slice, the machine still loaded). Later commits
+change only records and documents.
