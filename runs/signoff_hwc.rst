@@ -85,6 +85,17 @@ its times are long. Lines from the report as the checks ended::
         note: static, with ideal supplies: VDD over its 34 pin shapes on M9; VSS over its 34
         pin shapes on M9
   PASS  routing      6 of 6 items passed
+  PASS  clocks, constrained, exceptions, sdc
+  FAIL  gatesim      0 of 22 items passed
+        fail synth/test=workload: fails from seed3, ones: %Error: hwc_tracker_entry.sv:101:
+        Assertion failed in hwc_tb.dut.u_u_slice1.u_tracker.g_entry[52].u_entry
+  PASS  mutants      2 of 2 items passed
+
+Every run passes on the top's synthesized and final netlists from seeds 1 and 2; from seed 3 and
+from all ones each stops at time 0 on the slice RTL's own assertions (the top's gate-level runs
+simulate the slice by its RTL), which are judged before any reset has acted. The top's own
+assertions wait for the reset since commit e44ce77; the slice's do not yet (``signoff/pending``,
+``hwc:gatesim``). The DRC check had not reported when this record was written.
 
 The slack check's only failure is the first run's pending row, which the run read at its start;
 the row is gone from ``signoff/pending`` since. Worst slack by mode and corner, from the run's
