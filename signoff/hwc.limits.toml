@@ -66,3 +66,20 @@ min = 16.0
 [[goal]]
 figure = "bench_dir_ops_per_cycle" # directory operations accepted per cycle, both request ports on one slice
 min = 2.0
+
+# OUTLINE
+# A0, fixed at RTL freeze: 725.76 x 241.92 um, three times as wide as tall
+[[goal]]
+figure = "die_area_um2"
+max = 175576                      # 725.76 x 241.92 um
+
+[[goal]]
+figure = "die_width_um"
+min = 725.7
+max = 725.8
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.9
+max = 3.1
