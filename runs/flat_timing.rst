@@ -14,26 +14,38 @@ How it runs
 - Each level's netlist is written from its ECO database (``8_eco.odb``, without fill, decap and
   tap cells), and its ``8_eco.spef`` is copied beside it. A level whose SPEF is older than its
   database, or whose files change while they are read, is refused.
+- Before each flat session, a session of the top alone reads the top's netlist and SPEF with
+  the slice copies by their abstract and timing view of that corner, one corner a session as
+  in the top's sign-off, and then the mode's constraints as written. It records the register
+  that the constraints take as each clock's port reference, with its early and late clock
+  arrival.
 - One session per corner and mode links the top's netlist with the slice's, keeping the
   hierarchy. It reads the top's SPEF, then the slice's SPEF once for each copy with
-  ``read_spef -path``, and then the mode's constraints as written. The tree is marked as built,
+  ``read_spef -path``, and then the mode's constraints with the top's reference register in
+  place of the mean-arrival call (see Port reference, below). The tree is marked as built,
   the clocks are propagated, the specification's 5% derate is set and the router's hook file
   gives the sign-off reading by tables, as in the flow.
 - One corner is loaded per session, since with several the clock latencies mix. SS and FF are
   judged for setup and hold in both modes. TT ran once for this record and is not in the
   default set. The SRAM views are typical at every corner, so every SRAM path is an estimate.
 - A run fails on negative setup or hold slack, on an unconstrained endpoint, on a missing or
-  unread input, on a driver with a load but no parasitics, and on a cell or slice copy that the
-  link leaves unresolved. Input ports that no cell reads (45, all in the top's allowed list of
-  unread inputs) and drivers without a load (45 in this build, such as unused full-adder carries
-  and unread SRAM bits) are counted, not failed.
+  unread input, on a driver with a load but no parasitics, on a cell or slice copy that the
+  link leaves unresolved, and on a budgeted port that does not count from the top's reference
+  register, or a reference whose clock arrives more than 0.5 ps away from the top's session.
+  Input ports that no cell reads (45, all in the top's allowed list of unread inputs) and
+  drivers without a load (45 in this build, such as unused full-adder carries and unread SRAM
+  bits) are counted, not failed.
 - It also compares the slice's pins in the top's abstract with the slice's own database. A
   difference, which means that the two databases were never built together, is a warning only.
 
-One run takes about 30 s and peaks at 2.6 GB for 288,262 cells. The six runs of
-``FLAT_CORNERS="SS TT FF"`` took 2 min 36 s on four threads. Each writes
-``build/own_checks/flat/<corner>_<mode>.txt``: one result line per figure, the worst path through
-each slice boundary, clock insertion delay by level, the skew report and the worst paths in full.
+One run takes about 30 s and peaks at 2.6 GB for 288,262 cells, and the top alone about 8 s in
+0.6 GB. The six runs of ``FLAT_CORNERS="SS TT FF"`` took 2 min 36 s on four threads, before the
+top-alone sessions were added. SS and FF in both modes, with them, took 2 min 45 s on two
+threads. Each run writes ``build/own_checks/flat/<corner>_<mode>.txt`` (``FLAT_DIR`` moves the
+folder): one result line per figure, the worst path through each slice boundary and from and to
+the ports, clock insertion delay by level, the skew report and the worst paths in full. The
+top's session writes ``reference/<corner>_<mode>.txt`` there, with its worst paths alone, and
+each session leaves the constraints as it read them beside its results.
 
 Databases read
 --------------
@@ -201,13 +213,12 @@ come in, the mean is 509.1 ps and the reference is ``u_delivery.u_drop_intake.g_
 at 506.4 ps. Every ``clk_core`` input path therefore loses 16.8 ps in the flat run, and every
 output path gains as much. The fe_alloc_data[17] path reads +6.1 ps alone and -10.7 ps flat,
 and ``u_slice3``'s scan input path +22.9 ps alone and +4.3 ps flat. This comes from the
-constraints, not from the layout, and which reference the block's ports should take is left open
-here. The check reports port paths as the constraints give them and lists the paths between
-registers apart.
+constraints, not from the layout. The check now takes the top's own reference register (Port
+reference, below).
 
-The flat run reads the SPEF before the constraints, so that the reference register is chosen on
-the extracted tree. The flow's ECO stage reads them the other way round. On the first top read
-(below) that moved the top-alone setup by 1.8 ps.
+The top-alone session reads the SPEF before the constraints, so that the reference register is
+chosen on the extracted tree. The flow's ECO stage reads them the other way round. On the first
+top read (below) that moved the top-alone setup by 1.8 ps.
 
 Clock insertion delay
 ---------------------
@@ -298,6 +309,20 @@ anything is read::
 
   FAIL  SS func input build/own_checks/flat/cases/none.spef is missing or empty
 
+A third case gives the flat run a reference file that names
+``u_slice2/u_tracker.g_entry[63].u_entry.dropped`` for ``clk_core``, the register that the flat
+mean took at SS. The run must fail on the reference line, and on the databases of Port
+reference (below) the port paths fail again as they did before the change::
+
+  FAIL  SS func reference clk_core u_slice2/u_tracker.g_entry[63].u_entry.dropped$_DFF_P_/CLK
+        for 898 ports, 438.2 ps early and 512.3 ps late, 57.70 ps from the top's session
+  FAIL  SS func setup inputs -45.6 ps from fe_alloc_data[33] to u_front.alloc_index_q[3]$_DFF_P_/D
+  FAIL  SS func hold outputs -20.1 ps from u_delivery.u_stream_output.g_pins[7].data[6]$_DFF_P_/QN
+        to seq_tdata[230]
+
+The first two cases still fail on those databases (setup in ``u_slice2`` -556.5 ps, and the
+missing file).
+
 Outside the check, with scratch inputs, a slice netlist whose module has another name
 and one with a cell of an unknown type both failed the link, and the top's SPEF given for a
 slice copy was refused by the reader.
@@ -384,3 +409,187 @@ after the top's registers, which the tree stage had estimated at 553 ps where ro
 The level-by-level reading passes (the top's sign-off reads +8.0 ps hold at FF). The fix is open:
 the slice taps should be padded and aimed on routed wires, and the ports' reference in a flat
 session should stay the top's own registers.
+
+Port reference
+--------------
+
+The constraints set every port budget against the register nearest the mean clock arrival of
+the registers in the session, chosen when the constraints are read. The top's sign-off sees the
+slice copies as macros, so its mean is that of the top's own registers. Read flat, the copies'
+34,204 registers join the mean and the reference moves into a slice. At SS it became
+``u_slice2/u_tracker.g_entry[63].u_entry.dropped`` at 512.3 ps late, 57.7 ps after the register
+that the top's session takes, and at FF a ``u_slice3`` register 28.6 ps later. The budgets then
+meant something else flat than at sign-off, and that alone turned the three port paths above
+negative.
+
+We left the constraints as they are. The check now times the top alone first, at the same
+corner and mode (``tests/flat/top_reference.tcl``), and records the register that the
+constraints took there for each clock. The flat session reads a copy of the constraints in which
+each ``at_mean_arrival`` call gives that register as ``-reference_pin``. Every other line reads
+as written. The register is kept, not only its latency, because the timer gives port paths the
+reconvergence credit of the clock path that they share with it (51.6 ps on the
+``seq_tdata[230]`` hold path at SS), and a plain latency would lose that. The flat session checks
+that each budgeted port counts from that register and that its clock arrives as in the top's
+session.
+
+.. list-table:: Reference registers
+   :header-rows: 1
+   :widths: 8 10 46 12 12 12
+
+   * - Corner
+     - Clock
+     - Register (clock pin), top alone
+     - Early (ps)
+     - Late (ps)
+     - Flat, late
+   * - SS
+     - clk_core
+     - ``u_delivery.u_stream_output.g_pins[3].data[16]``
+     - 389.1
+     - 454.6
+     - 454.6
+   * - SS
+     - clk_reg
+     - ``u_reg_port.wdata_q[13]``
+     - 68.9
+     - 83.7
+     - 83.7
+   * - FF
+     - clk_core
+     - ``u_delivery.u_reorder_buffer.out_data[78]``
+     - 253.1
+     - 291.5
+     - 291.5
+   * - FF
+     - clk_reg
+     - ``u_reg_port.wdata_q[13]``
+     - 41.7
+     - 49.9
+     - 49.9
+
+The same registers serve both modes. They count 898 ``clk_core`` ports and 85 ``clk_reg`` ports
+(83 in shift mode), and the flat arrival is 0.00 ps from the top's session in every run. The
+``clk_reg`` register was already the same flat, since that clock has no sink in the slices. As a
+cross-check outside the check, OpenROAD's timer on the same top-alone inputs, where the
+constraints' helper takes its other branch, chose
+``u_delivery.u_stream_output.g_entry[5].entry[159]`` at SS, whose mean of early and late lies
+0.02 ps from the register above (421.89 against 421.87 ps).
+
+Results
+~~~~~~~
+
+Both runs read the top's database of 2026-12-21 00:59:02 (``944b90a38629``) and the slice's of
+2026-12-20 23:26:16 (``a7f26b8b3bb8``) with its views of 23:26:25, in ``build/flat_ref``. The
+"before" runs are the check as committed before the change, which give the figures of Run on the
+rebuilt top line for line. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Corner
+     - Mode
+     - Setup, before
+     - Setup, after
+     - Hold, before
+     - Hold, after
+   * - SS
+     - func
+     - **-45.6**
+     - +9.2
+     - **-20.1**
+     - +20.9
+   * - SS
+     - shift
+     - +4,239.8
+     - +4,297.5
+     - **-20.1**
+     - +20.9
+   * - FF
+     - func
+     - +139.2
+     - +167.9
+     - **-10.5**
+     - +8.7
+   * - FF
+     - shift
+     - +4,550.5
+     - +4,579.1
+     - **-10.5**
+     - +8.7
+
+Nothing fails flat now. The worst setup and hold are the paths between registers, which did not
+move (+9.2 ps setup at SS into a reorder-buffer SRAM, +8.7 ps hold at FF into a stream-output
+scan input). The three paths that failed read +12.1 ps (``fe_alloc_data[33]``, SS setup),
++89.2 ps (``seq_tdata[230]``, SS hold) and +34.8 ps (``fe_lookup_result_valid``, FF hold). The
+top alone, in the same session that gives the reference, reads the same worst slacks to the
+tenth of a ps in every corner and mode, except the setup of ``scan_out[0]``, which starts in
+``u_slice0`` and reads 2.2 ps worse by the slice's view than flat (+25.1 against +27.3 ps in
+functional mode at SS).
+
+The tightest port paths, functional mode (the hold paths read the same in shift mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 8 30 16
+
+   * - Corner
+     - Check
+     - Path
+     - Slack
+     - Clock and data (ps)
+     - Margin set by
+   * - SS
+     - setup
+     - ``fe_alloc_data[33]`` to ``u_front.alloc_index_q[3]``
+     - +12.1
+     - reference late 454.6 with the 375 budget, data 319.1, capture clock 372.7 early
+     - the data path: ten hold buffers give 241.3 of the 319.1, and hold on the same path at FF
+       is +82.5
+   * - SS
+     - setup
+     - ``u_slice0`` ``fe_tag1[8]`` to ``scan_out[0]``
+     - +27.3
+     - launch clock 564.3 late, data 189.5, reference early 389.1 with the 416 budget
+     - the slice taps: the same path reads +39.1, +60.0 and +80.1 from ``u_slice1`` to
+       ``u_slice3``
+   * - SS
+     - hold
+     - ``axi_rdata[244]`` to ``u_delivery.u_reorder_buffer.port_data[244]``
+     - +33.5
+     - reference early 389.1, data 118.4, capture clock 461.2 late
+     - the port register's own arrival, 6.6 after the reference's late arrival
+   * - FF
+     - hold
+     - ``reg_wdata[17]`` to ``u_reg_port.wdata_q[17]``
+     - +10.8
+     - reference early 41.7, data 30.9, capture clock 49.5 late
+     - the port register's own arrival and a short data path, on ``clk_reg``
+   * - FF
+     - hold
+     - ``axi_rdata[197]`` to ``u_delivery.u_reorder_buffer.port_data[197]``
+     - +16.4
+     - reference early 253.1, data 78.0, capture clock 301.5 late
+     - the port register's own arrival, 10.0 after the reference's late arrival
+   * - FF
+     - hold
+     - ``u_delivery.u_stream_output.g_pins[7].data[1]`` to ``seq_tdata[225]``
+     - +31.1
+     - launch clock 250.4 early, data 67.3, reference late 291.5, 12.9 of reconvergence credit
+     - the port register's own arrival
+
+The slice taps reach the port paths only where a slice register starts or ends one. The worst
+of these are the slices' scan chains (``scan_in`` and ``scan_out``), and the taps' 54 ps spread
+shows there as 52.8 ps between the ``u_slice0`` and ``u_slice3`` scan output paths at SS. The
+other tight paths begin or end at the top's own port registers.
+
+Open and unchecked, port reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top-alone session reads the flow's ECO SPEF, as the flat run does. The top's sign-off
+  extracts its own, and the register that it takes there was not compared by the check.
+- The 0.5 ps bound on the reference's flat arrival is our choice. Every run read 0.00 ps.
+- The reference register rests on the slice's timing views of the same build. The check
+  compares the slice's pins against the top's abstract, but not the views' dates against the
+  slice's database (they are recorded in the reference file).
+- TT was not run with the change.

@@ -1,13 +1,15 @@
 # FLAT TIMING
 # The top with every slice copy in one design, from each level's ECO database and SPEF, timed in
 # one session per corner and mode.
-FLAT_DIR := $(OWN_DIR)/flat
+FLAT_DIR ?= $(OWN_DIR)/flat
 FLAT_INPUTS := $(FLAT_DIR)/inputs
 FLAT_CASES := $(FLAT_DIR)/cases
 FLAT_CORNERS ?= SS FF
 FLAT_MODES := func shift
 FLAT_LEVELS := hwc_slice hwc
 FLAT_SLICE_SPEF := $(FLAT_INPUTS)/hwc_slice.spef
+FLAT_SLICE_VIEWS ?= build/hwc_slice/views
+FLAT_REFERENCES := $(FLAT_DIR)/reference
 
 .PHONY: flat-timing flat-inputs test-flat-timing
 
@@ -34,11 +36,22 @@ flat-inputs:
 	  echo "flat: $$level $$(cat $(FLAT_INPUTS)/$$level.source)"; \
 	done
 
+# PORT REFERENCES
+# $(call flat_reference,CORNER,MODE) times the top alone with the slice's views, one corner a
+# session as the top's sign-off does, and writes the register that its constraints take for
+# each clock's port budgets to reference/CORNER_MODE.txt.
+flat_reference = mkdir -p $(FLAT_REFERENCES); rm -f $(FLAT_REFERENCES)/$(1)_$(2).txt; \
+  FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SLICE_VIEWS=$(FLAT_SLICE_VIEWS) \
+  FLAT_OUT=$(FLAT_REFERENCES)/$(1)_$(2).txt \
+  $(call pnr,tests/flat/top_reference.tcl,$(FLAT_REFERENCES)/$(1)_$(2).log) > /dev/null
+
 # RUNS
-# $(call flat_run,CORNER,MODE,NAME,SLICE_SPEFS) writes NAME.txt. SLICE_SPEFS, one for each slice
-# copy, stand in for the slice's own SPEF.
+# $(call flat_run,CORNER,MODE,NAME,SLICE_SPEFS,REFERENCE) writes NAME.txt. SLICE_SPEFS, one for
+# each slice copy, stand in for the slice's own SPEF, and REFERENCE for the corner and mode's
+# reference file.
 flat_run = rm -f $(FLAT_DIR)/$(3).txt; FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_INPUTS=$(FLAT_INPUTS) \
-  FLAT_SLICE_SPEFS="$(4)" FLAT_OUT=$(FLAT_DIR)/$(3).txt \
+  FLAT_SLICE_SPEFS="$(4)" FLAT_REFERENCE=$(or $(5),$(FLAT_REFERENCES)/$(1)_$(2).txt) \
+  FLAT_OUT=$(FLAT_DIR)/$(3).txt \
   $(call pnr,tests/flat/flat_timing.tcl,$(FLAT_DIR)/$(3).log) > /dev/null
 
 # Every corner and mode runs, and the target fails at the end if any of them failed.
@@ -47,7 +60,10 @@ flat-timing: flat-inputs
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(FLAT_MODES); do \
 	    name=$${corner}_$${mode}; \
-	    $(call flat_run,$$corner,$$mode,$$name,) || failed=1; \
+	    $(call flat_reference,$${corner},$${mode}) || failed=1; \
+	    grep -E '^(pass|FAIL)' $(FLAT_REFERENCES)/$$name.txt \
+	      || { echo "FAIL  $$corner $$mode no port reference ($(FLAT_REFERENCES)/$$name.log)"; failed=1; }; \
+	    $(call flat_run,$${corner},$${mode},$$name,) || failed=1; \
 	    grep -E '^(pass|FAIL|WARN|note)' $(FLAT_DIR)/$$name.txt \
 	      || echo "FAIL  $$corner $$mode no result ($(FLAT_DIR)/$$name.log)"; \
 	    grep -q '^failures 0$$' $(FLAT_DIR)/$$name.txt 2>/dev/null || failed=1; \
@@ -57,9 +73,17 @@ flat-timing: flat-inputs
 
 # TEST
 # Slice copy u_slice2 with wires three times as heavy must fail setup inside that copy, and a
-# missing SPEF must fail before anything is timed.
+# missing SPEF must fail before anything is timed. A reference that names a register of
+# u_slice2, as the mean of the flat session once took, must fail on its clock arrival.
+FLAT_WRONG_REFERENCE := u_slice2/u_tracker.g_entry[63].u_entry.dropped$$_DFF_P_/CLK
 test-flat-timing: flat-inputs tests/cases/flat/scale_spef.py
 	@mkdir -p $(FLAT_CASES)
+	$(call flat_reference,SS,func)
+	sed 's|reference clk_core [^ ]*|reference clk_core $(FLAT_WRONG_REFERENCE)|' \
+	  $(FLAT_REFERENCES)/SS_func.txt > $(FLAT_CASES)/slice_register.reference
+	! { $(call flat_run,SS,func,cases/slice_reference,,$(FLAT_CASES)/slice_register.reference); }
+	grep -E '^FAIL' $(FLAT_DIR)/cases/slice_reference.txt
+	grep -q '^FAIL  SS func reference clk_core u_slice2/' $(FLAT_DIR)/cases/slice_reference.txt
 	$(OWN_PYTHON) tests/cases/flat/scale_spef.py 3 $(FLAT_SLICE_SPEF) $(FLAT_CASES)/heavy.spef
 	! { $(call flat_run,SS,func,cases/heavy_slice2,$(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF) $(FLAT_CASES)/heavy.spef $(FLAT_SLICE_SPEF)); }
 	grep -E '^FAIL' $(FLAT_DIR)/cases/heavy_slice2.txt

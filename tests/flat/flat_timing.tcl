@@ -1,4 +1,5 @@
 source [file dirname [info script]]/../../flow/lib/flow.tcl
+source [file dirname [info script]]/references.tcl
 
 # SETTINGS
 set corner $::env(FLAT_CORNER)
@@ -8,6 +9,10 @@ set out $::env(FLAT_OUT)
 set sdc constraints/hwc.$mode.sdc
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
   set sdc $::env(FLAT_SDC)
+}
+set reference_file ""
+if {[info exists ::env(FLAT_REFERENCE)]} {
+  set reference_file $::env(FLAT_REFERENCE)
 }
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set slice_spefs [lrepeat [llength $slices] $inputs/hwc_slice.spef]
@@ -111,7 +116,10 @@ set top_spef $inputs/hwc.spef
 if {[llength $slice_spefs] != [llength $slices]} {
   give_up "input [llength $slice_spefs] slice SPEF files for [llength $slices] slices"
 }
-foreach file [concat $top_netlist $slice_netlist $top_spef $slice_spefs $sdc] {
+if {$reference_file eq ""} {
+  result FAIL "input no port reference file"
+}
+foreach file [concat $top_netlist $slice_netlist $top_spef $slice_spefs $sdc $reference_file] {
   if {![file isfile $file] || [file size $file] == 0} {
     result FAIL "input $file is missing or empty"
   }
@@ -127,6 +135,30 @@ foreach level {hwc hwc_slice} {
   }
 }
 lappend lines "input constraints $sdc"
+
+# PORT REFERENCES
+# The top's own session, with the slices by their views, gives one reference register per clock
+# and corner. Its file must come from a run without failures, of this corner and mode.
+set references [dict create]
+set handle [open $reference_file]
+set reference_text [read $handle]
+close $handle
+foreach line [split $reference_text \n] {
+  if {[regexp {^pass  (\S+) (\S+) reference (\S+) (\S+) early (\S+) late (\S+) ports ([0-9]+) mean (\S+)$} $line \
+      -> reference_corner reference_mode clock pin early late ports mean]} {
+    if {$reference_corner ne $corner || $reference_mode ne $mode} {
+      give_up "input $reference_file is of $reference_corner $reference_mode"
+    }
+    dict set references $clock [dict create pin $pin early $early late $late ports $ports mean $mean]
+  }
+}
+if {![regexp {(^|\n)failures 0\n?$} $reference_text] || [dict size $references] == 0} {
+  give_up "input $reference_file holds no reference of a clean run"
+}
+dict for {clock reference} $references {
+  lappend lines [format "input reference %s %s, %.1f ps early and %.1f ps late in the top's session" \
+    $clock [dict get $reference pin] [dict get $reference early] [dict get $reference late]]
+}
 if {[llength [lsort -unique $slice_spefs]] == 1} {
   lappend lines "input slice SPEF [lindex $slice_spefs 0] for every copy"
 } else {
@@ -225,8 +257,6 @@ if {![file isfile $top_pins] || ![file isfile $slice_pins]} {
 
 # PARASITICS
 # The top's SPEF runs from its drivers to the slice pins, and each copy's SPEF on from its ports.
-# They are read before the constraints, so that the port budgets take their reference register
-# on the extracted clock tree.
 if {[catch {read_spef $top_spef} message]} {
   give_up "input $top_spef not read ($message)"
 }
@@ -237,10 +267,31 @@ foreach slice $slices spef $slice_spefs {
 }
 
 # CONSTRAINTS
-# The constraints' port budgets follow the built tree once clock_tree_built is set.
+# The mode's constraints as written, but for the reference of the port budgets. Read flat, the
+# registers' mean would count the slices' registers too and move every budget, so each
+# at_mean_arrival call gives way to the register that the top's own session took.
+set handle [open $sdc]
+set sdc_text [read $handle]
+close $handle
+set replaced 0
+foreach {call clock} [regexp -all -inline {\[at_mean_arrival\s+(\S+)\]} $sdc_text] {
+  if {![dict exists $references $clock]} {
+    give_up "reference none for $clock, which $sdc takes at its mean arrival"
+  }
+  set words "\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock pin]}\]\]"
+  set sdc_text [string map [list $call $words] $sdc_text]
+  incr replaced
+}
+if {$replaced == 0} {
+  give_up "reference no at_mean_arrival call in $sdc"
+}
+set flat_sdc [file rootname $out].sdc
+set handle [open $flat_sdc w]
+puts -nonewline $handle $sdc_text
+close $handle
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
-  give_up "input $sdc not read ($message)"
+if {[catch {read_sdc $flat_sdc} message]} {
+  give_up "input $flat_sdc not read ($message)"
 }
 flow_hook hook_after_constraints
 set_propagated_clock [all_clocks]
@@ -248,6 +299,37 @@ set_propagated_clock [all_clocks]
 # SRAMs keep the wider derate that those files give them.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+
+# REFERENCES AS READ
+# Every budgeted port must count from the top's register, and that register's clock must
+# arrive flat within reference_tolerance ps of the top's session. A larger difference would
+# mean that the slices' clock pins load the top's tree otherwise than their views say.
+set reference_tolerance 0.5
+set taken [written_references [file rootname $out].written.sdc]
+dict for {clock reference} $references {
+  set pin_name [dict get $reference pin]
+  set pins [expr {[dict exists $taken $clock] ? [dict get $taken $clock] : {}}]
+  if {[dict keys $pins] ne [list $pin_name]} {
+    result FAIL "reference $clock taken from [dict keys $pins], not from $pin_name alone"
+    continue
+  }
+  set ports [dict size [dict get $pins $pin_name]]
+  if {$ports != [dict get $reference ports]} {
+    result FAIL "reference $clock counts $ports ports flat, [dict get $reference ports] in the top's session"
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e20} {
+    result FAIL "reference $clock $pin_name has no clock arrival flat"
+    continue
+  }
+  set moved [expr {max(abs($early - [dict get $reference early]), abs($late - [dict get $reference late]))}]
+  set text [format "reference %s %s for %d ports, %.1f ps early and %.1f ps late, %.2f ps from the top's session" \
+    $clock $pin_name $ports $early $late $moved]
+  result [expr {$moved <= $reference_tolerance ? "pass" : "FAIL"}] $text
+}
 
 # ANNOTATION
 # A driver without parasitics fails unless its pin has no load, as on unused adder carries and
@@ -309,9 +391,9 @@ if {[llength $unconstrained] > 0} {
 }
 
 # SLACK
-# The whole block, the paths between registers alone, then the endpoints of each level. Port
-# paths are told apart since their budgets take the registers' mean clock arrival, which in
-# this session counts the slices' registers too. A name without a slash is a port.
+# The whole block, the paths between registers alone, the worst paths from input ports and to
+# output ports, then the endpoints of each level. A name without a slash is a port.
+set port_paths [dict create]
 foreach {check delay} {setup max hold min} {
   set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
   set worst [dict create]
@@ -336,6 +418,17 @@ foreach {check delay} {setup max hold min} {
     slack_result "$check registers" $slack $path
   } else {
     result FAIL "$check registers no timed path"
+  }
+  foreach {direction option ports} [list inputs -from [all_inputs -no_clocks] outputs -to [all_outputs]] {
+    set end [lindex [find_timing_paths -path_delay $delay $option $ports -sort_by_slack -group_path_count 1] 0]
+    if {$end eq ""} {
+      result FAIL "$check $direction no timed path"
+      continue
+    }
+    set from [get_full_name [get_property $end startpoint]]
+    set to [get_full_name [get_property $end endpoint]]
+    slack_result "$check $direction" [get_property $end slack] "from $from to $to"
+    dict set port_paths "$check $direction" [list $delay $from $to]
   }
   foreach level $levels {
     if {[dict exists $worst $level]} {
@@ -419,6 +512,11 @@ detail "CLOCK SKEW, hold" [capture {report_clock_skew -hold -digits 1}]
 # WORST PATHS
 detail "WORST SETUP PATHS" [capture {report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1}]
 detail "WORST HOLD PATHS" [capture {report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1}]
+dict for {key path} $port_paths {
+  lassign $path delay from to
+  detail [string toupper "worst $key path"] \
+    [capture [list report_checks -path_delay $delay -from $from -to $to -format full_clock_expanded -fields {slew cap fanout} -digits 1]]
+}
 dict for {key worst} $boundary_worst {
   lassign $worst slack slice pin_direction delay
   set pins [get_pins $slice/* -filter "direction==$pin_direction"]
