@@ -117,7 +117,9 @@ $(SLICE_VIEWS) &: build/hwc_slice/stamps/views
 views-hwc_slice: $(SLICE_VIEWS)
 
 # TOP
-$(eval $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(SLICE_VIEWS),build/hwc_slice/final/hwc_slice.gds))
+# Every layout stage of the top also reads the clock trunk's balancing procedures.
+TOP_INPUTS := $(SLICE_VIEWS) flow/hwc/clock_balance.tcl
+$(eval $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(TOP_INPUTS),build/hwc_slice/final/hwc_slice.gds))
 
 # The top's views for the chip top, one session a corner, as the slice's are written
 TOP_VIEWS := build/hwc/views/hwc.lef $(foreach view,slow typical fast,build/hwc/views/hwc_$(view).lib)

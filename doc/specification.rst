@@ -560,6 +560,77 @@ FREE with tag 0 and rank equal to its way number. The ports open once all four
 slices have shown their clear not done and then done, and accept transfers
 from the first cycle after the clear.
 
+Clock tree
+~~~~~~~~~~
+
+The top builds its ``clk_core`` tree above the clock gates itself and leaves
+the tree builder only the branches below them. The trunk's sinks are the 64
+clock gates, 4 registers fed straight from the pin (the core reset and
+register-port request synchronizers) and the 4 slices.
+
+- ``clk_core`` enters at the middle of the south edge (x = 362.88 um), under
+  the middle channel.
+- A BUFx24 over the pin drives the trunk north through the middle channel to
+  the band, at the mean height of the band's gates weighted by their count
+  (182 um on A0), and from that point west and east to taps. Repeaters are
+  BUFx24, spread evenly at most 100 um apart. Trunk nets reach no register,
+  so they are routed on M6 and M7 only.
+- Gates and pin-fed registers within 30 um of each other share a BUFx16f tap
+  (9 taps on A0).
+- The slices hang on a spine along the south strip, with a BUFx16f under each
+  slice's clock pin that drives the pin alone.
+- Below each gate the tree builder works with a skew bound of 30 ps.
+- Every trunk sink is brought to the latest one by BUFx4 delay buffers (about
+  25 ps each at SS) above its gate, shared ahead of a tap where all of the
+  tap's sinks need them. A gate counts by the mean arrival of its registers,
+  and a slice by its pin plus 250 ps for its own tree. The flow balances on
+  the placement's estimate after the tree and again on the global routes.
+
+The depth follows from the farthest group. The output queue's gates beside
+the east pins lie about 180 um north and 300 um east of the pin. Repeated
+BUFx24 stages on M6 and M7 cover that in about 300 ps at SS. The tap, the
+gate and the three or four levels that the tree builder needs below a gate of
+283 registers add about 200 ps, so the top's registers are clocked about
+500 ps after the pin at SS. The slices do not set the depth. Their own trees
+take 232 to 272 ps behind the pin (the routed slice's timing view), and the
+spine could deliver their pins at about 150 ps, so they are delayed to the
+top's registers like any other sink. Groups near the pin (the front end in
+the south strip) take up to 12 delay buffers above their gates, so the
+depth in cells runs from 13 to 19, and the delay above the gates is shared by
+every register below them.
+
+.. list-table:: Clock targets (SS unless noted, routed)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Target
+     - Measured (*Runs*, Top clock trunk)
+   * - Insertion delay, top registers, mean
+     - 500 ps
+     - 505 ps (310 ps at FF)
+   * - Registers within 40 ps of each other
+     - 95%
+     - 98.6%
+   * - Slice clock pins, spread
+     - 15 ps
+     - 11 ps (1 ps at FF)
+   * - Slice registers against the top's mean
+     - 15 ps
+     - within 15 ps
+   * - Hold buffers, whole top
+     - under 3,000
+     - 2,896
+
+Most hold buffers of the earlier tree served the scan chains. The chains are
+stitched by place before the tree exists, so that neighbours in a chain hung
+on different leaves, and each such step needed hold delay in shift mode.
+After the tree, the flow regroups each chain's flip-flops by the leaf net that
+clocks them, each group in the place of its first member, which cuts the
+steps between leaves from about 10,000 to about 900. The chains keep their
+flip-flops, lengths and ends. The kit's delay cells (``HB1xp67`` to
+``HB4xp67``, LVT) serve hold repair alone.
+
 Scan
 ----
 

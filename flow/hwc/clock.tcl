@@ -1,50 +1,153 @@
 source [file dirname [info script]]/setup.tcl
 set flow_corners {SS FF}
 flow_open_stage 4_place
+set_routing_layers -signal $min_layer-$max_layer -clock $trunk_min_layer-$max_layer
 
-proc flow_mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+source [file dirname [info script]]/clock_balance.tcl
+
+# Repeaters along a path of corner points {x y x y ...}, spread evenly at most trunk_pitch apart.
+# With drive_end, the last stands at the path's end and drives what branches off there; without
+# it, the load at the end (a tap) takes the last stretch. Returns the net at the end.
+proc flow_clock_run {net name points drive_end} {
+  global trunk_buffer trunk_pitch
+  set length 0
+  foreach {x y} [lrange $points 0 end-2] {to_x to_y} [lrange $points 2 end] {
+    set length [expr {$length + abs($to_x - $x) + abs($to_y - $y)}]
   }
-  return [expr {$total / [llength $pins]}]
+  set stages [expr {int(ceil($length / double([ord::microns_to_dbu $trunk_pitch])))}]
+  set last [expr {$drive_end ? $stages : $stages - 1}]
+  for {set stage 1} {$stage <= $last} {incr stage} {
+    set reach [expr {$length * $stage / $stages}]
+    foreach {x y} [lrange $points 0 end-2] {to_x to_y} [lrange $points 2 end] {
+      set segment [expr {abs($to_x - $x) + abs($to_y - $y)}]
+      if {$reach <= $segment} {
+        set at_x [expr {$x + ($to_x > $x ? $reach : -$reach) * ($to_x != $x)}]
+        set at_y [expr {$y + ($to_y > $y ? $reach : -$reach) * ($to_y != $y)}]
+        break
+      }
+      set reach [expr {$reach - $segment}]
+    }
+    set repeater [flow_clock_buffer $trunk_buffer "${name}_$stage" $at_x $at_y $net]
+    set net [[$repeater findITerm Y] getNet]
+  }
+  return $net
 }
 
-# SLICE CLOCK PINS
-# Each slice adds a tree of about 250 ps behind its clock pin. Balanced as sinks of the top's
-# tree, the slices' pins made that tree wait on a trunk across the die. They leave the clock net
-# while the tree is built for the top's own registers, and then hang on that tree where it
-# arrives early enough for their own trees to end with the top's registers.
+# CLOCK SINKS
+# Every load of the core clock pin leaves its net: the four slices, the clock gates and the few
+# registers fed from the pin. The tree builder then works only below the gates, and the trunk
+# above them is placed here.
 set block [ord::get_db_block]
 set clock_port [$block findBTerm clk_core]
 set clock_net [$clock_port getNet]
 set slice_pins {}
+set trunk_sinks {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "hwc_slice"} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "hwc_slice"} {
     lappend slice_pins $iterm
-    $iterm disconnect
+  } else {
+    lappend trunk_sinks $iterm
+  }
+  $iterm disconnect
+}
+
+# Gated clock nets, for the tree builder
+set gated_nets {}
+foreach iterm $trunk_sinks {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
 
-# CLOCK TREE
-# The platform's clock wire estimate is far above M5's, where the tree runs. The SRAMs stay on
-# their gated clocks as sinks of the tree. Taken off it and hung on a buffer each, the reorder
-# buffer's SRAMs shared one 500 um net from a single buffer east of them and came 110 ps after
-# the registers that write them at the fast corner, against their 50 ps hold, so write data took
-# chains of hold buffers that then missed setup (-12.6 to -28.0 ps after the ECO stage).
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options]
-
-# SLICE CLOCK SPINE
-# From a buffer beside the clock pin, west and east along the middle of the strip, with a
-# repeater every spine_pitch and one under each slice's clock pin, which drives that pin alone.
+# TRUNK
+# From a buffer over the clock pin north through the middle channel to trunk_y in the band, and
+# from there west and east. The gates and pin-fed registers are grouped by place, and each group
+# gets a tap buffer, fed from the trunk where it passes nearest.
 set root_box [[lindex [$clock_port getBPins] 0] getBBox]
 set root_x [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
 set spine_y [ord::microns_to_dbu [expr {$slice_y / 2}]]
+set root [flow_clock_buffer $spine_buffer clock_root $root_x $spine_y $clock_net]
+set root_net [[$root findITerm Y] getNet]
+
+set groups {}
+set radius [ord::microns_to_dbu $tap_radius]
+foreach iterm $trunk_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_x group_y members
+    if {abs($x - $group_x) + abs($y - $group_y) <= $radius} {
+      lappend members $iterm
+      lset groups $index [list $group_x $group_y $members]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $x $y [list $iterm]]
+  }
+}
+
+set band_y [ord::microns_to_dbu $band_bottom]
+set weight 0
+set total 0
+foreach group $groups {
+  lassign $group x y members
+  if {$y > $band_y} {
+    set weight [expr {$weight + $y * [llength $members]}]
+    incr total [llength $members]
+  }
+}
+set trunk_y [expr {$weight / $total}]
+set trunk_net [flow_clock_run $root_net trunk_north [list $root_x $spine_y $root_x $trunk_y] 1]
+
+set taps 0
+foreach group $groups {
+  lassign $group x y members
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found member_x member_y
+    incr sum_x $member_x
+    incr sum_y $member_y
+  }
+  set tap_x [expr {$sum_x / [llength $members]}]
+  set tap_y [expr {$sum_y / [llength $members]}]
+  if {$tap_y > $band_y} {
+    set feed [flow_clock_run $trunk_net "trunk_branch_$taps" [list $root_x $trunk_y $tap_x $trunk_y $tap_x $tap_y] 0]
+  } else {
+    set feed [flow_clock_run $root_net "trunk_branch_$taps" [list $root_x $spine_y $tap_x $spine_y $tap_x $tap_y] 0]
+  }
+  set tap [flow_clock_buffer $tap_buffer "clock_tap_$taps" $tap_x $tap_y $feed]
+  foreach iterm $members {
+    $iterm connect [[$tap findITerm Y] getNet]
+  }
+  incr taps
+}
+puts [format "clock trunk: %d taps, band trunk at %.1f um" $taps [ord::dbu_to_microns $trunk_y]]
+
+# TREES BELOW THE GATES
+# The platform's clock wire estimate is far above M5's, where the tree runs. The SRAMs stay on
+# their gated clocks as sinks. The register port's clock has no trunk of its own and gets its
+# whole tree here.
+set_wire_rc -clock -layer $clock_estimate_layer
+set register_clock_nets [list [[[$block findBTerm clk_reg] getNet] getName]]
+foreach iterm [[[$block findBTerm clk_reg] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend register_clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [concat $gated_nets $register_clock_nets] -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_enable {*}[flow_hook_options hook_clock_tree_options]
+
+# SLICE CLOCK SPINE
+# From the root west and east along the middle of the strip, with a repeater every spine_pitch
+# and one under each slice's clock pin, which drives that pin alone.
 set pitch [ord::microns_to_dbu $spine_pitch]
-set root [flow_clock_buffer $spine_buffer slice_spine_root $root_x $spine_y $clock_net]
 set repeaters 0
 foreach side {-1 1} {
   set pins {}
@@ -54,7 +157,7 @@ foreach side {-1 1} {
       lappend pins [list [expr {abs($x - $root_x)}] $iterm]
     }
   }
-  set previous [[$root findITerm Y] getNet]
+  set previous $root_net
   set reach 0
   foreach entry [lsort -integer -index 0 $pins] {
     lassign $entry distance iterm
@@ -70,66 +173,113 @@ foreach side {-1 1} {
   }
 }
 
-# The clock pin is off the middle, so the spine reached the nearest slice 154 ps before the
-# farthest. Each nearer slice's tap gets delay buffers ahead of it until its pin comes within
-# tap_balance of the latest, so that the four copies are clocked alike.
-estimate_parasitics -placement
-set slice_clock_pins [lmap iterm $slice_pins {get_pins [[$iterm getInst] getName]/clk_core}]
-set latest 0.0
-foreach pin $slice_clock_pins {
-  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-}
-set tap_delays 0
-foreach iterm $slice_pins pin $slice_clock_pins {
-  set tap [[[$iterm getNet] getFirstOutput] getInst]
-  set count 0
-  while {[get_property $pin arrival_max_rise] < $latest - $tap_balance && $count < 20} {
-    set tap_input [$tap findITerm A]
-    lassign [[$tap findITerm Y] getAvgXY] found x y
-    set delay [flow_clock_buffer $delay_buffer "[$tap getName]_delay_$count" $x $y [$tap_input getNet]]
-    $tap_input disconnect
-    $tap_input connect [[$delay findITerm Y] getNet]
-    incr count
-    incr tap_delays
-    estimate_parasitics -placement
-  }
-}
-puts [format "slice clock taps: %d delay buffers, pins within %.1f ps of %.1f ps" $tap_delays $tap_balance $latest]
-
-# The spine is far shorter than the top's tree, so a chain of delay buffers at its root brings
-# the slices' pins to the top registers' mean arrival less the slices' own trees.
-estimate_parasitics -placement
-set top_clock_pins {}
-foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat hwc_slice $kit_macros]} {
-    lappend top_clock_pins $pin
-  }
-}
-set top_mean [flow_mean_arrival $top_clock_pins]
-set target [expr {$top_mean - $slice_clock_latency}]
-set delays 0
-while {[flow_mean_arrival $slice_clock_pins] < $target && $delays < 40} {
-  set delay [flow_clock_buffer $delay_buffer "slice_spine_delay_$delays" $root_x $spine_y $clock_net]
-  set root_input [$root findITerm A]
-  $root_input disconnect
-  $root_input connect [[$delay findITerm Y] getNet]
-  set root $delay
-  incr delays
+# BALANCE
+# Each gate's registers, each pin-fed register and each slice's registers (its pin plus
+# slice_clock_latency) are brought to the latest of them by delay buffers ahead of the gate, the
+# register or the slice's tap. The delay sits above the gates, where one buffer serves a whole
+# group, and not in the branches below them.
+proc flow_estimate_clock {} {
   estimate_parasitics -placement
 }
-puts [format "slice clock spine: %d repeaters, %d delay buffers, slice pins at %.1f ps for an aim of %.1f ps (top registers' mean %.1f ps)" \
-  $repeaters $delays [flow_mean_arrival $slice_clock_pins] $target $top_mean]
+set pads [flow_balance_trunk 2 flow_estimate_clock]
+puts "clock balance: $pads delay buffers"
+
+# SCAN ORDER
+# The chains were stitched by place before the tree was built, so that neighbours in a chain
+# often hang on different leaves of it, and each such step needs hold delay in shift mode.
+# Each chain keeps its flops and ends, and its flops are regrouped by the leaf net that clocks
+# them, each group in the place of its first member.
+proc scan_step {net} {
+  set nets [list [list $net {}]]
+  set found {}
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net entry
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list out [expr {$entry eq "" ? $bterm : $entry}]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list si $iterm [expr {$entry eq "" ? $iterm : $entry}]]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$entry eq "" ? $iterm : $entry}]]
+      }
+    }
+  }
+  if {[llength $found]} {
+    return [list out {*}[lindex $found 0 1]]
+  }
+  error "scan order: no successor on net [$net getName]"
+}
+
+set chain_lengths {}
+set handle [open $build_dir/reports/scan_chains.txt r]
+foreach line [split [string trim [read $handle]] \n] {
+  lappend chain_lengths [lindex $line 1] [lindex $line 3]
+}
+close $handle
+foreach {chain length} $chain_lengths {
+  set step [scan_step [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set flops {}
+  while {[lindex $step 0] eq "si"} {
+    set inst [[lindex $step 1] getInst]
+    lappend flops $inst
+    set step [scan_step [[$inst findITerm QN] getNet]]
+  }
+  set tail [lindex $step 1]
+  if {[llength $flops] != $length} {
+    error "scan order: chain $chain traced with [llength $flops] flops, $length stitched"
+  }
+  set groups [dict create]
+  set before 0
+  set previous ""
+  foreach inst $flops {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf $inst
+    if {$leaf ne $previous} { incr before }
+    set previous $leaf
+  }
+  set order [scan_avoid_end [concat {*}[dict values $groups]] $sync_first_stage]
+  set head [[[lindex $flops 0] findITerm SI] getNet]
+  set old_nets {}
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    lappend old_nets [$scan_input getNet]
+    $scan_input disconnect
+  }
+  set net $head
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $net
+  foreach old $old_nets {
+    if {[$old getBTermCount] == 0 && [llength [$old getITerms]] > 0} {
+      scan_remove_dangling $old
+    }
+  }
+  set after [dict size $groups]
+  puts "scan order: chain $chain, $length flops, leaf changes $before before and $after after"
+}
 detailed_placement
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 flow_read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 
 # REPAIR
+# The kit's delay cells are barred from the flow at large, and serve here for hold alone.
 repair_timing -setup
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

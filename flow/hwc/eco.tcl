@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 set flow_corners {SS FF}
 flow_open_stage 7_route
+set_routing_layers -signal $min_layer-$max_layer -clock $trunk_min_layer-$max_layer
 set ::clock_tree_built 1
 flow_read_constraints $sdc_func
 set_propagated_clock [all_clocks]
@@ -26,6 +27,7 @@ set before [flow_cell_state]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
 set touched [flow_changed_cells $before]
 foreach inst [$block getInsts] {

@@ -93,15 +93,20 @@ tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell 
 
 # PINS
 # AXI west and stream east, both between side_pins_low and side_pins_high from the south
-# edge; front end, core clock, core reset and test in the middle of the south edge; the
-# register port, its clock and reset on the north edge above the offset table.
+# edge; front end, core reset and test in the middle of the south edge; the register port,
+# its clock and reset on the north edge above the offset table.
 set middle [expr {$die_width / 2}]
 set front_west [expr {$middle - $front_pins_span / 2}]
 set front_east [expr {$middle + $front_pins_span / 2}]
+
+# The core clock enters at the middle of the south edge, under the middle channel, where its
+# trunk turns north into the band and its spine runs west and east to the slices.
+flow_south_pin clk_core $middle $pin_layer_vertical
+
 set_io_pin_constraint -pin_names [flow_port_pins {axi_*}] -region left:$side_pins_low-$side_pins_high
 set_io_pin_constraint -pin_names [flow_port_pins {seq_*}] -region right:$side_pins_low-$side_pins_high
 set_io_pin_constraint -pin_names [flow_port_pins {fe_*}] -region bottom:$front_west-$front_east
-set_io_pin_constraint -pin_names [flow_port_pins {clk_core rst_core_n scan_en test_mode}] \
+set_io_pin_constraint -pin_names [flow_port_pins {rst_core_n scan_en test_mode}] \
   -region bottom:[expr {$front_west - 60}]-$front_west
 
 # Each slice chain's pins stand right under the slice's own scan pins. The top's own chains are

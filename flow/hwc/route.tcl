@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 set flow_corners {SS FF}
 flow_open_stage 6_groute
+set_routing_layers -signal $min_layer-$max_layer -clock $trunk_min_layer-$max_layer
 set ::clock_tree_built 1
 flow_read_constraints $sdc_func
 set_propagated_clock [all_clocks]

@@ -88,12 +88,19 @@ set place_density 0.60
 # The routed slice's view gives 232 to 272 ps from its clock pin to its registers at the slow
 # corner (max_clock_tree_path).
 set slice_clock_latency 250.0
-set spine_pitch 60.0
+set spine_pitch 100.0
 set spine_buffer BUFx24_ASAP7_75t_L
+set trunk_pitch 100.0
+set trunk_min_layer M6
+set clock_estimate_layer M6
+set trunk_buffer BUFx24_ASAP7_75t_L
+set tap_radius 30.0
 set tap_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step 25.0
 set tap_balance 10.0
 set clock_max_skew 30
 # Sign-off read the fast corner's hold 7.5 ps below the flow's extracted reading at the last
 # ECO (-6.1 against +1.4 ps), so the top repairs hold with that much in hand.
 set hold_margin 8
+set hold_cells {HB*xp67_ASAP7_75t_L}

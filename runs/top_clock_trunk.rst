@@ -1,0 +1,180 @@
+Top clock trunk, scan order and hold
+====================================
+
+The top's tree was 12 to 14 cells deep, the tree builder's own from the pin through
+ten levels to the pin-fed gates and three more below them. It put 9,576 hold buffers in at the
+tree stage and the ECO stage 3,036 more, 12,612 in a top of about 39,400 synthesized cells. The
+slices' pins arrived 54 ps apart after routing (260.4 to 314.3 ps at SS), since their taps were
+padded on the placement's estimate. These runs rebuilt the tree above the gates and found where
+the hold buffers went.
+
+Each variant ran from one placed database (``FLOW_BUILD`` runs of the layout scripts, top RTL
+of ``e0a2f66``, the clock pin already moved to the middle of the south edge), four threads,
+through detailed routing and the ECO stage.
+
+Where the hold buffers went
+---------------------------
+
+After the tree and before any repair, 2,488 endpoints missed hold at FF on the new trunk. Read by
+the pin they end on (``find_timing_paths -path_delay min``, FF, one path an endpoint):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Endpoint pin
+     - Endpoints
+   * - Scan input (``SI``) from the previous flip-flop of a chain
+     - 2,192
+   * - Data input (``D``)
+     - 240
+   * - SRAM inputs
+     - 26
+   * - Ports and scan ports
+     - 30
+
+The chains are stitched by place after global placement, before the tree exists. A chain runs
+up and down a stripe a seventh of the die wide, so that neighbours in it hang on different
+leaves of the tree, and every such step is a shortest path across two leaves' skew. The SRAMs'
+write data, which took about 6,200 buffers on the old tree, needed almost none: the reorder
+buffer's SRAMs sit on their gates' trees and are clocked a little before the registers that
+write them.
+
+Changes
+-------
+
+- ``clk_core`` moved from x = 208.2 um to the middle of the south edge (362.88 um), under the
+  middle channel, so that the trunk and the slice spine start at the centre.
+- A trunk of our own from the pin to 9 taps, BUFx24 every 100 um at most, on M6 and M7
+  (``set_routing_layers -clock``, which binds nets that reach no register), with a repeater at
+  the corner where the trunk turns into the band. The tree builder only works below the gates
+  (``-clk_nets`` with the gated nets and ``clk_reg``).
+- Delay above the gates: every trunk sink (64 gates, 4 pin-fed registers, 4 slices) is brought
+  to the latest unpadded sink with BUFx4 delay buffers, shared ahead of a tap where all its sinks
+  need them, once on the placement's estimate and again on the global routes.
+- Scan order: after the tree, each chain's flip-flops are regrouped by the leaf net that clocks
+  them, each group in the place of its first member. Steps between leaves fell from 8,994 to
+  924 over the eight chains; chain lengths and ends stay.
+- The kit's delay cells ``HB1xp67`` to ``HB4xp67`` (LVT) are freed for hold repair alone.
+
+Runs
+----
+
+Hold buffers are the cells named ``hold*`` in the stage's DEF. Slack in ps, flow's reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 18
+
+   * - Variant
+     - Tree stage (setup / hold)
+     - Global route
+     - ECO stage
+     - Hold buffers (tree / total)
+     - Note
+   * - Before (``e0a2f66``, tree builder from the pin)
+     - +4.2 / +8.0
+     - -107.8 / -33.2
+     - +7.6 / +8.7
+     - 9,576 / 12,612
+     -
+   * - Trunk, delay cells free
+     - +1.6 / +8.1
+     - -64.6 / -28.2
+     - +15.4 / +7.7
+     - 5,816 / 9,968
+     -
+   * - and scan order
+     - -7.4 / +8.1
+     - -51.2 / -3.6
+     - -5.1 / +4.8
+     - 1,841 / 3,457
+     - misses are ``seq_tready`` into the pin gates
+   * - and balance on global routes, aim fixed at the first pass
+     - -1.5 / +8.0
+     - -48.6 / -23.6
+     - -0.2 / +7.9
+     - 1,597 / 4,155
+     - the balance drifted up, dropped
+   * - balance aim at the latest unpadded sink
+     - +1.1 / +8.2
+     - -45.6 / -8.8
+     - +5.8 / +8.3
+     - 1,651 / 3,381
+     -
+   * - and tree skew bound 15 ps
+     - +1.1 / +8.2
+     - -45.6 / -8.8
+     - not run
+     - 1,651 / -
+     - same tree as at 30 ps, dropped
+   * - and hold repair at global route too
+     - +1.1 / +8.2
+     - -43.9 / +8.7
+     - -0.1 / +8.7
+     - 1,651 / 4,094
+     - 2,042 buffers at global route, dropped
+   * - delay buffers HB4xp67 in place of BUFx4
+     - -38.2 / +8.2
+     - -125.4 / -96.9
+     - not run
+     - 3,158 / -
+     - balance spread 80 ps, dropped
+   * - corner repeater, delay shared at taps (kept)
+     - -0.3 / +8.0
+     - -72.6 / -12.1
+     - +3.7 / +8.0
+     - 1,813 / 2,896
+     -
+
+No variant left a router violation. The global-route figures are read before detailed routing,
+which recovers the reorder buffer's output mux, as before.
+
+The tree, routed
+----------------
+
+From the routed databases of the first and last rows (``read_spef`` of the ECO stage, one corner
+a session, ``arrival_max_rise`` at every register and SRAM clock pin of the top's own, 11,573;
+cells counted from the pin through buffers and gates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - Kept
+   * - Top registers' arrival at SS, min / mean / max
+     - 428.5 / 453.8 / 474.4 ps
+     - 437.4 / 505.3 / 531.8 ps
+   * - The same at FF
+     - 274.9 / 292.4 / 311.1 ps
+     - 271.2 / 309.7 / 341.4 ps
+   * - Slice clock pins at SS
+     - 260.4 to 314.3 ps (54 ps)
+     - 253.1 to 264.1 ps (11 ps)
+   * - Slice clock pins at FF
+     - 172.2 to 187.0 ps (15 ps)
+     - 160.6 to 161.4 ps (1 ps)
+   * - Cells from the pin to a register, most
+     - 12 to 14
+     - 13 to 15 (up to 19 behind the front end's delay)
+   * - Hold buffers
+     - 12,612
+     - 2,896
+
+The mean insertion rose by 51 ps, because the old tree left the slices' registers 56 to 110 ps
+after its own (their pins plus about 250 ps inside), while the new one clocks both alike. The
+earliest registers of the kept tree are the reorder buffer's SRAMs (437 to 477 ps), which helps
+their write-data hold. 98.5% of the top's registers lie between 480 and 520 ps.
+
+What is open
+------------
+
+- The depth in cells is no smaller: groups near the pin take up to 12 delay buffers of about
+  25 ps, so the front end's registers sit 19 cells from the pin. A delay cell of 60 ps in their
+  place broke the balance (row above).
+- The tree stage reads the ``seq_tready`` gate enables about 0 to 7 ps short before the ECO
+  stage mends them, since the pin gates are clocked a tap's depth before their registers.
+- Power of the new trunk was not read per variant; the sign-off run's power and the idle-power
+  check of the rebuilt top give it.
