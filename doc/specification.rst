@@ -734,7 +734,19 @@ RTL freeze
 The RTL is frozen at commit ``e44ce77`` (the last RTL change made the top's
 assertions wait for the reset, so that a gate-level start from all ones is
 judged only after it). Later RTL changes need a reason from a report, a
-review or a failing test, and each is recorded in *Runs*.
+review or a failing test, and each is recorded in *Runs*. Changes since:
+
+- The slice's two assertions (an insert into a free tracker entry, two
+  distinct picks) are armed once the reset has been low, as the top's are.
+  The top's gate-level runs simulate the slices by their RTL and stopped at
+  time 0 on them from a random start (seed 3) and from all ones, before any
+  reset had acted (*Runs*, Sign-off of the top, second run). The assertions
+  stand outside synthesis, so the slice's netlist is unchanged.
+- Reads in the offset table (row assembly by block, write queue head), the
+  fetch scheduler (unit queue) and the stream output (queue head) take their
+  last entry for an index past the end of the array, where a plain index
+  gave x. The equivalence run found them, and every index in use stays below
+  the end, so no reachable state changes.
 
 The A0 outline is fixed with it:
 

@@ -133,8 +133,21 @@ module hwc_tracker
     pick <= pick_next;
   end
 
+`ifndef SYNTHESIS
+  // The assertion starts once rst_n has been low. It waits on the level, because clk is gated
+  // and rst_n can start low with no edge.
+  logic assertions_armed = 1'b0;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    assertions_armed = 1'b1;
+  end
+
   // The block reserves an entry for every fetch it issues, so two inserts always find two.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &insert |-> pick[0] != pick[1]);
+  picks_apart: assert property (@(posedge clk)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
+    &insert |-> pick[0] != pick[1]);
+`endif
 
   always_comb begin
     for (int e = 0; e < TRACKER_ENTRIES; e++) begin

@@ -98,7 +98,20 @@ module hwc_tracker_entry
     dropped <= ~insert_here & (dropped | drop_mark);
   end
 
-  assert property (@(posedge clk_update) disable iff (rst_n !== 1'b1) insert_here |-> !valid);
+`ifndef SYNTHESIS
+  // The assertion starts once rst_n has been low. It waits on the level, because clk_update is
+  // gated and rst_n can start low with no edge.
+  logic assertions_armed = 1'b0;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    assertions_armed = 1'b1;
+  end
+
+  insert_into_free: assert property (@(posedge clk_update)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
+    insert_here |-> !valid);
+`endif
 
   // ENTRY DATA
   hwc_clock_gate u_gate_data (

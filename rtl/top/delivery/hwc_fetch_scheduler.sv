@@ -85,6 +85,8 @@ module hwc_fetch_scheduler
   logic [4:0]                               queue_tail;
   logic [4:0]                               queue_walk;
   logic [4:0]                               queue_delivery;
+  logic [UNIT_BITS-1:0]                     walk_queue_unit;
+  logic [OFFSET_BITS-1:0]                   walk_queue_count;
 
   // WALK
   walk_state_t              state;
@@ -171,7 +173,23 @@ module hwc_fetch_scheduler
     end
   end
 
-  assign delivery_unit = queue_units[queue_delivery];
+  // QUEUE READS
+  // The positions wrap before QUEUE_DEPTH, so the last entry stands in past the end, where a
+  // plain index would give x.
+  always_comb begin
+    delivery_unit = queue_units[QUEUE_DEPTH-1];
+    walk_queue_unit = queue_units[QUEUE_DEPTH-1];
+    walk_queue_count = queue_counts[QUEUE_DEPTH-1];
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+      if (queue_delivery == 5'(i)) begin
+        delivery_unit = queue_units[i];
+      end
+      if (queue_walk == 5'(i)) begin
+        walk_queue_unit = queue_units[i];
+        walk_queue_count = queue_counts[i];
+      end
+    end
+  end
 
   // INTERNAL RESULT REGISTER
   always_ff @(posedge clk_gated) begin
@@ -335,8 +353,8 @@ module hwc_fetch_scheduler
   // WALK POSITION
   always_ff @(posedge clk_gated) begin
     if (state == WALK_UNIT) begin
-      walk_unit <= queue_units[queue_walk];
-      walk_count <= queue_counts[queue_walk];
+      walk_unit <= walk_queue_unit;
+      walk_count <= walk_queue_count;
       walk_offset <= '0;
     end else if (offset_done) begin
       walk_offset <= walk_offset + 6'd1;

@@ -68,6 +68,8 @@ module hwc_offset_table
 
   // ROW ASSEMBLY, FIRST THREE ENTRIES OF THE OPEN ROW
   logic [BLOCKS-1:0][2:0][SLOT_BITS-1:0]  assembly;
+  logic [2:0][SLOT_BITS-1:0]              alloc_assembly;
+  logic [2:0][SLOT_BITS-1:0]              queue_assembly;
 
   // WRITE QUEUE
   logic [QUEUE_DEPTH-1:0][7:0]            queue_address;
@@ -83,6 +85,8 @@ module hwc_offset_table
   logic [7:0]                             flush_address;
   logic [3:0][SLOT_BITS-1:0]              row_data;
   logic [3:0][SLOT_BITS-1:0]              flush_data;
+  logic [7:0]                             head_address;
+  logic [3:0][SLOT_BITS-1:0]              head_data;
   logic                                   pop;
 
   // RAM PORT
@@ -225,16 +229,32 @@ module hwc_offset_table
     end
   end
 
+  // BLOCK READS
+  // Units in use map to blocks below BLOCKS, so a block number past the end takes the last
+  // block. A plain index would read past the end, which the equivalence checker takes as x.
+  always_comb begin
+    alloc_assembly = assembly[BLOCKS-1];
+    queue_assembly = assembly[BLOCKS-1];
+    for (int k = 0; k < BLOCKS - 1; k++) begin
+      if (alloc_block == 5'(k)) begin
+        alloc_assembly = assembly[k];
+      end
+      if (queue_block == 5'(k)) begin
+        queue_assembly = assembly[k];
+      end
+    end
+  end
+
   // ROWS TO WRITE
   // A fourth entry completes its row. A queued unit whose count is not a
   // multiple of four writes its open row; entries past the count are never read.
   assign push_row = alloc_valid && alloc_offset[1:0] == 2'd3;
   assign row_address = block_row(alloc_block, alloc_offset[5:2]);
-  assign row_data = {alloc_slot, assembly[alloc_block]};
+  assign row_data = {alloc_slot, alloc_assembly};
 
   assign push_flush = queue_valid && queue_count[1:0] != 2'd0;
   assign flush_address = block_row(queue_block, queue_count[5:2]);
-  assign flush_data = {{SLOT_BITS{1'b0}}, assembly[queue_block]};
+  assign flush_data = {{SLOT_BITS{1'b0}}, queue_assembly};
 
   // WRITE QUEUE
   assign pop = queue_used != 4'd0;
@@ -308,15 +328,29 @@ module hwc_offset_table
     end
   end
 
+  // QUEUE HEAD
+  // The read position wraps before QUEUE_DEPTH, so the last entry stands in past the end,
+  // where a plain index would give x.
+  always_comb begin
+    head_address = queue_address[QUEUE_DEPTH-1];
+    head_data = queue_data[QUEUE_DEPTH-1];
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+      if (queue_read == 4'(i)) begin
+        head_address = queue_address[i];
+        head_data = queue_data[i];
+      end
+    end
+  end
+
   // OFFSET RAM
   assign ram_enable = pop || read_issue;
   assign ram_write = pop;
-  assign ram_address = pop ? queue_address[queue_read] : read_address;
+  assign ram_address = pop ? head_address : read_address;
 
   always_comb begin
     ram_write_data = '0;
     for (int lane = 0; lane < 4; lane++) begin
-      ram_write_data[16*lane +: SLOT_BITS] = queue_data[queue_read][lane];
+      ram_write_data[16*lane +: SLOT_BITS] = head_data[lane];
     end
   end
 

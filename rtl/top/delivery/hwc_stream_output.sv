@@ -124,7 +124,16 @@ module hwc_stream_output
     assign queue_entry[e] = entry;
   end
 
-  assign head_entry = queue_entry[queue_read];
+  // The read position wraps before QUEUE_DEPTH, so the last entry stands in past the end,
+  // where a plain index would give x.
+  always_comb begin
+    head_entry = queue_entry[QUEUE_DEPTH-1];
+    for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
+      if (queue_read == 3'(e)) begin
+        head_entry = queue_entry[e];
+      end
+    end
+  end
 
   // OUTPUT STAGE
   // The queue side does not see seq_tready: a beat leaves the queue whenever the pin register
