@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=mixed +seed=3",
       "+test=capacity",
-      "+test=directory"
+      "+test=directory",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

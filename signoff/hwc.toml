@@ -64,6 +64,15 @@ lef = "build/hwc_slice/views/hwc_slice.lef"
 gds = "build/hwc_slice/final/hwc_slice.gds"
 lib = { slow = "build/hwc_slice/views/hwc_slice_slow.lib", typical = "build/hwc_slice/views/hwc_slice_typical.lib", fast = "build/hwc_slice/views/hwc_slice_fast.lib" }
 
+# BENCH
+# The idle run again with every clock gate's enable held low, through a check bound to the gate cell.
+[[extra_bench]]
+top = "hwc_tb"
+files = ["tb/hwc_ref_pkg.sv", "tb/hwc_tb.sv", "tb/hwc_idle_gates.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

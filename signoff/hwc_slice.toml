@@ -39,6 +39,42 @@ load_ff = 4
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# BENCH
+# The idle run again with every clock gate's enable held low, through a check bound to the gate cell.
+[[extra_bench]]
+top = "hwc_tb"
+files = [
+  "rtl/lib/hwc_offset_ram.sv",
+  "rtl/lib/hwc_reset_sync.sv",
+  "rtl/lib/hwc_rob_ram.sv",
+  "rtl/lib/hwc_sync.sv",
+  "rtl/top/front/hwc_delay_line.sv",
+  "rtl/top/front/hwc_unit_table.sv",
+  "rtl/top/front/hwc_front.sv",
+  "rtl/top/front/hwc_int_dispatch.sv",
+  "rtl/top/front/hwc_reg_port.sv",
+  "rtl/top/front/hwc_reg_file.sv",
+  "rtl/top/front/hwc_reset_tree.sv",
+  "rtl/top/delivery/hwc_offset_table.sv",
+  "rtl/top/delivery/hwc_fetch_scheduler.sv",
+  "rtl/top/delivery/hwc_reorder_tracker.sv",
+  "rtl/top/delivery/hwc_reorder_buffer.sv",
+  "rtl/top/delivery/hwc_stream_output.sv",
+  "rtl/top/delivery/hwc_credit_intake.sv",
+  "rtl/top/delivery/hwc_int_arbiter.sv",
+  "rtl/top/delivery/hwc_drop_intake.sv",
+  "rtl/top/delivery/hwc_delivery.sv",
+  "rtl/top/hwc.sv",
+  "macros/fakeram_256x128.v",
+  "macros/fakeram_256x64.v",
+  "tb/hwc_ref_pkg.sv",
+  "tb/hwc_tb.sv",
+  "tb/hwc_idle_gates.sv"
+]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

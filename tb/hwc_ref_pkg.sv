@@ -96,6 +96,14 @@ package hwc_ref_pkg;
     int            d;
   } event_t;
 
+  // IDLE CLOCK GATES
+  // Shared with the check bound to every clock-gate cell (hwc_idle_gates.sv), which reaches the
+  // bench only here. Without that file the count stays 0.
+  logic        gate_sample_clock;
+  bit          idle_check_armed;
+  int          idle_gate_faults;
+  string       idle_gate_first;
+
   // RECORDS
   class sector_rec;
     int          slot;

@@ -133,6 +133,8 @@ module hwc_tb;
   int  rvalid_percent;
   int  read_error_percent;
   bit  interleave;
+  real link_gbps;                       // 0 leaves the link unlimited
+  real link_bytes;                      // bytes the link may still send
   bit  hold_reads;
   int  tready_percent;
   int  credit_delay_min;
@@ -219,6 +221,9 @@ module hwc_tb;
   int unsigned next_tag;
 
   // CLOCK GENERATION
+  always @(clk_core)
+    gate_sample_clock = clk_core;
+
   initial begin
     realtime high;
     realtime low;
@@ -559,6 +564,8 @@ module hwc_tb;
 
       // link
       axi_arready = chance(arready_percent);
+      if (link_gbps > 0)
+        link_bytes = link_bytes + link_gbps * period_ns > 64.0 ? 64.0 : link_bytes + link_gbps * period_ns;
       if (r_taken || !axi_rvalid) begin
         r_taken = 0;
         r_stray = 0;
@@ -575,7 +582,7 @@ module hwc_tb;
             axi_rlast = 1;
           end
         end
-        if (!r_stray && !hold_reads && chance(rvalid_percent)) begin
+        if (!r_stray && !hold_reads && chance(rvalid_percent) && (link_gbps == 0 || link_bytes >= 32.0)) begin
           r_index = -1;
           if (!interleave && r_current >= 0) begin
             for (int i = 0; i < reads.size(); i++)
@@ -597,6 +604,7 @@ module hwc_tb;
             read_t read;
             read = reads[r_index];
             r_current = read.beat == 15 ? -1 : read.id;
+            link_bytes -= 32.0;
             axi_rvalid = 1;
             axi_rid = 6'(read.id);
             axi_rdata = beat_data(model.memory[read.slot % SLOTS], read.slot, read.part * 16 + read.beat);
@@ -968,6 +976,8 @@ module hwc_tb;
     rvalid_percent = 90;
     read_error_percent = 0;
     interleave = 0;
+    link_gbps = 0;
+    link_bytes = 0;
     hold_reads = 0;
     tready_percent = 95;
     credit_delay_min = 20;
@@ -1022,3 +1032,4 @@ module hwc_tb;
   end
 
 endmodule
+

@@ -258,9 +258,14 @@ task automatic test_idle();
   watchdog_cycles = 10000;
   wait_cycles(64);
   activity = output_activity;
+  idle_gate_faults = 0;
+  idle_check_armed = 1;
   $display("FIGURE idle_start_ns %0.1f", $realtime);
   wait_cycles(4000);
   $display("FIGURE idle_end_ns %0.1f", $realtime);
+  idle_check_armed = 0;
+  if (idle_gate_faults != 0)
+    fail($sformatf("clock-gate enable high at idle in %0d gate cycles, first at %s", idle_gate_faults, idle_gate_first));
   if (output_activity != activity || fe_alloc_ready !== 1 || fe_lookup_ready !== 1 || seq_credit_ready !== 1)
     fail("idle block shows activity or is not ready");
   reg_expect(REG_STATUS, 32'h1, "STATUS at idle");
@@ -645,6 +650,9 @@ task automatic test_delivery();
   logic [35:0] error_lbas[2];
   int error_slots[2];
   sector_rec waiting_sector;
+  logic [35:0] held_lbas[WAYS];
+  int held_slots[WAYS];
+  int set_number;
 
   watchdog_cycles = 150000;
   read_latency_min = 20;
@@ -743,7 +751,82 @@ task automatic test_delivery();
   if (waiting_sector.void_t == NEVER || waiting_sector.reads != 0)
     fail($sformatf("sector overwritten while it waited for a tag: %0d reads, %s", waiting_sector.reads,
                    waiting_sector.void_t == NEVER ? "delivered whole" : "void"));
+
+  // a set held by errored sectors alone: staging any of their LBAs again is FULL while every
+  // credit is withheld, and the set drains once firmware returns the credits itself
+  set_number = next_set++;
+  for (int w = 0; w < WAYS; w++) begin
+    held_lbas[w] = fresh_lba(set_number % 4, (set_number / 4) % 2, (set_number / 8) % 128);
+    alloc_ok(held_lbas[w], 9, w, held_slots[w]);
+    error_plan[held_slots[w]] = 16 * w + 3;
+  end
+  commit_all(9, WAYS);
+  seal_ok(9);
+  wait_drained(30000);
+  if (model.withheld_slot.size() != WAYS)
+    fail($sformatf("%0d credits withheld in a set of errored sectors, expected %0d", model.withheld_slot.size(), WAYS));
+  for (int round = 0; round < 2; round++) begin
+    alloc(held_lbas[round], 10, 0, status, slot);
+    expect_status(status, ST_FULL, "staging an LBA again into a set held by errored sectors");
+    wait_cycles(FREE_BOUND);
+  end
+  foreach (held_lbas[w])
+    if (model.withheld_slot.exists(held_lbas[w])) begin
+      credit_t entry;
+      entry.slot = model.withheld_slot[held_lbas[w]];
+      entry.due = cycle;
+      credit_pending.push_back(entry);
+      model.withheld_slot.delete(held_lbas[w]);
+    end
+  for (int w = 0; w < WAYS; w++)
+    alloc_retry(held_lbas[w], 10, w, slot);
+  commit_all(10, WAYS);
+  seal_ok(10);
+  wait_drained(30000);
+  foreach (held_slots[w])
+    if (model.way_in_flight[held_slots[w]])
+      fail($sformatf("errored slot %h still in flight after firmware returned its credit", held_slots[w]));
   check_counters("after the delivery cases");
+endtask
+
+// READ LATENCY
+// The link carries 16 GB/s and answers each read after read_latency_ns, 1.5 us unless given.
+// 64 tags of 512 bytes cover 2.05 us at that rate, less the tags that wait in ring order, so
+// the stream must keep the link's rate here and falls below it past about 2 us. The window
+// runs from the 8th to the 20th sector of a unit of 24.
+task automatic test_latency();
+  real latency_ns;
+  real gbps;
+  longint window_start;
+
+  latency_ns = 1500.0;
+  void'($value$plusargs("read_latency_ns=%f", latency_ns));
+  watchdog_cycles = 40000;
+  link_gbps = 16.0;
+  read_latency_min = int'(latency_ns / period_ns);
+  read_latency_max = read_latency_min;
+  arready_percent = 100;
+  rvalid_percent = 100;
+  tready_percent = 100;
+  start_block(64'h0000_000E_0000_0000);
+
+  fork
+    fill_unit(0, 36'h2_3450_0000, 24, 1, 10, 60);
+  join_none
+  while (model.whole_beats < 8 * SECTOR_BEATS)
+    @(posedge clk_core);
+  window_start = cycle;
+  while (model.whole_beats < 20 * SECTOR_BEATS)
+    @(posedge clk_core);
+  gbps = 12 * SECTOR_BEATS * 32.0 / nanoseconds(cycle - window_start);
+  $display("read latency %0.1f ns against %0.1f ns that 64 tags cover at the link's rate", read_latency_min * period_ns,
+           TAGS * 512 / link_gbps);
+  $display("FIGURE latency_stream_gbps %0.2f", gbps);
+  if (gbps < 0.98 * link_gbps)
+    fail($sformatf("stream %0.2f GB/s behind a link of %0.1f GB/s at %0.1f ns of read latency", gbps, link_gbps,
+                   read_latency_min * period_ns));
+  wait_drained(20000);
+  check_counters("after the latency run");
 endtask
 
 // RESETS
@@ -1500,6 +1583,7 @@ task automatic run_test();
     "workload":  test_workload();
     "dirrate":   test_dirrate();
     "idle":      test_idle();
+    "latency":   test_latency();
     "races":     test_races();
     "units":     test_units();
     "delivery":  test_delivery();

@@ -748,6 +748,105 @@ module hwc_delivery_tb;
     end
   end
 
+  // OFFSET-TABLE WRITE QUEUE
+  // fe_alloc_ready is held low unless at least 9 of the 11 entries are free.
+  localparam int WRITE_QUEUE_DEPTH = 11;
+  localparam int WRITE_QUEUE_HEADROOM = 9;
+  int queue_peak = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (int'(dut.u_offset_table.queue_used) > queue_peak) begin
+        queue_peak = int'(dut.u_offset_table.queue_used);
+      end
+      if (int'(dut.u_offset_table.queue_used) > WRITE_QUEUE_DEPTH) begin
+        fail($sformatf("write queue holds %0d rows", dut.u_offset_table.queue_used));
+      end
+      if (offset_write_headroom !== (int'(dut.u_offset_table.queue_used) <= WRITE_QUEUE_DEPTH - WRITE_QUEUE_HEADROOM)) begin
+        fail($sformatf("headroom %b with %0d rows queued", offset_write_headroom, dut.u_offset_table.queue_used));
+      end
+    end
+  end
+
+  // ONE TAG IN THE RING
+  int ring_one_hits = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_tracker.ring_used == 7'd1 && dut.u_tracker.free_tag && dut.u_tracker.take_valid) begin
+      ring_one_hits++;
+    end
+  end
+
+  // FRONT-END STAND-IN
+  // One request a cycle at most, taken while the port's ready is high. The ready is the
+  // table's headroom registered once more, as at the block's allocation port. An allocation
+  // reaches the intake on the sixth edge after it is taken. A commit or seal that completes
+  // its unit is queued on the second, ahead of any unit table, so that the two kinds of row
+  // meet in the queue as often as the port allows.
+  localparam int ALLOC_LAG = 5;
+  localparam int COMPLETE_LAG = 1;
+
+  typedef struct {
+    bit complete;
+    int unit;
+    int offset;
+    int slot;
+    int count;
+    longint due;
+  } port_request_t;
+
+  port_request_t port_waiting[$];
+  port_request_t port_flight[$];
+  bit port_on = 1'b0;
+  bit port_ready = 1'b0;
+  int port_held = 0;
+
+  always @(posedge clk) begin
+    port_ready <= offset_write_headroom;
+    if (port_on) begin
+      alloc_done_valid_next <= '0;
+      unit_queue_valid_next <= 1'b0;
+
+      // take
+      if (port_waiting.size() != 0) begin
+        if (port_ready) begin
+          port_request_t request;
+          request = port_waiting.pop_front();
+          request.due = request.complete ? cycle + longint'(COMPLETE_LAG) : cycle + longint'(ALLOC_LAG);
+          port_flight.push_back(request);
+        end else begin
+          port_held++;
+        end
+      end
+
+      // deliver
+      for (int i = port_flight.size() - 1; i >= 0; i--) begin
+        if (port_flight[i].due <= cycle) begin
+          port_request_t request;
+          request = port_flight[i];
+          port_flight.delete(i);
+          if (request.complete) begin
+            foreach (unit_sectors[request.unit][k]) begin
+              expected.push_back(unit_sectors[request.unit][k]);
+              if (k < request.count) begin
+                fetch_expected.push_back(unit_sectors[request.unit][k].slot);
+              end
+            end
+            units_queued.push_back(request.unit);
+            unit_queue_valid_next <= 1'b1;
+            unit_queue_number_next <= 5'(request.unit);
+            unit_queue_count_next <= 6'(request.count);
+          end else begin
+            alloc_done_valid_next[request.slot >> 10] <= 1'b1;
+            alloc_done_set_next[request.slot >> 10] <= 7'((request.slot >> 3) & 127);
+            alloc_done_way_next[request.slot >> 10] <= 3'(request.slot & 7);
+            alloc_done_context_next[request.slot >> 10] <= {5'(request.unit), 6'(request.offset)};
+          end
+        end
+      end
+    end
+  end
+
   // STIMULUS HELPERS
   function automatic int new_slot(input int slice);
     int slot;
@@ -808,6 +907,32 @@ module hwc_delivery_tb;
       end
       unit_sectors[unit].push_back(sector);
     end
+  endtask
+
+  // a unit's sectors with their slots chosen, for the front-end stand-in to allocate
+  task automatic plan_unit(input int unit, input int count);
+    unit_sectors[unit].delete();
+    for (int offset = 0; offset < 48; offset++) begin
+      sector_t sector;
+      sector.unit = unit;
+      sector.offset = offset;
+      sector.slot = 0;
+      sector.kind = VOID;
+      if (offset < count) begin
+        sector.slot = new_slot(-1);
+        slot_state[sector.slot] = STAGED;
+        sector.kind = WHOLE;
+      end
+      unit_sectors[unit].push_back(sector);
+    end
+  endtask
+
+  task automatic port_alloc(input int unit, input int offset);
+    port_waiting.push_back('{1'b0, unit, offset, unit_sectors[unit][offset].slot, 0, 0});
+  endtask
+
+  task automatic port_complete(input int unit, input int count);
+    port_waiting.push_back('{1'b1, unit, 0, 0, count, 0});
   endtask
 
   task automatic build_and_queue(input int unit, input int count, input int slice, input int states[$]);
@@ -1212,6 +1337,95 @@ module hwc_delivery_tb;
     check_tallies("tracker full");
   endtask
 
+  // Ten units take the fourth entry of a row in turn, and ten units with an open row are
+  // completed right behind them, so completed rows and open rows meet in the write queue until
+  // the headroom closes the port. Every slot must then be fetched in offset order.
+  task automatic test_write_queue();
+    int row_units[10];
+    int open_units[10];
+    link_mode = BURST;
+    link_latency_min = 5;
+    link_latency_max = 5;
+    tready_percent = 100;
+    queue_peak = 0;
+    port_held = 0;
+    foreach (row_units[i]) begin
+      row_units[i] = next_unit();
+      plan_unit(row_units[i], 4);
+    end
+    foreach (open_units[i]) begin
+      open_units[i] = next_unit();
+      plan_unit(open_units[i], 1 + i % 3);
+    end
+
+    // rows assembling
+    for (int offset = 0; offset < 3; offset++) begin
+      foreach (row_units[i]) begin
+        port_alloc(row_units[i], offset);
+      end
+      foreach (open_units[i]) begin
+        if (offset < 1 + i % 3) begin
+          port_alloc(open_units[i], offset);
+        end
+      end
+    end
+
+    // rows completed, then open rows written
+    foreach (row_units[i]) begin
+      port_alloc(row_units[i], 3);
+    end
+    foreach (open_units[i]) begin
+      port_complete(open_units[i], 1 + i % 3);
+    end
+    foreach (row_units[i]) begin
+      port_complete(row_units[i], 4);
+    end
+
+    port_on = 1'b1;
+    wait (port_waiting.size() == 0 && port_flight.size() == 0);
+    wait_cycles(2);
+    port_on = 1'b0;
+    wait_idle("write queue", 100000);
+    $display("write queue: at most %0d rows queued, a request held back by the ready in %0d cycles", queue_peak, port_held);
+    if (queue_peak <= WRITE_QUEUE_DEPTH - WRITE_QUEUE_HEADROOM) begin
+      fail($sformatf("write queue reached %0d rows and never closed its headroom", queue_peak));
+    end
+    if (port_held == 0) begin
+      fail("write queue: the ready never held a request back");
+    end
+    check_tallies("write queue");
+  endtask
+
+  // The ring holds only the last tag of a sector when the next sector's first tag is taken.
+  // The next fetch is held at the dispatch port for a swept number of cycles, so that in some
+  // rounds the take falls in the cycle in which the head moves on.
+  task automatic test_one_tag_ring();
+    int unit;
+    int seen;
+    int hits;
+    link_mode = BURST;
+    link_latency_min = 5;
+    link_latency_max = 5;
+    tready_percent = 100;
+    hits = ring_one_hits;
+    for (int hold = 100; hold <= 180; hold++) begin
+      unit = next_unit();
+      build_unit(unit, 2, -1, all_staged);
+      seen = fetches_seen;
+      queue_unit(unit, 2);
+      wait (fetches_seen != seen);
+      int_ready_percent = 0;
+      wait_cycles(hold);
+      int_ready_percent = 100;
+      wait_idle("one tag in the ring", 20000);
+    end
+    $display("one tag in the ring: %0d takes in the cycle in which the head moved on", ring_one_hits - hits);
+    if (ring_one_hits == hits) begin
+      fail("one tag in the ring: no take met the head moving on");
+    end
+    check_tallies("one tag in the ring");
+  endtask
+
   // RUN
   initial begin
     rst_n_next = 1'b0;
@@ -1255,6 +1469,8 @@ module hwc_delivery_tb;
     test_interleave_rate();
     test_fetch_enable();
     test_tracker_full();
+    test_write_queue();
+    test_one_tag_ring();
 
     if (units_queued.size() != 0) begin
       fail($sformatf("%0d units never freed", units_queued.size()));

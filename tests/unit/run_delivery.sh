@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out="$root/build/unit/delivery"
+out="${UNIT_OUT:-$root/build/unit}/delivery"
 mkdir -p "$out"
 cd "$root"
 verilator --binary --timing --assert -j 4 -Wno-INITIALDLY --top-module hwc_delivery_tb \
