@@ -130,6 +130,55 @@ $(TOP_VIEWS) &: build/hwc/stamps/views
 	done
 views-hwc: $(TOP_VIEWS)
 
+# B0
+# B0 is the top with the north strip cut off. It is built by the top's rules with build/hwc_b0
+# in place of build/hwc, so it runs the top's layout scripts and constraints, and each layout
+# session gets its build folder, the cut and A0's placed DEF, whose west, east and south pins
+# B0 keeps, from the environment. Its synthesis step copies the top's netlist, since the RTL is
+# the same.
+B0_DIR := build/hwc_b0
+B0_NORTH_CUT := 0.12
+B0_PIN_REFERENCE := build/hwc/4_place.def
+B0_ENV := FLOW_BUILD=$(B0_DIR) FLOW_NORTH_CUT=$(B0_NORTH_CUT) FLOW_PIN_REFERENCE=$(B0_PIN_REFERENCE)
+B0_PNR := $$(call pnr
+B0_RULES := $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(TOP_INPUTS),build/hwc_slice/final/hwc_slice.gds)
+B0_RULES := $(subst build/hwc/,$(B0_DIR)/,$(B0_RULES))
+B0_RULES := $(subst -hwc:,-hwc_b0:,$(subst -hwc ,-hwc_b0 ,$(B0_RULES)))
+B0_RULES := $(subst $(B0_PNR),$(B0_ENV) $(B0_PNR),$(B0_RULES))
+B0_RULES := $(subst $(SYNTH),mkdir -p $(B0_DIR)/synth && cp build/hwc/synth/hwc.v $(B0_DIR)/synth/hwc.v,$(B0_RULES))
+$(eval $(B0_RULES))
+$(B0_DIR)/synth/hwc.v: build/hwc/synth/hwc.v
+$(B0_DIR)/2_floorplan.odb: $(B0_PIN_REFERENCE)
+
+B0_VIEWS := $(subst build/hwc/,$(B0_DIR)/,$(TOP_VIEWS))
+$(eval $(call content_stamp,$(B0_DIR)/stamps/views,$(B0_DIR)/8_eco.odb flow/hwc/setup.tcl flow/hwc/views.tcl $(FLOW_LIB) $(SLICE_VIEWS)))
+$(B0_VIEWS) &: $(B0_DIR)/stamps/views
+	for corner in SS TT FF; do \
+	  VIEWS_CORNER=$$corner $(B0_ENV) $(call pnr,flow/hwc/views.tcl,$(B0_DIR)/logs/views_$$corner.log) > /dev/null || exit 1; \
+	done
+views-hwc_b0: $(B0_VIEWS)
+.PHONY: views-hwc_b0 picture-hwc_b0
+
+# PIN COMPARISON
+# B0's pins against A0's, by abstract and by placed DEF. The abstract is the LEF view where it
+# has been written, else the final or the placed DEF. Both levels' databases are read as they
+# stand and are not rebuilt here.
+PINS_PYTHON ?= python3
+pins_abstract = $(firstword $(wildcard build/$(1)/views/hwc.lef build/$(1)/final/hwc.def) build/$(1)/4_place.def)
+
+pin-comparison:
+	@mkdir -p $(B0_DIR)
+	$(PINS_PYTHON) tests/pins/compare_pins.py --report $(B0_DIR)/pin_comparison.rpt \
+	  --pair abstract $(call pins_abstract,hwc) $(call pins_abstract,hwc_b0) \
+	  --pair placed build/hwc/4_place.def $(B0_DIR)/4_place.def
+
+# Every bad case must fail on its own fault, and the good ones must pass. Two faults are made
+# in copies of B0's placed DEF, the others in small DEF and LEF files from the same script.
+test-pin-comparison: $(B0_DIR)/4_place.def
+	$(PINS_PYTHON) tests/cases/pins/make_cases.py $< $(B0_DIR)/pin_cases
+	$(PINS_PYTHON) tests/pins/run_cases.py tests/cases/pins/cases.txt --cases $(B0_DIR)/pin_cases --b0 $<
+.PHONY: pin-comparison test-pin-comparison
+
 # HAND-OFF
 # Each level's GDS, abstract, timing views, netlist, parasitics and constraints, from its ECO
 # database, with a checksum list.
@@ -137,14 +186,19 @@ HANDOFF_DIR := build/handoff
 build/%/views/netlist.v: build/%/8_eco.odb tests/scan/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(call pnr,tests/scan/write_netlist.tcl,build/$*/logs/netlist.log) > /dev/null
 
-handoff: final-hwc_slice final-hwc $(SLICE_VIEWS) $(TOP_VIEWS) build/hwc_slice/views/netlist.v build/hwc/views/netlist.v
+# B0's files keep the top's name, hwc, in its own folder. B0 joins HANDOFF_LEVELS once its band
+# routes (runs/b0_outline.rst).
+HANDOFF_LEVELS := hwc_slice hwc
+handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/netlist.v) \
+  $(SLICE_VIEWS) $(TOP_VIEWS) $(if $(filter hwc_b0,$(HANDOFF_LEVELS)),$(B0_VIEWS))
 	rm -rf $(HANDOFF_DIR)
-	for level in hwc_slice hwc; do \
+	for level in $(HANDOFF_LEVELS); do \
+	  design=$${level%_b0} && \
 	  mkdir -p $(HANDOFF_DIR)/$$level && \
-	  cp build/$$level/final/$$level.gds build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib \
-	    constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF_DIR)/$$level/ && \
-	  cp build/$$level/views/netlist.v $(HANDOFF_DIR)/$$level/$$level.v && \
-	  cp build/$$level/8_eco.spef $(HANDOFF_DIR)/$$level/$$level.spef || exit 1; \
+	  cp build/$$level/final/$$design.gds build/$$level/views/$$design.lef build/$$level/views/$${design}_*.lib \
+	    constraints/$$design.func.sdc constraints/$$design.shift.sdc $(HANDOFF_DIR)/$$level/ && \
+	  cp build/$$level/views/netlist.v $(HANDOFF_DIR)/$$level/$$design.v && \
+	  cp build/$$level/8_eco.spef $(HANDOFF_DIR)/$$level/$$design.spef || exit 1; \
 	done
 	cd $(HANDOFF_DIR) && sha256sum */* > SHA256SUMS
 	@cat $(HANDOFF_DIR)/SHA256SUMS
@@ -153,7 +207,7 @@ handoff: final-hwc_slice final-hwc $(SLICE_VIEWS) $(TOP_VIEWS) build/hwc_slice/v
 # Every level from its sources to GDS, ECO included, then a whole sign-off run of each level
 # and the project's own checks. Every step runs even after one fails, and any failure fails the
 # target. SIGNOFF_RECORD=--record renews runs/signoff.csv.
-SIGNOFF_LEVELS := hwc_slice hwc
+SIGNOFF_LEVELS := $(HANDOFF_LEVELS)
 SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power
 SIGNOFF_RECORD ?=
 signoff:

@@ -9,7 +9,9 @@ flow_read_constraints $sdc_func
 scan_swap scan_en
 
 # OUTLINE
-set height [expr {$die_height * (1.0 - $north_cut)}]
+# The cut height is snapped down to the 1 nm manufacturing grid. Rounded to the nearest point,
+# 88% of the A0 height would lie 0.4 nm above the B0 limit.
+set height [flow_snap [expr {$die_height * (1.0 - $north_cut)}] 0.001]
 puts [format "outline %.3f x %.3f um, slice row %.3f um, channels %.3f um, band %.2f to %.2f um" \
   $die_width $height $row_width $slice_channel $band_bottom $height]
 initialize_floorplan -site $kit_site \
@@ -130,6 +132,39 @@ foreach chain $scan_chains {
 set_io_pin_constraint -pin_names $own_chain_pins -region bottom:*
 set_io_pin_constraint -pin_names [flow_port_pins {reg_* clk_reg rst_reg_n}] \
   -region top:[join $register_pins_span -]
+# A0 PINS
+# B0 places every signal pin on the west, east and south edges where A0's placed DEF has it, and
+# leaves only the north edge to the pin placer. The placer's trial placement differs in the
+# shorter die, and left to it, the placer moved 789 of these pins by up to 51 um.
+if {$pin_reference ne ""} {
+  set handle [open $pin_reference r]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> reference_units] ||
+      ![regexp {DIEAREA \( 0 0 \) \( (\d+) \d+ \) ;} $text -> reference_width] ||
+      ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> reference_pins]} {
+    error "no units, die or pins read from $pin_reference"
+  }
+  if {abs($reference_width / double($reference_units) - $die_width) > 1e-6} {
+    error "$pin_reference is [expr {$reference_width / double($reference_units)}] um wide, the die $die_width um"
+  }
+  set kept 0
+  foreach entry [regexp -all -inline {\n +- [^;]+;} $reference_pins] {
+    if {[regexp {\+ USE (POWER|GROUND)} $entry]} continue
+    if {[regexp -all {\+ LAYER } $entry] != 1 ||
+        ![regexp {^\s+- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) N ;$} \
+          $entry -> port layer x0 y0 x1 y1 x y]} {
+      error "pin not read from $pin_reference: [string range [string trim $entry] 0 80]"
+    }
+    if {$x + $x0 != 0 && $x + $x1 != $reference_width && $y + $y0 != 0} continue
+    set center [list [expr {($x + ($x0 + $x1) / 2.0) / $reference_units}] [expr {($y + ($y0 + $y1) / 2.0) / $reference_units}]]
+    set size [list [expr {($x1 - $x0) / double($reference_units)}] [expr {($y1 - $y0) / double($reference_units)}]]
+    place_pin -pin_name $port -layer $layer -location $center -pin_size $size -force_to_die_boundary
+    incr kept
+  }
+  puts "$kept west, east and south pins placed as in $pin_reference"
+}
+
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 4 \
   -min_distance 2 -min_distance_in_tracks
 

@@ -13,14 +13,17 @@ foreach {chain length} $chain_lengths {
 }
 close $handle
 
-# Each chain's pins move under its ends, so that no chain end travels along the south edge.
-set block [ord::get_db_block]
-foreach {chain length} $chain_lengths {
-  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-    set net [[$block findBTerm $port] getNet]
-    foreach iterm [$net getITerms] {
-      flow_south_pin $port [flow_iterm_x $iterm] $pin_layer_vertical
-      break
+# Each chain's pins move under its ends, so that no chain end travels along the south edge. B0
+# keeps them where A0 placed them.
+if {$pin_reference eq ""} {
+  set block [ord::get_db_block]
+  foreach {chain length} $chain_lengths {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set net [[$block findBTerm $port] getNet]
+      foreach iterm [$net getITerms] {
+        flow_south_pin $port [flow_iterm_x $iterm] $pin_layer_vertical
+        break
+      }
     }
   }
 }

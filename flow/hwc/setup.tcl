@@ -23,7 +23,8 @@ set extra_libs [list $slice_views/hwc_slice_%s.lib]
 # the specification's 12 um, snapped down to the 0.432 um grid that the slices stand on. The
 # band keeps the reorder buffer's SRAMs with rob_clearance of halo and rows above and below
 # them under the B0 cut, which removes b0_cut of the A0 height. The die is die_aspect times as
-# wide as tall. The B0 outline takes north_cut of the A0 height from the band.
+# wide as tall. The B0 outline takes north_cut of the A0 height from the band: 0 for A0, and
+# FLOW_NORTH_CUT where the build sets it.
 set core_margin 1.08
 set macro_halo 2.16
 set strip_height 16.0
@@ -31,7 +32,7 @@ set channel_limit 12.0
 set slice_grid 0.432
 set row_grid 2.16
 set b0_cut 0.12
-set north_cut 0.0
+set north_cut [expr {[info exists ::env(FLOW_NORTH_CUT)] ? $::env(FLOW_NORTH_CUT) : 0.0}]
 set die_aspect 3.0
 lassign [flow_lef_size $slice_views/hwc_slice.lef hwc_slice] slice_width slice_height
 lassign [flow_lef_size $kit_dir/lef/fakeram_256x128.lef fakeram_256x128] rob_width rob_height
@@ -67,6 +68,8 @@ set side_pins_low [expr {$band_bottom + $side_pin_margin}]
 set side_pins_high [expr {(1.0 - $b0_cut) * $die_height - $side_pin_margin}]
 set front_pins_span 200.0
 set register_pins_span [list [expr {$die_width / 2 - 30.0}] [expr {$die_width / 2 + 170.0}]]
+# B0 takes its west, east and south pins from A0's placed design, named by FLOW_PIN_REFERENCE
+set pin_reference [expr {[info exists ::env(FLOW_PIN_REFERENCE)] ? $::env(FLOW_PIN_REFERENCE) : ""}]
 
 # ROUTING
 # Over the slices the top routes north to south on M7 only.
