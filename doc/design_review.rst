@@ -34,11 +34,15 @@ First round
        back allocations into one offset-table row' in ``units``.
        ``hwc_delivery_tb.sv``, ``test_void``, writes a completed row and a
        queued unit's partial row in one cycle. ``hwc_front_tb.sv``, HEADROOM,
-       closes the allocation port from a forced headroom. Not covered yet: the
-       queue filling up to its headroom. The queue drains a row a cycle and
-       gains one only when a completed row meets a queued unit's partial row,
-       so the block's ports do not fill it, and the delivery unit testbench
-       does not either.
+       closes the allocation port from a forced headroom.
+       ``hwc_delivery_tb.sv``, ``test_write_queue``: ten fourth entries of a
+       row and then ten units completed with an open row, through a stand-in
+       of the allocation port that takes one request a cycle behind the
+       registered headroom. The queue reaches 6 rows, the headroom falls
+       whenever more than 2 are queued and holds requests back, and every slot
+       is fetched in offset order. The queue drains a row a cycle and gains
+       one only when a completed row meets a queued unit's partial row, so at
+       one request a cycle its last entries are not reached.
    * - R2
      - Unit 3, offset 17 is delivered without its slot, so the sequencer
        cannot name the slot in its credit.
@@ -90,7 +94,10 @@ First round
        about 25% idle power.
      - Serious
      - Every register group gated, SLVT aimed at 10%, power table
-     - ``idle`` gives the idle activity and checks that no port moves.
+     - ``idle`` gives the idle activity and checks that no port moves. It
+       also holds the enable of every clock-gate cell low through its window.
+       The check is bound to the cell rather than to RTL names, so the bench
+       still builds on the netlists, where its result is not yet recorded.
        ``hwc_slice_tb.sv`` checks that no edge of the root clock reaches an
        idle slice. Not covered yet: the idle-power script against
        ``workload`` on routed netlists, as nothing is routed.
@@ -129,8 +136,13 @@ First round
      - 64 tags cover 1.9 us, not the stated 2 us, as tags wait in ring order.
      - Minor
      - One tag per read, 1.9 us stated
-     - Not covered yet at 1.9 us. ``workload`` runs at 0.3 to 0.5 us of read
-       latency.
+     - ``latency``: a link of 16 GB/s with 1.5 us of read latency, where the
+       stream keeps 16.00 GB/s. With ``+read_latency_ns=2000`` the run gives
+       16.00 GB/s, and with 2100 it gives 15.16 GB/s and fails its limit of
+       98% of the link. 64 tags of 512 bytes cover 2.05 us at 16 GB/s when
+       every read has the same latency. Not covered yet: the loss to tags that
+       wait in ring order behind a slower read, which the stated 1.9 us allows
+       for.
    * - R14
      - A full tracker stalls the in-order walk, and below 48 entries a unit in
        one slice deadlocks.
@@ -235,6 +247,8 @@ Second round
        Credits).
      - 'Errors ... the credit is withheld until the LBA is staged again' in
        ``delivery``. ``mixed`` withholds the credit of every errored sector
-       in the same way. Not covered yet: the deadlock and its rule. The
-       lifecycle model cannot build it with two LBAs in three ways, and no
-       run fills a set with errored sectors.
+       in the same way. 'A set held by errored sectors alone' in
+       ``delivery``: eight errored sectors fill one set, staging two of their
+       LBAs again is FULL, and once firmware returns the eight credits all
+       eight LBAs are staged again. The lifecycle model cannot build the
+       deadlock with two LBAs in three ways.

@@ -908,17 +908,25 @@ Verification
   before the RTL. The self-checking top-level testbench checks each result,
   beat, ``tuser`` field and register read against it, and is written by an
   engineer other than the RTL's author.
-- The design file lists eleven testbench runs: ``workload``, ``dirrate``,
+- The design file lists twelve testbench runs: ``workload``, ``dirrate``,
   ``idle``, ``races``, ``units``, ``delivery``, ``resets``, ``registers``,
   ``mixed`` (seed 3), ``capacity`` (credits withheld until the walk stalls on
-  a full tracker, then a refill) and ``directory`` (every set after the clear,
-  and a drop of every way of every bank). *Design review* names the cases
-  each run holds. The
+  a full tracker, then a refill), ``directory`` (every set after the clear,
+  and a drop of every way of every bank) and ``latency`` (the link held to
+  16 GB/s with reads returning after 1.5 us). *Design review* names the cases
+  each run holds. An extra bench repeats ``idle`` with a check bound to every
+  clock gate cell that fails if a gate's enable rises at idle. It serves
+  coverage and mutants only, since the design file's bench may not reach
+  into the design. The
   ``workload`` run sustains traffic, prints ``FIGURE stream_gbps`` (limit
   16.0) and gives the activity for power. The ``dirrate`` run keeps both
   request ports busy on one slice in alternating banks, with allocations
   spread over several units, and prints ``FIGURE dir_ops_per_cycle`` (limit
   2.0) over a window of 320 cycles. The ``idle`` run gives the idle activity.
+  The ``latency`` run prints ``FIGURE latency_stream_gbps`` (16.00, limit 98%
+  of the link's 16 GB/s). 64 tags of 512 bytes cover a read latency of up to
+  64 x 512 B / 16 GB/s = 2.048 us, and the stream fell below the link's rate
+  between 2.0 and 2.1 us in trial runs of the same bench.
 - Unit testbenches in ``tests/unit`` drive the slice, the front end (with a
   stand-in for the slices' behaviour and for delivery) and delivery (with a
   stand-in for the slices) alone, each from its own script.
@@ -939,9 +947,10 @@ Verification
   to the SLVT share, slice utilization and channel width (``make layout``).
   Each is seen to fail on a deliberate fault (``make test-own-checks``).
   Flat timing across the hierarchy from each level's final netlist and
-  parasitics, idle power against full load, IR drop against each level's
-  share and the B0 pin comparison are not written yet, since no level is
-  routed.
+  parasitics (``make flat-timing``), idle power against full load
+  (``make idle-power``) and the B0 pin comparison (``make pin-comparison``)
+  are scripts of our own as well, each seen to fail on bad inputs. The IR
+  drop of each level against its share is judged by the sign-off command.
 
 .. list-table:: Testbench runs on the RTL, in Verilator
    :header-rows: 1
@@ -955,6 +964,9 @@ Verification
      - Pass
    * - ``dirrate``
      - ``dir_ops_per_cycle`` 2.000 against 2.0
+     - Pass
+   * - ``latency``
+     - ``latency_stream_gbps`` 16.00 against 15.68
      - Pass
    * - The other nine
      -
