@@ -52,14 +52,28 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
-# Gated clock nets, for the tree builder
+# Gated clock nets, for the tree builder. A gate of small_gate_loads registers or fewer drives
+# them itself as small_gate_cell. A tree below it would clock it some 180 ps ahead of its
+# registers at SS, and that comes off the time of its enable, which for the stream's pin gates
+# and the port gates arrives straight from a pin.
 set gated_nets {}
+set small_gates 0
 foreach iterm $trunk_sinks {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set loads 0
+  foreach load [$gated getITerms] {
+    incr loads [$load isInputSignal]
+  }
+  if {$loads <= $small_gate_loads} {
+    $inst swapMaster [[ord::get_db] findMaster $small_gate_cell]
+    incr small_gates
+  } else {
+    lappend gated_nets [$gated getName]
   }
 }
+puts "clock gates: $small_gates drive their registers alone, [llength $gated_nets] get a tree"
 
 # TRUNK
 # From a buffer over the clock pin north through the middle channel to trunk_y in the band, and
@@ -186,7 +200,8 @@ puts "clock balance: $pads delay buffers"
 
 # SCAN ORDER
 # The chains were stitched by place before the tree was built, so that neighbours in a chain
-# often hang on different leaves of it, and each such step needs hold delay in shift mode.
+# often hang on different leaves of it, and each such step needs hold delay in shift mode. A step
+# is traced through the buffers and inverters that repair put on it.
 # Each chain keeps its flops and ends, and its flops are regrouped by the leaf net that clocks
 # them, each group in the place of its first member.
 proc scan_step {net} {
@@ -206,7 +221,7 @@ proc scan_step {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list si $iterm [expr {$entry eq "" ? $iterm : $entry}]]
       }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {$entry eq "" ? $iterm : $entry}]]
       }
     }

@@ -83,10 +83,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # tracker's and the read-address port registers beside the west pins, so that the port paths
 # keep to their budgets. The rest of the tracker is left free: held in the west guide, its
 # descriptor muxes crowded against the guide's east edge and overflowed global routing there.
-flow_guide east_ports [list u_delivery.u_stream_output.* u_delivery.u_credit_intake.port_* u_delivery.u_credit_intake.seq_*] \
+flow_guide east_ports [list u_delivery.u_stream_output.* u_delivery.u_credit_intake.port_* u_delivery.u_credit_intake.seq_* \
+    u_delivery.u_credit_intake.u_port_gate.*] \
   [list [expr {$die_width - $east_guide_width}] [expr {$side_pins_low - $east_guide_reach}] \
      [expr {$die_width - $core_margin}] [expr {$side_pins_high + $east_guide_reach}]]
-flow_guide west_ports [list u_delivery.u_tracker.port_* u_delivery.u_scheduler.axi_*] \
+flow_guide west_ports [list u_delivery.u_tracker.port_* u_delivery.u_tracker.u_port_gate.* u_delivery.u_scheduler.axi_* \
+    u_delivery.u_reorder_buffer.port_* u_delivery.u_reorder_buffer.u_port_gate.*] \
   [list $core_margin $band_bottom [expr {$rob_west - $macro_halo}] [expr {$height - $core_margin}]]
 
 # ROWS AND TAPS

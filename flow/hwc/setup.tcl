@@ -99,6 +99,8 @@ set clock_estimate_layer M6
 set trunk_buffer BUFx24_ASAP7_75t_L
 set tap_radius 30.0
 set tap_buffer BUFx16f_ASAP7_75t_L
+set small_gate_loads 40
+set small_gate_cell ICGx8DC_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0
 set tap_balance 10.0
