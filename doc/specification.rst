@@ -579,7 +579,13 @@ register-port request synchronizers) and the 4 slices.
   (9 taps on A0).
 - The slices hang on a spine along the south strip, with a BUFx16f under each
   slice's clock pin that drives the pin alone.
-- Below each gate the tree builder works with a skew bound of 30 ps.
+- A gate of 40 registers or fewer drives them itself, sized up to ICGx8DC,
+  so that it is clocked about 40 ps before its registers. Below the larger
+  gates the tree builder works with a skew bound of 30 ps.
+- The time that the tree below a gate takes comes off its enable's. The port
+  gates, whose enables come straight from ``axi_rvalid`` and
+  ``seq_credit_valid``, are therefore placed with their registers beside
+  their pins.
 - Every trunk sink is brought to the latest one by BUFx4 delay buffers (about
   25 ps each at SS) above its gate, shared ahead of a tap where all of the
   tap's sinks need them. A gate counts by the mean arrival of its registers,
@@ -832,38 +838,61 @@ pins' valid), the fetch scheduler, reorder tracker, datapath, credit intake and
 register file. CAM entries and pipeline stages have fine gates. Only the
 clock trunk up to these gates runs at idle.
 
-.. list-table:: Power table (estimates, typical corner)
+.. list-table:: Power table (typical corner)
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 46 18 18 18
 
    * - Item
      - Estimate
-     - Share of full load
+     - Measured
+     - Share of full load, measured
    * - Full load, standard cells
      - 10 mW
+     - 33.66 mW
      - 100%
    * - Idle limit
      - 1.5 mW
+     - 5.05 mW
      - 15%
-   * - ``clk_core`` trunk from the pin to the gates (about 0.5 pF)
+   * - ``clk_core`` trunk from the pin to the gates, internal and wire
      - 0.30 mW
-     - 3.0%
-   * - ``clk_reg`` trunk and register-port synchronizers
-     - 0.03 mW
-     - 0.3%
-   * - Clock gates (about 30)
+     - 1.75 mW
+     - 5.2%
+   * - Rest of the clock network at idle (gates, ``clk_reg`` tree)
+     - 0.08 mW
      - 0.05 mW
-     - 0.5%
-   * - Ungated flip-flops (reset and request synchronizers, valid bits of the
-       pin registers, about 30)
+     - 0.1%
+   * - Registers at idle (ungated ones and leakage)
      - 0.06 mW
-     - 0.6%
-   * - Leakage of 310,000 cells, LVT with 10% SLVT
+     - 0.16 mW
+     - 0.5%
+   * - Logic at idle (mostly leakage)
+     - not estimated
+     - 0.34 mW
+     - 1.0%
+   * - Leakage, within the rows above
      - 0.65 mW
-     - 6.5%
-   * - Always on, total
+     - 0.53 mW
+     - 1.6%
+   * - Idle, total
      - 1.1 mW
-     - 11%
+     - 2.29 mW
+     - 6.81%
+
+The measured column is the idle-power check on the final netlists of the whole block (*Runs*,
+Idle power, run on the A0 layout of commit ``7e816cf``, before the clock trunk of our own), and
+it rests on the SRAMs' typical-only views, which it leaves out. Two estimates were far off:
+
+- Full load was taken as 10 mW before synthesis. The top's own cells take 32.8 mW of the
+  measured 33.7 mW, since in the workload's stream window the 256-bit datapath through the
+  reorder buffer, the band stages and the output queue switches on almost every cycle (the
+  bench's link model offers a beat in 97% of cycles). The slices add 0.9 mW in that window.
+- The trunk was taken as about 0.5 pF feeding some 30 gates. It feeds 735 (the top's 67 and
+  about 167 in each slice), and its internal and wire power reach 1.75 mW.
+
+Against the estimated 10 mW the measured idle power would be 23%, so the limit holds only
+because full load is higher than the plan assumed. The trunk of our own (Clock tree, above)
+has not been measured yet.
 
 The full-load figure comes from the Liberty files. The trunk is taken as
 C x V^2 x f at 0.7 V. Leakage uses the typical-corner Liberty (about 1 nW for

@@ -168,6 +168,62 @@ after its own (their pins plus about 250 ps inside), while the new one clocks bo
 earliest registers of the kept tree are the reorder buffer's SRAMs (437 to 477 ps), which helps
 their write-data hold. 98.5% of the top's registers lie between 480 and 520 ps.
 
+On the frozen RTL's successor
+------------------------------
+
+The runs above took the RTL of ``e0a2f66``, and, as it turned out, ran without the router's
+hook file (``tools/pnr_hooks.tcl``), which make exports and which sets the sign-off reading of
+timing, the effort and the tree's skew bound; that is also why the skew bound of 15 ps changed
+nothing. The top was then rebuilt by make from the RTL with the index fixes (``aa807ae``), with
+the hooks.
+
+- The first rebuild ended the ECO stage at -21.2 ps setup. The misses were the enables of the
+  reorder buffer's and the credit intake's port gates, which come straight from ``axi_rvalid``
+  and ``seq_credit_valid``. Both gates had been placed 40 to 110 um from their registers, and
+  seven of the reorder buffer's 256 port registers had drifted into the south strip, so the
+  trees below the gates were deep and the gates were clocked up to 280 ps before their
+  registers. The port gates and the reorder buffer's port registers now belong to the west and
+  east placement guides beside their pins. Moving every gate to the middle of its registers
+  instead gave -115.6 ps at the tree stage and was dropped.
+- The stream's pin gates (``seq_tready``) missed by 8 ps for the same reason: the tree builder
+  puts two or three levels below even a gate of 32 registers. A gate of 40 registers or fewer
+  now drives them itself as ICGx8DC (29 of the 64 gates), so its clock leads its registers by
+  about 40 ps, not 180.
+- Balancing again on the routed parasitics in the ECO stage clocked the output queue later,
+  which had served its east outputs, and took setup to -64.7 ps (``seq_tuser``). It was
+  dropped: the queue stays 40 to 60 ps ahead of the rest after routing.
+- Sign-off's electrical check failed on 64 pins at SS (slew up to 0.46 ns against 0.32, all on
+  the reorder buffer's port registers behind delay cells) and one delay cell's load (24.0 fF
+  against 23.04). The tree stage now runs the slew repair after hold repair, and the ECO stage
+  moves a delay cell that still breaks the slew or load limit beside its only load (3 cells).
+  Moving every delay cell beside its load (1,444) left 5,773 router violations.
+
+.. list-table:: Rebuilt top, the make flow with its hooks (slack in ps)
+   :header-rows: 1
+   :widths: 34 14 14 14 12 12
+
+   * - Variant
+     - Tree stage
+     - Global route
+     - ECO stage
+     - Hold buffers (tree / total)
+     - Slew limit
+   * - Trunk as committed in ``6982103``
+     - -4.9 / +7.8
+     - -228.1 / -19.9
+     - -3.0 / +2.6
+     - 2,820 / 5,669
+     - 64 pins over
+   * - and slew repair after hold, delay cells beside their loads
+     - -48.0 / +4.2
+     - -221.8 / -26.2
+     - +0.7 / +7.9
+     - 2,820 / 5,170
+     - none over
+
+Sign-off's slack check read the first row at +7.9 ps setup and +1.5 ps hold over all modes and
+corners (``--only slack,electrical``), where the flow read -3.0 and +2.6.
+
 What is open
 ------------
 

@@ -296,6 +296,9 @@ estimate_parasitics -placement
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+
+# The delay cells drive weakly, so that one left far from its load breaks the slew limit.
+repair_design
 detailed_placement
 check_placement
 

@@ -29,6 +29,40 @@ global_route -start_incremental
 repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
+
+# The delay cells drive weakly, and one left far from its only load broke the slew limit on the
+# wire after it (0.46 ns against 0.32 on the reorder buffer's port registers). Each hold cell
+# whose output or load breaks the slew or capacitance limit moves beside that load, so that the
+# stronger driver ahead of it takes the wire.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations_text [sta::redirect_string_end]
+set moved_hold {}
+foreach line [split $violations_text \n] {
+  set pin [lindex $line 0]
+  if {![regexp {^(.+)/([^/]+)$} $pin -> name pin_name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL"} continue
+  if {[$iterm isInputSignal]} {
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+  }
+  if {![string match hold* [$inst getName]] || [$inst getName] in $moved_hold} continue
+  set loads {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1} continue
+  $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  lappend moved_hold [$inst getName]
+}
+puts "hold cells moved beside their loads: [llength $moved_hold]"
 set touched [flow_changed_cells $before]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $touched} {
