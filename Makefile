@@ -251,38 +251,29 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 	grep -c '^FAIL' build/hwc_slice/logs/check_floorplan_bad.log
 
 # CONTINUOUS INTEGRATION
-# Each step runs on its own and counts once; the run fails if any step fails. The flow runs to
-# the routed, ECO-repaired database and its GDS at each level. The bench, mutant and coverage
-# steps run beside the flow, since they take the longest and need no layout.
+# Each step runs on its own, writes its own log and counts once; the run fails if any step fails.
+# The steps run side by side as make jobs, CI_JOBS at a time, each after the steps whose results
+# it reads: a level's early run, floorplan check and proof after its flow, the top's flow after
+# the slice's, and the own checks after both flows. Thread counts are pinned per step, so that the
+# jobs together fit the machine. The flow runs to the routed, ECO-repaired database and its GDS
+# at each level.
 SIGNOFF = signoff run -j $(NUM_THREADS)
 CI_SIGNOFF = signoff run -j $(CI_BENCH_THREADS)
-CI_BENCH_THREADS ?= 4
+CI_JOBS ?= 4
+CI_FLOW_THREADS ?= 6
+CI_BENCH_THREADS ?= 3
 CI_LEVELS := hwc_slice hwc
-CI_BACKGROUND := $(foreach level,$(CI_LEVELS),bench-$(level))
-CI_STEPS := flow-hwc_slice flow-hwc \
-  $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level)) \
-  test-check-floorplan own-checks test-own-checks \
-  $(foreach level,$(CI_LEVELS),equiv-$(level)) test-equiv
+CI_STEPS := $(foreach level,$(CI_LEVELS),mutants-$(level)) flow-hwc_slice \
+  $(foreach level,$(CI_LEVELS),bench-$(level)) flow-hwc \
+  $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level) equiv-$(level)) \
+  test-check-floorplan test-equiv own-checks test-own-checks
 
 ci: | build/ci
+	@rm -f build/ci/*.result
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix build/ci/step-,$(CI_STEPS)) || true
 	@passed=0; failed=0; \
-	for step in $(CI_BACKGROUND); do \
-	  ( start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
-	    echo "$$result $$(( $$(date +%s) - start ))" > build/ci/$$step.result ) & \
-	done; \
 	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); result=passed; \
-	  else \
-	    failed=$$((failed + 1)); result=FAILED; \
-	  fi; \
-	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s (build/ci/$$step.log)"; \
-	done; \
-	wait; \
-	for step in $(CI_BACKGROUND); do \
-	  read result seconds < build/ci/$$step.result || result=FAILED; \
+	  read result seconds < build/ci/$$step.result || { result=FAILED; seconds=0; }; \
 	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  echo "ci: $$step $$result in $$seconds s (build/ci/$$step.log)"; \
 	done; \
@@ -293,8 +284,27 @@ ci: | build/ci
 build/ci:
 	mkdir -p $@
 
+build/ci/step-%: FORCE | build/ci
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory ci-$* NUM_THREADS=$(CI_FLOW_THREADS) > build/ci/$*.log 2>&1; then result=passed; else result=FAILED; fi; \
+	echo "$$result $$(( $$(date +%s) - start ))" > build/ci/$*.result; \
+	echo "ci: $* $$result in $$(( $$(date +%s) - start )) s"
+
+# ORDER OF STEPS
+# The scan netlists of the own checks and the slice's proof folder are shared, so the steps
+# that write them run one after the other.
+build/ci/step-flow-hwc: build/ci/step-flow-hwc_slice
+$(foreach level,$(CI_LEVELS),$(eval build/ci/step-early-$(level) build/ci/step-check-floorplan-$(level) build/ci/step-equiv-$(level): build/ci/step-flow-$(level)))
+build/ci/step-test-check-floorplan: build/ci/step-flow-hwc_slice
+build/ci/step-test-equiv: build/ci/step-equiv-hwc_slice
+build/ci/step-own-checks: build/ci/step-flow-hwc
+build/ci/step-test-own-checks: build/ci/step-own-checks
+
 ci-bench-%:
-	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/ci/$*.bench
+	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out build/ci/$*.bench
+
+ci-mutants-%:
+	$(CI_SIGNOFF) signoff/$*.toml --only mutants --out build/ci/$*.mutants
 
 # Negative setup or hold slack of the flow's last stage fails unless signoff/pending lists
 # LEVEL:slack, and a router violation unless it lists LEVEL:routing.
