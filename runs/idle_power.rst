@@ -9,7 +9,8 @@ with the same parasitics for both, and leave the 41 SRAMs out of both.
 
 ``make idle-power`` runs the check and writes ``build/own_checks/power/idle_power.txt``;
 ``make test-idle-power`` shows it failing on bad inputs. Neither target is part of CI yet,
-since the Verilator build alone takes about 25 minutes with four compile jobs.
+since the Verilator build alone takes about 25 minutes with four compile jobs (about 40 minutes
+with three on the shared machine, and 47 minutes for the whole check from four seeds).
 
 How it is measured
 ------------------
@@ -23,6 +24,11 @@ How it is measured
   takes for power). Both run at ``+period_ns=0.833``.
 * Each run is simulated twice from the same seed: the first finds the window, the second
   writes a SAIF file of exactly that window and must print the same window again.
+* The check runs from seeds 1 to 4 (``POWER_SEEDS``). A seed sets the random power-on state of
+  every register, SRAM word and bench variable (``+verilator+rand+reset+2``), while the bench's
+  own stimulus seed stays at 1, so the traffic and windows are the same from every seed. Each
+  seed gives its own ratio and is judged on its own, and the check passes only when every seed
+  passes. A failed seed does not stop the others.
 * The power tool reads the typical-corner Liberty, links the netlists as one hierarchy, reads
   the top's SPEF and the slice's SPEF once per copy (``read_spef -path``), reads the SAIF under
   the block's scope and reports power by group and by level.
@@ -33,13 +39,44 @@ How it is measured
 Results
 -------
 
-Run with the repository at 7e816cf, on the ECO-stage databases then in ``build/`` (their
-times are in the ``source`` lines of ``idle_power.txt``). From that file::
+Run with the check's harness as described here, the bench of ab7bc7f and the same ECO-stage
+databases as the first record (top 00:59:02, slice 23:26:16). The run was ``make idle-power``
+with ``POWER_DIR=build/power_seed``, and with ``POWER_SOURCE`` and ``POWER_BENCH_DIR`` pointing
+at copies of those databases and of that bench, because both changed in the tree during the
+run. The top was rebuilt in the tree at 07:00 on the same day, and that database is not
+measured here. From ``idle_power.txt``::
 
-  idle_uW 2292.8
-  workload_uW 33659.2
-  ratio_pct 6.81
-  pass  idle power is 6.81% of full load, within 15%
+  seed 1 idle_uW 2293.4 workload_uW 33658.6 ratio_pct 6.81 pass
+  seed 2 idle_uW 2292.8 workload_uW 33659.2 ratio_pct 6.81 pass
+  seed 3 idle_uW 2293.8 workload_uW 33657.6 ratio_pct 6.81 pass
+  seed 4 idle_uW 2292.3 workload_uW 33656.9 ratio_pct 6.81 pass
+  pass  idle power is 6.81% to 6.81% of full load from seeds 1 2 3 4, within 15%
+
+.. list-table:: Idle ratio by seed, before and after the reset fix
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Seed
+     - Before (block without a reset edge)
+     - After
+   * - 1
+     - bench fails, idle run: "reg_ack high while rst_reg_n is asserted" at cycle 6
+     - 6.81% (2,293.4 against 33,658.6 uW)
+   * - 2
+     - 6.81% (2,292.8 against 33,659.2 uW)
+     - 6.81% (2,292.8 against 33,659.2 uW)
+   * - 3
+     - bench fails, idle run: "reg_ack high while rst_reg_n is asserted" at cycle 6
+     - 6.81% (2,293.8 against 33,657.6 uW)
+   * - 4
+     - bench fails, idle run: "port active in reset" at cycle 2 (``axi_rready``,
+       ``seq_credit_ready`` and ``seq_tvalid`` high)
+     - 6.81% (2,292.3 against 33,656.9 uW)
+
+The clock group is the same from every seed. The seeds differ by 1.5 uW at idle and 2.3 uW
+at full load in the registers and logic, whose switching and leakage follow contents that no
+reset reaches. Seed 2 gives exactly the figures of the first record, so the
+fix moves nothing that the earlier single-seed result rests on. The tables below are seed 2's.
 
 .. list-table:: Standard-cell power by group (uW)
    :header-rows: 1
@@ -133,12 +170,6 @@ Findings on the way
   (6.2 GB, three compile jobs), but left out the top. The top's netlist is now verilated as a
   block of its own under a wrapper that keeps the name ``hwc`` (``tests/power/sim_top.py``):
   8.4 min and 3.8 GB for the block, under a minute for the bench.
-* In that build some power-on states fail the bench's reset checks, which the flat build
-  passes: seeds 1 and 3 give "reg_ack high while rst_reg_n is asserted" and seed 4 "port
-  active in reset" in the idle run. The block is created as a library during the first
-  evaluation, after the bench has applied both resets at time zero, which is the likely cause;
-  it was not traced further. Seed 2 passes both runs and gives the same windows as the flat
-  build, so the check uses it.
 * Verilator's SAIF writer reports the absolute time as the duration and counts a signal
   that is high when the file opens as one toggle. The second file, opened and closed at the
   window's first instant, gives exactly those toggles, which are taken off. They were 10% of
@@ -156,14 +187,51 @@ What is estimated or left out
   they drive, whose switching the power tool books to the SRAM.
 * The simulation has no delays, so glitches are not counted.
 * Power is at the typical corner (0.7 V); the SRAM views are typical only.
-* The simulated block is a separate library of the bench, which changes reset timing at time
-  zero only. Both windows begin long after reset and match the flat build's windows.
+* The simulated block is a separate library of the bench, and its resets are held released for
+  the first picosecond (see *Reset at time zero*). Both windows begin long after reset and match
+  the flat build's windows.
+* The seeds vary only the power-on state, not the traffic. The bench's own ``+seed`` stays at
+  its default, as in the sign-off's power run.
+
+Reset at time zero
+------------------
+
+From seeds 1, 3 and 4 the first version of the check stopped in the bench's reset checks,
+in the first cycles of the idle run, so it measured seed 2 alone. The cause lies in
+how the simulation starts the separately built block, not in the design.
+
+The bench drives ``rst_core_n`` and ``rst_reg_n`` low at time zero and judges the ports from
+the second edge of each clock. Both reset synchronizers (``u_core_reset_sync`` and
+``u_reg_reset_sync``, four ``DFFASRHQNx1`` flops) must therefore be reset by the falling pin,
+before the first clock edge. The cell model resets on that edge only. In the sign-off's
+gate-level runs the bench and the netlist are one Verilator model, and a reset variable that
+starts at 1 falls at time zero inside that model. The power check's top is a ``hier_block``,
+which is created during the bench's first evaluation, after the bench has already driven both
+resets low. Its edge detectors take their first value then, so the block never sees a fall. The
+synchronizer flops kept their random start until the first clock edge and reached reset one
+edge later than the bench allows, and so did the registers behind them. From seeds 1 and 3 ``reg_ack``,
+which comes straight from a register, was still high at the second ``clk_reg`` edge in
+reset. From seed 4 the read, credit and stream ports were still active at the
+second ``clk_core`` edge.
+
+The wrapper around the block (``tests/power/sim_top.py``) now holds every asynchronous reset
+of the design file released for the first picosecond and passes the bench's value after it.
+The block thus sees both resets fall at 1 ps, before the first edges (``clk_core`` at 0.416 ns,
+``clk_reg`` at 1.866 ns), as a flop held in reset from power-up would be. Nothing in the
+netlists, cell models or bench changes.
+
+Before the full runs, the idle run was repeated on a build with the new wrapper and the bench
+of ab7bc7f: it passed from seeds 1 to 10, from all zeros and from all ones
+(``+verilator+rand+reset+0`` and ``+1``), and the workload run passed from seeds 1, 3 and 4.
+The old build still fails from seeds 1, 3 and 4 on the same bench. Run on the old build's
+seed 1, the new judge reports ``FAIL  no result from seed 1`` although seeds 2 to 4 pass.
 
 Bad inputs
 ----------
 
-``make test-idle-power`` passes only when each of these leaves a ``FAIL`` line (1.7 min on the
-existing build):
+``make test-idle-power`` passes only when each of these leaves a ``FAIL`` line (4.5 min on
+the existing build, in the same run as the results above). The cases that need one seed take
+the first.
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +240,19 @@ existing build):
    * - Bad input
      - Result
    * - Every clock pin at its clock's full rate, as if each gate were held open
-       (``tests/cases/power/clocks_running.tcl``, 46,600 pins)
-     - ``FAIL  idle power is 73.38% of full load, above 15%`` (idle 67.8 mW, full load 92.5 mW)
+       (``tests/cases/power/clocks_running.tcl``, 46,600 pins), from every seed
+     - ``FAIL  idle power is 73.40% of full load, above 15% (seed 1)``, and 73.38%, 73.46% and
+       73.43% from seeds 2 to 4 (idle 67.8 to 67.9 mW, full load 92.5 mW)
+   * - Seed 1 with every clock running, seeds 2 to 4 as measured
+     - ``FAIL  idle power is 73.40% of full load, above 15% (seed 1)``, with seeds 2 to 4 listed
+       as passing
    * - No database for the slice
      - ``FAIL  missing .../faults/none/hwc_slice/8_eco.odb``
    * - A window from ``idle_end_ns`` to ``idle_end_ns``
-     - ``FAIL  no zero activity``, with "window of zero length" in its log
+     - ``FAIL  no zero activity from seed 1``, with "window of zero length" in its log
    * - An empty activity file
-     - ``FAIL  no empty power``: the power tool stops, "the file does not start with (SAIFILE"
+     - ``FAIL  no empty power for block from seed 1``: the power tool stops, "the file does not
+       start with (SAIFILE"
 
 We first held the clock gates open in a copy of the cell models. That copy is not a
 power-only fault: some gates hold data, and the bench failed in both runs ("reg_rdata changed

@@ -8,16 +8,20 @@ POWER_RESULT := $(POWER_DIR)/idle_power.txt
 POWER_OUT ?= $(POWER_RESULT)
 POWER_LEVELS := hwc_slice hwc
 POWER_NETLISTS := $(foreach level,$(POWER_LEVELS),$(POWER_INPUTS)/$(level).v)
-POWER_BENCH := tb/hwc_ref_pkg.sv tb/hwc_tb.sv tb/hwc_tests.svh
+POWER_BENCH_DIR := tb
+POWER_BENCH := $(addprefix $(POWER_BENCH_DIR)/,hwc_ref_pkg.sv hwc_tb.sv hwc_tests.svh)
 POWER_THREADS := 4
+POWER_JOBS := 2
+POWER_JOB_THREADS := 2
 POWER_LIMIT_PCT := 15
 POWER_MAX_UNANNOTATED_PCT := 1
 POWER_SIM_TOP := $(POWER_INPUTS)/hwc_netlist.v $(POWER_INPUTS)/hwc_wrapper.v
 POWER_SCOPE := TOP/hwc_tb/dut/u_netlist
 
-# Simulated as a library of its own (sim_top.py), the block fails the bench's reset checks from
-# some power-on states that the flat netlist passes, seed 1 among them. Seed 2 passes both runs.
-POWER_SEED := 2
+# Power-on states of the simulation; every seed must pass on its own. The faults use the first.
+POWER_SEEDS := 1 2 3 4
+POWER_FAULT_SEED := $(firstword $(POWER_SEEDS))
+POWER_FAULT_RUNS := $(POWER_DIR)/block/seed$(POWER_FAULT_SEED)
 
 # Full load is the sign-off's power window (signoff/hwc.toml, [power]).
 POWER_RUN_idle := --plusargs "+test=idle +period_ns=0.833" --from-figure idle_start_ns --to-figure idle_end_ns
@@ -26,8 +30,8 @@ POWER_RUN_workload := --plusargs "+test=workload +period_ns=0.833" \
 POWER_RUN_zero := --plusargs "+test=idle +period_ns=0.833" --from-figure idle_end_ns --to-figure idle_end_ns
 
 .PHONY: idle-power test-idle-power
-.SECONDARY: $(foreach run,idle workload,$(POWER_DIR)/block/$(run)/activity.txt \
-  $(POWER_DIR)/block/$(run)/power.txt $(POWER_DIR)/clocks_running/$(run)/power.txt)
+.SECONDARY: $(foreach seed,$(POWER_SEEDS),$(foreach run,idle workload,$(POWER_DIR)/block/seed$(seed)/$(run)/activity.txt \
+  $(POWER_DIR)/block/seed$(seed)/$(run)/power.txt $(POWER_DIR)/clocks_running/seed$(seed)/$(run)/power.txt))
 
 # $(call power_fail,RESULT,MESSAGE)
 power_fail = { echo "FAIL  $(2)" >> $(1); exit 1; }
@@ -59,8 +63,8 @@ $(POWER_NETLISTS): $(POWER_INPUTS)/%.v: $(POWER_INPUTS)/snapshot.txt tests/power
 	  $(call power_fail,$(POWER_OUT),no netlist from $(POWER_INPUTS)/$*.odb ($(POWER_INPUTS)/$*.netlist.log))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(POWER_SIM_TOP) &: $(POWER_INPUTS)/hwc.v tests/power/sim_top.py
-	$(OWN_PYTHON) tests/power/sim_top.py hwc $< $(addsuffix .new,$(POWER_SIM_TOP)) || \
+$(POWER_SIM_TOP) &: $(POWER_INPUTS)/hwc.v tests/power/sim_top.py design.json
+	$(OWN_PYTHON) tests/power/sim_top.py hwc $< $(addsuffix .new,$(POWER_SIM_TOP)) --design design.json || \
 	  $(call power_fail,$(POWER_OUT),no wrapper for the simulated top)
 	@for file in $(POWER_SIM_TOP); do \
 	  if cmp -s $$file.new $$file; then rm $$file.new; else mv $$file.new $$file; fi; \
@@ -85,69 +89,82 @@ $(POWER_DIR)/block/obj/bench: $(POWER_DIR)/block/trace.vlt $(POWER_NETLISTS) $(P
 	rm -rf $(@D)
 	{ verilator --cc --exe --hierarchical --timing --trace-saif --trace-underscore \
 	    -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --timescale 1ns/1ps \
-	    --output-split 20000 --output-split-cfuncs 1000 --prefix Vbench --top-module hwc_tb -Itb \
+	    --output-split 20000 --output-split-cfuncs 1000 --prefix Vbench --top-module hwc_tb -I$(POWER_BENCH_DIR) \
 	    -Mdir $(@D) -o bench $< $(POWER_DIR)/block/cells.v $(OWN_MACROS) $(POWER_INPUTS)/hwc_slice.v $(POWER_SIM_TOP) \
-	    tb/hwc_ref_pkg.sv tb/hwc_tb.sv tests/power/bench_main.cpp && \
+	    $(filter %.sv,$(POWER_BENCH)) tests/power/bench_main.cpp && \
 	  $(MAKE) -C $(@D) -f Vbench_hier.mk hier_build -j $(POWER_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1; } \
 	  > $(POWER_DIR)/block/build.log 2>&1 || \
 	  { tail -20 $(POWER_DIR)/block/build.log; $(call power_fail,$(POWER_OUT),the Verilator build failed); }
 
-$(POWER_DIR)/block/%/activity.txt: $(POWER_DIR)/block/obj/bench tests/power/activity.py
-	$(OWN_PYTHON) tests/power/activity.py --bench $< $(POWER_RUN_$*) --seed $(POWER_SEED) --out $(@D) || \
-	  $(call power_fail,$(POWER_OUT),no $* activity (logs in $(@D)))
+# The stem is SEED/RUN.
+$(POWER_DIR)/block/seed%/activity.txt: $(POWER_DIR)/block/obj/bench tests/power/activity.py
+	$(OWN_PYTHON) tests/power/activity.py --bench $< $(POWER_RUN_$(notdir $*)) --seed $(patsubst %/,%,$(dir $*)) \
+	  --out $(@D) || $(call power_fail,$(POWER_OUT),no $(notdir $*) activity from seed $(patsubst %/,%,$(dir $*)) (logs in $(@D)))
 
 # POWER
 # $(call power_rules,NAME,CASE) reads the block's activity into NAME's reports, CASE where given
-# editing the activities first, and NAME's result from both runs.
+# editing the activities first, and NAME's result from both runs of each seed. A seed's ratio.txt
+# is kept whether it passes or not, and idle_power.txt only when it passes.
 define power_rules
-$(POWER_DIR)/$(1)/%/power.txt: $(POWER_DIR)/block/%/activity.txt $(POWER_INPUTS)/snapshot.txt $(POWER_NETLISTS) tests/power/power.tcl $(2)
+$(POWER_DIR)/$(1)/seed%/power.txt: $(POWER_DIR)/block/seed%/activity.txt $(POWER_INPUTS)/snapshot.txt $(POWER_NETLISTS) tests/power/power.tcl $(2)
 	@mkdir -p $$(@D)
 	$(if $(2),cp $$< $$(@D)/activity.txt)
-	POWER_INPUTS=$(POWER_INPUTS) POWER_ACTIVITY=$(POWER_DIR)/block/$$*/window.saif POWER_SCOPE=$(POWER_SCOPE) \
+	POWER_INPUTS=$(POWER_INPUTS) POWER_ACTIVITY=$(POWER_DIR)/block/seed$$*/window.saif POWER_SCOPE=$(POWER_SCOPE) \
 	  POWER_CASE=$(2) POWER_REPORT=$$@ $$(call pnr,tests/power/power.tcl,$$(@D)/power.log) > /dev/null || \
-	  $$(call power_fail,$$(POWER_OUT),no $$* power for $(1) ($$(@D)/power.log))
+	  $$(call power_fail,$$(POWER_OUT),no $$(notdir $$*) power for $(1) from seed $$(patsubst %/,%,$$(dir $$*)) ($$(@D)/power.log))
 
-$(POWER_DIR)/$(1)/idle_power.txt: $(POWER_DIR)/$(1)/idle/power.txt $(POWER_DIR)/$(1)/workload/power.txt tests/power/idle_power.py
-	$(OWN_PYTHON) tests/power/idle_power.py --idle $(POWER_DIR)/$(1)/idle --workload $(POWER_DIR)/$(1)/workload \
+$(POWER_DIR)/$(1)/seed%/idle_power.txt: $(POWER_DIR)/$(1)/seed%/idle/power.txt $(POWER_DIR)/$(1)/seed%/workload/power.txt tests/power/idle_power.py
+	$(OWN_PYTHON) tests/power/idle_power.py --idle $(POWER_DIR)/$(1)/seed$$*/idle --workload $(POWER_DIR)/$(1)/seed$$*/workload \
 	  --inputs $(POWER_INPUTS) --limit-pct $(POWER_LIMIT_PCT) --max-unannotated-pct $(POWER_MAX_UNANNOTATED_PCT) \
-	  --out $$(POWER_OUT)
-	@cp $$(POWER_OUT) $$@
+	  --out $$(@D)/ratio.txt
+	@cp $$(@D)/ratio.txt $$@
 endef
 
 $(eval $(call power_rules,block,))
 $(eval $(call power_rules,clocks_running,tests/cases/power/clocks_running.tcl))
 
-# $(call power_check,NAME,RESULT) runs NAME's check into RESULT; a step that stops early leaves
-# a FAIL line of its own, or this one.
-power_check = rm -f $(2); mkdir -p $(POWER_DIR); \
-  $(MAKE) --no-print-directory -j 2 NUM_THREADS=2 POWER_OUT=$(2) $(POWER_DIR)/$(1)/idle_power.txt || \
-  { grep -qs '^FAIL' $(2) || echo "FAIL  the $(1) check stopped early; see the logs in $(POWER_DIR)" >> $(2); \
-    cat $(2); exit 1; }
+# $(call power_check,NAME,RESULT) runs NAME's check from every seed into RESULT and judges each
+# seed. Make keeps going past a failed seed, so that the others are still measured. A step that
+# fails leaves a FAIL line of its own, or the judge adds one.
+power_seed_results = $(foreach seed,$(POWER_SEEDS),$(POWER_DIR)/$(1)/seed$(seed)/idle_power.txt)
+power_check = rm -f $(2) $(call power_seed_results,$(1)) $(patsubst %/idle_power.txt,%/ratio.txt,$(call power_seed_results,$(1))); \
+  mkdir -p $(POWER_DIR); \
+  $(MAKE) --no-print-directory -k -j $(POWER_JOBS) NUM_THREADS=$(POWER_JOB_THREADS) POWER_OUT=$(2) $(call power_seed_results,$(1)); \
+  $(OWN_PYTHON) tests/power/seeds.py --limit-pct $(POWER_LIMIT_PCT) --out $(2) --make-status $$? --logs $(POWER_DIR) \
+    $(foreach seed,$(POWER_SEEDS),$(seed):$(POWER_DIR)/$(1)/seed$(seed)) > /dev/null; \
+  status=$$?; cat $(2); exit $$status
 
 idle-power:
 	@$(call power_check,block,$(POWER_RESULT))
 
-# Every clock taken as running at its full rate must fail the ratio. A level with no database, a
-# window that ends where it starts and an empty activity file must each fail too.
+# Every clock taken as running at its full rate must fail the ratio from each seed, and one seed
+# over the limit must fail the check although the others pass. A level with no database, a window
+# that ends where it starts and an empty activity file must each fail too.
 POWER_FAULTS := $(POWER_DIR)/faults
+POWER_OTHER_SEEDS := $(filter-out $(POWER_FAULT_SEED),$(POWER_SEEDS))
 test-idle-power:
 	! ( $(call power_check,clocks_running,$(POWER_DIR)/clocks_running.txt) )
-	grep -q '^FAIL  idle power is' $(POWER_DIR)/clocks_running.txt
-	rm -rf $(POWER_FAULTS) $(POWER_DIR)/block/zero $(POWER_DIR)/block/empty
+	test $$(grep -c '^FAIL  idle power is .* (seed [0-9]*)$$' $(POWER_DIR)/clocks_running.txt) -eq $(words $(POWER_SEEDS))
+	rm -rf $(POWER_FAULTS) $(POWER_FAULT_RUNS)/zero $(POWER_FAULT_RUNS)/empty
 	mkdir -p $(POWER_FAULTS)/none
-	$(MAKE) --no-print-directory -j 2 NUM_THREADS=2 POWER_OUT=$(POWER_FAULTS)/block.txt \
-	  $(POWER_DIR)/block/idle/activity.txt $(POWER_DIR)/block/workload/power.txt
+	$(MAKE) --no-print-directory -j $(POWER_JOBS) NUM_THREADS=$(POWER_JOB_THREADS) POWER_OUT=$(POWER_FAULTS)/block.txt \
+	  $(call power_seed_results,block)
+	! $(OWN_PYTHON) tests/power/seeds.py --limit-pct $(POWER_LIMIT_PCT) --out $(POWER_FAULTS)/one_seed.txt \
+	  $(POWER_FAULT_SEED):$(POWER_DIR)/clocks_running/seed$(POWER_FAULT_SEED) \
+	  $(foreach seed,$(POWER_OTHER_SEEDS),$(seed):$(POWER_DIR)/block/seed$(seed))
+	grep -q '^FAIL  idle power is .* (seed $(POWER_FAULT_SEED))$$' $(POWER_FAULTS)/one_seed.txt
+	test $$(grep -c '^seed .* pass$$' $(POWER_FAULTS)/one_seed.txt) -eq $(words $(POWER_OTHER_SEEDS))
 	! $(MAKE) --no-print-directory NUM_THREADS=$(POWER_THREADS) POWER_SOURCE=$(POWER_FAULTS)/none POWER_INPUTS=$(POWER_FAULTS)/inputs \
 	  POWER_OUT=$(POWER_FAULTS)/missing.txt $(POWER_FAULTS)/inputs/snapshot.txt
 	grep -q '^FAIL  missing $(POWER_FAULTS)/none/hwc_slice/8_eco.odb' $(POWER_FAULTS)/missing.txt
-	! $(MAKE) --no-print-directory NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(POWER_FAULTS)/zero.txt $(POWER_DIR)/block/zero/activity.txt
+	! $(MAKE) --no-print-directory NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(POWER_FAULTS)/zero.txt $(POWER_FAULT_RUNS)/zero/activity.txt
 	grep -q '^FAIL  no zero activity' $(POWER_FAULTS)/zero.txt
-	grep -q 'window of zero length' $(POWER_DIR)/block/zero/activity.err
-	mkdir -p $(POWER_DIR)/block/empty
-	cp $(POWER_DIR)/block/idle/activity.txt $(POWER_DIR)/block/empty/
-	: > $(POWER_DIR)/block/empty/window.saif
-	! { $(MAKE) --no-print-directory NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(POWER_FAULTS)/empty.txt $(POWER_DIR)/block/empty/power.txt && \
-	  $(OWN_PYTHON) tests/power/idle_power.py --idle $(POWER_DIR)/block/empty --workload $(POWER_DIR)/block/workload \
+	grep -q 'window of zero length' $(POWER_FAULT_RUNS)/zero/activity.err
+	mkdir -p $(POWER_FAULT_RUNS)/empty
+	cp $(POWER_FAULT_RUNS)/idle/activity.txt $(POWER_FAULT_RUNS)/empty/
+	: > $(POWER_FAULT_RUNS)/empty/window.saif
+	! { $(MAKE) --no-print-directory NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(POWER_FAULTS)/empty.txt $(POWER_FAULT_RUNS)/empty/power.txt && \
+	  $(OWN_PYTHON) tests/power/idle_power.py --idle $(POWER_FAULT_RUNS)/empty --workload $(POWER_FAULT_RUNS)/workload \
 	    --inputs $(POWER_INPUTS) --limit-pct $(POWER_LIMIT_PCT) --max-unannotated-pct $(POWER_MAX_UNANNOTATED_PCT) \
 	    --out $(POWER_FAULTS)/empty.txt; }
 	grep '^FAIL' $(POWER_FAULTS)/empty.txt
