@@ -593,3 +593,41 @@ Open and unchecked, port reference
   compares the slice's pins against the top's abstract, but not the views' dates against the
   slice's database (they are recorded in the reference file).
 - TT was not run with the change.
+
+Rebuilt top with the clock trunk of our own
+-------------------------------------------
+
+``make flat-timing`` on the top rebuilt at ``ca60b97`` (RTL of ``aa807ae``, the clock trunk of
+*Top clock trunk*) and the signed-off slice, TT included, ended with ``failures 0`` in every
+run. Worst slack in ps, from ``build/own_checks/flat/<corner>_<mode>.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner, mode
+     - Setup, registers
+     - Setup, inputs
+     - Setup, outputs
+     - Hold, registers
+     - Hold, inputs
+     - Hold, outputs
+   * - SS func
+     - +1.4
+     - +11.9
+     - +5.6
+     - +23.8
+     - +22.2
+     - +68.8
+   * - FF func
+     - +316.1
+     - +169.7
+     - +165.9
+     - +8.0
+     - +11.7
+     - +25.2
+
+Shift mode gives the same hold figures and setup margins of several microseconds. The worst
+setup path runs from the reorder tracker into a reorder-buffer SRAM's write data, and the worst
+hold path is a scan step inside the output queue. The slices' clock pins now lie within 12 ps of
+each other at SS and 2 ps at FF, so the slice scan outputs no longer differ by the taps' spread.
