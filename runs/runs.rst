@@ -577,9 +577,56 @@ and are kept for the record.
      - 0
      - not read
      - 83,606
+   * - hwc
+     - placement, RTL of aa807ae, clock pin at the middle, port gates in the pin guides
+     - +61.9
+     - 0
+     - +7.3 (ideal)
+     - not run
+     - not run
+     - not read
+     - 83,399
+   * - hwc
+     - clock tree, trunk of our own, small gates alone, slew repair after hold
+     - -48.0
+     - -101
+     - +4.2
+     - not run
+     - not run
+     - not read
+     - 83,001
+   * - hwc
+     - global route, same, balanced again on the routes
+     - -221.8
+     - -2,934
+     - -26.2
+     - 93 edges
+     - not run
+     - not read
+     - 83,002
+   * - hwc
+     - detailed route, same, extracted
+     - -0.9
+     - -2
+     - -25.9
+     - as above
+     - 0
+     - not read
+     - 83,002
+   * - hwc
+     - ECO stage, same, extracted
+     - +0.7
+     - 0
+     - +7.9
+     - as above
+     - 0
+     - not read
+     - 83,143
 
-The last slice row and the last four top rows are the state of the committed scripts
-(``top_sram_clock.rst`` for the top's variants on the way). The top's area includes the four
+The last slice row and the last five top rows are the state of the committed scripts
+(``top_sram_clock.rst`` and ``top_clock_trunk.rst`` for the top's variants on the way). In the
+last global route the congestion report lists 93 gcell edges one track over their adjusted
+capacity, against 97 on the earlier top; detailed routing left no violation. The top's area includes the four
 slices by their abstract and the nine SRAMs. Overflow counts the global router's congested cells.
 Utilization after the clock tree is the detailed placer's reading of the
 core, taps and repair buffers included.
@@ -645,4 +692,5 @@ frozen RTL, now held in the slice's floorplan settings.
 Records: ``top_place.rst``, ``slice_clock.rst``, ``slice_144.rst``,
 ``top_scan_pins.rst``, ``top_clock.rst``, ``global_route.rst``, ``ci.rst``, ``slice_route.rst``,
 ``top_outline.rst``, ``top_slice_spine.rst``, ``top_route.rst``, ``signoff_hwc_slice.rst``,
-``signoff_hwc.rst``, ``top_sram_clock.rst``, ``flat_timing.rst``, ``coverage.rst``, ``idle_power.rst``.
+``signoff_hwc.rst``, ``top_sram_clock.rst``, ``flat_timing.rst``, ``coverage.rst``, ``idle_power.rst``,
+``top_clock_trunk.rst``, ``b0_outline.rst``, ``pin_comparison.rst``.

@@ -13,15 +13,18 @@ on nine SRAMs, stream output and the register port).
 
 ![Top level after routing](runs/hwc.route.png)
 
-The design is **not signed off**. The RTL is frozen at commit `e44ce77`,
-with the A0 outline of 725.76 x 241.92 um (slices 151.632 x 102.600 um), as
-the specification states under Floorplan, RTL freeze. Both levels are routed
-with no router violation, meet timing in the flow, and are streamed to GDS.
-The slice is signed off: its recorded whole run of the sign-off command
-ends SIGNOFF PASS (`runs/signoff_hwc_slice.rst`, `runs/signoff.csv`). The top's second whole run passes
-timing, IR drop, power, coverage and routing, and its gate-level runs stop at
-time 0 on the slice RTL's own assertions from two of their four starts
-(`runs/signoff_hwc.rst`). What fails or is not yet measured stands in
+The design is **not signed off**. The RTL was frozen at commit `e44ce77`,
+with the A0 outline of 725.76 x 241.92 um (slices 151.632 x 102.600 um), and
+changed after it at `aa807ae` for two reports (the specification lists both
+under Floorplan, RTL freeze). The figures below come from commit `ca60b97`
+and the records named in each row. Both levels are routed with no router
+violation and meet timing in the flow. The slice's layout is the one
+signed off at `b74fd3c`, and its whole run on the changed RTL was still
+going when this table was written. The top was rebuilt on a clock trunk of
+our own (`runs/top_clock_trunk.rst`); the block read flat meets timing at
+SS and FF in both modes, but the rebuilt top has no whole sign-off run yet.
+B0 does not route in the lower outline with the A0 slices
+(`runs/b0_outline.rst`). What fails or is not yet measured stands in
 `signoff/pending` and in the table below.
 
 ## Targets and results
@@ -29,17 +32,19 @@ time 0 on the slice RTL's own assertions from two of their four starts
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock, slice | 833 ps, slack >= 0 at SS and FF | met: +77.6 ps setup at SS, +10.1 ps hold at FF | recorded sign-off run of hwc_slice (SIGNOFF PASS) |
-| Clock, top | 833 ps, slack >= 0 at SS and FF | met: +16.7 ps setup at SS, +8.0 ps hold at FF (flow after the ECO stage +7.6 ps, +8.7 ps) | second whole sign-off run of hwc, `runs/signoff_hwc.rst` |
-| Clock, block read flat | slack >= 0 | registers meet (+9.2 ps setup at SS, +8.7 ps hold at FF); port paths miss by up to 45.6 ps setup and 20.1 ps hold, listed in `signoff/pending` (`runs/flat_timing.rst`) | `make flat-timing` |
+| Clock, top | 833 ps, slack >= 0 at SS and FF | flow after the ECO stage +0.7 ps setup, +7.9 ps hold, no slew or load violation; sign-off's slack check on the earlier trunk read +7.9 ps and +1.5 ps | flow of `ca60b97`, `runs/top_clock_trunk.rst` |
+| Clock, block read flat | slack >= 0 | met at SS and FF in both modes: +1.4 ps setup at SS, +8.0 ps hold at FF | `make flat-timing` on `ca60b97`, `runs/flat_timing.rst` |
+| Top clock tree | hold buffers under 3,000 (specification, Clock tree) | 5,170 hold buffers (12,612 before); registers at 572 ps mean at SS (526 to 605), slice clock pins within 12 ps; 14 to 21 cells from the pin | `runs/top_clock_trunk.rst`, not met |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | testbench run `workload` |
+| Stream at the link's rate, 1.5 us reads | 16 GB/s link held | 16.00 GB/s; 64 tags cover up to 2.048 us | testbench run `latency` |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | testbench run `dirrate` |
 | Directory result latency | <= 8 cycles | 6 edges without conflict, 8 at most (16,605 results at 6, 252 later, seed 1) | front-end unit testbench, `tests/unit/run_front.sh` |
 | Tracker entries a slice | 48 to 144 | 144 (44,649 cells a slice) | *Runs*: synthesis |
 | Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.7% routed | second whole sign-off run of hwc_slice |
 | Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.1%, top's own 7.2%, block 1.8% | `make layout` on the latest databases |
-| Idle power | <= 15% of full load | 6.81%: 2.29 mW idle against 33.66 mW in the workload window, standard cells of the whole block, SRAMs left out | `make idle-power`, `runs/idle_power.rst` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.28%, top 1.46% (VSS; VDD 1.38%), 1.74% in all against 3% | whole sign-off runs |
+| Idle power | <= 15% of full load | 6.81% from each of seeds 1 to 4: 2.29 mW idle against 33.66 mW in the workload window, standard cells of the whole block, SRAMs left out; on the A0 layout of `7e816cf`, before the clock trunk of our own | `make idle-power`, `runs/idle_power.rst` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.28%, top 1.46% (VSS; VDD 1.38%), 1.74% in all against 3% | whole sign-off runs of the earlier top, `runs/signoff_hwc.rst` |
 | Line and branch coverage | >= 90% | slice 100% and 100%; top 100% and 100% (coverage check passes) | whole sign-off runs, `runs/coverage.rst` |
 | Mutants caught, slice | 85% all, 70% control | 100% (30 of 30) all, 75% (15 of 20) control | recorded sign-off run of hwc_slice |
 | Mutants caught, top | 85% all, 70% control | 93% (28 of 30) all, 95% (19 of 20) control | CI clone of 7e816cf, `runs/ci.rst` |
@@ -56,10 +61,11 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, mutants and coverage through `signoff` at both levels, the flow at full size at both levels through the ECO stage and GDS, the early sign-off run on each placed level, the floorplan and scan check, the own checks (scan shift, four-state reset, layout) with their deliberate faults, the flat timing check's fault, and equivalence of each level's last netlist |
+| `make ci` | The test command, its steps run side by side as make jobs: lock, design, bench, mutants and coverage through `signoff` at both levels, the flow at full size at both levels through the ECO stage and GDS, the early sign-off run on each placed level, the floorplan and scan check, the own checks (scan shift, four-state reset, layout) with their deliberate faults, the flat timing check's fault, and equivalence of each level's last netlist |
 | `make signoff` | Both levels rebuilt to GDS and hand-off views, a whole run of `signoff` on each level, then the own checks (scan shift, layout, four-state reset, flat timing, idle power); outside CI |
 | `make handoff` | Each level's GDS, abstract, timing models per corner, netlist, SPEF and constraints in `build/handoff/` |
 | `make flat-timing`, `make idle-power` | The block read flat across the hierarchy at every corner and mode, and the idle-power ratio on the final netlists |
+| `make pin-comparison`, `make groute-hwc_b0` | B0's pins against A0's, and B0 (the top with the north strip given up) through global routing into `build/hwc_b0` |
 | `make place`, `make clock`, `make route`, `make final` | The flow of both levels up to placement, the clock tree, detailed routing or the GDS |
 | `make model` | The Murphi models of the slot lifecycle and the bank pipeline (needs the Debian package rumur; outside CI) |
 | `make -f tools/sim.mk bench-verilator` | Every testbench run in Verilator |
