@@ -255,16 +255,17 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 # The steps run side by side as make jobs, CI_JOBS at a time, each after the steps whose results
 # it reads: a level's early run, floorplan check and proof after its flow, the top's flow after
 # the slice's, and the own checks after both flows. Thread counts are pinned per step, so that the
-# jobs together fit the machine. The flow runs to the routed, ECO-repaired database and its GDS
-# at each level.
+# jobs together fit the machine. Make starts the ready steps in the order of CI_STEPS, so the
+# top's flow takes the first free job after the slice's. The flow runs to the routed,
+# ECO-repaired database and its GDS at each level.
 SIGNOFF = signoff run -j $(NUM_THREADS)
 CI_SIGNOFF = signoff run -j $(CI_BENCH_THREADS)
 CI_JOBS ?= 4
 CI_FLOW_THREADS ?= 6
 CI_BENCH_THREADS ?= 3
 CI_LEVELS := hwc_slice hwc
-CI_STEPS := $(foreach level,$(CI_LEVELS),mutants-$(level)) flow-hwc_slice \
-  $(foreach level,$(CI_LEVELS),bench-$(level)) flow-hwc \
+CI_STEPS := $(foreach level,$(CI_LEVELS),mutants-$(level)) flow-hwc_slice flow-hwc \
+  $(foreach level,$(CI_LEVELS),bench-$(level)) \
   $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level) equiv-$(level)) \
   test-check-floorplan test-equiv own-checks test-own-checks
 
