@@ -219,10 +219,20 @@ the hooks.
      - -221.8 / -26.2
      - +0.7 / +7.9
      - 2,820 / 5,170
-     - none over
+     - none over in the flow; sign-off: one pin (a gate's test enable, 0.337 ns)
+   * - and the test-mode net freed for the slew repair (kept)
+     - -49.4 / +4.2
+     - -185.0 / -22.4
+     - -0.4 / +8.1
+     - 2,820 / 5,487
+     - none over in the flow
 
 Sign-off's slack check read the first row at +7.9 ps setup and +1.5 ps hold over all modes and
-corners (``--only slack,electrical``), where the flow read -3.0 and +2.6.
+corners (``--only slack,electrical``), where the flow read -3.0 and +2.6. On the second row it
+passed slack and failed the slew limit on one pin, the test enable of the credit intake's gate
+(0.337 ns against 0.32 at SS). The constraints hold ``test_mode`` at 0, so that the flow's
+repair never saw the net's slew; the tree stage now frees it for the slew repair alone. The
+remaining -0.4 ps in the flow is the reorder tracker's read address into a reorder-buffer SRAM.
 
 What is open
 ------------

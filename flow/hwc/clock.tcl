@@ -297,8 +297,12 @@ repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 
-# The delay cells drive weakly, so that one left far from its load breaks the slew limit.
+# The delay cells drive weakly, so that one left far from its load breaks the slew limit. The
+# test mode net reaches every gate's test enable and is held constant by the constraints, which
+# hides its slew from the repair, so it is freed for it.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement
 
