@@ -597,9 +597,10 @@ Open and unchecked, port reference
 Rebuilt top with the clock trunk of our own
 -------------------------------------------
 
-``make flat-timing`` on the top rebuilt at ``ca60b97`` (RTL of ``aa807ae``, the clock trunk of
-*Top clock trunk*) and the signed-off slice, TT included, ended with ``failures 0`` in every
-run. Worst slack in ps, from ``build/own_checks/flat/<corner>_<mode>.txt``:
+``make flat-timing`` on the top rebuilt with the clock trunk of *Top clock trunk* (RTL of
+``aa807ae``, the flow of the commit that sets the ECO stage's setup margin, ECO stage +1.7 ps
+setup and +8.1 ps hold) and the signed-off slice, TT included, ended with ``failures 0`` in
+every run. Worst slack in ps, from ``build/own_checks/flat/<corner>_<mode>.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -613,21 +614,26 @@ run. Worst slack in ps, from ``build/own_checks/flat/<corner>_<mode>.txt``:
      - Hold, inputs
      - Hold, outputs
    * - SS func
-     - +1.4
-     - +11.9
-     - +5.6
+     - +2.3
+     - +20.6
+     - +4.9
      - +23.8
-     - +22.2
-     - +68.8
+     - +16.9
+     - +32.0
    * - FF func
-     - +316.1
-     - +169.7
-     - +165.9
-     - +8.0
-     - +11.7
-     - +25.2
+     - +315.0
+     - +174.6
+     - +149.4
+     - +8.2
+     - +10.2
+     - +24.3
 
 Shift mode gives the same hold figures and setup margins of several microseconds. The worst
 setup path runs from the reorder tracker into a reorder-buffer SRAM's write data, and the worst
-hold path is a scan step inside the output queue. The slices' clock pins now lie within 12 ps of
+hold path is a scan step inside the output queue. The slices' clock pins lie within 12 ps of
 each other at SS and 2 ps at FF, so the slice scan outputs no longer differ by the taps' spread.
+
+On the layout before the ECO stage's setup margin (flow -0.4 ps), the same check failed on one
+output path, ``seq_tuser[4]`` at -25.1 ps at SS, which the flow's own reading of the port
+budgets did not show; the flow reads the reference register with both corners loaded, the check
+and sign-off one corner at a time. The layout above passes it at +4.9 ps for the outputs.
