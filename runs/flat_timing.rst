@@ -635,5 +635,6 @@ each other at SS and 2 ps at FF, so the slice scan outputs no longer differ by t
 
 On the layout before the ECO stage's setup margin (flow -0.4 ps), the same check failed on one
 output path, ``seq_tuser[4]`` at -25.1 ps at SS, which the flow's own reading of the port
-budgets did not show; the flow reads the reference register with both corners loaded, the check
-and sign-off one corner at a time. The layout above passes it at +4.9 ps for the outputs.
+budgets did not show. The flow's session has both corners loaded when its constraints choose the
+reference register, where the check and sign-off have one, which is the likely cause; it was
+not traced further. The layout above passes it at +4.9 ps for the outputs.
