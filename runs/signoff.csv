@@ -3,6 +3,7 @@ hwc_slice,bench_cycles,40146
 hwc_slice,bench_dir_ops_per_cycle,2
 hwc_slice,bench_idle_end_ns,3516.5
 hwc_slice,bench_idle_start_ns,184.5
+hwc_slice,bench_latency_stream_gbps,16
 hwc_slice,bench_stream_gbps,37.2
 hwc_slice,bench_stream_window_end_ns,27666.8
 hwc_slice,bench_stream_window_start_ns,6528.6

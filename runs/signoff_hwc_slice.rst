@@ -145,3 +145,28 @@ Setup +77.6 ps at SS, hold +10.1 ps at FF, lines and branches 100%, mutants 30 o
 15 of 20 in control logic (75%), IR drop 0.28%, 17.40 mW in the workload window (17.18 mW of it
 the SRAMs' estimates). The slice is signed off at A0 by the command. Later runs compare their
 main figures with this row.
+
+Fourth whole run, recorded, on the changed RTL
+----------------------------------------------
+
+``signoff run -j 4 signoff/hwc_slice.toml --record --out build/signoff/hwc_slice`` at commit
+``cd2d32d`` (the slice's assertions armed by the reset, the bench with the ``latency`` run and the
+idle clock-gate check), on the slice layout of the third run: the slice's synthesized netlist
+is the same file byte for byte, so no layout stage ran again. It ran beside the top's flow, the
+CI clone and the idle-power build and took 2 h 49 min. The last lines of the report::
+
+  PASS  rtl          6 of 6 items passed, 5274 s
+  PASS  coverage     3 of 3 items passed, 6448 s
+  PASS  bench        15 of 15 items passed, 6563 s
+  PASS  slack        36 of 36 items passed, 7889 s
+  PASS  gatesim      24 of 24 items passed, 9782 s
+  PASS  drc          3 of 3 items passed, 9784 s
+  PASS  mutants      2 of 2 items passed, 10127 s
+  SIGNOFF PASS hwc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures equal the third run's (setup +77.6 ps, hold +10.1 ps, 17.40 mW, 44,805 cells), with
+``bench_latency_stream_gbps`` 16 added to ``runs/signoff.csv``. Coverage is 100% of lines and
+branches. Mutants are caught at 100% over all modules and 75% in control logic; the survivors
+are ``hwc_bank_pipeline.sv:360`` (a way compare of the RAM write enable stuck at 1) and
+``hwc_slice_pkg.sv:73`` (a bypass term stuck at 1). The gate-level runs pass from every start,
+all ones included.
