@@ -143,27 +143,37 @@ cells counted from the pin through buffers and gates):
 
    * - Figure
      - Before
-     - Kept
+     - Last row of the first table
+     - Kept, rebuilt top
    * - Top registers' arrival at SS, min / mean / max
      - 428.5 / 453.8 / 474.4 ps
      - 437.4 / 505.3 / 531.8 ps
+     - 526.1 / 568.2 / 598.9 ps
    * - The same at FF
      - 274.9 / 292.4 / 311.1 ps
      - 271.2 / 309.7 / 341.4 ps
+     - 320.7 / 349.3 / 376.1 ps
    * - Slice clock pins at SS
      - 260.4 to 314.3 ps (54 ps)
      - 253.1 to 264.1 ps (11 ps)
+     - 331.0 to 343.9 ps (13 ps)
    * - Slice clock pins at FF
      - 172.2 to 187.0 ps (15 ps)
      - 160.6 to 161.4 ps (1 ps)
+     - 206.1 to 208.0 ps (2 ps)
    * - Cells from the pin to a register, most
      - 12 to 14
      - 13 to 15 (up to 19 behind the front end's delay)
+     - 14 to 18 (up to 21)
    * - Hold buffers
      - 12,612
      - 2,896
+     - 4,254
 
-The mean insertion rose by 51 ps, because the old tree left the slices' registers 56 to 110 ps
+In the kept top 98.4% of the registers lie between 540 and 590 ps at SS. The insertion is set
+by the latest gate before any delay is added, the fetch scheduler's (584 ps on the placement's
+estimate), whose registers reach from the middle of the band to the west pins. In the first
+table's runs, the mean insertion rose by 51 ps against the old tree, because the old tree left the slices' registers 56 to 110 ps
 after its own (their pins plus about 250 ps inside), while the new one clocks both alike. The
 earliest registers of the kept tree are the reorder buffer's SRAMs (437 to 477 ps), which helps
 their write-data hold. 98.5% of the top's registers lie between 480 and 520 ps.
@@ -220,12 +230,19 @@ the hooks.
      - +0.7 / +7.9
      - 2,820 / 5,170
      - none over in the flow; sign-off: one pin (a gate's test enable, 0.337 ns)
-   * - and the test-mode net freed for the slew repair (kept)
+   * - and the test-mode net freed for the slew repair at the tree stage
      - -49.4 / +4.2
      - -185.0 / -22.4
      - -0.4 / +8.1
      - 2,820 / 5,487
-     - none over in the flow
+     - none over in the flow; sign-off: 15 test enables, up to 0.365 ns
+   * - last flop of each chain kept, test-mode net freed at placement, ECO setup aim 10 ps,
+       six threads (kept)
+     - -67.9 / +1.5
+     - -299.4 / -21.2
+     - +8.7 / +5.0
+     - 3,068 / 4,254
+     - one pin over in the flow, by 5.2 ps
 
 Sign-off's slack check read the first row at +7.9 ps setup and +1.5 ps hold over all modes and
 corners (``--only slack,electrical``), where the flow read -3.0 and +2.6. On the second row it
@@ -234,12 +251,32 @@ passed slack and failed the slew limit on one pin, the test enable of the credit
 repair never saw the net's slew; the tree stage now frees it for the slew repair alone. The
 remaining -0.4 ps in the flow is the reorder tracker's read address into a reorder-buffer SRAM.
 
+The scan regrouping broke the function of those layouts. It moved each chain's last flop, and
+with it reconnected the input of the first cell on the path to ``scan_out``, which on some chains
+was a buffer or inverter that also fed the flop's functional loads. The equivalence proof of the
+ECO netlist ran out of its 1,800 s budget with one output unresolved (in CI's clone as well),
+and the idle-power check's gate-level workload run failed from every seed at cycle 1489 (a
+stream beat one bit off, then the same beat again), where the idle run passed. Each chain's
+last flop now stays last, so that path is not touched. The proof of the rebuilt ECO netlist then
+ends EQUIVALENT in seconds, as the synthesized netlist's does. The same rebuild frees
+``test_mode`` for the placement's design repair, which the constraints' constant had hidden, and
+has the ECO stage's setup repair aim 10 ps past zero, since the hold repair after it took the
+reorder tracker's SRAM path and the output queue's head mux back to -1.9 ps at 5 ps.
+
 What is open
 ------------
 
-- The depth in cells is no smaller: groups near the pin take up to 12 delay buffers of about
-  25 ps, so the front end's registers sit 19 cells from the pin. A delay cell of 60 ps in their
-  place broke the balance (row above).
+- Hold buffers: 4,254 against the 3,000 that the specification aims at. They are spread over
+  port paths, scan steps between leaves and data paths between gates, and the delay-cell
+  margin of 8 ps sets most of the count.
+- The depth in cells and the insertion are larger than the old tree's: groups near the pin take
+  up to 12 delay buffers of about 25 ps, and the insertion follows the fetch scheduler's gate,
+  whose registers are spread. A delay cell of 60 ps in place of the buffers broke the balance
+  (first table). Splitting that gate's branch or placing its registers together is the next
+  thing to try.
+- The flow reads one slew over its limit by 5.2 ps; the rebuilt top has had no sign-off run.
+- The first table's runs were made without the router's hook file, so their figures are not
+  those of make's flow.
 - The tree stage reads the ``seq_tready`` gate enables about 0 to 7 ps short before the ECO
   stage mends them, since the pin gates are clocked a tap's depth before their registers.
 - Power of the new trunk was not read per variant; the sign-off run's power and the idle-power

@@ -203,7 +203,9 @@ puts "clock balance: $pads delay buffers"
 # often hang on different leaves of it, and each such step needs hold delay in shift mode. A step
 # is traced through the buffers and inverters that repair put on it.
 # Each chain keeps its flops and ends, and its flops are regrouped by the leaf net that clocks
-# them, each group in the place of its first member.
+# them, each group in the place of its first member. The last flop stays last, so that the path
+# to the chain's output, which can share buffers with the flop's functional loads, is not
+# touched.
 proc scan_step {net} {
   set nets [list [list $net {}]]
   set found {}
@@ -246,20 +248,19 @@ foreach {chain length} $chain_lengths {
     lappend flops $inst
     set step [scan_step [[$inst findITerm QN] getNet]]
   }
-  set tail [lindex $step 1]
   if {[llength $flops] != $length} {
     error "scan order: chain $chain traced with [llength $flops] flops, $length stitched"
   }
   set groups [dict create]
   set before 0
   set previous ""
-  foreach inst $flops {
+  foreach inst [lrange $flops 0 end-1] {
     set leaf [[[$inst findITerm CLK] getNet] getName]
     dict lappend groups $leaf $inst
     if {$leaf ne $previous} { incr before }
     set previous $leaf
   }
-  set order [scan_avoid_end [concat {*}[dict values $groups]] $sync_first_stage]
+  set order [concat {*}[dict values $groups] [lindex $flops end]]
   set head [[[lindex $flops 0] findITerm SI] getNet]
   set old_nets {}
   foreach inst $flops {
@@ -272,8 +273,6 @@ foreach {chain length} $chain_lengths {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  $tail disconnect
-  $tail connect $net
   foreach old $old_nets {
     if {[$old getBTermCount] == 0 && [llength [$old getITerms]] > 0} {
       scan_remove_dangling $old

@@ -26,7 +26,11 @@ set before [flow_cell_state]
 # slices, which the repair then timed without their wires (-150 ps on axi_rready once routed).
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
+
+# The hold repair and the routing that follow take some ps back from setup, so the setup repair
+# aims past zero.
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
 

@@ -33,8 +33,12 @@ if {$pin_reference eq ""} {
 buffer_ports -inputs -outputs
 
 # REPAIR
+# The constraints hold test_mode at 0, which hides from the repair the slew of the net that
+# reaches every clock gate's test enable, so it is freed for the design repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 repair_timing -setup
 detailed_placement

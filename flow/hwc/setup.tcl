@@ -109,6 +109,3 @@ set clock_max_skew 30
 # ECO (-6.1 against +1.4 ps), so the top repairs hold with that much in hand.
 set hold_margin 8
 set hold_cells {HB*xp67_ASAP7_75t_L}
-# The ECO stage's hold repair and routing take a few ps from setup, so its setup repair aims past
-# zero.
-set eco_setup_margin 5
