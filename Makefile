@@ -261,7 +261,7 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 SIGNOFF = signoff run -j $(NUM_THREADS)
 CI_SIGNOFF = signoff run -j $(CI_BENCH_THREADS)
 CI_JOBS ?= 4
-CI_FLOW_THREADS ?= 6
+CI_FLOW_THREADS ?= 4
 CI_BENCH_THREADS ?= 3
 CI_LEVELS := hwc_slice hwc
 CI_STEPS := $(foreach level,$(CI_LEVELS),mutants-$(level)) flow-hwc_slice flow-hwc \

@@ -139,3 +139,44 @@ minutes. Commit 45550de, which followed, changes only the bench (a phase of ``di
 bench steps ran again from a clone of their own and passed (bench, coverage and mutants at both
 levels, 3,279 s for the top and 3,073 s for the slice, the machine still loaded). Later commits
 change only records and documents.
+
+Steps side by side
+------------------
+
+``make ci`` now starts the steps as make jobs, four at a time, each after the steps whose
+results it reads, with the flow at four threads (six in this clone) and the bench steps at
+three. A fresh clone of commit ``05a0607`` ran ``.ci/run`` from 08:37 to about 10:07 beside the
+slice's whole sign-off run, the top's flow, a sign-off slack run and the idle-power build, so
+the machine stayed loaded throughout. It ended ``15 passed, 1 failed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Step
+     - Time (s)
+   * - mutants-hwc_slice, mutants-hwc
+     - 2,647, 2,888
+   * - bench-hwc_slice, bench-hwc (lock, design, bench, coverage)
+     - 3,442, 3,430
+   * - flow-hwc_slice, flow-hwc (synthesis to GDS)
+     - 273, 511
+   * - early-hwc_slice, early-hwc
+     - 220, 413
+   * - check-floorplan of both levels and its bad case
+     - 10
+   * - equiv-hwc_slice, test-equiv
+     - 23, 94
+   * - equiv-hwc
+     - 1,811, failed: no answer when the 1,800 s budget ran out
+   * - own-checks, test-own-checks
+     - 535, 133
+
+The flows matched the working builds exactly (slice +53.1 ps setup and +10.5 ps hold, top +0.7
+and +7.9 ps). The top's proof failed because that layout changed the function: the scan
+regrouping of that commit reconnected the first cell on the path to some chains' ``scan_out``,
+which also fed functional loads (*Top clock trunk*). Commit ``9e8a04a`` keeps each chain's last
+flop, and the proof of its ECO netlist ends EQUIVALENT in seconds; the clone was not run again.
+In that clone the top's flow waited for a free job until the slice's mutants ended, which the
+order of the steps now avoids. The bench steps still take close to an hour on a loaded machine,
+against the aim of 30 minutes.
