@@ -592,17 +592,19 @@ register-port request synchronizers) and the 4 slices.
   and a slice by its pin plus 250 ps for its own tree. The flow balances on
   the placement's estimate after the tree and again on the global routes.
 
-The depth follows from the farthest group. The output queue's gates beside
-the east pins lie about 180 um north and 300 um east of the pin. Repeated
-BUFx24 stages on M6 and M7 cover that in about 300 ps at SS. The tap, the
-gate and the three or four levels that the tree builder needs below a gate of
-283 registers add about 200 ps, so the top's registers are clocked about
-500 ps after the pin at SS. The slices do not set the depth. Their own trees
-take 232 to 272 ps behind the pin (the routed slice's timing view), and the
-spine could deliver their pins at about 150 ps, so they are delayed to the
-top's registers like any other sink. Groups near the pin (the front end in
-the south strip) take up to 12 delay buffers above their gates, so the
-depth in cells runs from 13 to 19, and the delay above the gates is shared by
+The depth follows from the latest gate. The output queue's gates beside the
+east pins lie about 180 um north and 300 um east of the pin. Repeated BUFx24
+stages on M6 and M7 cover that in about 300 ps at SS, and the tap, the gate
+and the three or four levels that the tree builder needs below a gate of 283
+registers add about 200 ps, so we aimed at 500 ps. In the built top the
+fetch scheduler's gate is the latest (584 ps on the placement's estimate),
+because its registers reach from the middle of the band to the west pins,
+and the top's registers are clocked at 568 ps on average. The slices do not
+set the depth. Their own trees take 232 to 272 ps behind the pin (the routed
+slice's timing view), and the spine could deliver their pins at about 150 ps,
+so they are delayed like any other sink. Groups near the pin (the front end
+in the south strip) take up to 12 delay buffers above their gates, so the
+depth in cells runs from 14 to 21, and the delay above the gates is shared by
 every register below them.
 
 .. list-table:: Clock targets (SS unless noted, routed)
@@ -614,27 +616,29 @@ every register below them.
      - Measured (*Runs*, Top clock trunk)
    * - Insertion delay, top registers, mean
      - 500 ps
-     - 505 ps (310 ps at FF)
+     - 568 ps (349 ps at FF), not met
    * - Registers within 40 ps of each other
      - 95%
-     - 98.6%
+     - 91.0% (98.4% within 50 ps), not met
    * - Slice clock pins, spread
      - 15 ps
-     - 11 ps (1 ps at FF)
-   * - Slice registers against the top's mean
+     - 13 ps (2 ps at FF)
+   * - Slice registers (pin plus 250 ps) against the top's mean
      - 15 ps
-     - within 15 ps
+     - 13 to 26 ps later, not met
    * - Hold buffers, whole top
      - under 3,000
-     - 2,896
+     - 4,254, not met
 
 Most hold buffers of the earlier tree served the scan chains. The chains are
 stitched by place before the tree exists, so that neighbours in a chain hung
 on different leaves, and each such step needed hold delay in shift mode.
 After the tree, the flow regroups each chain's flip-flops by the leaf net that
 clocks them, each group in the place of its first member, which cuts the
-steps between leaves from about 10,000 to about 900. The chains keep their
-flip-flops, lengths and ends. The kit's delay cells (``HB1xp67`` to
+steps between leaves from about 9,000 to about 850. The chains keep their
+flip-flops, lengths and ends, and each chain's last flip-flop stays last,
+since the path from it to ``scan_out`` can share cells with its functional
+loads. The kit's delay cells (``HB1xp67`` to
 ``HB4xp67``, LVT) serve hold repair alone.
 
 Scan

@@ -16,13 +16,14 @@ on nine SRAMs, stream output and the register port).
 The design is **not signed off**. The RTL was frozen at commit `e44ce77`,
 with the A0 outline of 725.76 x 241.92 um (slices 151.632 x 102.600 um), and
 changed after it at `aa807ae` for two reports (the specification lists both
-under Floorplan, RTL freeze). The figures below come from commit `ca60b97`
+under Floorplan, RTL freeze). The figures below come from commit `9e8a04a`
 and the records named in each row. Both levels are routed with no router
-violation and meet timing in the flow. The slice's layout is the one
-signed off at `b74fd3c`, and its whole run on the changed RTL was still
-going when this table was written. The top was rebuilt on a clock trunk of
-our own (`runs/top_clock_trunk.rst`); the block read flat meets timing at
-SS and FF in both modes, but the rebuilt top has no whole sign-off run yet.
+violation and meet timing in the flow. The slice is signed off: its recorded whole
+run on the changed RTL ends SIGNOFF PASS on the layout signed off before.
+The top was rebuilt on a clock trunk of our own (`runs/top_clock_trunk.rst`);
+the block read flat meets timing at SS and FF in both modes and the top's
+ECO netlist proves equivalent to its RTL, but the rebuilt top has no whole
+sign-off run yet.
 B0 does not route in the lower outline with the A0 slices
 (`runs/b0_outline.rst`). What fails or is not yet measured stands in
 `signoff/pending` and in the table below.
@@ -31,10 +32,10 @@ B0 does not route in the lower outline with the A0 slices
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, slice | 833 ps, slack >= 0 at SS and FF | met: +77.6 ps setup at SS, +10.1 ps hold at FF | recorded sign-off run of hwc_slice (SIGNOFF PASS) |
-| Clock, top | 833 ps, slack >= 0 at SS and FF | flow after the ECO stage +0.7 ps setup, +7.9 ps hold, no slew or load violation; sign-off's slack check on the earlier trunk read +7.9 ps and +1.5 ps | flow of `ca60b97`, `runs/top_clock_trunk.rst` |
+| Clock, slice | 833 ps, slack >= 0 at SS and FF | met: +77.6 ps setup at SS, +10.1 ps hold at FF | recorded whole sign-off run of hwc_slice on the RTL of `aa807ae` (SIGNOFF PASS, 27 passed), `runs/signoff_hwc_slice.rst` |
+| Clock, top | 833 ps, slack >= 0 at SS and FF | flow after the ECO stage +8.7 ps setup, +5.0 ps hold, one pin 5.2 ps over the slew limit; no sign-off run on this layout | flow of `9e8a04a`, `runs/top_clock_trunk.rst` |
 | Clock, block read flat | slack >= 0 | met at SS and FF in both modes: +1.4 ps setup at SS, +8.0 ps hold at FF | `make flat-timing` on `ca60b97`, `runs/flat_timing.rst` |
-| Top clock tree | hold buffers under 3,000 (specification, Clock tree) | 5,170 hold buffers (12,612 before); registers at 572 ps mean at SS (526 to 605), slice clock pins within 12 ps; 14 to 21 cells from the pin | `runs/top_clock_trunk.rst`, not met |
+| Top clock tree | hold buffers under 3,000, 500 ps insertion (specification, Clock tree) | 4,254 hold buffers (12,612 before); registers at 568 ps mean at SS, slice clock pins within 13 ps; 14 to 21 cells from the pin; not met | `runs/top_clock_trunk.rst` |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | testbench run `workload` |
 | Stream at the link's rate, 1.5 us reads | 16 GB/s link held | 16.00 GB/s; 64 tags cover up to 2.048 us | testbench run `latency` |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | testbench run `dirrate` |
