@@ -15,3 +15,9 @@ proc hook_effort {} {
 proc hook_clock_tree_options {} {
   return [list -max_skew $::clock_max_skew]
 }
+
+# At the ECO stage the core has far more room than cells, so the repair may spend area on the
+# last picoseconds of a near miss (the default stopped 9 ps short on the stream's pin gates).
+proc hook_eco_effort {} {
+  set_opt_config -area_per_period 20
+}
