@@ -586,6 +586,14 @@ register-port request synchronizers) and the 4 slices.
   gates, whose enables come straight from ``axi_rvalid`` and
   ``seq_credit_valid``, are therefore placed with their registers beside
   their pins.
+- The SRAMs hold their inputs 50 ps past the clock at every corner, longer
+  than the write-data register, its mux and an inverter take at FF (about
+  55 ps). A gate that clocks SRAMs and registers is therefore copied with the
+  same enables, and the copy clocks the SRAMs alone (the reorder buffer's
+  eight and the offset table's one). The balance below clocks such a gate's
+  SRAMs 80 ps ahead of the registers at SS, about 40 ps at FF. The write data
+  leaves its register about 160 ps after the clock at SS, so the setup side
+  has the room.
 - Every trunk sink is brought to the latest one by BUFx4 delay buffers (about
   25 ps each at SS) above its gate, shared ahead of a tap where all of the
   tap's sinks need them. A gate counts by the mean arrival of its registers,
@@ -607,7 +615,7 @@ in the south strip) take up to 12 delay buffers above their gates, so the
 depth in cells runs from 14 to 21, and the delay above the gates is shared by
 every register below them.
 
-.. list-table:: Clock targets (SS unless noted, routed)
+.. list-table:: Clock targets (SS unless noted, routed, ``make clock-report``)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -616,19 +624,27 @@ every register below them.
      - Measured (*Runs*, Top clock trunk)
    * - Insertion delay, top registers, mean
      - 500 ps
-     - 568 ps (349 ps at FF), not met
-   * - Registers within 40 ps of each other
+     - 569 ps (349 ps at FF), not met
+   * - Top registers in the fullest 40 ps window
      - 95%
-     - 91.0% (98.4% within 50 ps), not met
+     - 89.7% (99.6% at FF), not met
    * - Slice clock pins, spread
      - 15 ps
-     - 13 ps (2 ps at FF)
-   * - Slice registers (pin plus 250 ps) against the top's mean
+     - 12 ps (1 ps at FF)
+   * - Slice registers (pin plus the slice's own mean, 267 ps) against the
+       top's mean
      - 15 ps
-     - 13 to 26 ps later, not met
-   * - Hold buffers, whole top
+     - 29 to 41 ps later, not met
+   * - Hold buffers, the top's own
      - under 3,000
-     - 4,254, not met
+     - 2,504
+
+The balance counts a slice by its pin plus 250 ps, the middle of the range
+that the slice's timing view gives, while the routed slice's registers lie
+267 ps behind its pin on average, so the slices' registers come 17 ps later
+than the balance aims at. The slice's own tree is not part of these figures.
+Each slice holds 4,913 hold buffers of its own, which the slice's sign-off
+covers.
 
 Most hold buffers of the earlier tree served the scan chains. The chains are
 stitched by place before the tree exists, so that neighbours in a chain hung

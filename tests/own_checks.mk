@@ -113,3 +113,16 @@ test-own-checks: test-scan test-layout
 include tools/own_checks.mk
 -include tests/flat/flat.mk
 -include tests/power/power.mk
+
+# CLOCK TREE REPORT
+# Insertion, spread and depth of the core clock at each level's routed database, one corner a
+# session. A report, not a check: the figures go to the specification's clock targets.
+clock-report: $(foreach level,hwc_slice hwc,build/$(level)/8_eco.odb)
+	@for level in hwc_slice hwc; do \
+	  for corner in SS FF; do \
+	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_OUT=build/$$level/reports/clock_tree_$$corner.txt \
+	      $(call pnr,tests/clock/clock_tree.tcl,build/$$level/logs/clock_tree_$$corner.log) > /dev/null || exit 1; \
+	    cat build/$$level/reports/clock_tree_$$corner.txt; \
+	  done; \
+	done
+.PHONY: clock-report

@@ -52,6 +52,42 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
+# SRAM GATES
+# The SRAMs hold their inputs 50 ps past the clock at every corner, longer than a register and a
+# mux take at FF, so that every write-data bit needed delay cells. A gate that clocks SRAMs and
+# registers is copied, with the same enables, and the copy clocks the SRAMs alone. The balance
+# below sets such a gate's SRAMs sram_clock_advance ahead of the registers.
+foreach iterm $trunk_sinks {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set rams {}
+  set others 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[[[$load getInst] getMaster] getName] in $kit_macros} {
+      lappend rams $load
+    } else {
+      incr others
+    }
+  }
+  if {[llength $rams] == 0 || $others == 0} continue
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_sram"]
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "[$inst getName]_sram_clock"]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  foreach load $rams {
+    $load disconnect
+    $load connect $net
+  }
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+  lappend trunk_sinks [$copy findITerm CLK]
+  puts "SRAM gate: [$copy getName] clocks [llength $rams] SRAMs"
+}
+
 # Gated clock nets, for the tree builder. A gate of small_gate_loads registers or fewer drives
 # them itself as small_gate_cell. A tree below it would clock it some 180 ps ahead of its
 # registers at SS, and that comes off the time of its enable, which for the stream's pin gates
@@ -66,7 +102,7 @@ foreach iterm $trunk_sinks {
   foreach load [$gated getITerms] {
     incr loads [$load isInputSignal]
   }
-  if {$loads <= $small_gate_loads} {
+  if {$loads <= $small_gate_loads && ![flow_sram_gate $inst]} {
     $inst swapMaster [[ord::get_db] findMaster $small_gate_cell]
     incr small_gates
   } else {

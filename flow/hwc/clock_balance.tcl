@@ -56,6 +56,21 @@ proc flow_gate_loads {gate} {
   return $loads
 }
 
+# A gate whose loads are all SRAMs
+proc flow_sram_gate {gate} {
+  global kit_macros
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return 0
+  }
+  set loads [flow_gate_loads $gate]
+  foreach pin $loads {
+    if {[get_property [get_property $pin instance] ref_name] ni $kit_macros} {
+      return 0
+    }
+  }
+  return [expr {[llength $loads] > 0}]
+}
+
 proc flow_mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -65,14 +80,17 @@ proc flow_mean_arrival {pins} {
 }
 
 # Late arrival of each trunk sink's registers: a gate's mean, a register's own, and a slice's pin
-# plus the slice's own tree
+# plus the slice's own tree. A gate of SRAMs counts sram_clock_advance late, so that the balance
+# clocks it that much early, and never sets the aim.
 proc flow_sink_arrivals {sinks} {
-  global slice_clock_latency
+  global slice_clock_latency sram_clock_advance
   set arrivals {}
   foreach iterm $sinks {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[flow_sram_gate $inst]} {
+      dict set arrivals $iterm [expr {[flow_mean_arrival [flow_gate_loads $inst]] + $sram_clock_advance}]
+    } elseif {[string match ICG* $master]} {
       dict set arrivals $iterm [flow_mean_arrival [flow_gate_loads $inst]]
     } elseif {$master eq "hwc_slice"} {
       set pin [get_pins [$inst getName]/clk_core]
@@ -152,7 +170,7 @@ proc flow_balance_trunk {passes estimate} {
     set aim [lindex $values 0]
     dict for {iterm arrival} $arrivals {
       set driver [[[flow_pad_point $iterm] getNet] getFirstOutput]
-      if {![string match clock_pad_* [[$driver getInst] getName]]} {
+      if {![string match clock_pad_* [[$driver getInst] getName]] && ![flow_sram_gate [$iterm getInst]]} {
         set aim [expr {max($aim, $arrival)}]
       }
     }

@@ -30,6 +30,7 @@ global_route -start_incremental
 # The hold repair and the routing that follow take some ps back from setup, so the setup repair
 # aims past zero.
 set setup_margin 10
+flow_hook hook_eco_effort
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
@@ -37,11 +38,16 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_c
 # The delay cells drive weakly, and one left far from its only load broke the slew limit on the
 # wire after it (0.46 ns against 0.32 on the reorder buffer's port registers). Each hold cell
 # whose output or load breaks the slew or capacitance limit moves beside that load, so that the
-# stronger driver ahead of it takes the wire.
+# stronger driver ahead of it takes the wire. Any other buffer that drives such a pin is sized up
+# to twice its drive. The test mode net is held constant by the constraints, which hides its
+# slew, so it is freed for the check (sign-off read 0.343 ns at a gate's test enable).
+unset_case_analysis [get_ports test_mode]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations_text [sta::redirect_string_end]
+set_case_analysis 0 [get_ports test_mode]
 set moved_hold {}
+set sized {}
 foreach line [split $violations_text \n] {
   set pin [lindex $line 0]
   if {![regexp {^(.+)/([^/]+)$} $pin -> name pin_name]} continue
@@ -55,6 +61,22 @@ foreach line [split $violations_text \n] {
   if {[$iterm isInputSignal]} {
     set inst [[[$iterm getNet] getFirstOutput] getInst]
   }
+  set master [[$inst getMaster] getName]
+  if {![string match hold* [$inst getName]] && [regexp {^BUFx(\d+)f?_(ASAP7_75t_.+)$} $master -> drive vt] &&
+      [$inst getName] ni $sized} {
+    foreach stronger {2 3 4 5 6 8 10 12 16 24} {
+      set bigger [[ord::get_db] findMaster BUFx${stronger}_$vt]
+      if {$bigger eq "NULL"} {
+        set bigger [[ord::get_db] findMaster BUFx${stronger}f_$vt]
+      }
+      if {$stronger >= 2 * $drive && $bigger ne "NULL"} {
+        $inst swapMaster $bigger
+        lappend sized [$inst getName]
+        break
+      }
+    }
+    continue
+  }
   if {![string match hold* [$inst getName]] || [$inst getName] in $moved_hold} continue
   set loads {}
   foreach load [[[$inst findITerm Y] getNet] getITerms] {
@@ -66,7 +88,7 @@ foreach line [split $violations_text \n] {
   $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
   lappend moved_hold [$inst getName]
 }
-puts "hold cells moved beside their loads: [llength $moved_hold]"
+puts "hold cells moved beside their loads: [llength $moved_hold], buffers sized up: [llength $sized]"
 set touched [flow_changed_cells $before]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $touched} {

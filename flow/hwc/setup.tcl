@@ -105,6 +105,9 @@ set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0
 set tap_balance 10.0
 set clock_max_skew 30
+# The SRAMs hold their inputs 50 ps past the clock at every corner, longer than a register and
+# a mux take at FF, so they are clocked this much ahead of their registers at SS.
+set sram_clock_advance 80.0
 # Sign-off read the fast corner's hold 7.5 ps below the flow's extracted reading at the last
 # ECO (-6.1 against +1.4 ps), so the top repairs hold with that much in hand.
 set hold_margin 8
