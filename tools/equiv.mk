@@ -10,7 +10,7 @@ ifeq ($(RTL_SLICE),)
 $(error tools/equiv.mk needs the RTL lists of the Makefile, so it must be included after them)
 endif
 
-.PHONY: equiv test-equiv
+.PHONY: equiv test-equiv test-equiv-copies
 
 # $(call equiv_job,LEVEL,NETLIST,REPORT)
 equiv_job = $(EQUIV_JOB) job -top $(1) -golden ref/$(1).v -netlist $(2) -report $(3) -hints stages \
@@ -64,7 +64,14 @@ equiv: equiv-hwc_slice equiv-hwc
 EQUIV_MUTANT_CELL := AND2x2_ASAP7_75t_L
 EQUIV_MUTANT_INTO := OR2x2_ASAP7_75t_L
 
-test-equiv: $(hwc_slice_equiv)/net/hwc_slice.functional.v $(hwc_slice_equiv)/ref/hwc_slice.v $(hwc_slice_equiv)/stages/hints.lec
+# A clock gate copy whose enable is not its original's must stop the top's netlist script.
+test-equiv-copies: build/hwc/$(EQUIV_STAGE).odb tools/equiv_netlist.tcl tests/cases/equiv/copy_enable.tcl
+	@mkdir -p $(hwc_equiv)/copy_case
+	! EQUIV_STAGE_DB=$< EQUIV_NETLIST=$(hwc_equiv)/copy_case/hwc.v EQUIV_FUNCTIONAL_NETLIST=$(hwc_equiv)/copy_case/hwc.functional.v \
+	  EQUIV_CASE=tests/cases/equiv/copy_enable.tcl $(call pnr,tools/equiv_netlist.tcl,$(hwc_equiv)/copy_case/netlist.log) > /dev/null
+	grep 'ENA is not its original' $(hwc_equiv)/copy_case/netlist.log
+
+test-equiv: test-equiv-copies $(hwc_slice_equiv)/net/hwc_slice.functional.v $(hwc_slice_equiv)/ref/hwc_slice.v $(hwc_slice_equiv)/stages/hints.lec
 	@mkdir -p $(hwc_slice_equiv)/mutant
 	sed '0,/^ $(EQUIV_MUTANT_CELL) /s// $(EQUIV_MUTANT_INTO) /' $< > $(hwc_slice_equiv)/mutant/hwc_slice.functional.v
 	! cmp -s $< $(hwc_slice_equiv)/mutant/hwc_slice.functional.v
