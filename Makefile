@@ -297,7 +297,7 @@ build/ci/step-%: FORCE | build/ci
 build/ci/step-flow-hwc: build/ci/step-flow-hwc_slice
 $(foreach level,$(CI_LEVELS),$(eval build/ci/step-early-$(level) build/ci/step-check-floorplan-$(level) build/ci/step-equiv-$(level): build/ci/step-flow-$(level)))
 build/ci/step-test-check-floorplan: build/ci/step-flow-hwc_slice
-build/ci/step-test-equiv: build/ci/step-equiv-hwc_slice
+build/ci/step-test-equiv: build/ci/step-equiv-hwc_slice build/ci/step-flow-hwc
 build/ci/step-own-checks: build/ci/step-flow-hwc
 build/ci/step-test-own-checks: build/ci/step-own-checks
 
