@@ -638,3 +638,41 @@ output path, ``seq_tuser[4]`` at -25.1 ps at SS, which the flow's own reading of
 budgets did not show. The flow's session has both corners loaded when its constraints choose the
 reference register, where the check and sign-off have one, which is the likely cause; it was
 not traced further. The layout above passes it at +4.9 ps for the outputs.
+
+SRAM gates ahead of their registers
+-----------------------------------
+
+``make flat-timing`` on the top of ``10f499e`` (the SRAMs on copies of their gates, 80 ps ahead
+of the registers at SS; ECO stage +7.0 ps setup and +8.2 ps hold) with the slice as signed off
+ended with ``failures 0`` in every corner and mode. Worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner, mode
+     - Setup, registers
+     - Setup, inputs
+     - Setup, outputs
+     - Hold, registers
+     - Hold, inputs
+     - Hold, outputs
+   * - SS func
+     - +31.5
+     - +7.6
+     - +27.5
+     - +23.8
+     - +25.8
+     - +41.0
+   * - FF func
+     - +310.5
+     - +163.6
+     - +172.9
+     - +8.3
+     - +17.1
+     - +29.0
+
+The worst setup path is now ``seq_tready`` into a pin gate of the stream output. The write
+data into the reorder buffer's SRAMs, which set the registers' figure before, has moved off the
+list with the SRAMs clocked earlier. Shift mode gives the same hold figures (+8.3 ps at FF, a
+scan step inside the output queue).

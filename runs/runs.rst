@@ -622,11 +622,48 @@ and are kept for the record.
      - 0
      - not read
      - 83,143
+   * - hwc
+     - clock tree, SRAM gate copies 80 ps ahead (``10f499e``)
+     - -50.5
+     - -599
+     - -0.5
+     - not run
+     - not run
+     - 47.8%
+     - 82,909
+   * - hwc
+     - global route, same
+     - -255.8
+     - -6,466
+     - -13.4
+     - 74 edges
+     - not run
+     - 47.8%
+     - 82,909
+   * - hwc
+     - detailed route, same, extracted
+     - -124.6
+     - -1,074
+     - -8.8
+     - as above
+     - 0
+     - 47.8%
+     - 82,909
+   * - hwc
+     - ECO stage, same, extracted
+     - +7.0
+     - 0
+     - +8.2
+     - as above
+     - 0
+     - not read
+     - 83,048
 
-The last slice row and the last five top rows are the state of the committed scripts
-(``top_sram_clock.rst`` and ``top_clock_trunk.rst`` for the top's variants on the way). In the
-last global route the congestion report lists 93 gcell edges one track over their adjusted
-capacity, against 97 on the earlier top; detailed routing left no violation. The top's area includes the four
+The last slice row and the last four top rows are the state of the committed scripts
+(``top_sram_clock.rst`` and ``top_clock_trunk.rst`` for the top's variants on the way, among
+them ``9e8a04a`` at +8.7 ps and +5.0 ps after the ECO stage). In the last global route 74 gcell
+edges lie over their adjusted capacity by 75 tracks, all with free tracks, against 93 on the
+earlier top; detailed routing left no violation. The top's area includes the four
 slices by their abstract and the nine SRAMs. Overflow counts the global router's congested cells.
 Utilization after the clock tree is the detailed placer's reading of the
 core, taps and repair buffers included.

@@ -170,3 +170,28 @@ branches. Mutants are caught at 100% over all modules and 75% in control logic; 
 are ``hwc_bank_pipeline.sv:360`` (a way compare of the RAM write enable stuck at 1) and
 ``hwc_slice_pkg.sv:73`` (a bypass term stuck at 1). The gate-level runs pass from every start,
 all ones included.
+
+Fifth whole run, recorded, on a rebuilt machine
+-----------------------------------------------
+
+The build folder was lost with the machine, so make rebuilt both levels from commit
+``5e5d979``. The slice's ECO DEF came out byte for byte as before (the same MD5 as the layout
+of the fourth run), and ``signoff run -j 6 signoff/hwc_slice.toml --record --out
+build/signoff/hwc_slice`` ran on it beside the top's experiments. It took 89 minutes::
+
+  PASS  routing      6 of 6 items passed, 3337 s
+  PASS  bench        15 of 15 items passed, 4090 s
+  PASS  coverage     3 of 3 items passed, 4664 s
+  PASS  drc          3 of 3 items passed, 5102 s
+  PASS  gatesim      24 of 24 items passed, 5110 s
+  PASS  mutants      2 of 2 items passed, 5332 s
+  SIGNOFF PASS hwc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The 20 figures written to ``runs/signoff.csv`` equal the fourth run's, so the file did not
+change. The top's sign-off reads this run for its check of the levels.
+
+The routed slice holds 4,913 hold buffers (cells named ``hold*``, ``make clock-report``), a
+ninth of its cells. They were not traced by path in this run; the slice's registers lie
+within 22 ps of each other at SS (254.6 to 276.5 ps behind the clock pin), so they are not
+skew between leaves, and scan steps in shift mode and the directory SRAMs' 50 ps hold are the
+likely share.

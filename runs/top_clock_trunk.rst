@@ -263,18 +263,111 @@ ends EQUIVALENT in seconds, as the synthesized netlist's does. The same rebuild 
 has the ECO stage's setup repair aim 10 ps past zero, since the hold repair after it took the
 reorder tracker's SRAM path and the output queue's head mux back to -1.9 ps at 5 ps.
 
+SRAMs ahead of their registers
+------------------------------
+
+On the layout above, 1,167 of the 4,254 hold buffers stood in front of the reorder buffer's
+SRAM inputs, and tracing the hold path through each buffer (``find_timing_paths -through``,
+one path a buffer) put 1,511 on the bank write buffers' paths to ``wd_in`` and 316 on the port
+registers' paths to the same pins. The SRAMs hold their inputs 50 ps past the clock at every
+corner. At FF the data leaves its register about 55 ps after the clock (clock to QN, the write
+mux and an inverter), and the SRAMs sat on the reorder buffer's main gate, whose tree clocked
+them within 5 ps of the write buffers' registers. With the early and late derates and the
+uncertainty, each bit needed 20 to 40 ps, which the repair met with one to three delay cells.
+The SRAM read side had 140 to 240 ps of setup slack, the write side 9 to 52 ps with the delay
+cells in.
+
+Three ways of clocking the SRAMs earlier were run from the same placed database:
+
+- Taking the SRAMs off the tree and giving each a leaf buffer of its own beside its pin, fed
+  from the net ahead of the nearest leaf, as the slice does: 5,726 hold buffers at the tree
+  stage (2,795 before). The nearest leaf of the main gate lay far from some SRAMs, which were
+  then clocked 117 ps after their registers at FF.
+- Moving each SRAM's clock pin up its gate's tree to the net nearest 50 ps earlier: the SRAMs
+  came only 3 ps earlier, since the longer branch took back what the level gave.
+- A branch of its own from the gate's output for each SRAM: the eight branches loaded the
+  main gate's output and slowed its whole tree (9,797 hold buffers), dropped.
+
+What was kept: a gate that clocks SRAMs and registers is copied with the same enables, the
+copy clocks the SRAMs alone, and the trunk's balance counts such a gate 80 ps late, so that it
+is clocked that much early, without letting it set the aim. The reorder buffer's and the offset
+table's gates are copied. Placed beside its original gate, the copy shares its tap, so that the
+clock paths part as late as before. 50 ps of advance left the SRAMs 27 ps ahead of the write
+buffers' registers at FF and 1,050 buffers on the same paths (the copy then stood at the SRAMs'
+middle on a tap of its own); 80 ps, with the copy beside its gate, took them off.
+
+The ECO stage stopped 9 ps short of its aim on the stream's pin gates (``seq_tready``), where
+the repair judged the next steps not worth their area, and the run ended at -5.9 ps. The
+router's hook for the ECO stage now lets it spend area there (``tools/pnr_hooks.tcl``), and the
+ECO stage frees ``test_mode`` for its slew check and sizes up the buffers that break the limit
+(three on that net; sign-off had read 0.343 ns at the credit intake gate's test enable).
+
+.. list-table:: Make flow of ``10f499e`` against ``9e8a04a`` (slack in ps, flow's reading)
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Top
+     - Tree stage
+     - Global route
+     - Detailed route
+     - ECO stage
+     - Hold buffers (tree / total)
+   * - ``9e8a04a``
+     - -67.9 / +1.5
+     - -299.4 / -21.2
+     - -81.8 / -27.9
+     - +8.7 / +5.0
+     - 3,068 / 4,254
+   * - ``10f499e``
+     - -50.5 / -0.5
+     - -255.8 / -13.4
+     - -124.6 / -8.8
+     - +7.0 / +8.2
+     - 1,937 / 2,504
+
+From ``make clock-report`` on the ECO database of ``10f499e`` (one corner a session, every
+register and SRAM clock pin of the top's own):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - SS
+     - FF
+   * - Registers and SRAMs, min / mean / max
+     - 464.5 / 568.7 / 591.4 ps
+     - 293.3 / 349.2 / 374.3 ps
+   * - In the fullest 40 ps window
+     - 89.7%
+     - 99.6%
+   * - Slice clock pins
+     - 330.9 to 342.5 ps (11.6 ps)
+     - 205.9 to 207.2 ps (1.3 ps)
+   * - Cells from the pin
+     - 12 to 21
+     - 12 to 21
+   * - Hold buffers
+     - 2,504
+     - 2,504
+
+The earliest pins are the SRAMs'. The slice's own routed tree puts its registers 254.6 to
+276.5 ps behind its pin at SS (mean 267.2), against the 250 ps that the balance assumes, and
+the slice holds 4,913 hold buffers of its own.
+
 What is open
 ------------
 
-- Hold buffers: 4,254 against the 3,000 that the specification aims at. They are spread over
-  port paths, scan steps between leaves and data paths between gates, and the delay-cell
-  margin of 8 ps sets most of the count.
+- Hold buffers: 2,504 against the 3,000 that the specification aims at, met, but not the small
+  share aimed at. The stream output (572), the reorder buffer's port paths (365) and the offset
+  table (201) take the most. Each slice has 4,913 of its own.
+- The balance takes a slice's tree as 250 ps where the routed slice gives 267 ps, so that the
+  slices' registers come 29 to 41 ps after the top's mean at SS.
 - The depth in cells and the insertion are larger than the old tree's: groups near the pin take
   up to 12 delay buffers of about 25 ps, and the insertion follows the fetch scheduler's gate,
   whose registers are spread. A delay cell of 60 ps in place of the buffers broke the balance
   (first table). Splitting that gate's branch or placing its registers together is the next
   thing to try.
-- The flow reads one slew over its limit by 5.2 ps; the rebuilt top has had no sign-off run.
 - The first table's runs were made without the router's hook file, so their figures are not
   those of make's flow.
 - The tree stage reads the ``seq_tready`` gate enables about 0 to 7 ps short before the ECO
