@@ -16,14 +16,14 @@ on nine SRAMs, stream output and the register port).
 The design is **not signed off**. The RTL was frozen at commit `e44ce77`,
 with the A0 outline of 725.76 x 241.92 um (slices 151.632 x 102.600 um), and
 changed after it at `aa807ae` for two reports (the specification lists both
-under Floorplan, RTL freeze). The figures below come from commit `9e8a04a`
+under Floorplan, RTL freeze). The figures below come from commit `10f499e`
 and the records named in each row. Both levels are routed with no router
-violation and meet timing in the flow. The slice is signed off: its recorded whole
-run on the changed RTL ends SIGNOFF PASS on the layout signed off before.
-The top was rebuilt on a clock trunk of our own (`runs/top_clock_trunk.rst`);
-the block read flat meets timing at SS and FF in both modes and the top's
-ECO netlist proves equivalent to its RTL, but the rebuilt top has no whole
-sign-off run yet.
+violation and meet timing in the flow. The slice is signed off: its recorded
+whole run ends SIGNOFF PASS. The top runs on a clock trunk of our own, with
+its SRAMs clocked ahead of their registers (`runs/top_clock_trunk.rst`); the
+block read flat meets timing at SS and FF in both modes, and sign-off's
+slack and electrical checks pass on the top. The top's recorded whole
+sign-off run is in `runs/signoff_hwc.rst`.
 B0 does not route in the lower outline with the A0 slices
 (`runs/b0_outline.rst`). What fails or is not yet measured stands in
 `signoff/pending` and in the table below.
@@ -32,10 +32,10 @@ B0 does not route in the lower outline with the A0 slices
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock, slice | 833 ps, slack >= 0 at SS and FF | met: +77.6 ps setup at SS, +10.1 ps hold at FF | recorded whole sign-off run of hwc_slice on the RTL of `aa807ae` (SIGNOFF PASS, 27 passed), `runs/signoff_hwc_slice.rst` |
-| Clock, top | 833 ps, slack >= 0 at SS and FF | flow after the ECO stage +8.7 ps setup, +5.0 ps hold, one pin 5.2 ps over the slew limit; no sign-off run on this layout | flow of `9e8a04a`, `runs/top_clock_trunk.rst` |
-| Clock, block read flat | slack >= 0 | met at SS and FF in both modes: +1.4 ps setup at SS, +8.0 ps hold at FF | `make flat-timing` on `ca60b97`, `runs/flat_timing.rst` |
-| Top clock tree | hold buffers under 3,000, 500 ps insertion (specification, Clock tree) | 4,254 hold buffers (12,612 before); registers at 568 ps mean at SS, slice clock pins within 13 ps; 14 to 21 cells from the pin; not met | `runs/top_clock_trunk.rst` |
+| Clock, slice | 833 ps, slack >= 0 at SS and FF | met: +77.6 ps setup at SS, +10.1 ps hold at FF | recorded whole sign-off run of hwc_slice (SIGNOFF PASS, 27 passed), `runs/signoff_hwc_slice.rst` |
+| Clock, top | 833 ps, slack >= 0 at SS and FF | met in sign-off's slack check (42 of 42 items) and electrical check (13 of 13); flow after the ECO stage +7.0 ps setup, +8.2 ps hold | `signoff run --only slack,electrical,clocks` and flow of `10f499e`, `runs/top_clock_trunk.rst` |
+| Clock, block read flat | slack >= 0 | met at SS and FF in both modes: +7.6 ps setup at SS, +8.3 ps hold at FF | `make flat-timing` on `10f499e`, `runs/flat_timing.rst` |
+| Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, hold buffers under 3,000 (specification, Clock tree) | 569 ps mean at SS, 89.7% in 40 ps, slice pins within 12 ps, 2,504 hold buffers (12,612 on the first tree); 12 to 21 cells from the pin; insertion and spread not met | `make clock-report` on `10f499e`, `runs/top_clock_trunk.rst` |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | testbench run `workload` |
 | Stream at the link's rate, 1.5 us reads | 16 GB/s link held | 16.00 GB/s; 64 tags cover up to 2.048 us | testbench run `latency` |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | testbench run `dirrate` |
