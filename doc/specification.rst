@@ -868,17 +868,17 @@ clock trunk up to these gates runs at idle.
      - Share of full load, measured
    * - Full load, standard cells
      - 10 mW
-     - 33.66 mW
+     - 33.56 mW
      - 100%
    * - Idle limit
      - 1.5 mW
-     - 5.05 mW
+     - 5.03 mW
      - 15%
    * - ``clk_core`` trunk from the pin to the gates, internal and wire
      - 0.30 mW
-     - 1.75 mW
-     - 5.2%
-   * - Rest of the clock network at idle (gates, ``clk_reg`` tree)
+     - 2.33 mW
+     - 6.9%
+   * - Rest of the clock network at idle (leakage of the clock cells)
      - 0.08 mW
      - 0.05 mW
      - 0.1%
@@ -888,31 +888,33 @@ clock trunk up to these gates runs at idle.
      - 0.5%
    * - Logic at idle (mostly leakage)
      - not estimated
-     - 0.34 mW
-     - 1.0%
+     - 0.38 mW
+     - 1.1%
    * - Leakage, within the rows above
      - 0.65 mW
-     - 0.53 mW
-     - 1.6%
+     - 0.57 mW
+     - 1.7%
    * - Idle, total
      - 1.1 mW
-     - 2.29 mW
-     - 6.81%
+     - 2.92 mW
+     - 8.70%
 
 The measured column is the idle-power check on the final netlists of the whole block (*Runs*,
-Idle power, run on the A0 layout of commit ``7e816cf``, before the clock trunk of our own), and
-it rests on the SRAMs' typical-only views, which it leaves out. Two estimates were far off:
+Idle power, run on the A0 layout of commit ``10f499e``, from seeds 1 to 4), and it rests on the
+SRAMs' typical-only views, which it leaves out. Two estimates were far off:
 
 - Full load was taken as 10 mW before synthesis. The top's own cells take 32.8 mW of the
   measured 33.7 mW, since in the workload's stream window the 256-bit datapath through the
   reorder buffer, the band stages and the output queue switches on almost every cycle (the
   bench's link model offers a beat in 97% of cycles). The slices add 0.9 mW in that window.
-- The trunk was taken as about 0.5 pF feeding some 30 gates. It feeds 735 (the top's 67 and
-  about 167 in each slice), and its internal and wire power reach 1.75 mW.
+- The trunk was taken as about 0.5 pF feeding some 30 gates. It feeds about 735 (the top's
+  own and about 167 in each slice), and its internal and wire power reach 2.33 mW. The trunk of
+  our own (Clock tree, above) costs 0.58 mW more than the tree builder's trunk did (1.75 mW on
+  the layout of ``7e816cf``): its BUFx24 repeaters and the BUFx4 delay buffers above the gates
+  all toggle at idle.
 
-Against the estimated 10 mW the measured idle power would be 23%, so the limit holds only
-because full load is higher than the plan assumed. The trunk of our own (Clock tree, above)
-has not been measured yet.
+Against the estimated 10 mW the measured idle power would be 29%, so the limit holds only
+because full load is higher than the plan assumed.
 
 The full-load figure comes from the Liberty files. The trunk is taken as
 C x V^2 x f at 0.7 V. Leakage uses the typical-corner Liberty (about 1 nW for

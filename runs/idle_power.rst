@@ -130,6 +130,60 @@ stream window follows the directory work of the run rather than overlapping it. 
 window that spans the directory traffic as well would lower the ratio further; one with a
 lighter stream would raise it.
 
+On the top with its own clock trunk
+------------------------------------
+
+``make idle-power`` on the ECO databases of ``10f499e`` (the trunk of our own, the SRAMs on
+copies of their gates, 2,504 hold buffers; the slice as signed off), with the bench of that
+commit. The gate-level workload run, which had failed on the layouts whose scan regrouping
+changed function, passes from every seed::
+
+  seed 1 idle_uW 2918.9 workload_uW 33555.7 ratio_pct 8.70 pass
+  seed 2 idle_uW 2918.5 workload_uW 33555.9 ratio_pct 8.70 pass
+  seed 3 idle_uW 2919.5 workload_uW 33555.2 ratio_pct 8.70 pass
+  seed 4 idle_uW 2918.2 workload_uW 33554.2 ratio_pct 8.70 pass
+  pass  idle power is 8.70% to 8.70% of full load from seeds 1 2 3 4, within 15%
+
+.. list-table:: Standard-cell power by group, seed 2 (uW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Idle, ``7e816cf``
+     - Idle, ``10f499e``
+     - Full load, ``10f499e``
+   * - Clock network
+     - 1,797.8
+     - 2,378.9
+     - 7,554.8
+   * - Registers
+     - 155.1
+     - 155.2
+     - 10,881.0
+   * - Logic
+     - 339.8
+     - 384.4
+     - 15,120.1
+   * - Total
+     - 2,292.8
+     - 2,918.5
+     - 33,555.9
+   * - Top's own cells
+     - 1,521.8
+     - 2,147.5
+     - not read
+   * - Each slice copy
+     - 192 to 194
+     - 192 to 194
+     - not read
+
+The idle figure rose by 626 uW, all of it in the top's own cells and nearly all in the clock
+group, whose internal and switching power at idle is 2,331.5 uW (1,748 before). The trunk now
+has 461 nets at the clock's rate (156 before): the BUFx24 repeaters of the trunk and spine,
+which are the largest single cells at idle (``trunk_north_2`` 50.1 uW, ``clock_root`` 49.5 uW),
+and the BUFx4 delay buffers above the gates. The ratio stays within the limit with 6.3 points
+to spare. The logic group gained 45 uW, mostly the leakage of hold buffers and repair cells.
+
 Activity and annotation
 -----------------------
 

@@ -43,8 +43,8 @@ B0 does not route in the lower outline with the A0 slices
 | Tracker entries a slice | 48 to 144 | 144 (44,649 cells a slice) | *Runs*: synthesis |
 | Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.7% routed | second whole sign-off run of hwc_slice |
 | Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
-| SLVT share of cells | <= 35% (aim 10%) | slice 0.1%, top's own 7.2%, block 1.8% | `make layout` on the latest databases |
-| Idle power | <= 15% of full load | 6.81% from each of seeds 1 to 4: 2.29 mW idle against 33.66 mW in the workload window, standard cells of the whole block, SRAMs left out; on the A0 layout of `7e816cf`, before the clock trunk of our own | `make idle-power`, `runs/idle_power.rst` |
+| SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 10.8% (over the aim), block 2.4% | `make layout` on the databases of `10f499e` |
+| Idle power | <= 15% of full load | 8.70% from each of seeds 1 to 4: 2.92 mW idle against 33.56 mW in the workload window, standard cells of the whole block, SRAMs left out | `make idle-power` on `10f499e`, `runs/idle_power.rst` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.28%, top 1.46% (VSS; VDD 1.38%), 1.74% in all against 3% | whole sign-off runs of the earlier top, `runs/signoff_hwc.rst` |
 | Line and branch coverage | >= 90% | slice 100% and 100%; top 100% and 100% (coverage check passes) | whole sign-off runs, `runs/coverage.rst` |
 | Mutants caught, slice | 85% all, 70% control | 100% (30 of 30) all, 75% (15 of 20) control | recorded sign-off run of hwc_slice |
