@@ -182,7 +182,7 @@ group, whose internal and switching power at idle is 2,331.5 uW (1,748 before). 
 has 461 nets at the clock's rate (156 before): the BUFx24 repeaters of the trunk and spine,
 which are the largest single cells at idle (``trunk_north_2`` 50.1 uW, ``clock_root`` 49.5 uW),
 and the BUFx4 delay buffers above the gates. The ratio stays within the limit with 6.3 points
-to spare. The logic group gained 45 uW, mostly the leakage of hold buffers and repair cells.
+to spare. The logic group gained 45 uW, which was not traced by cell.
 
 Activity and annotation
 -----------------------
