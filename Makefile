@@ -131,16 +131,40 @@ $(TOP_VIEWS) &: build/hwc/stamps/views
 views-hwc: $(TOP_VIEWS)
 
 # B0
-# B0 is the top with the north strip cut off. It is built by the top's rules with build/hwc_b0
-# in place of build/hwc, so it runs the top's layout scripts and constraints, and each layout
-# session gets its build folder, the cut and A0's placed DEF, whose west, east and south pins
-# B0 keeps, from the environment. Its synthesis step copies the top's netlist, since the RTL is
-# the same.
+# B0 is the top with the north strip cut off. B0's slice is built by the slice's rules in
+# build/hwc_slice_b0 with a lower outline from FLOW_SLICE_OUTLINE. The top is built by the top's
+# rules with build/hwc_b0 in place of build/hwc, so it runs the top's layout scripts and
+# constraints, and each layout session gets its build folder, the cut and A0's placed DEF, whose
+# west, east and south pins B0 keeps, from the environment. Both synthesis steps copy A0's
+# netlists, since the RTL is the same.
+B0_PNR := $$(call pnr
+
+# B0 SLICE
+B0_SLICE_DIR := build/hwc_slice_b0
+B0_SLICE_OUTLINE := 151.632 93.960
+B0_SLICE_ENV := FLOW_BUILD=$(B0_SLICE_DIR) FLOW_SLICE_OUTLINE="$(B0_SLICE_OUTLINE)"
+B0_SLICE_RULES := $(call level_rules,hwc_slice,$(RTL_SLICE),,)
+B0_SLICE_RULES := $(subst build/hwc_slice/,$(B0_SLICE_DIR)/,$(B0_SLICE_RULES))
+B0_SLICE_RULES := $(subst -hwc_slice:,-hwc_slice_b0:,$(subst -hwc_slice ,-hwc_slice_b0 ,$(B0_SLICE_RULES)))
+B0_SLICE_RULES := $(subst $(B0_PNR),$(B0_SLICE_ENV) $(B0_PNR),$(B0_SLICE_RULES))
+B0_SLICE_RULES := $(subst $(SYNTH),mkdir -p $(B0_SLICE_DIR)/synth && cp build/hwc_slice/synth/hwc_slice.v $(B0_SLICE_DIR)/synth/hwc_slice.v,$(B0_SLICE_RULES))
+$(eval $(B0_SLICE_RULES))
+$(B0_SLICE_DIR)/synth/hwc_slice.v: build/hwc_slice/synth/hwc_slice.v
+
+B0_SLICE_VIEWS := $(subst build/hwc_slice/,$(B0_SLICE_DIR)/,$(SLICE_VIEWS))
+$(eval $(call content_stamp,$(B0_SLICE_DIR)/stamps/views,$(B0_SLICE_DIR)/8_eco.odb flow/hwc_slice/setup.tcl flow/hwc_slice/views.tcl $(FLOW_LIB)))
+$(B0_SLICE_VIEWS) &: $(B0_SLICE_DIR)/stamps/views
+	for corner in SS TT FF; do \
+	  VIEWS_CORNER=$$corner $(B0_SLICE_ENV) $(call pnr,flow/hwc_slice/views.tcl,$(B0_SLICE_DIR)/logs/views_$$corner.log) > /dev/null || exit 1; \
+	done
+views-hwc_slice_b0: $(B0_SLICE_VIEWS)
+.PHONY: views-hwc_slice_b0 picture-hwc_slice_b0
+
+# B0 TOP
 B0_DIR := build/hwc_b0
 B0_NORTH_CUT := 0.12
 B0_PIN_REFERENCE := build/hwc/4_place.def
 B0_ENV := FLOW_BUILD=$(B0_DIR) FLOW_NORTH_CUT=$(B0_NORTH_CUT) FLOW_PIN_REFERENCE=$(B0_PIN_REFERENCE)
-B0_PNR := $$(call pnr
 B0_RULES := $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(TOP_INPUTS),build/hwc_slice/final/hwc_slice.gds)
 B0_RULES := $(subst build/hwc/,$(B0_DIR)/,$(B0_RULES))
 B0_RULES := $(subst -hwc:,-hwc_b0:,$(subst -hwc ,-hwc_b0 ,$(B0_RULES)))

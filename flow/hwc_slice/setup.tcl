@@ -20,6 +20,10 @@ set extra_libs {}
 set target_utilization 0.60
 set slice_aspect [expr {182.0 / 122.0}]
 set slice_outline {151.632 102.600}
+# The B0 slice takes a lower outline of its own from FLOW_SLICE_OUTLINE (width and height in um).
+if {[info exists ::env(FLOW_SLICE_OUTLINE)]} {
+  set slice_outline $::env(FLOW_SLICE_OUTLINE)
+}
 set core_margin 1.08
 
 # DIRECTORY SRAMS
