@@ -131,12 +131,12 @@ $(TOP_VIEWS) &: build/hwc/stamps/views
 views-hwc: $(TOP_VIEWS)
 
 # B0
-# B0 is the top with the north strip cut off. B0's slice is built by the slice's rules in
-# build/hwc_slice_b0 with a lower outline from FLOW_SLICE_OUTLINE. The top is built by the top's
-# rules with build/hwc_b0 in place of build/hwc, so it runs the top's layout scripts and
-# constraints, and each layout session gets its build folder, the cut and A0's placed DEF, whose
-# west, east and south pins B0 keeps, from the environment. Both synthesis steps copy A0's
-# netlists, since the RTL is the same.
+# B0 is the top with the north strip cut off, on four slices of a lower outline that give the
+# band back height (specification, B0 outline). The B0 slice is built by the slice's rules in
+# build/hwc_slice_b0 with its outline from FLOW_SLICE_OUTLINE, and B0 by the top's rules in
+# build/hwc_b0 from that slice's views. Each layout session gets its build folder from the
+# environment, B0's also the cut, the slice views and A0's placed DEF, whose die and west, east
+# and south pins B0 keeps. Both synthesis steps copy A0's netlists, since the RTL is the same.
 B0_PNR := $$(call pnr
 
 # B0 SLICE
@@ -164,8 +164,10 @@ views-hwc_slice_b0: $(B0_SLICE_VIEWS)
 B0_DIR := build/hwc_b0
 B0_NORTH_CUT := 0.12
 B0_PIN_REFERENCE := build/hwc/4_place.def
-B0_ENV := FLOW_BUILD=$(B0_DIR) FLOW_NORTH_CUT=$(B0_NORTH_CUT) FLOW_PIN_REFERENCE=$(B0_PIN_REFERENCE)
-B0_RULES := $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(TOP_INPUTS),build/hwc_slice/final/hwc_slice.gds)
+B0_ENV := FLOW_BUILD=$(B0_DIR) FLOW_NORTH_CUT=$(B0_NORTH_CUT) FLOW_PIN_REFERENCE=$(B0_PIN_REFERENCE) \
+  SLICE_VIEWS=$(B0_SLICE_DIR)/views
+B0_INPUTS := $(B0_SLICE_VIEWS) flow/hwc/clock_balance.tcl
+B0_RULES := $(call level_rules,hwc,$(RTL_TOP),hwc_slice,$(B0_INPUTS),$(B0_SLICE_DIR)/final/hwc_slice.gds)
 B0_RULES := $(subst build/hwc/,$(B0_DIR)/,$(B0_RULES))
 B0_RULES := $(subst -hwc:,-hwc_b0:,$(subst -hwc ,-hwc_b0 ,$(B0_RULES)))
 B0_RULES := $(subst $(B0_PNR),$(B0_ENV) $(B0_PNR),$(B0_RULES))
@@ -175,7 +177,7 @@ $(B0_DIR)/synth/hwc.v: build/hwc/synth/hwc.v
 $(B0_DIR)/2_floorplan.odb: $(B0_PIN_REFERENCE)
 
 B0_VIEWS := $(subst build/hwc/,$(B0_DIR)/,$(TOP_VIEWS))
-$(eval $(call content_stamp,$(B0_DIR)/stamps/views,$(B0_DIR)/8_eco.odb flow/hwc/setup.tcl flow/hwc/views.tcl $(FLOW_LIB) $(SLICE_VIEWS)))
+$(eval $(call content_stamp,$(B0_DIR)/stamps/views,$(B0_DIR)/8_eco.odb flow/hwc/setup.tcl flow/hwc/views.tcl $(FLOW_LIB) $(B0_SLICE_VIEWS)))
 $(B0_VIEWS) &: $(B0_DIR)/stamps/views
 	for corner in SS TT FF; do \
 	  VIEWS_CORNER=$$corner $(B0_ENV) $(call pnr,flow/hwc/views.tcl,$(B0_DIR)/logs/views_$$corner.log) > /dev/null || exit 1; \

@@ -60,9 +60,9 @@ model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "hwc_slice"
-lef = "build/hwc_slice/views/hwc_slice.lef"
-gds = "build/hwc_slice/final/hwc_slice.gds"
-lib = { slow = "build/hwc_slice/views/hwc_slice_slow.lib", typical = "build/hwc_slice/views/hwc_slice_typical.lib", fast = "build/hwc_slice/views/hwc_slice_fast.lib" }
+lef = "build/hwc_slice_b0/views/hwc_slice.lef"
+gds = "build/hwc_slice_b0/final/hwc_slice.gds"
+lib = { slow = "build/hwc_slice_b0/views/hwc_slice_slow.lib", typical = "build/hwc_slice_b0/views/hwc_slice_typical.lib", fast = "build/hwc_slice_b0/views/hwc_slice_fast.lib" }
 
 # BENCH
 # The idle run again with every clock gate's enable held low, through a check bound to the gate cell.

@@ -47,6 +47,22 @@ set b0_height [expr {$rob_y + $rob_height + $rob_clearance + $core_margin}]
 set die_height [expr {ceil($b0_height / (1.0 - $b0_cut) / $row_grid - 1e-6) * $row_grid}]
 set die_width [expr {ceil(max($die_aspect * $die_height, $row_width + 2 * $core_margin) / $slice_grid - 1e-6) * $slice_grid}]
 
+# B0 keeps A0's die and its west, east and south pins, so it reads them from A0's placed DEF,
+# named by FLOW_PIN_REFERENCE. Its slices are lower than A0's, and a die derived from them would
+# be too, so the die comes from there and the slice row stands in it where A0's does.
+set pin_reference [expr {[info exists ::env(FLOW_PIN_REFERENCE)] ? $::env(FLOW_PIN_REFERENCE) : ""}]
+if {$pin_reference ne ""} {
+  set handle [open $pin_reference r]
+  set reference_head [read $handle 4000]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $reference_head -> reference_units] ||
+      ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $reference_head -> reference_width reference_height]} {
+    error "no units or die read from $pin_reference"
+  }
+  set die_width [expr {$reference_width / double($reference_units)}]
+  set die_height [expr {$reference_height / double($reference_units)}]
+}
+
 # BAND
 # Reorder buffer: four back-to-back pairs on the band's south side, east of the AXI port
 # registers and reorder tracker. Offset table under the reg_* pins, east of the middle.
@@ -68,8 +84,6 @@ set side_pins_low [expr {$band_bottom + $side_pin_margin}]
 set side_pins_high [expr {(1.0 - $b0_cut) * $die_height - $side_pin_margin}]
 set front_pins_span 200.0
 set register_pins_span [list [expr {$die_width / 2 - 30.0}] [expr {$die_width / 2 + 170.0}]]
-# B0 takes its west, east and south pins from A0's placed design, named by FLOW_PIN_REFERENCE
-set pin_reference [expr {[info exists ::env(FLOW_PIN_REFERENCE)] ? $::env(FLOW_PIN_REFERENCE) : ""}]
 
 # ROUTING
 # Over the slices the top routes north to south on M7 only.
