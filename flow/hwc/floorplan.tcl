@@ -83,10 +83,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 # tracker's and the read-address port registers beside the west pins, so that the port paths
 # keep to their budgets. The rest of the tracker is left free: held in the west guide, its
 # descriptor muxes crowded against the guide's east edge and overflowed global routing there.
+# With the north cut the east guide's reach above the pins would take it to the core's north
+# edge, and the logic that A0 places above the guide then piles against its west edge, where
+# global route overflowed in B0. With a cut the guide therefore ends at the highest east pin.
+set east_guide_top [expr {$side_pins_high + $east_guide_reach}]
+if {$north_cut > 0} {
+  set east_guide_top $side_pins_high
+}
 flow_guide east_ports [list u_delivery.u_stream_output.* u_delivery.u_credit_intake.port_* u_delivery.u_credit_intake.seq_* \
     u_delivery.u_credit_intake.u_port_gate.*] \
   [list [expr {$die_width - $east_guide_width}] [expr {$side_pins_low - $east_guide_reach}] \
-     [expr {$die_width - $core_margin}] [expr {$side_pins_high + $east_guide_reach}]]
+     [expr {$die_width - $core_margin}] $east_guide_top]
 flow_guide west_ports [list u_delivery.u_tracker.port_* u_delivery.u_tracker.u_port_gate.* u_delivery.u_scheduler.axi_* \
     u_delivery.u_reorder_buffer.port_* u_delivery.u_reorder_buffer.u_port_gate.*] \
   [list $core_margin $band_bottom [expr {$rob_west - $macro_halo}] [expr {$height - $core_margin}]]
