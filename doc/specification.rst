@@ -771,12 +771,72 @@ B0 outline
 ~~~~~~~~~~
 
 B0 removes the north 12% of the height, 29.03 um of 241.92, computed in the
-script as 0.12 of the A0 height. The strip comes from the band, which keeps
-93.0 um, enough for the 84 um SRAMs and their rows. The slices keep their A0 outline, so the A0
-slice database, abstract and timing model carry over. If the band cannot
-route, the four slices are reshaped alike to at most 66% utilization, which
-gives the band back height. West, east and south pins keep their positions
-from the southwest corner, and north pins may move along the new edge.
+script as 0.12 of the A0 height. West, east and south pins keep their
+positions from the southwest corner, and north pins may move along the new
+edge. The strip comes from the band. With the A0 slices the band keeps only
+5.77 um above the reorder buffer's SRAMs, where A0 has 34.8 um, and does not
+route (*Runs*, B0 outline). The four slices are therefore reshaped alike to
+at most 66% utilization, which gives the band back height. B0's top keeps
+A0's die, read from A0's placed design, and places the lower slice row in it
+where A0's stands.
+
+We derive the B0 slice from the frozen scan netlist as follows:
+
+- Cells of 6,731.5 um2 and SRAMs of 2,247.2 um2, 8,978.7 um2 in all, need a
+  core of at least 13,604.1 um2 at 66%.
+- The width stays at A0's 151.632 um (core 149.472 um). Four slices and
+  three 11.664 um channels then make A0's row of 641.52 um, which leaves
+  columns of 41.9 um west and 42.3 um east of the row in 725.76 um. The
+  strip's and the band's wires pass there, and the east guide reaches into
+  the east column. With 12 um channels and no columns at all the slices
+  could be 172.2 um wide, while a slice as low as its SRAM stacks allow
+  (about 80 um) would need 177 um, so a wider slice only trades the columns
+  for a few um of band. It would also lengthen the wires between the banks
+  and the tracker, which cross the slice from west to east.
+- The core height is 13,604.1 / 149.472 = 91.02 um, and with the 1.08 um
+  margins the slice is 93.18 um high. On the 0.54 um row grid the first
+  height, 93.42 um, gives 65.8% on the scan netlist, but the tap cells add
+  about 0.5% (A0's floorplan reads 59.8% without and 60.3% with them), which
+  would take the floorplan's own reading to about 66.3%. We take the next
+  height, 93.96 um, at 65.4% (65.9% with the taps, as the B0 slice's
+  floorplan reads it).
+- Each bank's stack of two pairs, 2 x 33.6 um with the 4.32 um gap and the
+  2.16 um halos, takes 75.84 um of the 91.80 um core, and stays at the
+  slice's west or east edge as in A0. The stacks are snapped to 2.16 um, the
+  columns to the 0.432 um site grid.
+
+.. list-table:: A0 and B0 outlines
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - A0
+     - B0
+   * - Slice (um)
+     - 151.632 x 102.600
+     - 151.632 x 93.960
+   * - Slice utilization at the floorplan, scan netlist (with taps)
+     - 59.8% (60.3%)
+     - 65.4% (65.9%)
+   * - Die (um)
+     - 725.760 x 241.920
+     - 725.760 x 212.889
+   * - Slice row (um from the south edge)
+     - 17.28 to 119.88
+     - 17.28 to 111.24
+   * - Reorder buffer SRAMs (um from the south edge)
+     - 123.12 to 207.12
+     - 114.48 to 198.48
+   * - Die edge above the SRAMs (um)
+     - 34.80
+     - 14.41
+
+The band gets back 8.64 um, and the SRAMs' clearance below the B0 edge grows
+from 5.77 um to 14.41 um.
+
+In B0 the east guide of the output queue ends at the highest east pin
+(202.09 um), not 20 um above it, so that the queue's unnamed logic, which
+stays outside the guide, keeps room above it as in A0 (*Runs*, B0 outline).
 
 Timing budgets
 --------------
