@@ -1,153 +1,242 @@
 B0 outline
 ==========
 
-B0 gives up the north 12% of the A0 height and keeps the A0 width. It is built by the top's
-layout scripts and constraints from the top's netlist, with the signed-off slice's abstract and
-timing views (``make groute-hwc_b0``, Makefile section B0). The floorplan takes the cut from
-``FLOW_NORTH_CUT`` (0.12 for B0, 0 for A0) and A0's west, east and south pins from A0's placed
-DEF (``FLOW_PIN_REFERENCE``). The clock tree is the committed one, so the stages from the tree
-on will be run again with its replacement.
+B0 gives up the north 12% of the A0 height and keeps the A0 width, 725.76 um, and A0's west,
+east and south pins. With the A0 slices its band did not route, so B0 stands on four slices of
+a lower outline of their own, derived in the specification (B0 outline). Both levels are built
+by the project's layout scripts and constraints from A0's netlists (Makefile section B0):
 
-Both runs below were made with ``NUM_THREADS=4`` from a clean export of commit ``ab7bc7f`` with
-the B0 changes applied, because the working tree held uncommitted edits of the top's clock tree
-and pins. Make was given ``-o`` for the top's netlist and the slice's views and GDS. The
-synthesis stamps of both levels predate the RTL commits ``479be19`` (slice) and ``e44ce77``
-(top), which by their messages change assertions only, so without ``-o`` make would have
-synthesized both levels again and rebuilt the slice.
+- The B0 slice by the slice's rules into ``build/hwc_slice_b0``, with its outline from
+  ``FLOW_SLICE_OUTLINE`` (``make final-hwc_slice_b0 views-hwc_slice_b0``).
+- B0 by the top's rules into ``build/hwc_b0`` (``make final-hwc_b0 views-hwc_b0``). The top
+  reads the B0 slice's views from ``SLICE_VIEWS``, the cut from ``FLOW_NORTH_CUT``, and its die
+  and its west, east and south pins from A0's placed DEF (``FLOW_PIN_REFERENCE``), so that the
+  lower slice row stands in A0's die where A0's row does.
 
-Floorplan
----------
+Every run below was made with ``NUM_THREADS=4``. A0 was first built afresh from commit
+``5e5d979`` into the B0 work's own build folder, and its final DEFs matched the recorded ones
+(md5 ``17843f20407d1b5bb812944d28e6cca7`` for the slice, ``f8575a25851f045be33568e9d6c2d238``
+for the top). After the B0 changes ``make final-hwc views-hwc`` ran every stage of both levels
+again, and gave the same final DEFs, the same placed DEF of the top and the same views of both
+levels, byte for byte. The B0 slice was run on ``405a44f``, B0 to global route on ``efee4e5`` (first B0
+run) and to the GDS and views on ``d71cc23`` (second B0 run).
 
-88% of 241.92 um is 212.8896 um. Rounded to the 1 nm grid it would become 212.890 um, above
-the limit of 212.8896 um, so the floorplan snaps the height down to 212.889 um. Without the B0
-environment the changed scripts build A0's floorplan DEF byte for byte as ``build/hwc`` holds
-it (run into a scratch folder), and ``make -n -B`` prints the same commands for
-``final-hwc``, ``views-hwc`` and ``picture-hwc`` and the slice's targets with and without the B0
-section. Only ``handoff`` and ``signoff`` change, since B0 joins them.
+Decision
+--------
 
-.. list-table::
+The four slices are reshaped alike to 151.632 x 93.960 um, which is 65.4% utilization on the
+scan netlist at the floorplan (65.9% with the tap cells). The width stays at A0's, so the slice
+row, its channels and the columns at its ends stay as in A0, and the band gets back 8.64 um.
+The reorder buffer's SRAMs then end 14.41 um below the B0 edge, where they had 5.77 um with the
+A0 slices. With the east guide ended at the highest east pin, B0 routes with no violation and
+ends the ECO stage at -0.5 ps setup and +8.3 ps hold, which sign-off's timing check reads as
++13.8 ps and +7.1 ps. The first B0 run on the B0 slice had no
+gcell edge short of free tracks either, but crowded the east guide's west edge.
+
+Slice
+-----
+
+.. list-table:: hwc_slice and the B0 slice (WNS / TNS / hold in ps, SS setup, hold at both corners from the clock tree on)
    :header-rows: 1
-   :widths: 44 28 28
+   :widths: 22 39 39
 
-   * - Figure
-     - A0 (``build/hwc``)
-     - B0 (``build/hwc_b0``)
-   * - Die (um)
-     - 725.760 x 241.920
-     - 725.760 x 212.889
-   * - Die area (um2)
-     - 175,575.9
-     - 154,506.3 (limit 154,506.76)
-   * - Band (um from the south edge)
-     - 119.88 to 241.92
-     - 119.88 to 212.889
-   * - Reorder buffer SRAMs (um)
-     - 123.12 to 207.12
-     - 123.12 to 207.12
-   * - Die edge above the SRAMs (um)
-     - 34.80
-     - 5.77
-   * - Offset table's south edge (um)
-     - 187.92
-     - 157.68
-   * - Utilization at the floorplan, placed
-     - 47.0%, 47.8%
-     - 53.5%, 54.7%
-
-The B0 floorplan DEF places the slices where A0 has them, and the eight reorder-buffer SRAMs at
-123.12 um with their 2.16 um halo ending at 209.28 um, under the core's north edge at
-211.809 um. All 85 register-port pins (``reg_*``, ``clk_reg``, ``rst_reg_n``) lie on the new
-north edge. The floorplan check (``flow/check_floorplan.tcl``) passes on the B0 placement, run
-by hand with the B0 environment, since ``check-floorplan-%`` reads ``flow/LEVEL/setup.tcl`` and
-has no B0 form.
-
-In the first run the pin placer placed every pin, and 789 west, east and south pins came out
-up to 50.9 um from their A0 places, because its trial placement differs in the shorter die.
-The floorplan now places those pins from A0's placed DEF and leaves only the north edge to the
-pin placer. The placement stage still moved the top's own scan chain pins under the chain
-ends in these runs, as the pin comparison record (``runs/pin_comparison.rst``) shows. The
-placement script now leaves them where A0 placed them when a pin reference is given; that
-change has not yet run on B0.
-
-Placement and global route
---------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - Stage (WNS / TNS / hold, ps)
-     - A0
-     - B0, pins by the pin placer
-     - B0, A0's pins
+   * - Stage
+     - A0, 151.632 x 102.600 um
+     - B0, 151.632 x 93.960 um
+   * - Floorplan, utilization (with taps)
+     - 59.8% (60.3%)
+     - 65.4% (65.9%)
    * - Placement
-     - +69.3 / 0 / +7.1
-     - +44.3 / 0 / +7.4
-     - -18.3 / -18.3 / +7.1
+     - +97.2 / 0 / +8.9 (ideal), 62.6% placed
+     - +61.4 / 0 / +2.6 (ideal), 68.3% placed
    * - Clock tree
-     - +4.2 / 0 / +8.0
-     - -120.6 / -1,078.0 / +1.7
-     - -127.5 / -455.0 / +7.9
+     - +55.1 / 0 / +6.2
+     - +58.6 / 0 / +6.8
    * - Global route
-     - -107.8 / -1,158.6 / -33.2
-     - -338.8 / -35,146.4 / -42.1
-     - -354.6 / -32,260.7 / -55.5
+     - +26.4 / 0 / +1.6
+     - +55.0 / 0 / +1.9
    * - Gcell edges short of free tracks
-     - none (97 edges over the adjusted capacity by 99 tracks, all with free tracks)
-     - 5,896
+     - none (3 over the adjusted capacity)
+     - none (2 over the adjusted capacity)
+   * - Detailed route, extracted
+     - +53.4 / 0 / +3.1, no violation
+     - +84.5 / 0 / +5.8, no violation
+   * - ECO stage, extracted
+     - +53.1 / 0 / +10.5, no violation
+     - +84.3 / 0 / +10.2, no violation
+   * - Area after the ECO stage, share of the core
+     - 10,011 um2, 66.7%
+     - 10,057 um2, 73.3%
+   * - Clock pin to registers at SS (timing view)
+     - 239 to 280 ps
+     - 234 to 273 ps
+
+The router's summaries of the B0 slice read::
+
+  [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+  8_eco wns_ps 84.3 tns_ps 0.0 hold_ps 10.2 area_um2 10057
+  router_violations 0
+
+The lower slice times better than A0's at every stage from the clock tree on. After the ECO
+stage its worst setup path is the clock-gate check from a tracker entry's match register
+(``u_tracker.g_entry[120].u_entry.g_port[1].match_port``) to ``u_tracker.u_gate_update`` (+84.3
+ps). Its tree's insertion delay is close to A0's, so the 250 ps that the top allows for it
+stands.
+The slice's pin placer put 231 of the 243 pins at other x positions than in A0 (the six
+``scan_out`` pins up to 15 um west), so the top's slice scan pins, which B0 takes from A0, no
+longer stand right under the slice's own.
+
+Top
+---
+
+.. list-table:: hwc and B0 (WNS / TNS / hold in ps)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Stage
+     - A0
+     - B0, A0 slices (earlier record)
+     - B0 slice, first run
+     - B0 slice, second run
+   * - Floorplan, placed utilization
+     - 47.0%, 48.1%
+     - 53.5%, 54.7%
+     - 50.1%, 51.3%
+     - 50.1%, 51.4%
+   * - Placement
+     - +62.9 / 0 / +7.3
+     - -18.3 / -18.3 / +7.1
+     - +46.8 / 0 / +7.2
+     - +30.4 / 0 / +7.3
+   * - Clock tree
+     - -67.9 / -309.5 / +1.5
+     - -127.5 / -455.0 / +7.9
+     - -81.5 / -536.3 / +8.1
+     - -18.1 / -51.9 / -5.6
+   * - Global route
+     - -299.4 / -3,813.4 / -21.2
+     - -354.6 / -32,260.7 / -55.5
+     - -86.4 / -7,668.8 / -20.4
+     - -72.1 / -3,238.3 / -10.9
+   * - Gcell edges short of free tracks
+     - none (51 over the adjusted capacity)
      - 5,361
-   * - Demand over capacity
-     - none reported
-     - 6% of the die, up to 197% at (213.2, 124.3) um
-     - 6% of the die, up to 204% at (214.3, 124.3) um
+     - none (2,975 over the adjusted capacity)
+     - none (1,119 over the adjusted capacity)
+   * - Detailed route, extracted
+     - -81.8 / -429.9 / -27.9, no violation
+     - not run
+     - not run
+     - -18.3 / -125.5 / -5.1, no violation
+   * - ECO stage, extracted
+     - +8.7 / 0 / +5.0, no violation
+     - not run
+     - not run
+     - -0.5 / -0.5 / +8.3, no violation
+   * - SLVT share of cells after the ECO stage
+     - 10.1%
+     - not run
+     - not run
+     - 13.5%
 
-The router's summary of the second run reads::
+The earlier record's run was made with the clock tree of that time, so only its congestion
+compares directly. SLVT shares are counted from the final DEF without fill, decap and tap
+cells (the B0 slice 0.55%, A0's 0.29%).
 
-  [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 204%
-  near (214.3, 124.3) um. With 24341 tracks over 115% and 5361 gcell edges short of free
-  tracks (0.8 tracks a crowded gcell), it is unlikely to close
+First run
+~~~~~~~~~
 
-Summed over 60 x 40 um tiles of ``6_groute.congestion.rpt``, the excess is horizontal and lies
-over the reorder buffer's second to fourth pairs (x = 180 to 300 um), from the band's south
-edge up to the die edge, with 12,621 tracks of excess in the tile at y = 120 to 160 um alone.
-The east guide of the output queue (x = 660 to 720 um, y = 120 to 212 um) carries most of the
-rest.
-The report lists about 10,000 edges and may stop counting there. Over the SRAMs M6 is the only
-horizontal layer, and in A0 the band's east-west traffic passed over the pairs in the 34.8 um
-above them. B0 leaves 5.77 um there, so that traffic has no room.
+On the B0 slice the reorder buffer's SRAMs stand from 114.48 to 198.48 um, and global route
+left no gcell edge short of free tracks, against 5,361 with the A0 slices::
 
-The worst paths at global route run between the reorder buffer's SRAMs and its port and
-read-data registers (-354.6 ps into ``g_bank[1].u_ram_low``). At the clock tree the worst path
-is the clock-gate check from ``axi_rvalid`` to the reorder buffer's port gate (-127.5 ps). At
-placement one path from the front end into ``u_slice0`` misses by 18.3 ps.
+  [INFO GRT-9010] 2975 gcell edges exceed the adjusted capacity by 4883 tracks; all have free tracks.
 
-Decision on the slices
-----------------------
+Summed over the congestion report, 2,027 of the 2,032 listed edges are horizontal, and 1,827 of
+them lie between x = 660 and 680 um, along the east guide's west edge (665.76 um) from the band's
+bottom to the die edge. The placement shows why. The guide takes its cells by name, so it holds
+the output queue's registers but not the queue's logic, which synthesis leaves without a module
+name, and the placer keeps cells that are not members out of a guide (19 um2 of them inside it).
+The 2,983 cells within 26 um west of the guide's edge sit on 5,851 nets whose other pins are
+mostly the output queue's (10,165 of 11,248). In A0 those cells stand along the guide's west edge (223 um2 within
+26 um of it) and in the 18.75 um between the guide's top (222.09 um, 20 um above the highest
+east pin) and the core's north edge (188 um2). In B0 the guide's top lies above the die edge,
+so all of them (359 um2) piled against its west edge.
 
-The band does not route in the lower outline with the A0 slices. Global route leaves 5,361 gcell
-edges short of free tracks where A0 has none, and the slack at global route is 247 ps worse than
-A0's. By the specification (Floorplan, B0 outline) the four slices must therefore be reshaped
-alike, to at most 66% utilization, to give the band height back. That is not done here, and
-the A0 slice database stays as signed off.
+Fix
+~~~
 
-A slice at 66% in place of 60% and of the same width would be about 9.3 um lower
-(102.6 um x 60/66 = 93.3 um), an estimate from the utilization alone. The SRAMs would then have
-about 15 um above them against A0's 34.8 um, so a reshape alone may not be enough, and the band's
-arrangement (the reorder buffer's pairs along its south side) is the other thing to revisit.
-Neither was tried.
+With a cut, the floorplan now ends the east guide at the highest east pin (202.09 um), which
+leaves 9.72 um above it. A0 evaluates the same box as before. In the second run, global route
+fell to 1,119 edges over the adjusted capacity, now at the guide's top (x = 680 to 725 um,
+y = 190 to 212 um), setup at global route from -86.4 to -72.1 ps and hold from -20.4 to -10.9
+ps. Detailed route converged from 8,115 violations after its first pass to none (A0's from 5,211).
 
-Early sign-off
---------------
+At the ECO stage 683 hold buffers went in, and three hold cells moved more than 12 rows, up to
+47.5 um, since the detailed placer found no free place nearer in that corner::
 
-``signoff run -j 4 signoff/hwc_b0.toml --early build/hwc_b0/4_place.def --out build/hwc_b0/early``
-on the second run's placement ends ``SIGNOFF PARTIAL``, with lock, placement (taps on all
-52,468 cells), exceptions, constrained and sdc passed. The goals on the outline are not judged
-in an early run. The figures above (725.760 x 212.889 um, 154,506.3 um2) are within them by
-arithmetic only.
+  [WARNING DPL-9537] On the routed layout 3 cell(s) moved over 12 rows, hold29028 by 47.5 um, since no place was free nearer. Check the timing after the route.
+  eco: 784 cells changed, 161 nets to route again
+  8_eco wns_ps -0.5 tns_ps -0.5 hold_ps 8.3 area_um2 77963
+  router_violations 0
 
-Not run
--------
+The ECO stage's detailed route needed far more passes than A0's to clear the violations around
+the guide's top, and ended with none. The worst setup
+path runs from ``u_delivery.u_reorder_buffer.buffer_valid[1]`` into
+``g_bank[0].u_ram_high`` (-0.5 ps), the only one below zero. One pin misses the slew limit, the
+repeater ``rebuffer12`` on the test-mode net to the reorder buffer's clock gates (378 ps against
+320 ps, at 126.9, 205.7 um). A0's ECO stage also leaves one pin over the limit (``_62196_/C1``,
+5.2 ps).
 
-- Detailed route, the ECO stage, the GDS and the B0 views, since global route overflows.
-- A whole sign-off run of B0, which needs the final DEF and GDS.
-- Any floorplan other than A0's arrangement in the lower outline, and the slice reshape.
+Pins
+----
+
+``make pin-comparison`` on the A0 databases and B0's views and placement passes::
+
+  abstract: die 725.760 x 241.920 um in A0, 725.760 x 212.889 um in B0; 989 pins in A0, 989 in B0, 85 on B0's north edge, 83 moved along it, 0 failed: PASS
+  placed: die 725.760 x 241.920 um in A0, 725.760 x 212.889 um in B0; 989 pins in A0, 989 in B0, 85 on B0's north edge, 83 moved along it, 0 failed: PASS
+
+The 16 scan pins of the top's own chains, which failed in the earlier record, now keep A0's
+places, since the placement stage leaves them when a pin reference is given. North pins moved
+along the new edge by up to 7.8 um. ``make test-pin-comparison`` ended ``17 passed, 0 failed``.
+
+Sign-off timing
+---------------
+
+Sign-off's timing check, run on each B0 level's final DEF and GDS after the ECO stage, passes
+at SS and FF in both modes::
+
+  signoff run -j 4 signoff/hwc_slice_b0.toml --only slack --out build/signoff/hwc_slice_b0_slack
+  PASS  slack        36 of 36 items passed, 435 s
+  figures: period_ns=0.833 setup_slack_ns=0.095976 hold_slack_ns=0.010095
+
+  signoff run -j 4 signoff/hwc_b0.toml --only slack --out build/signoff/hwc_b0_slack
+  PASS  slack        42 of 42 items passed, 883 s
+  figures: period_ns=0.833 setup_slack_ns=0.013848 hold_slack_ns=0.007129
+
+Sign-off reads B0 at +13.8 ps setup and +7.1 ps hold, where the flow's last reading was
+-0.5 ps and +8.3 ps. Both runs end ``SIGNOFF PARTIAL``, since only the slack check ran. Paths
+through the SRAMs rest on their typical-only views, and B0 is timed with the B0 slice's Liberty
+views, not flat.
+
+Not run or not met
+------------------
+
+- B0 ends the flow 0.5 ps short of setup on one path (sign-off's reading passes), and with one
+  pin 58 ps over the slew limit, which only a whole sign-off run would judge. Neither was
+  repaired.
+- The project's floorplan check has no make target for B0, and was run by hand on both B0
+  placements with the B0 environment. On B0 it passes all 11 items. On the B0 slice it fails
+  one of 16, since it judges utilization on the placement, where the slice reads 68.3%,
+  against the 66% that the specification sets at the floorplan::
+
+    FAIL  utilization: 68.3% of the core, target 60%, at most 66%
+
+  The check and the specification disagree on the stage here, and the failure stands.
+- No whole sign-off run of either B0 level, so electrical, layout, decks, power, IR drop,
+  scan, the levels check and the outline goals are not judged. The slack runs above are the
+  only sign-off reading.
+- The B0 slice's pins were placed anew for its outline, and 231 of its 243 pins stand at other
+  x positions than in A0. B0 keeps A0's south scan pins, which therefore no longer stand right
+  under the slices' own scan pins (up to 15 um apart).
+- Flat timing, equivalence, the idle-power ratio and the scan shift check were not run on B0.
+- B0 stays out of ``handoff`` and ``signoff`` (``HANDOFF_LEVELS``).

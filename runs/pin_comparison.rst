@@ -102,6 +102,21 @@ by up to 13.7 um, and ``VDD`` and ``VSS`` pass the supply rule. In the first run
 ``runs/b0_outline.rst``, where the pin placer placed every pin, the same comparison on the
 floorplans found 789 west, east and south pins moved by up to 50.9 um.
 
+Run on the B0 slice
+-------------------
+
+On the A0 databases built afresh from ``5e5d979`` and B0 built on the B0 slice
+(*Runs*, B0 outline, second run), the comparison passes, with B0's LEF view as its
+abstract::
+
+  abstract: die 725.760 x 241.920 um in A0, 725.760 x 212.889 um in B0; 989 pins in A0, 989 in B0, 85 on B0's north edge, 83 moved along it, 0 failed: PASS
+  placed: die 725.760 x 241.920 um in A0, 725.760 x 212.889 um in B0; 989 pins in A0, 989 in B0, 85 on B0's north edge, 83 moved along it, 0 failed: PASS
+  pin comparison: PASS
+
+The placement stage now leaves the top's own scan pins where A0's placement put them, so the
+16 pins above keep their places. North pins moved along the edge by up to 7.8 um. The bad cases
+below were run again on this B0 placement and ended ``17 passed, 0 failed``.
+
 Bad cases
 ---------
 

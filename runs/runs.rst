@@ -622,6 +622,69 @@ and are kept for the record.
      - 0
      - not read
      - 83,143
+   * - hwc_slice_b0
+     - global route, B0 outline 151.632 x 93.960 um
+     - +55.0
+     - 0
+     - +1.9
+     - 2 edges, free tracks left
+     - not run
+     - 68.3% placed
+     - 9,998
+   * - hwc_slice_b0
+     - detailed route, same, extracted
+     - +84.5
+     - 0
+     - +5.8
+     - as above
+     - 0
+     - not read
+     - 9,998
+   * - hwc_slice_b0
+     - ECO stage, same, extracted
+     - +84.3
+     - 0
+     - +10.2
+     - as above
+     - 0
+     - 73.3%
+     - 10,057
+   * - hwc_b0
+     - global route, on the B0 slice, A0's die and pins
+     - -86.4
+     - -7,669
+     - -20.4
+     - 2,975 edges, free tracks left
+     - not run
+     - 51.3% placed
+     - 77,841
+   * - hwc_b0
+     - global route, east guide ends at the highest east pin
+     - -72.1
+     - -3,238
+     - -10.9
+     - 1,119 edges, free tracks left
+     - not run
+     - 51.4% placed
+     - 77,922
+   * - hwc_b0
+     - detailed route, same, extracted
+     - -18.3
+     - -126
+     - -5.1
+     - as above
+     - 0
+     - not read
+     - 77,922
+   * - hwc_b0
+     - ECO stage, same, extracted
+     - -0.5
+     - -0.5
+     - +8.3
+     - as above
+     - 0
+     - not read
+     - 77,963
 
 The last slice row and the last five top rows are the state of the committed scripts
 (``top_sram_clock.rst`` and ``top_clock_trunk.rst`` for the top's variants on the way). In the
@@ -630,6 +693,9 @@ capacity, against 97 on the earlier top; detailed routing left no violation. The
 slices by their abstract and the nine SRAMs. Overflow counts the global router's congested cells.
 Utilization after the clock tree is the detailed placer's reading of the
 core, taps and repair buffers included.
+
+The seven rows of the B0 slice and B0 come from the B0 outline record. The B0 slice's utilization
+after the ECO stage is its cell and SRAM area over its core.
 
 Synthesis
 ---------
