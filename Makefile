@@ -212,11 +212,11 @@ HANDOFF_DIR := build/handoff
 build/%/views/netlist.v: build/%/8_eco.odb tests/scan/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(call pnr,tests/scan/write_netlist.tcl,build/$*/logs/netlist.log) > /dev/null
 
-# B0's files keep the top's name, hwc, in its own folder. B0 joins HANDOFF_LEVELS once its band
-# routes (runs/b0_outline.rst).
+# B0's files keep the top's name, hwc, in its own folder. B0 routes, but joins HANDOFF_LEVELS,
+# with its slice, only once both have a whole sign-off run (Runs, B0 outline).
 HANDOFF_LEVELS := hwc_slice hwc
 handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/netlist.v) \
-  $(SLICE_VIEWS) $(TOP_VIEWS) $(if $(filter hwc_b0,$(HANDOFF_LEVELS)),$(B0_VIEWS))
+  $(SLICE_VIEWS) $(TOP_VIEWS) $(if $(filter hwc_b0,$(HANDOFF_LEVELS)),$(B0_SLICE_VIEWS) $(B0_VIEWS))
 	rm -rf $(HANDOFF_DIR)
 	for level in $(HANDOFF_LEVELS); do \
 	  design=$${level%_b0} && \

@@ -105,8 +105,10 @@ The timing models are written from the functional constraints without the
 driving cells, so no arc includes one. One corner is loaded per session,
 since with several loaded the fast model took the slow clock-to-output.
 SRAM paths in them rest on the SRAMs' typical-only views and are estimates.
-The top's floorplan takes the B0 cut as a setting of ``flow/hwc/setup.tcl``,
-and no B0 database has been built.
+B0 is built by the same scripts and constraints on four slices of a lower
+outline of their own, 151.632 x 93.960 um (*Specification*, B0 outline), and
+takes its die and its west, east and south pins from A0's placed design. It
+is routed, but has no sign-off run beyond timing (*Runs*, B0 outline).
 
 Pins
 ----

@@ -24,9 +24,12 @@ The top was rebuilt on a clock trunk of our own (`runs/top_clock_trunk.rst`);
 the block read flat meets timing at SS and FF in both modes and the top's
 ECO netlist proves equivalent to its RTL, but the rebuilt top has no whole
 sign-off run yet.
-B0 does not route in the lower outline with the A0 slices
-(`runs/b0_outline.rst`). What fails or is not yet measured stands in
-`signoff/pending` and in the table below.
+B0 did not route in the lower outline with the A0 slices, so it stands on
+four slices of a lower outline of their own (151.632 x 93.960 um). It routes
+with no router violation, and sign-off's timing check passes at both levels
+(B0 +13.8 ps setup, +7.1 ps hold), but neither B0 level has a whole sign-off
+run (*Runs*, B0 outline). What fails or is not yet
+measured stands in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -42,6 +45,8 @@ B0 does not route in the lower outline with the A0 slices
 | Directory result latency | <= 8 cycles | 6 edges without conflict, 8 at most (16,605 results at 6, 252 later, seed 1) | front-end unit testbench, `tests/unit/run_front.sh` |
 | Tracker entries a slice | 48 to 144 | 144 (44,649 cells a slice) | *Runs*: synthesis |
 | Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.7% routed | second whole sign-off run of hwc_slice |
+| B0 outline | A0 width, height <= 212.8896 um, area <= 154,506.76 um2, A0's west, east and south pins | 725.760 x 212.889 um (154,506.3 um2), pin comparison passes; flow after the ECO stage -0.5 ps setup, +8.3 ps hold, no router violation; sign-off's timing check +13.8 ps setup, +7.1 ps hold; no whole sign-off run | `make final-hwc_b0`, `signoff run --only slack`, *Runs*: B0 outline |
+| B0 slice utilization | <= 66% at the floorplan | 65.4% (65.9% with taps), 68.3% placed; flow after the ECO stage +84.3 ps setup, +10.2 ps hold; sign-off's timing check +96.0 ps setup, +10.1 ps hold | `make final-hwc_slice_b0`, `signoff run --only slack`, *Runs*: B0 outline |
 | Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.1%, top's own 7.2%, block 1.8% | `make layout` on the latest databases |
 | Idle power | <= 15% of full load | 6.81% from each of seeds 1 to 4: 2.29 mW idle against 33.66 mW in the workload window, standard cells of the whole block, SRAMs left out; on the A0 layout of `7e816cf`, before the clock trunk of our own | `make idle-power`, `runs/idle_power.rst` |
@@ -66,7 +71,8 @@ sign-off.
 | `make signoff` | Both levels rebuilt to GDS and hand-off views, a whole run of `signoff` on each level, then the own checks (scan shift, layout, four-state reset, flat timing, idle power); outside CI |
 | `make handoff` | Each level's GDS, abstract, timing models per corner, netlist, SPEF and constraints in `build/handoff/` |
 | `make flat-timing`, `make idle-power` | The block read flat across the hierarchy at every corner and mode, and the idle-power ratio on the final netlists |
-| `make pin-comparison`, `make groute-hwc_b0` | B0's pins against A0's, and B0 (the top with the north strip given up) through global routing into `build/hwc_b0` |
+| `make final-hwc_slice_b0 views-hwc_slice_b0`, `make final-hwc_b0 views-hwc_b0` | The B0 slice into `build/hwc_slice_b0`, and B0 (the top with the north strip given up) on it into `build/hwc_b0`, each to GDS and views |
+| `make pin-comparison` | B0's pins against A0's |
 | `make place`, `make clock`, `make route`, `make final` | The flow of both levels up to placement, the clock tree, detailed routing or the GDS |
 | `make model` | The Murphi models of the slot lifecycle and the bank pipeline (needs the Debian package rumur; outside CI) |
 | `make -f tools/sim.mk bench-verilator` | Every testbench run in Verilator |
