@@ -187,6 +187,12 @@ repeater ``rebuffer12`` on the test-mode net to the reorder buffer's clock gates
 320 ps, at 126.9, 205.7 um). A0's ECO stage also leaves one pin over the limit (``_62196_/C1``,
 5.2 ps).
 
+The pictures ``hwc_b0.place.png`` and ``hwc_b0.route.png`` show B0's placement and its layout
+after the ECO stage, and ``hwc_slice_b0.route.png`` the B0 slice's, as ``make picture-hwc_b0
+picture-hwc_slice_b0`` draws them from the second run's and the B0 slice's DEFs.
+
+.. image:: hwc_b0.route.png
+
 Pins
 ----
 
