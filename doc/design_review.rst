@@ -105,9 +105,11 @@ First round
      - 12% of 260 um leaves 228.8 um, below the 229.0 um stack of the first
        B0 plan.
      - Serious
-     - The strip comes from the band, slices keep their A0 outline
-     - Not covered yet. The floorplan script takes the cut as a fraction of
-       the A0 height, but no B0 run is recorded.
+     - The strip comes from the band. With the A0 slices the band did not
+       route, so B0's four slices are reshaped alike to 151.632 x 93.960 um
+     - The B0 outline record: B0 at 725.760 x 212.889 um routes with no
+       violation, keeps A0's west, east and south pins and passes sign-off's
+       timing check. No whole sign-off run of B0 yet.
    * - R10
      - A same-bank conflict delayed a lookup inside the slice, so a later
        allocation could overtake it.
