@@ -183,9 +183,13 @@ The ECO stage's detailed route needed far more passes than A0's to clear the vio
 the guide's top, and ended with none. The worst setup
 path runs from ``u_delivery.u_reorder_buffer.buffer_valid[1]`` into
 ``g_bank[0].u_ram_high`` (-0.5 ps), the only one below zero. One pin misses the slew limit, the
-repeater ``rebuffer12`` on the test-mode net to the reorder buffer's clock gates (378 ps against
-320 ps, at 126.9, 205.7 um). A0's ECO stage also leaves one pin over the limit (``_62196_/C1``,
-5.2 ps).
+input of the repeater ``rebuffer12`` on the test-mode net to the reorder buffer's clock gates
+(378 ps against 320 ps). Its wire from ``rebuffer11`` (a BUFx2 at 283.1, 201.4 um) to
+``rebuffer12`` (126.9, 205.7 um) runs 156 um through the strip above the reorder buffer's
+SRAMs, 136 um of it on M2, and read 376 ps already after the detailed route. The ECO stage's
+repair holds ``test_mode`` at its constant and its move of weak drivers reaches only hold
+cells, so neither touches this net. A0's ECO stage also leaves one pin over the limit
+(``_62196_/C1``, 5.2 ps).
 
 The pictures ``hwc_b0.place.png`` and ``hwc_b0.route.png`` show B0's placement and its layout
 after the ECO stage, and ``hwc_slice_b0.route.png`` the B0 slice's, as ``make picture-hwc_b0
