@@ -123,6 +123,32 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -output_drc $build_dir/reports/8_eco.drc.rpt
 flow_remove_blockages $blockages
 set violations [flow_count_violations $build_dir/reports/8_eco.drc.rpt]
+
+# A second round takes up the wires of every net that a violation names and routes them again,
+# since the router's own passes left a few shorts in a crowded corner (B0's north-east).
+if {$violations > 0} {
+  set handle [open $build_dir/reports/8_eco.drc.rpt r]
+  set again [dict create]
+  foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set again $name $net
+    }
+  }
+  close $handle
+  global_route -start_incremental
+  dict for {name net} $again {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $violations router violations, [dict size $again] nets to route again"
+  global_route -end_incremental -allow_congestion
+  set blockages [flow_pin_access_blockages $kit_macros]
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $build_dir/reports/8_eco.drc.rpt
+  flow_remove_blockages $blockages
+  set violations [flow_count_violations $build_dir/reports/8_eco.drc.rpt]
+}
 puts "router violations $violations"
 
 # FILL
