@@ -228,12 +228,76 @@ Sign-off reads B0 at +13.8 ps setup and +7.1 ps hold, where the flow's last read
 through the SRAMs rest on their typical-only views, and B0 is timed with the B0 slice's Liberty
 views, not flat.
 
+On the clock scripts of ``10f499e``
+-----------------------------------
+
+The runs above used the top's clock scripts of ``5e5d979``. With those of ``10f499e`` (the
+SRAMs on copies of their gates, clocked 80 ps ahead of their registers, and the ECO stage's
+test-mode slew step), make rebuilt B0 from the same B0 slice, whose ECO stage ended as above
+(+84.3 ps setup, +10.2 ps hold).
+
+.. list-table:: B0 on the clock scripts of ``10f499e`` (slack in ps, flow's reading)
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Stage
+     - WNS / TNS
+     - Hold
+     - Router
+   * - Placement
+     - +30.4 / 0
+     - +7.3
+     - -
+   * - Clock tree
+     - -16.4 / -30.2
+     - +8.0
+     - -
+   * - Global route
+     - -127.0 / -1,278.3
+     - -9.3
+     - 1,064 edges over the adjusted capacity, all with free tracks
+   * - Detailed route
+     - -47.7 / -120.8
+     - -2.6
+     - 0 violations
+   * - ECO stage
+     - +13.3 / 0
+     - +8.5
+     - 0 violations, after a second round
+
+The ECO stage's detailed route first ended with 5 violations (four shorts and a cut spacing,
+all within 5 um of (720, 202) um, where the east guide's corner meets the north edge), and the
+extraction refused the shorts. The ECO stage now takes up the wires of every net that a
+violation names and routes them again; on B0 that round ended with none. A0 ends its first round
+with none, so its layout does not change. B0 holds 3,460 hold buffers (cells named ``hold*``),
+against A0's 2,504 and the 3,000 that the specification aims at.
+
+``make pin-comparison`` passes on this B0 (989 pins, 83 of the 85 north pins moved along the
+edge, every west, east and south pin kept)::
+
+  placed: die 725.760 x 241.920 um in A0, 725.760 x 212.889 um in B0; 989 pins in A0, 989 in B0, 85 on B0's north edge, 83 moved along it, 0 failed: PASS
+
+``signoff run -j 4 signoff/hwc_b0.toml --only slack,electrical --out
+build/signoff/hwc_b0_slack2`` passes slack and fails the electrical check::
+
+  FAIL  electrical   10 of 13 items passed, 1272 s
+        fail slew/func/SS: 2 pins over; worst u_delivery.u_reorder_buffer.g_bank[3].entry_data_1[187]$_DFF_P_/D 0.3251 ns (at most 0.32), ...
+        fail port_buffers: 1 ports meet logic with no buffer or pad between: seq_tready
+  PASS  slack        42 of 42 items passed, 1275 s
+  figures: period_ns=0.833 setup_slack_ns=0.018169 hold_slack_ns=0.007109
+
+The test-mode repeater that broke the slew limit by 58 ps in the run above is within the limit
+now. Two write-buffer inputs of the reorder buffer read 5.1 ps over the limit at sign-off,
+which the flow's own reading left under it. ``seq_tready`` has no input buffer in B0: from the
+clock tree stage on it drives a repair buffer and an ``OA21x2`` directly, where A0 keeps a
+``BUFx12f`` at the pin. Neither is repaired yet.
+
 Not run or not met
 ------------------
 
-- B0 ends the flow 0.5 ps short of setup on one path (sign-off's reading passes), and with one
-  pin 58 ps over the slew limit, which only a whole sign-off run would judge. Neither was
-  repaired.
+- On the current scripts B0 fails sign-off's electrical check: two pins 5.1 ps over the slew
+  limit and ``seq_tready`` without an input buffer (section above). B0 holds 3,460 hold
+  buffers, over the 3,000 aimed at.
 - The project's floorplan check has no make target for B0, and was run by hand on both B0
   placements with the B0 environment. On B0 it passes all 11 items. On the B0 slice it fails
   one of 16, since it judges utilization on the placement, where the slice reads 68.3%,
