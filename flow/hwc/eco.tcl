@@ -27,6 +27,38 @@ set before [flow_cell_state]
 remove_fillers
 global_route -start_incremental
 
+# PORT BUFFERS
+# An input that meets logic other than buffers and inverters gets a buffer beside its pin, ahead
+# of all its loads, since the repairs can take out the port's buffer (B0's seq_tready drove an
+# OA21x2 and a repair buffer from the tree stage on).
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set logic 0
+  foreach load $loads {
+    if {![regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {$logic == 0} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "port_buffer_[$bterm getName]"]
+  set output [odb::dbNet_create $block "port_buffer_[$bterm getName]_net"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
 # The hold repair and the routing that follow take some ps back from setup, so the setup repair
 # aims past zero.
 set setup_margin 10

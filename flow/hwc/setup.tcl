@@ -126,3 +126,4 @@ set sram_clock_advance 80.0
 # ECO (-6.1 against +1.4 ps), so the top repairs hold with that much in hand.
 set hold_margin 8
 set hold_cells {HB*xp67_ASAP7_75t_L}
+set port_buffer BUFx6f_ASAP7_75t_L
