@@ -71,7 +71,7 @@ test-equiv-copies: build/hwc/$(EQUIV_STAGE).odb tools/equiv_netlist.tcl tests/ca
 	  EQUIV_CASE=tests/cases/equiv/copy_enable.tcl $(call pnr,tools/equiv_netlist.tcl,$(hwc_equiv)/copy_case/netlist.log) > /dev/null
 	grep 'ENA is not its original' $(hwc_equiv)/copy_case/netlist.log
 
-test-equiv: test-equiv-copies $(hwc_slice_equiv)/net/hwc_slice.functional.v $(hwc_slice_equiv)/ref/hwc_slice.v $(hwc_slice_equiv)/stages/hints.lec
+test-equiv: $(hwc_slice_equiv)/net/hwc_slice.functional.v $(hwc_slice_equiv)/ref/hwc_slice.v $(hwc_slice_equiv)/stages/hints.lec test-equiv-copies
 	@mkdir -p $(hwc_slice_equiv)/mutant
 	sed '0,/^ $(EQUIV_MUTANT_CELL) /s// $(EQUIV_MUTANT_INTO) /' $< > $(hwc_slice_equiv)/mutant/hwc_slice.functional.v
 	! cmp -s $< $(hwc_slice_equiv)/mutant/hwc_slice.functional.v
