@@ -115,11 +115,12 @@ include tools/own_checks.mk
 -include tests/power/power.mk
 
 # CLOCK TREE REPORT
-# Insertion, spread and depth of the core clock at each level's routed database, one corner a
-# session. A report, not a check: the figures go to the specification's clock targets.
+# Insertion, spread, depth and slew of the core clock at each level's routed database, one
+# corner a session. A report, not a check: the figures go to the specification's clock targets.
+# The slew count is against 60 ps, the limit that sign-off's clock check sets at TT.
 clock-report: $(foreach level,hwc_slice hwc,build/$(level)/8_eco.odb)
 	@for level in hwc_slice hwc; do \
-	  for corner in SS FF; do \
+	  for corner in SS TT FF; do \
 	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_OUT=build/$$level/reports/clock_tree_$$corner.txt \
 	      $(call pnr,tests/clock/clock_tree.tcl,build/$$level/logs/clock_tree_$$corner.log) > /dev/null || exit 1; \
 	    cat build/$$level/reports/clock_tree_$$corner.txt; \

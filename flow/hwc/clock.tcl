@@ -88,28 +88,47 @@ foreach iterm $trunk_sinks {
   puts "SRAM gate: [$copy getName] clocks [llength $rams] SRAMs"
 }
 
-# Gated clock nets, for the tree builder. A gate of small_gate_loads registers or fewer drives
-# them itself as small_gate_cell. A tree below it would clock it some 180 ps ahead of its
-# registers at SS, and that comes off the time of its enable, which for the stream's pin gates
-# and the port gates arrives straight from a pin.
+# Gated clock nets, for the tree builder. A gate of small_gate_loads registers or fewer gets no
+# tree: it is sized up to small_gate_cell and drives one buffer at its registers' middle, which
+# drives them all. A tree below it would clock it some 180 ps ahead of its registers at SS, and
+# that comes off the time of its enable, which for the stream's pin gates and the port gates
+# arrives straight from a pin. The buffer keeps the clock's slew within the limit (a gate
+# driving 32 registers itself gave them up to 112 ps at SS). A small gate whose registers lie
+# further apart than small_gate_span gets a tree all the same.
 set gated_nets {}
 set small_gates 0
 foreach iterm $trunk_sinks {
   set inst [$iterm getInst]
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set gated [[$inst findITerm GCLK] getNet]
-  set loads 0
+  set loads {}
+  set xs {}
+  set ys {}
   foreach load [$gated getITerms] {
-    incr loads [$load isInputSignal]
+    if {![$load isInputSignal]} continue
+    lappend loads $load
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
   }
-  if {$loads <= $small_gate_loads && ![flow_sram_gate $inst]} {
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+  if {[llength $loads] <= $small_gate_loads && $span <= $small_gate_span && ![flow_sram_gate $inst]} {
     $inst swapMaster [[ord::get_db] findMaster $small_gate_cell]
+    set middle_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set middle_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set buffer [flow_clock_buffer $tap_buffer "[$inst getName]_leaf" $middle_x $middle_y $gated]
+    foreach load $loads {
+      $load disconnect
+      $load connect [[$buffer findITerm Y] getNet]
+    }
     incr small_gates
   } else {
     lappend gated_nets [$gated getName]
   }
 }
-puts "clock gates: $small_gates drive their registers alone, [llength $gated_nets] get a tree"
+puts "clock gates: $small_gates drive their registers through one buffer, [llength $gated_nets] get a tree"
 
 # TRUNK
 # From a buffer over the clock pin north through the middle channel to trunk_y in the band, and

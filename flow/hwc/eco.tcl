@@ -71,9 +71,12 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_c
 # wire after it (0.46 ns against 0.32 on the reorder buffer's port registers). Each hold cell
 # whose output or load breaks the slew or capacitance limit moves beside that load, so that the
 # stronger driver ahead of it takes the wire. Any other buffer that drives such a pin is sized up
-# to twice its drive. The test mode net is held constant by the constraints, which hides its
-# slew, so it is freed for the check (sign-off read 0.343 ns at a gate's test enable).
+# to twice its drive, or as far as the kit goes. The test mode net is held constant by the
+# constraints, which hides its slew, so it is freed for the check (sign-off read 0.343 ns at a
+# gate's test enable). The clock's own limit at the registers is checked here too, as
+# clock_slew_limit at SS.
 unset_case_analysis [get_ports test_mode]
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations_text [sta::redirect_string_end]
@@ -96,16 +99,20 @@ foreach line [split $violations_text \n] {
   set master [[$inst getMaster] getName]
   if {![string match hold* [$inst getName]] && [regexp {^BUFx(\d+)f?_(ASAP7_75t_.+)$} $master -> drive vt] &&
       [$inst getName] ni $sized} {
+    set choice ""
     foreach stronger {2 3 4 5 6 8 10 12 16 24} {
       set bigger [[ord::get_db] findMaster BUFx${stronger}_$vt]
       if {$bigger eq "NULL"} {
         set bigger [[ord::get_db] findMaster BUFx${stronger}f_$vt]
       }
-      if {$stronger >= 2 * $drive && $bigger ne "NULL"} {
-        $inst swapMaster $bigger
-        lappend sized [$inst getName]
-        break
+      if {$stronger > $drive && $bigger ne "NULL"} {
+        set choice $bigger
+        if {$stronger >= 2 * $drive} break
       }
+    }
+    if {$choice ne ""} {
+      $inst swapMaster $choice
+      lappend sized [$inst getName]
     }
     continue
   }

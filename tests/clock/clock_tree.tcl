@@ -18,6 +18,10 @@ read_spef $build_dir/8_eco.spef
 set block [ord::get_db_block]
 set clock [get_clocks clk_core]
 set arrivals {}
+set worst_slew 0.0
+set worst_slew_pin ""
+set slew_over 0
+set slew_limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 60.0}]
 set depths {}
 set slice_pins {}
 set hold_cells 0
@@ -43,6 +47,14 @@ foreach inst [$block getInsts] {
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk_core] < 0} continue
   lappend arrivals [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+  if {$slew > $slew_limit} {
+    incr slew_over
+  }
 
   # Cells from the clock pin, through buffers, inverters and gates
   set cells 0
@@ -93,6 +105,7 @@ if {[llength $slice_pins]} {
   lappend lines [format "slice clock pins %.1f to %.1f ps (spread %.1f ps)" [tcl::mathfunc::min {*}$values] \
     [tcl::mathfunc::max {*}$values] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
+lappend lines [format "clock slew at the pins, worst %.1f ps at %s; over %.0f ps %d" $worst_slew $worst_slew_pin $slew_limit $slew_over]
 lappend lines [format "hold cells %d" $hold_cells]
 set handle [open $out w]
 puts $handle [join $lines \n]
