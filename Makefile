@@ -25,12 +25,13 @@ FLOW_LIB := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/scan.tcl $(PNR_HOOKS)
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the names or contents of its inputs change, so a stage reruns
-# on a real change and not on a newer date.
+# on a real change and not on a newer date. Each make writes its own temporary file, since CI's
+# steps run side by side and evaluate the same stamps.
 define content_stamp
 $(1): FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ echo $(2); cat $(2); } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { echo $(2); cat $(2); } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # LEVEL RULES
