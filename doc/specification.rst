@@ -579,9 +579,14 @@ register-port request synchronizers) and the 4 slices.
   (9 taps on A0).
 - The slices hang on a spine along the south strip, with a BUFx16f under each
   slice's clock pin that drives the pin alone.
-- A gate of 40 registers or fewer drives them itself, sized up to ICGx8DC,
-  so that it is clocked about 40 ps before its registers. Below the larger
-  gates the tree builder works with a skew bound of 30 ps.
+- A gate of 40 registers or fewer whose registers lie within 150 um (width
+  plus height of their box) gets no tree. It is sized up to ICGx8DC and drives
+  one BUFx16f at the middle of its registers, so that it is clocked about
+  50 ps before them. Driving 32 registers itself, such a gate gave them up to
+  112 ps of clock slew at SS, against sign-off's 60 ps at TT. Below the other
+  gates the tree builder works with a skew bound of 30 ps, and the ECO stage
+  sizes up a clock buffer that gives more than 66 ps at SS (about 55 ps at
+  TT).
 - The time that the tree below a gate takes comes off its enable's. The port
   gates, whose enables come straight from ``axi_rvalid`` and
   ``seq_credit_valid``, are therefore placed with their registers beside
@@ -615,7 +620,7 @@ in the south strip) take up to 12 delay buffers above their gates, so the
 depth in cells runs from 14 to 21, and the delay above the gates is shared by
 every register below them.
 
-.. list-table:: Clock targets (SS unless noted, routed, ``make clock-report``)
+.. list-table:: Clock targets (SS unless noted, routed, ``make clock-report`` on ``dce01f8``)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -624,20 +629,23 @@ every register below them.
      - Measured (*Runs*, Top clock trunk)
    * - Insertion delay, top registers, mean
      - 500 ps
-     - 569 ps (349 ps at FF), not met
+     - 577 ps (354 ps at FF), not met
    * - Top registers in the fullest 40 ps window
      - 95%
-     - 89.7% (99.6% at FF), not met
+     - 95.9% (99.6% at FF)
    * - Slice clock pins, spread
      - 15 ps
-     - 12 ps (1 ps at FF)
+     - 15.4 ps (5.6 ps at FF), not met
    * - Slice registers (pin plus the slice's own mean, 267 ps) against the
        top's mean
      - 15 ps
-     - 29 to 41 ps later, not met
+     - 23 to 38 ps later, not met
+   * - Clock slew at the registers, TT
+     - 60 ps (sign-off's clock check)
+     - 53.9 ps
    * - Hold buffers, the top's own
      - under 3,000
-     - 2,504
+     - 2,568
 
 The balance counts a slice by its pin plus 250 ps, the middle of the range
 that the slice's timing view gives, while the routed slice's registers lie

@@ -355,6 +355,58 @@ The earliest pins are the SRAMs'. The slice's own routed tree puts its registers
 276.5 ps behind its pin at SS (mean 267.2), against the 250 ps that the balance assumes, and
 the slice holds 4,913 hold buffers of its own.
 
+Clock slew at the small gates
+-----------------------------
+
+Sign-off's clock check, run on the layout of ``10f499e`` (``--only slack,electrical,clocks``)
+and again in the recorded whole run, fails at TT::
+
+  FAIL  clocks       14 of 16 items passed, 3611 s
+        fail slew/func/TT: 162.92 ps (at most 60), u_reset_tree.rst_slice_n[2]$_DFF_P_/CLK; 199 of 11652 pins over
+
+Of the 199 pins, 194 belong to the stream output's pin registers and 5 to the reset tree. Both
+hang on gates of 40 registers or fewer, which drove their registers themselves as ICGx8DC. At
+SS the pin gates gave their 32 registers 80 to 112 ps over boxes of up to 35 x 88 um, and the
+reset tree's gate 166 ps over six registers 142 x 144 um apart, one beside each destination.
+The earlier layout of ``9e8a04a`` had the same fault (212 pins, 204 ps); the flow never read
+the clock's slew against this limit, and the clock report did not give it.
+
+The fix, in ``dce01f8``: a small gate drives one BUFx16f at the middle of its registers' box,
+which drives them all, and a small gate whose registers lie more than 150 um apart (width plus
+height) gets a tree like the others (the reset tree's). The ECO stage checks the clock's slew at
+the registers against 66 ps at SS (TT reads about 0.84 of SS) and sizes up the buffer that
+drives a pin over it. The clock report now gives the worst slew at the pins at each corner.
+
+.. list-table:: Top, make flow (slack in ps, flow's reading; clock slew from ``make clock-report``)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Commit
+     - Tree stage
+     - Global route
+     - Detailed route
+     - ECO stage
+     - Hold buffers
+     - Clock slew, TT
+   * - ``10f499e``
+     - -50.5 / -0.5
+     - -255.8 / -13.4
+     - -124.6 / -8.8
+     - +7.0 / +8.2
+     - 2,504
+     - 151.0 ps, 213 pins over 60
+   * - ``dce01f8``
+     - -35.4 / +8.0
+     - -152.2 / -14.8
+     - -6.8 / -6.3
+     - +9.3 / +8.3
+     - 2,568
+     - 53.9 ps, none over 60
+
+The routed slack before the ECO stage improved by 118 ps; which paths gained was not traced. With the new tree the top's registers lie 495.6 to 606.3 ps at SS
+(mean 577.1), 95.9% of them in the fullest 40 ps window, and the slice pins within 15.4 ps.
+Sign-off's reading of this layout is in *Sign-off of the top*.
+
 What is open
 ------------
 
