@@ -290,7 +290,20 @@ The test-mode repeater that broke the slew limit by 58 ps in the run above is wi
 now. Two write-buffer inputs of the reorder buffer read 5.1 ps over the limit at sign-off,
 which the flow's own reading left under it. ``seq_tready`` has no input buffer in B0: from the
 clock tree stage on it drives a repair buffer and an ``OA21x2`` directly, where A0 keeps a
-``BUFx12f`` at the pin. Neither is repaired yet.
+``BUFx12f`` at the pin.
+
+The ECO stage now gives an input that meets logic other than buffers and inverters a buffer at
+its pin (commit ``8206dce``; none in A0, whose DEF stays the same). On B0 it buffered
+``seq_tready``, the ECO stage ended as before (+13.3 ps, +8.5 ps, no router violation), and
+``--only slack,electrical`` (``build/signoff/hwc_b0_slack3``) passes the port check and still
+fails the two write-buffer pins at 0.3251 ns::
+
+  FAIL  electrical   11 of 13 items passed, 1108 s
+  PASS  slack        42 of 42 items passed, 1111 s
+  figures: period_ns=0.833 setup_slack_ns=0.014686 hold_slack_ns=0.007167
+
+These B0 runs predate ``dce01f8``, which changes the top's small clock gates, and B0 has not been
+built on it.
 
 Not run or not met
 ------------------
