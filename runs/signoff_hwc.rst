@@ -135,3 +135,42 @@ The static IR drop is 1.38% on VDD and 1.46% on VSS (9.7 and 10.2 mV), against t
 of 2.0%. With the slice's own 0.28% the block drops 1.74%, within the specification's 3% per rail.
 The top's supplies are fed over its M9 pins, not over bump positions, which the command's note
 states. Power and IR drop rest on the SRAMs' typical-only views and are estimates.
+
+Third whole run, recorded, on the top of 10f499e
+------------------------------------------------
+
+``signoff run -j 6 signoff/hwc.toml --record --out build/signoff/hwc`` on the top of ``10f499e``
+(the clock trunk of our own, the SRAMs on copies of their gates; the same layout as ``8206dce``
+gives, DEF MD5 ``26562e79``) and the slice of its fifth recorded run, which the levels check
+read. It took 3 h 24 min beside other runs::
+
+  PASS  equiv        6 of 6 items passed, 4434 s
+  PASS  electrical   13 of 13 items passed, 5175 s
+  PASS  slack        42 of 42 items passed, 5190 s
+  PASS  bench        16 of 16 items passed, 5231 s
+  PASS  gatesim      24 of 24 items passed, 7895 s
+  PASS  ir           2 of 2 items passed, 7908 s
+  FAIL  clocks       14 of 16 items passed, 9149 s
+        fail slew/func/TT: 162.92 ps (at most 60), u_reset_tree.rst_slice_n[2]$_DFF_P_/CLK; 199 of 11652 pins over
+        fail slew/shift/TT: 162.92 ps (at most 60), u_reset_tree.rst_slice_n[2]$_DFF_P_/CLK; 199 of 11652 pins over
+  PASS  mutants      2 of 2 items passed, 10019 s
+  PASS  drc          3 of 3 items passed, 12240 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  FAIL  record       0 of 1 items passed, 0 s
+        fail pending/run: nothing fails under the pending row hwc:record:run: remove the row
+  SIGNOFF FAIL hwc (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but the clock's slew passes: setup +14.1 ps and hold +5.9 ps over all modes and
+corners, DRC with no marker outside the rules that stock blocks break too (the deck ran on 365
+of 1,825 windows), LVS by tracing, the gate-level runs from seeds 1 to 3 and all ones, static IR
+drop 1.42% on VDD and 1.54% on VSS against the top's share of 2%, lines and branches 100%, and
+mutants 28 of 30 (93.3%) and 19 of 20 in control logic (95%). The survivors are a row bit of the
+slice's directory clear, the offset-table SRAM's gated clock inverted, and a bypass term of the
+bank pipeline stuck at 1. The run wrote the top's 22 figures to ``runs/signoff.csv``; the
+record check failed only because ``signoff/pending`` still named the missing row.
+
+The clocks failure is the small gates' slew (*Runs*, Top clock trunk, Clock slew at the small
+gates). The top of ``dce01f8`` fixes it in the flow: ``make clock-report`` reads 53.9 ps at TT
+there, and sign-off's slack and electrical checks pass on it
+(``--only clocks,slack,electrical``); that layout has had no whole run.
