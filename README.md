@@ -16,44 +16,47 @@ on nine SRAMs, stream output and the register port).
 The design is **not signed off**. The RTL was frozen at commit `e44ce77`,
 with the A0 outline of 725.76 x 241.92 um (slices 151.632 x 102.600 um), and
 changed after it at `aa807ae` for two reports (the specification lists both
-under Floorplan, RTL freeze). The figures below come from commit `10f499e`
-and the records named in each row. Both levels are routed with no router
-violation and meet timing in the flow. The slice is signed off: its recorded
-whole run ends SIGNOFF PASS. The top runs on a clock trunk of our own, with
-its SRAMs clocked ahead of their registers (`runs/top_clock_trunk.rst`); the
-block read flat meets timing at SS and FF in both modes, and sign-off's
-slack and electrical checks pass on the top. The top's recorded whole
-sign-off run is in `runs/signoff_hwc.rst`.
+under Floorplan, RTL freeze). The layout figures below come from commit
+`dce01f8` unless a row names another, and from the records named in each row.
+Both levels are routed with no router violation and meet timing in the flow.
+The slice is signed off: its recorded whole run ends SIGNOFF PASS. The top
+runs on a clock trunk of our own, with its SRAMs clocked ahead of their
+registers (`runs/top_clock_trunk.rst`). Its recorded whole sign-off run, on
+the layout of `10f499e`, passes 28 checks and fails the clock check on the
+clock's slew at TT behind the small clock gates (`runs/signoff_hwc.rst`).
+`dce01f8` fixes that in the flow; on its layout the block read flat meets
+timing at SS and FF in both modes and sign-off's slack and electrical checks
+pass, but it has had no whole sign-off run.
 B0 did not route in the lower outline with the A0 slices, so it stands on
 four slices of a lower outline of their own (151.632 x 93.960 um). It routes
-with no router violation, and sign-off's timing check passes at both levels,
-but neither B0 level has a whole sign-off run (`runs/b0_outline.rst`). What
-fails or is not yet measured stands in `signoff/pending` and in the table
-below.
+with no router violation and sign-off's timing check passes at both levels,
+but B0 fails the electrical check on two pins and neither B0 level has a
+whole sign-off run (`runs/b0_outline.rst`). What fails or is not yet
+measured stands in `signoff/pending` and in the table below.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock, slice | 833 ps, slack >= 0 at SS and FF | met: +77.6 ps setup at SS, +10.1 ps hold at FF | recorded whole sign-off run of hwc_slice (SIGNOFF PASS, 27 passed), `runs/signoff_hwc_slice.rst` |
-| Clock, top | 833 ps, slack >= 0 at SS and FF | met in sign-off's slack check (42 of 42 items) and electrical check (13 of 13); flow after the ECO stage +7.0 ps setup, +8.2 ps hold | `signoff run --only slack,electrical,clocks` and flow of `10f499e`, `runs/top_clock_trunk.rst` |
-| Clock, block read flat | slack >= 0 | met at SS and FF in both modes: +7.6 ps setup at SS, +8.3 ps hold at FF | `make flat-timing` on `10f499e`, `runs/flat_timing.rst` |
-| Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, hold buffers under 3,000 (specification, Clock tree) | 569 ps mean at SS, 89.7% in 40 ps, slice pins within 12 ps, 2,504 hold buffers (12,612 on the first tree); 12 to 21 cells from the pin; insertion and spread not met | `make clock-report` on `10f499e`, `runs/top_clock_trunk.rst` |
+| Clock, top | 833 ps, slack >= 0 at SS and FF | met: sign-off's slack check (42 of 42 items) +14.1 ps setup, +5.9 ps hold on `10f499e`; slack and electrical checks pass on `dce01f8`, whose flow ends at +9.3 ps setup and +8.3 ps hold | recorded whole run (`runs/signoff_hwc.rst`) and `signoff run --only clocks,slack,electrical` |
+| Clock, block read flat | slack >= 0 | met at SS and FF in both modes: +9.4 ps setup at SS, +3.9 ps hold at FF | `make flat-timing` on `dce01f8`, `runs/flat_timing.rst` |
+| Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, clock slew at most 60 ps at TT, hold buffers under 3,000 (specification, Clock tree) | 577 ps mean at SS, 95.9% in 40 ps, slice pins within 15.4 ps, worst clock slew 53.9 ps at TT, 2,568 hold buffers (12,612 on the first tree); 13 to 22 cells from the pin; insertion and slice pins not met | `make clock-report` on `dce01f8`, `runs/top_clock_trunk.rst` |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | testbench run `workload` |
 | Stream at the link's rate, 1.5 us reads | 16 GB/s link held | 16.00 GB/s; 64 tags cover up to 2.048 us | testbench run `latency` |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | testbench run `dirrate` |
 | Directory result latency | <= 8 cycles | 6 edges without conflict, 8 at most (16,605 results at 6, 252 later, seed 1) | front-end unit testbench, `tests/unit/run_front.sh` |
 | Tracker entries a slice | 48 to 144 | 144 (44,649 cells a slice) | *Runs*: synthesis |
 | Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.7% routed | second whole sign-off run of hwc_slice |
-| B0 outline | A0 width, height <= 212.8896 um, area <= 154,506.76 um2, A0's west, east and south pins | 725.760 x 212.889 um (154,506.3 um2), pin comparison passes; flow after the ECO stage -0.5 ps setup, +8.3 ps hold, no router violation; sign-off's timing check +13.8 ps setup, +7.1 ps hold; no whole sign-off run | `make final-hwc_b0`, `signoff run --only slack`, *Runs*: B0 outline |
+| B0 outline | A0 width, height <= 212.8896 um, area <= 154,506.76 um2, A0's west, east and south pins | 725.760 x 212.889 um (154,506.3 um2), pin comparison passes; on the clock scripts of `10f499e` the flow ends the ECO stage at +13.3 ps setup, +8.5 ps hold, no router violation; sign-off's slack check +14.7 ps setup, +7.2 ps hold; electrical fails on two pins 5.1 ps over the slew limit; no whole sign-off run | `make final-hwc_b0`, `signoff run --only slack,electrical`, *Runs*: B0 outline |
 | B0 slice utilization | <= 66% at the floorplan | 65.4% (65.9% with taps), 68.3% placed; flow after the ECO stage +84.3 ps setup, +10.2 ps hold; sign-off's timing check +96.0 ps setup, +10.1 ps hold | `make final-hwc_slice_b0`, `signoff run --only slack`, *Runs*: B0 outline |
 | Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 10.8% (over the aim), block 2.4% | `make layout` on the databases of `10f499e` |
 | Idle power | <= 15% of full load | 8.70% from each of seeds 1 to 4: 2.92 mW idle against 33.56 mW in the workload window, standard cells of the whole block, SRAMs left out | `make idle-power` on `10f499e`, `runs/idle_power.rst` |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.28%, top 1.46% (VSS; VDD 1.38%), 1.74% in all against 3% | whole sign-off runs of the earlier top, `runs/signoff_hwc.rst` |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.28%, top 1.54% (VSS; VDD 1.42%), 1.82% in all against 3% | recorded whole runs of both levels (top on `10f499e`), `runs/signoff_hwc.rst` |
 | Line and branch coverage | >= 90% | slice 100% and 100%; top 100% and 100% (coverage check passes) | whole sign-off runs, `runs/coverage.rst` |
 | Mutants caught, slice | 85% all, 70% control | 100% (30 of 30) all, 75% (15 of 20) control | recorded sign-off run of hwc_slice |
-| Mutants caught, top | 85% all, 70% control | 93% (28 of 30) all, 95% (19 of 20) control | CI clone of 7e816cf, `runs/ci.rst` |
+| Mutants caught, top | 85% all, 70% control | 93% (28 of 30) all, 95% (19 of 20) control | recorded whole run of hwc on `10f499e` |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
 views are estimates.
@@ -73,6 +76,7 @@ sign-off.
 | `make flat-timing`, `make idle-power` | The block read flat across the hierarchy at every corner and mode, and the idle-power ratio on the final netlists |
 | `make final-hwc_slice_b0 views-hwc_slice_b0`, `make final-hwc_b0 views-hwc_b0` | The B0 slice into `build/hwc_slice_b0`, and B0 (the top with the north strip given up) on it into `build/hwc_b0`, each to GDS and views |
 | `make pin-comparison` | B0's pins against A0's |
+| `make clock-report` | Insertion, spread, depth and slew of the core clock at each level's routed database, per corner |
 | `make place`, `make clock`, `make route`, `make final` | The flow of both levels up to placement, the clock tree, detailed routing or the GDS |
 | `make model` | The Murphi models of the slot lifecycle and the bank pipeline (needs the Debian package rumur; outside CI) |
 | `make -f tools/sim.mk bench-verilator` | Every testbench run in Verilator |
