@@ -180,3 +180,49 @@ flop, and the proof of its ECO netlist ends EQUIVALENT in seconds; the clone was
 In that clone the top's flow waited for a free job until the slice's mutants ended, which the
 order of the steps now avoids. The bench steps still take close to an hour on a loaded machine,
 against the aim of 30 minutes.
+
+Clones of 3584f57 and 6b4506d
+-----------------------------
+
+A clone of ``3584f57`` ran ``.ci/run`` with an empty ``HOME`` and an empty build folder, with
+``CI_JOBS=3`` in place of the default 4, since the top's whole sign-off run and other runs
+shared the machine. It took 1 h 50 min and ended ``14 passed, 2 failed``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Step
+     - Result, time (s)
+   * - mutants-hwc_slice, mutants-hwc
+     - passed, 3,090 and 3,367
+   * - bench-hwc_slice, bench-hwc
+     - passed, 3,844 and 3,498
+   * - flow-hwc_slice, flow-hwc
+     - passed, 388 and 639
+   * - early-hwc_slice, early-hwc
+     - passed, 350; failed, 0
+   * - check-floorplan, test-check-floorplan
+     - passed
+   * - equiv-hwc_slice, equiv-hwc
+     - passed, 21 and 49
+   * - test-equiv
+     - failed, 14
+   * - own-checks, test-own-checks
+     - passed, 396 and 136
+
+Both failures were CI's own. The top's early run started while another step was evaluating the
+same content stamps, and one make moved the other's temporary stamp file away (``mv: cannot
+stat 'build/hwc/stamps/synth.new'``); each make now writes a temporary file of its own.
+``test-equiv`` made its mutant from its first prerequisite, which had become the new copies
+case (``sed: can't read test-equiv-copies``); the netlist is named first again.
+
+A clone of ``6b4506d`` then ran ``make ci`` with the same environment and ``CI_JOBS=3``, and with
+``CI_STEPS`` set to every step but the bench and mutant steps, whose inputs (RTL, testbench and
+sign-off configuration) are the same as in the clone above. It ended ``12 passed, 0 failed``
+in 19 minutes. Its flows matched the working builds (slice +53.1 ps setup and +10.5 ps hold, top
++9.3 and +8.3 ps, no router violation), the top's early run passed in 423 s and ``test-equiv``
+(with the copies case) in 99 s.
+
+The bench and mutant steps still take about an hour each, so a whole CI run takes close to two
+hours on a shared machine, against the aim of 30 minutes.
