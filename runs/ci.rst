@@ -220,7 +220,7 @@ case (``sed: can't read test-equiv-copies``); the netlist is named first again.
 A clone of ``6b4506d`` then ran ``make ci`` with the same environment and ``CI_JOBS=3``, and with
 ``CI_STEPS`` set to every step but the bench and mutant steps, whose inputs (RTL, testbench and
 sign-off configuration) are the same as in the clone above. It ended ``12 passed, 0 failed``
-in 19 minutes. Its flows matched the working builds (slice +53.1 ps setup and +10.5 ps hold, top
+in 26 minutes. Its flows matched the working builds (slice +53.1 ps setup and +10.5 ps hold, top
 +9.3 and +8.3 ps, no router violation), the top's early run passed in 423 s and ``test-equiv``
 (with the copies case) in 99 s.
 
