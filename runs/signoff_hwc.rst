@@ -172,5 +172,7 @@ record check failed only because ``signoff/pending`` still named the missing row
 
 The clocks failure is the small gates' slew (*Runs*, Top clock trunk, Clock slew at the small
 gates). The top of ``dce01f8`` fixes it in the flow: ``make clock-report`` reads 53.9 ps at TT
-there, and sign-off's slack and electrical checks pass on it
-(``--only clocks,slack,electrical``); that layout has had no whole run.
+there. A run of ``--only clocks,slack,electrical`` meant for that layout read the final DEF and
+GDS of ``10f499e`` instead, because only the ECO stage had been rebuilt and not the final
+files, and gave the same figures as above (clocks failing at 162.92 ps, slack +14.1 and +5.9
+ps). Sign-off has therefore not read the layout of ``dce01f8`` at all.

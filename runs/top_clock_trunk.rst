@@ -405,7 +405,7 @@ drives a pin over it. The clock report now gives the worst slew at the pins at e
 
 The routed slack before the ECO stage improved by 118 ps; which paths gained was not traced. With the new tree the top's registers lie 495.6 to 606.3 ps at SS
 (mean 577.1), 95.9% of them in the fullest 40 ps window, and the slice pins within 15.4 ps.
-Sign-off's reading of this layout is in *Sign-off of the top*.
+Sign-off has not read this layout yet (*Sign-off of the top*, third whole run).
 
 What is open
 ------------

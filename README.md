@@ -24,9 +24,9 @@ runs on a clock trunk of our own, with its SRAMs clocked ahead of their
 registers (`runs/top_clock_trunk.rst`). Its recorded whole sign-off run, on
 the layout of `10f499e`, passes 28 checks and fails the clock check on the
 clock's slew at TT behind the small clock gates (`runs/signoff_hwc.rst`).
-`dce01f8` fixes that in the flow; on its layout the block read flat meets
-timing at SS and FF in both modes and sign-off's slack and electrical checks
-pass, but it has had no whole sign-off run.
+`dce01f8` fixes that in the flow (own clock report: 53.9 ps at TT); on its
+layout the block read flat meets timing at SS and FF in both modes, but
+sign-off has not read that layout yet.
 B0 did not route in the lower outline with the A0 slices, so it stands on
 four slices of a lower outline of their own (151.632 x 93.960 um). It routes
 with no router violation and sign-off's timing check passes at both levels,
@@ -39,7 +39,7 @@ measured stands in `signoff/pending` and in the table below.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Clock, slice | 833 ps, slack >= 0 at SS and FF | met: +77.6 ps setup at SS, +10.1 ps hold at FF | recorded whole sign-off run of hwc_slice (SIGNOFF PASS, 27 passed), `runs/signoff_hwc_slice.rst` |
-| Clock, top | 833 ps, slack >= 0 at SS and FF | met: sign-off's slack check (42 of 42 items) +14.1 ps setup, +5.9 ps hold on `10f499e`; slack and electrical checks pass on `dce01f8`, whose flow ends at +9.3 ps setup and +8.3 ps hold | recorded whole run (`runs/signoff_hwc.rst`) and `signoff run --only clocks,slack,electrical` |
+| Clock, top | 833 ps, slack >= 0 at SS and FF | met on `10f499e`: sign-off's slack check (42 of 42 items) +14.1 ps setup, +5.9 ps hold, electrical check passes; on `dce01f8` the flow ends at +9.3 ps setup and +8.3 ps hold, not yet read by sign-off | recorded whole run (`runs/signoff_hwc.rst`), flow of `dce01f8` |
 | Clock, block read flat | slack >= 0 | met at SS and FF in both modes: +9.4 ps setup at SS, +3.9 ps hold at FF | `make flat-timing` on `dce01f8`, `runs/flat_timing.rst` |
 | Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, clock slew at most 60 ps at TT, hold buffers under 3,000 (specification, Clock tree) | 577 ps mean at SS, 95.9% in 40 ps, slice pins within 15.4 ps, worst clock slew 53.9 ps at TT, 2,568 hold buffers (12,612 on the first tree); 13 to 22 cells from the pin; insertion and slice pins not met | `make clock-report` on `dce01f8`, `runs/top_clock_trunk.rst` |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | testbench run `workload` |
@@ -52,7 +52,7 @@ measured stands in `signoff/pending` and in the table below.
 | B0 slice utilization | <= 66% at the floorplan | 65.4% (65.9% with taps), 68.3% placed; flow after the ECO stage +84.3 ps setup, +10.2 ps hold; sign-off's timing check +96.0 ps setup, +10.1 ps hold | `make final-hwc_slice_b0`, `signoff run --only slack`, *Runs*: B0 outline |
 | Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 10.8% (over the aim), block 2.4% | `make layout` on the databases of `10f499e` |
-| Idle power | <= 15% of full load | 8.70% from each of seeds 1 to 4: 2.92 mW idle against 33.56 mW in the workload window, standard cells of the whole block, SRAMs left out | `make idle-power` on `10f499e`, `runs/idle_power.rst` |
+| Idle power | <= 15% of full load | 8.74% from each of seeds 1 to 4: 2.92 mW idle against 33.40 mW in the workload window, standard cells of the whole block, SRAMs left out (8.70% on `10f499e`) | `make idle-power` on `dce01f8`, `runs/idle_power.rst` |
 | Static IR drop | 1.0% slice, 2.0% top | slice 0.28%, top 1.54% (VSS; VDD 1.42%), 1.82% in all against 3% | recorded whole runs of both levels (top on `10f499e`), `runs/signoff_hwc.rst` |
 | Line and branch coverage | >= 90% | slice 100% and 100%; top 100% and 100% (coverage check passes) | whole sign-off runs, `runs/coverage.rst` |
 | Mutants caught, slice | 85% all, 70% control | 100% (30 of 30) all, 75% (15 of 20) control | recorded sign-off run of hwc_slice |
