@@ -62,6 +62,8 @@ model = ["macros/fakeregfile_128x64.v"]
 name = "hwc_slice"
 lef = "build/hwc_slice_b0/views/hwc_slice.lef"
 gds = "build/hwc_slice_b0/final/hwc_slice.gds"
+# Both revisions' slices are named hwc_slice: B0's is judged by its own whole run, named here.
+report = "build/signoff/hwc_slice_b0/report.json"
 lib = { slow = "build/hwc_slice_b0/views/hwc_slice_slow.lib", typical = "build/hwc_slice_b0/views/hwc_slice_typical.lib", fast = "build/hwc_slice_b0/views/hwc_slice_fast.lib" }
 
 # BENCH
