@@ -70,13 +70,16 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_c
 # The delay cells drive weakly, and one left far from its only load broke the slew limit on the
 # wire after it (0.46 ns against 0.32 on the reorder buffer's port registers). Each hold cell
 # whose output or load breaks the slew or capacitance limit moves beside that load, so that the
-# stronger driver ahead of it takes the wire. Any other buffer that drives such a pin is sized up
-# to twice its drive, or as far as the kit goes. The test mode net is held constant by the
+# stronger driver ahead of it takes the wire. Any other buffer or inverter that drives such a pin
+# is sized up to twice its drive, or as far as the kit goes (B0's timing repair had left an
+# INVx2 130 um from its four loads, at 399 ps). The test mode net is held constant by the
 # constraints, which hides its slew, so it is freed for the check (sign-off read 0.343 ns at a
 # gate's test enable). The clock's own limit at the registers is checked here too, as
-# clock_slew_limit at SS.
+# clock_slew_limit at SS. Data pins are checked against data_slew_limit, a little under the
+# library's 320 ps, since sign-off's extraction read 5 ps more than ours on B0's reorder buffer.
 unset_case_analysis [get_ports test_mode]
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
+set_max_transition $data_slew_limit [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations_text [sta::redirect_string_end]
@@ -97,13 +100,13 @@ foreach line [split $violations_text \n] {
     set inst [[[$iterm getNet] getFirstOutput] getInst]
   }
   set master [[$inst getMaster] getName]
-  if {![string match hold* [$inst getName]] && [regexp {^BUFx(\d+)f?_(ASAP7_75t_.+)$} $master -> drive vt] &&
+  if {![string match hold* [$inst getName]] && [regexp {^(BUF|INV)x(\d+)f?_(ASAP7_75t_.+)$} $master -> type drive vt] &&
       [$inst getName] ni $sized} {
     set choice ""
-    foreach stronger {2 3 4 5 6 8 10 12 16 24} {
-      set bigger [[ord::get_db] findMaster BUFx${stronger}_$vt]
+    foreach stronger {2 3 4 5 6 8 10 11 12 13 16 24} {
+      set bigger [[ord::get_db] findMaster ${type}x${stronger}_$vt]
       if {$bigger eq "NULL"} {
-        set bigger [[ord::get_db] findMaster BUFx${stronger}f_$vt]
+        set bigger [[ord::get_db] findMaster ${type}x${stronger}f_$vt]
       }
       if {$stronger > $drive && $bigger ne "NULL"} {
         set choice $bigger

@@ -118,6 +118,7 @@ set small_gate_span 150.0
 # Sign-off limits the clock's slew at the registers to 60 ps at TT, where slews are about 0.84 of
 # those at SS, so the ECO stage sizes up the clock buffers that give more than this at SS.
 set clock_slew_limit 66.0
+set data_slew_limit 310.0
 set small_gate_cell ICGx8DC_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0
