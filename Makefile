@@ -213,11 +213,11 @@ HANDOFF_DIR := build/handoff
 build/%/views/netlist.v: build/%/8_eco.odb tests/scan/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(call pnr,tests/scan/write_netlist.tcl,build/$*/logs/netlist.log) > /dev/null
 
-# B0's files keep the top's name, hwc, in its own folder. B0 routes, but joins HANDOFF_LEVELS,
-# with its slice, only once both have a whole sign-off run (Runs, B0 outline).
-HANDOFF_LEVELS := hwc_slice hwc
+# A0 and B0 each hand off their slice and top. B0's files keep the level names, hwc_slice and
+# hwc, in folders of their own.
+HANDOFF_LEVELS := hwc_slice hwc hwc_slice_b0 hwc_b0
 handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/netlist.v) \
-  $(SLICE_VIEWS) $(TOP_VIEWS) $(if $(filter hwc_b0,$(HANDOFF_LEVELS)),$(B0_SLICE_VIEWS) $(B0_VIEWS))
+  $(SLICE_VIEWS) $(TOP_VIEWS) $(B0_SLICE_VIEWS) $(B0_VIEWS)
 	rm -rf $(HANDOFF_DIR)
 	for level in $(HANDOFF_LEVELS); do \
 	  design=$${level%_b0} && \
@@ -232,18 +232,31 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/n
 
 # SIGN-OFF
 # Every level from its sources to GDS, ECO included, then a whole sign-off run of each level
-# and the project's own checks. Every step runs even after one fails, and any failure fails the
-# target. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# and the project's own checks. The two revisions run side by side, each top after its slice,
+# whose run the top's levels check reads. Every step runs even after one fails, and any failure
+# fails the target. SIGNOFF_RECORD=--record renews runs/signoff.csv, and
+# SIGNOFF_RELEASE=--release applies the release bars to the same whole runs.
 SIGNOFF_LEVELS := $(HANDOFF_LEVELS)
-SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power
+SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power pin-comparison
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
+SIGNOFF_VERDICTS := $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).verdict)
+
+$(SIGNOFF_VERDICTS): build/signoff/%.verdict: FORCE
+	@mkdir -p build/signoff
+	@rm -f $@
+	-$(SIGNOFF) signoff/$*.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out build/signoff/$* > build/signoff/$*.log 2>&1
+	@tail -1 build/signoff/$*.log > $@
+	@echo "signoff $*: $$(cat $@)"
+build/signoff/hwc.verdict: build/signoff/hwc_slice.verdict
+build/signoff/hwc_b0.verdict: build/signoff/hwc_slice_b0.verdict
+
 signoff:
 	$(MAKE) --no-print-directory handoff
-	@mkdir -p build/signoff
+	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_VERDICTS)
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_RECORD) --out build/signoff/$$level > build/signoff/$$level.log 2>&1 || failed=1; \
-	  echo "signoff $$level: $$(tail -1 build/signoff/$$level.log)"; \
+	  grep -q '^SIGNOFF PASS' build/signoff/$$level.verdict || failed=1; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
@@ -252,6 +265,7 @@ signoff:
 	    failed=1; echo "own check $$check: FAILED (build/signoff/$$check.log)"; \
 	  fi; \
 	done; \
+	for level in $(SIGNOFF_LEVELS); do echo "signoff $$level: $$(cat build/signoff/$$level.verdict)"; done; \
 	test $$failed -eq 0
 
 synth: synth-hwc_slice synth-hwc
@@ -281,10 +295,10 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 # Each step runs on its own, writes its own log and counts once; the run fails if any step fails.
 # The steps run side by side as make jobs, CI_JOBS at a time, each after the steps whose results
 # it reads: a level's early run, floorplan check and proof after its flow, the top's flow after
-# the slice's, and the own checks after both flows. Thread counts are pinned per step, so that the
-# jobs together fit the machine. Make starts the ready steps in the order of CI_STEPS, so the
-# top's flow takes the first free job after the slice's. The flow runs to the routed,
-# ECO-repaired database and its GDS at each level.
+# the slice's, B0's flows after A0's, the pin comparison after B0's top, and the own checks after
+# both flows. Thread counts are pinned per step, so that the jobs together fit the machine. Make
+# starts the ready steps in the order of CI_STEPS, so the top's flow takes the first free job
+# after the slice's. The flow runs to the routed, ECO-repaired database and its GDS at each level.
 SIGNOFF = signoff run -j $(NUM_THREADS)
 CI_SIGNOFF = signoff run -j $(CI_BENCH_THREADS)
 CI_JOBS ?= 4
@@ -294,7 +308,8 @@ CI_LEVELS := hwc_slice hwc
 CI_STEPS := $(foreach level,$(CI_LEVELS),mutants-$(level)) flow-hwc_slice flow-hwc \
   $(foreach level,$(CI_LEVELS),bench-$(level)) \
   $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level) equiv-$(level)) \
-  test-check-floorplan test-equiv own-checks test-own-checks
+  test-check-floorplan test-equiv own-checks test-own-checks \
+  flow-hwc_slice_b0 flow-hwc_b0 pin-comparison test-pin-comparison
 
 ci: | build/ci
 	@rm -f build/ci/*.result
@@ -305,7 +320,7 @@ ci: | build/ci
 	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  echo "ci: $$step $$result in $$seconds s (build/ci/$$step.log)"; \
 	done; \
-	for level in $(CI_LEVELS); do cat build/$$level/reports/*.summary 2>/dev/null; done; \
+	for level in $(CI_LEVELS) hwc_slice_b0 hwc_b0; do cat build/$$level/reports/*.summary 2>/dev/null; done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -327,6 +342,9 @@ build/ci/step-test-check-floorplan: build/ci/step-flow-hwc_slice
 build/ci/step-test-equiv: build/ci/step-equiv-hwc_slice build/ci/step-flow-hwc
 build/ci/step-own-checks: build/ci/step-flow-hwc
 build/ci/step-test-own-checks: build/ci/step-own-checks
+build/ci/step-flow-hwc_slice_b0: build/ci/step-flow-hwc_slice
+build/ci/step-flow-hwc_b0: build/ci/step-flow-hwc_slice_b0 build/ci/step-flow-hwc
+build/ci/step-pin-comparison build/ci/step-test-pin-comparison: build/ci/step-flow-hwc_b0
 
 ci-bench-%:
 	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out build/ci/$*.bench
@@ -387,7 +405,14 @@ ci-equiv-%:
 ci-test-equiv: test-equiv
 	@true
 
-.PHONY: ci ci-test-check-floorplan ci-own-checks ci-test-own-checks ci-test-equiv
+ci-pin-comparison: pin-comparison
+	@true
+
+ci-test-pin-comparison: test-pin-comparison
+	@true
+
+.PHONY: ci ci-test-check-floorplan ci-own-checks ci-test-own-checks ci-test-equiv ci-pin-comparison \
+  ci-test-pin-comparison
 
 # MODELS AND TESTS
 -include model/model.mk
