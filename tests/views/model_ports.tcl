@@ -284,6 +284,22 @@ if {$drivers} {
 }
 set figures [port_figures]
 
+# MODEL ARCS
+# The same figures with the constraints' derates taken off, for the record. The model's check
+# arcs carry the layout's derates, its delay arcs none, so only the outputs differ here.
+unset_timing_derate
+set arcs [dict create]
+foreach {port port_side direction clock} $ports {
+  if {[get_ports -quiet $port] eq ""} continue
+  set kinds [expr {$direction eq "input" ? {setup max hold min} : {late max early min}}]
+  foreach {kind delay} $kinds {
+    set value [lindex [${direction}_figure $port $delay $clock] 0]
+    if {$value ne ""} {
+      dict set arcs "$port $kind" $value
+    }
+  }
+}
+
 # COMPARISON
 set layout [dict create]
 set handle [open $::env(PORTS_LAYOUT)]
@@ -305,7 +321,7 @@ foreach figure $figures {
   dict set model_figures "$port $kind" $value
 }
 set largest 0.0
-set table [format "%-24s %-6s %-6s %-6s %9s %9s %8s" port side dir kind layout model diff]
+set table [format "%-24s %-6s %-9s %-6s %9s %9s %8s %9s" port side direction kind layout model diff arc]
 foreach {port port_side direction clock} $ports {
   set kinds [expr {$direction eq "input" ? {setup hold} : {late early}}]
   foreach kind $kinds {
@@ -323,8 +339,12 @@ foreach {port port_side direction clock} $ports {
     set text [format "%s %s %s layout %.2f model %.2f difference %+.2f ps (%s)" \
       $kind $port_side $port $layout_value $model_value $difference $where]
     result [expr {abs($difference) <= $tolerance_ps ? "pass" : "FAIL"}] $text
-    append table \n[format "%-24s %-6s %-6s %-6s %9.2f %9.2f %+8.2f" \
-      $port $port_side $direction $kind $layout_value $model_value $difference]
+    set arc -
+    if {[dict exists $arcs "$port $kind"]} {
+      set arc [format %.2f [dict get $arcs "$port $kind"]]
+    }
+    append table \n[format "%-24s %-6s %-9s %-6s %9.2f %9.2f %+8.2f %9s" \
+      $port $port_side $direction $kind $layout_value $model_value $difference $arc]
   }
 }
 lappend lines [format "largest difference %.2f ps, tolerance %.1f ps" $largest $tolerance_ps]

@@ -38,7 +38,7 @@ model-ports-$(1):
 	  $(call ports_layout,$(1),$$$$corner,$(PORTS_DIR)/$(1),) || failed=1; \
 	  grep '^FAIL' $(PORTS_DIR)/$(1)/layout_$$$$corner.txt 2>/dev/null; \
 	  $(call ports_model,$(1),$$$$corner,$(PORTS_DIR)/$(1),$(PORTS_DIR)/$(1)/layout_$$$$corner.txt,) || failed=1; \
-	  grep -E '^(FAIL|PASS)' $(PORTS_DIR)/$(1)/model_$$$$corner.txt \
+	  grep -E '^(FAIL|PASS)' $(PORTS_DIR)/$(1)/model_$$$$corner.txt 2>/dev/null \
 	    || { echo "FAIL model-ports $(1) $$$$corner, no result ($(PORTS_DIR)/$(1)/model_$$$$corner.log)"; failed=1; }; \
 	done; \
 	test $$$$failed -eq 0
