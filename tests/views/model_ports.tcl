@@ -17,34 +17,34 @@ set drivers [expr {[info exists ::env(PORTS_DRIVERS)] && $::env(PORTS_DRIVERS) e
 file mkdir [file dirname $out]
 
 # PORTS
-# Each port with its side and direction; every input gives a setup and a hold figure, every
+# Each port with its side, direction and clock; every input gives a setup and a hold figure, every
 # output a late and an early one.
 set ports {
-  axi_arready          west  input  clk_core
-  axi_rvalid           west  input  clk_core
-  axi_rdata[0]         west  input  clk_core
-  fe_alloc_valid       south input  clk_core
-  fe_lookup_valid      south input  clk_core
-  fe_lookup_data[5]    south input  clk_core
-  seq_tready           east  input  clk_core
-  seq_credit_valid     east  input  clk_core
-  seq_credit_slot[3]   east  input  clk_core
-  axi_arvalid          west  output clk_core
-  axi_rready           west  output clk_core
-  axi_araddr[12]       west  output clk_core
-  fe_alloc_ready       south output clk_core
-  fe_lookup_result_valid south output clk_core
-  fe_alloc_result_data[3] south output clk_core
-  seq_tvalid           east  output clk_core
-  seq_credit_ready     east  output clk_core
-  seq_tdata[100]       east  output clk_core
-  reg_req              north input  clk_reg
-  reg_write            north input  clk_reg
-  reg_addr[2]          north input  clk_reg
-  reg_wdata[7]         north input  clk_reg
-  reg_ack              north output clk_reg
-  reg_rdata[5]         north output clk_reg
-  reg_rdata[20]        north output clk_reg
+  axi_arready              west   input   clk_core
+  axi_rvalid               west   input   clk_core
+  axi_rdata[0]             west   input   clk_core
+  fe_alloc_valid           south  input   clk_core
+  fe_lookup_valid          south  input   clk_core
+  fe_lookup_data[5]        south  input   clk_core
+  seq_tready               east   input   clk_core
+  seq_credit_valid         east   input   clk_core
+  seq_credit_slot[3]       east   input   clk_core
+  axi_arvalid              west   output  clk_core
+  axi_rready               west   output  clk_core
+  axi_araddr[12]           west   output  clk_core
+  fe_alloc_ready           south  output  clk_core
+  fe_lookup_result_valid   south  output  clk_core
+  fe_alloc_result_data[3]  south  output  clk_core
+  seq_tvalid               east   output  clk_core
+  seq_credit_ready         east   output  clk_core
+  seq_tdata[100]           east   output  clk_core
+  reg_req                  north  input   clk_reg
+  reg_write                north  input   clk_reg
+  reg_addr[2]              north  input   clk_reg
+  reg_wdata[7]             north  input   clk_reg
+  reg_ack                  north  output  clk_reg
+  reg_rdata[5]             north  output  clk_reg
+  reg_rdata[20]            north  output  clk_reg
 }
 if {[info exists ::env(PORTS_LIST)] && $::env(PORTS_LIST) ne ""} {
   set handle [open $::env(PORTS_LIST)]

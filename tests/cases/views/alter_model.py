@@ -1,8 +1,3 @@
-"""Faulty copies of a top's timing model for test-model-ports.
-
-shift PORT KIND PS: every table of the port's arcs of timing_type KIND moves by PS.
-drop PORT: the port keeps its pin but loses every arc.
-"""
 import re
 import sys
 
@@ -23,7 +18,6 @@ def pin_span(text, port):
 
 
 def timing_groups(block):
-    """Start and end of each timing() group in a pin's block."""
     groups = []
     for match in re.finditer(r"\n      timing\(\) \{", block):
         depth = 0
@@ -46,6 +40,8 @@ def shift_values(group, amount):
     return re.sub(r'(?<=")([-0-9.,e]+)(?=")', shifted, group)
 
 
+# alter_model.py SOURCE TARGET shift PORT KIND PS moves every table of the port's arcs of that
+# timing_type by PS; alter_model.py SOURCE TARGET drop PORT leaves the pin without arcs.
 def main():
     source, target, action = sys.argv[1:4]
     with open(source) as handle:
