@@ -110,6 +110,57 @@ outline of their own, 151.632 x 93.960 um (*Specification*, B0 outline), and
 takes its die and its west, east and south pins from A0's placed design. It
 is routed, but has no sign-off run beyond timing (*Runs*, B0 outline).
 
+Timing models against the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off does not judge a level's timing model against its layout, so we
+check each revision's model of the top against its routed layout on 25
+ports: three inputs and three outputs on each of the west, south and east
+sides, and four inputs and three outputs of the register port.
+``make model-ports`` runs A0 and B0 at SS, TT and FF, one corner a session
+and one session a side. The layout side reads the ECO database and SPEF with
+the slice by its own view, as the models are written. The model side times a
+wrapper whose one cell is the model ``hwc``. Both read the functional
+constraints without driving cells, propagate the clocks and set the clock
+uncertainty to zero, since the model carries none and the chip adds its own.
+
+Every figure is taken from the clock edge at the clock port:
+
+- Input setup: the worst, over the endpoints that the port reaches, of the
+  data delay from the pin less the capture clock's latency plus the library
+  setup. The model gives it by its ``setup_rising`` arc.
+- Input hold: the worst of the capture clock's latency plus the library hold
+  less the data delay (``hold_rising``).
+- Output, late and early: the arrival at the pin after the launching edge,
+  from registers alone, into the constraints' 10 fF (``rising_edge``).
+
+The model's setup and hold arcs carry the block's 5% derate, but its delay
+arcs carry none (808.8 ps from ``clk_core`` to ``axi_arvalid`` on A0 at SS,
+against 849.0 ps in the layout). The chip must therefore derate the block's
+clock-to-output arcs by 5%, as the block's constraints do for every cell,
+and must not derate its setup and hold arcs again. The wrapper reads the
+same derates, so its figure is the one the chip will see.
+
+Each figure must agree within 5 ps. Both sides see zero slew at every input
+and at the clock port and 10 fF on every output, so the chip's own slews and
+loads, which the model's tables index, do not enter. What remains is how the
+model stands for a port: one capacitance at the pin, tables read by linear
+interpolation between their index points, and values rounded to 0.01 ps.
+These left at most 0.95 ps on either revision. With the budgets' ``BUFx4``
+kept on every input, clock included (``PORTS_DRIVERS=1``), the slew tables
+and the lumped input load come in as well, and the largest difference was
+2.12 ps (B0 at TT). The tolerance leaves more than twice that and stays under
+the smallest faults that the check must find: the 8 ps hold uncertainty
+counted into a check arc, or the 5% derate left off a delay arc, which is
+5.5 ps on A0's ``reg_ack`` at FF and 28 to 45 ps on the slowest core output.
+
+A run also fails on a port missing from either side, on a figure that can't
+be read and on a model or SPEF older than its database.
+``make test-model-ports`` shows it failing on a model with one arc moved by
+50 ps, on one with a port's arcs removed, and on a port missing from the
+layout. The figures stand in the run record *Timing models of the top
+against its layout*.
+
 Pins
 ----
 
