@@ -17,7 +17,7 @@ set drivers [expr {[info exists ::env(PORTS_DRIVERS)] && $::env(PORTS_DRIVERS) e
 file mkdir [file dirname $out]
 
 # PORTS
-# Each port with its side, direction and clock; every input gives a setup and a hold figure, every
+# Each port with its side, direction and clock. An input gives a setup and a hold figure, an
 # output a late and an early one.
 set ports {
   axi_arready              west   input   clk_core

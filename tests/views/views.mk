@@ -1,7 +1,7 @@
 # MODEL PORTS
 # Each revision's timing model of the top against its routed layout on the listed port paths,
 # one session a side and corner. The layout databases and views are read as they stand and are
-# never rebuilt here, so no rule depends on them: the script fails on a missing or stale file.
+# never rebuilt here, so no rule depends on them. The script fails on a missing or stale file.
 # PORTS_DRIVERS=1 keeps the constraints' driving cells on both sides, a run for the tolerance's
 # derivation, with its own folder.
 PORTS_DRIVERS ?= 0

@@ -40,8 +40,8 @@ def shift_values(group, amount):
     return re.sub(r'(?<=")([-0-9.,e]+)(?=")', shifted, group)
 
 
-# alter_model.py SOURCE TARGET shift PORT KIND PS moves every table of the port's arcs of that
-# timing_type by PS; alter_model.py SOURCE TARGET drop PORT leaves the pin without arcs.
+# SOURCE TARGET shift PORT KIND PS moves every table of the port's arcs of that timing_type by
+# PS, and SOURCE TARGET drop PORT leaves the pin without arcs.
 def main():
     source, target, action = sys.argv[1:4]
     with open(source) as handle:
