@@ -6,7 +6,7 @@ The chip times the block by the top's timing models, ``hwc_slow.lib``,
 ECO database and SPEF, one corner a session, with the slice by its own view.
 Sign-off does not judge them against the layout. We timed 25 ports of each
 revision both ways with ``make model-ports`` (``tests/views/``) on the scripts
-of ``b860587``. *Integration notes* (Hand-off views, Timing models against the
+of ``78cd007``. Both revisions at three corners took 29 s on four threads. *Integration notes* (Hand-off views, Timing models against the
 layout) gives what is compared and why the tolerance is 5 ps.
 
 What was compared
@@ -318,6 +318,9 @@ Not checked
 - The combinational arcs from ``rst_core_n`` to the front end's ready and
   valid outputs, the pulse-width and period arcs of the clock pins, the
   clock-tree arcs and the shift mode.
+- On the register port at FF a derate left off a delay arc moves the figure
+  by only 5.5 to 6.1 ps, just over the tolerance, so there the check is a weak
+  detector of that fault. The core's outputs show it by 20 ps and more.
 - The layout side loads the design as the views step does, with the slice
   by its view and the top's own SPEF. A fault that both share, such as a
   stale slice view, is not seen here; the block read flat is the own check
