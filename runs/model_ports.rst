@@ -319,8 +319,8 @@ Not checked
   valid outputs, the pulse-width and period arcs of the clock pins, the
   clock-tree arcs and the shift mode.
 - On the register port at FF a derate left off a delay arc moves the figure
-  by only 5.5 to 6.1 ps, just over the tolerance, so there the check is a weak
-  detector of that fault. The core's outputs show it by 20 ps and more.
+  by only 5.5 to 6.8 ps, just over the tolerance, so there the check is a weak
+  detector of that fault. The core's outputs show it by 19.9 ps and more.
 - The layout side loads the design as the views step does, with the slice
   by its view and the top's own SPEF. A fault that both share, such as a
   stale slice view, is not seen here; the block read flat is the own check
