@@ -6,8 +6,9 @@ The chip times the block by the top's timing models, ``hwc_slow.lib``,
 ECO database and SPEF, one corner a session, with the slice by its own view.
 Sign-off does not judge them against the layout. We timed 25 ports of each
 revision both ways with ``make model-ports`` (``tests/views/``) on the scripts
-of ``78cd007``. Both revisions at three corners took 29 s on four threads. *Integration notes* (Hand-off views, Timing models against the
-layout) gives what is compared and why the tolerance is 5 ps.
+of ``78cd007``. Both revisions at three corners took 29 s on four threads.
+*Integration notes* (Hand-off views, Timing models against the layout) gives
+what is compared and why the tolerance is 5 ps.
 
 What was compared
 -----------------
@@ -22,14 +23,29 @@ What was compared
   and a hold figure (capture latency plus library hold, less the data delay).
   Outputs give the late and the early arrival at the pin from registers, into
   10 fF. All are counted from the clock edge at ``clk_core`` or ``clk_reg``.
-- Ports: ``axi_arready``, ``axi_rvalid``, ``axi_rdata[0]``,
-  ``fe_alloc_valid``, ``fe_lookup_valid``, ``fe_lookup_data[5]``,
-  ``seq_tready``, ``seq_credit_valid`` and ``seq_credit_slot[3]`` in;
-  ``axi_arvalid``, ``axi_rready``, ``axi_araddr[12]``, ``fe_alloc_ready``,
-  ``fe_lookup_result_valid``, ``fe_alloc_result_data[3]``, ``seq_tvalid``,
-  ``seq_credit_ready`` and ``seq_tdata[100]`` out; ``reg_req``,
-  ``reg_write``, ``reg_addr[2]`` and ``reg_wdata[7]`` in and ``reg_ack``,
-  ``reg_rdata[5]`` and ``reg_rdata[20]`` out on ``clk_reg``.
+
+The ports, on ``clk_core`` but for the register port's on ``clk_reg``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Side
+     - Inputs
+     - Outputs
+   * - West
+     - ``axi_arready``, ``axi_rvalid``, ``axi_rdata[0]``
+     - ``axi_arvalid``, ``axi_rready``, ``axi_araddr[12]``
+   * - South
+     - ``fe_alloc_valid``, ``fe_lookup_valid``, ``fe_lookup_data[5]``
+     - ``fe_alloc_ready``, ``fe_lookup_result_valid``,
+       ``fe_alloc_result_data[3]``
+   * - East
+     - ``seq_tready``, ``seq_credit_valid``, ``seq_credit_slot[3]``
+     - ``seq_tvalid``, ``seq_credit_ready``, ``seq_tdata[100]``
+   * - North
+     - ``reg_req``, ``reg_write``, ``reg_addr[2]``, ``reg_wdata[7]``
+     - ``reg_ack``, ``reg_rdata[5]``, ``reg_rdata[20]``
 
 Databases read
 --------------
