@@ -418,6 +418,7 @@ ci-test-pin-comparison: test-pin-comparison
 -include model/model.mk
 -include tb/tb.mk
 include tests/own_checks.mk
+include tests/views/views.mk
 include tools/equiv.mk
 ifeq ($(wildcard model/model.mk),)
 model:

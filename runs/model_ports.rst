@@ -66,12 +66,13 @@ Databases read
      - 17:16:35 to 17:17:01
    * - B0
      - ``build/hwc_b0/8_eco.odb``
-     - 2026-12-21 17:30:52
-     - ``e0304aeb784d``
-     - 17:31:58 to 17:32:30
+     - 2026-12-21 17:48:55
+     - ``34387af0f061``
+     - 17:50:09 to 17:50:37
 
 B0's database and views were read once its rebuild had written its fast
-model. Its slice is the B0 slice, by the views in ``build/hwc_slice_b0``.
+model, and again after the ECO stage began to size up inverters on slew
+(the figures here are from that second reading). Its slice is the B0 slice, by the views in ``build/hwc_slice_b0``.
 
 Results
 -------
@@ -103,17 +104,17 @@ on every input and on the clock ports on both sides
      - 0.51 (``fe_alloc_ready`` late)
      - 1.82 (``axi_rvalid`` setup)
      - 0.76 (``seq_tvalid`` late)
-     - 1.69 (``axi_rvalid`` hold)
+     - 1.70 (``axi_rvalid`` setup)
    * - TT
      - 0.95 (``fe_lookup_result_valid`` late)
      - 1.61 (``axi_rvalid`` setup)
      - 0.93 (``seq_tvalid`` late)
-     - 2.12 (``axi_rvalid`` setup)
+     - 2.11 (``axi_rvalid`` setup)
    * - FF
      - 0.48 (``axi_rready`` late)
      - 1.31 (``axi_rvalid`` setup)
      - 0.45 (``fe_alloc_ready`` late)
-     - 2.07 (``axi_rvalid`` setup)
+     - 2.08 (``axi_rvalid`` setup)
 
 Without drivers the setup and hold figures agree within 0.01 ps, since the
 model is read exactly at its first slew point, except ``fe_lookup_data[5]``
@@ -214,11 +215,11 @@ and ``model_FF.txt`` hold all 50):
      - FF diff.
    * - ``axi_rvalid``
      - setup
-     - -172.86
-     - -172.86
+     - -172.90
+     - -172.90
      - 0.00
-     - -119.38
-     - -119.38
+     - -119.41
+     - -119.41
      - 0.00
    * - ``fe_alloc_valid``
      - hold
@@ -230,20 +231,20 @@ and ``model_FF.txt`` hold all 50):
      - 0.00
    * - ``seq_tready``
      - setup
-     - -226.20
-     - -226.20
+     - -226.41
+     - -226.41
      - 0.00
-     - -169.59
-     - -169.59
+     - -169.73
+     - -169.73
      - 0.00
    * - ``axi_rready``
      - late
-     - 895.77
-     - 896.12
+     - 895.78
+     - 896.13
      - +0.35
      - 572.57
-     - 572.71
-     - +0.14
+     - 572.72
+     - +0.15
    * - ``fe_alloc_ready``
      - early
      - 696.37
@@ -254,12 +255,12 @@ and ``model_FF.txt`` hold all 50):
      - -0.07
    * - ``seq_tvalid``
      - late
-     - 759.07
-     - 759.83
+     - 759.09
+     - 759.85
      - +0.76
-     - 467.54
+     - 467.53
      - 467.65
-     - +0.11
+     - +0.12
    * - ``reg_write``
      - setup
      - 41.69
