@@ -237,7 +237,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/n
 # fails the target. SIGNOFF_RECORD=--record renews runs/signoff.csv, and
 # SIGNOFF_RELEASE=--release applies the release bars to the same whole runs.
 SIGNOFF_LEVELS := $(HANDOFF_LEVELS)
-SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power pin-comparison
+SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power pin-comparison model-ports
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_VERDICTS := $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).verdict)
@@ -309,7 +309,7 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),mutants-$(level)) flow-hwc_slice flow-h
   $(foreach level,$(CI_LEVELS),bench-$(level)) \
   $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level) equiv-$(level)) \
   test-check-floorplan test-equiv own-checks test-own-checks \
-  flow-hwc_slice_b0 flow-hwc_b0 pin-comparison test-pin-comparison
+  flow-hwc_slice_b0 flow-hwc_b0 pin-comparison test-pin-comparison model-ports
 
 ci: | build/ci
 	@rm -f build/ci/*.result
@@ -345,6 +345,7 @@ build/ci/step-test-own-checks: build/ci/step-own-checks
 build/ci/step-flow-hwc_slice_b0: build/ci/step-flow-hwc_slice
 build/ci/step-flow-hwc_b0: build/ci/step-flow-hwc_slice_b0 build/ci/step-flow-hwc
 build/ci/step-pin-comparison build/ci/step-test-pin-comparison: build/ci/step-flow-hwc_b0
+build/ci/step-model-ports: build/ci/step-flow-hwc_b0
 
 ci-bench-%:
 	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out build/ci/$*.bench
@@ -411,8 +412,12 @@ ci-pin-comparison: pin-comparison
 ci-test-pin-comparison: test-pin-comparison
 	@true
 
+# Both revisions' models against their layouts, and the check's bad cases
+ci-model-ports: $(TOP_VIEWS) $(B0_VIEWS)
+	$(MAKE) --no-print-directory model-ports test-model-ports
+
 .PHONY: ci ci-test-check-floorplan ci-own-checks ci-test-own-checks ci-test-equiv ci-pin-comparison \
-  ci-test-pin-comparison
+  ci-test-pin-comparison ci-model-ports
 
 # MODELS AND TESTS
 -include model/model.mk
