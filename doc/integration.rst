@@ -149,7 +149,7 @@ interpolation between their index points, and values rounded to 0.01 ps.
 These left at most 0.95 ps on either revision. With the budgets' ``BUFx4``
 kept on every input, clock included (``PORTS_DRIVERS=1``), the slew tables
 and the lumped input load come in as well, and the largest difference was
-2.12 ps (B0 at TT). The tolerance leaves more than twice that and stays under
+2.11 ps (B0 at TT). The tolerance leaves more than twice that and stays under
 the smallest faults that the check must find: the 8 ps hold uncertainty
 counted into a check arc, or the 5% derate left off a delay arc, which is
 5.5 ps on A0's ``reg_ack`` at FF and 28 to 45 ps on the slowest core output.
