@@ -130,7 +130,61 @@ foreach line [split $violations_text \n] {
   $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
   lappend moved_hold [$inst getName]
 }
-puts "hold cells moved beside their loads: [llength $moved_hold], buffers sized up: [llength $sized]"
+
+# A buffer whose registers are still over the limit once it is sized gets a twin of its size:
+# the registers are split in two halves along the longer side of their box, and each buffer
+# moves to the middle of its half (B0's stream pin gate clocked 32 registers over 205 um of wire
+# from one BUFx24, 78 ps at SS and 72.6 ps at TT).
+unset_case_analysis [get_ports test_mode]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violations_text [sta::redirect_string_end]
+set_case_analysis 0 [get_ports test_mode]
+set split {}
+foreach line [split $violations_text \n] {
+  if {![regexp {^(.+)/([^/]+)$} [lindex $line 0] -> name pin_name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+  set inst [[[$iterm getNet] getFirstOutput] getInst]
+  if {[regexp {^BUFx} [[$inst getMaster] getName]] && $inst ni $split} {
+    lappend split $inst
+  }
+}
+foreach inst $split {
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      lappend loads [list $load $x $y]
+    }
+  }
+  if {[llength $loads] < 2} continue
+  puts "clock buffer split: [$inst getName], [[$inst getMaster] getName], [llength $loads] loads"
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set twin [flow_clock_buffer [[$inst getMaster] getName] "[$inst getName]_twin" 0 0 [[$inst findITerm A] getNet]]
+  foreach load [lrange $loads $half end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect [[$twin findITerm Y] getNet]
+  }
+  foreach buffer [list $inst $twin] group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+    set gxs [lsort -integer [lmap load $group {lindex $load 1}]]
+    set gys [lsort -integer [lmap load $group {lindex $load 2}]]
+    $buffer setLocation [expr {([lindex $gxs 0] + [lindex $gxs end] - [[$buffer getMaster] getWidth]) / 2}] \
+      [expr {([lindex $gys 0] + [lindex $gys end]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "hold cells moved beside their loads: [llength $moved_hold], buffers sized up: [llength $sized], clock buffers split: [llength $split]"
 set touched [flow_changed_cells $before]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $touched} {

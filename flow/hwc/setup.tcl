@@ -116,7 +116,8 @@ set tap_buffer BUFx16f_ASAP7_75t_L
 set small_gate_loads 40
 set small_gate_span 150.0
 # Sign-off limits the clock's slew at the registers to 60 ps at TT, where slews are about 0.84 of
-# those at SS, so the ECO stage sizes up the clock buffers that give more than this at SS.
+# those at SS, so the ECO stage sizes up the clock buffers that give more than this at SS, and
+# splits those still over it once sized.
 set clock_slew_limit 66.0
 set data_slew_limit 310.0
 set small_gate_cell ICGx8DC_ASAP7_75t_L
