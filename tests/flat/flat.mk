@@ -8,7 +8,7 @@ FLAT_CORNERS ?= SS FF
 FLAT_MODES := func shift
 FLAT_LEVELS := hwc_slice hwc
 FLAT_SLICE_SPEF := $(FLAT_INPUTS)/hwc_slice.spef
-FLAT_SLICE_VIEWS ?= build/hwc_slice/views
+FLAT_SLICE_VIEWS ?= $(call own_build,hwc_slice)/views
 FLAT_REFERENCES := $(FLAT_DIR)/reference
 
 .PHONY: flat-timing flat-inputs test-flat-timing
@@ -19,7 +19,7 @@ FLAT_REFERENCES := $(FLAT_DIR)/reference
 flat-inputs:
 	@mkdir -p $(FLAT_INPUTS)
 	@for level in $(FLAT_LEVELS); do \
-	  db=build/$$level/8_eco.odb; spef=build/$$level/8_eco.spef; \
+	  db=build/$${level}$(REV_SUFFIX)/8_eco.odb; spef=build/$${level}$(REV_SUFFIX)/8_eco.spef; \
 	  if [ ! -s $$db ] || [ ! -s $$spef ]; then echo "FAIL  flat inputs: no $$db or $$spef"; exit 1; fi; \
 	  if [ $$spef -ot $$db ]; then echo "FAIL  flat inputs: $$spef is older than $$db; run again once the ECO stage ends"; exit 1; fi; \
 	  before=$$(stat -c '%Y %s' $$db $$spef); \
@@ -30,7 +30,7 @@ flat-inputs:
 	    || { echo "FAIL  flat inputs: no netlist from $$db ($(FLAT_INPUTS)/$$level.log)"; exit 1; }; \
 	  if [ "$$before" != "$$(stat -c '%Y %s' $$db $$spef)" ]; then echo "FAIL  flat inputs: $$db changed while it was read; run again"; exit 1; fi; \
 	  source="$$db of $$(date -r $$db '+%F %T'), sha256 $$(sha256sum $$db | cut -c1-12), SPEF of $$(date -r $$spef '+%F %T')"; \
-	  newer=$$(find build/$$level -maxdepth 1 -name '[2-7]_*.odb' -newer $$db -printf '%f\n' | sort | xargs); \
+	  newer=$$(find build/$${level}$(REV_SUFFIX) -maxdepth 1 -name '[2-7]_*.odb' -newer $$db -printf '%f\n' | sort | xargs); \
 	  if [ -n "$$newer" ]; then source="$$source; a rebuild is under way ($$newer newer)"; fi; \
 	  echo "$$source" > $(FLAT_INPUTS)/$$level.source; \
 	  echo "flat: $$level $$(cat $(FLAT_INPUTS)/$$level.source)"; \

@@ -44,7 +44,7 @@ $(POWER_INPUTS)/snapshot.txt: own-force
 	@mkdir -p $(@D)
 	@rm -f $@.new
 	@for level in $(POWER_LEVELS); do \
-	  odb=$(POWER_SOURCE)/$$level/8_eco.odb; spef=$(POWER_SOURCE)/$$level/8_eco.spef; \
+	  odb=$(POWER_SOURCE)/$${level}$(REV_SUFFIX)/8_eco.odb; spef=$(POWER_SOURCE)/$${level}$(REV_SUFFIX)/8_eco.spef; \
 	  for file in $$odb $$spef; do \
 	    test -s $$file || $(call power_fail,$(POWER_OUT),missing $$file); \
 	  done; \
@@ -156,7 +156,7 @@ test-idle-power:
 	test $$(grep -c '^seed .* pass$$' $(POWER_FAULTS)/one_seed.txt) -eq $(words $(POWER_OTHER_SEEDS))
 	! $(MAKE) --no-print-directory NUM_THREADS=$(POWER_THREADS) POWER_SOURCE=$(POWER_FAULTS)/none POWER_INPUTS=$(POWER_FAULTS)/inputs \
 	  POWER_OUT=$(POWER_FAULTS)/missing.txt $(POWER_FAULTS)/inputs/snapshot.txt
-	grep -q '^FAIL  missing $(POWER_FAULTS)/none/hwc_slice/8_eco.odb' $(POWER_FAULTS)/missing.txt
+	grep -q '^FAIL  missing $(POWER_FAULTS)/none/hwc_slice$(REV_SUFFIX)/8_eco.odb' $(POWER_FAULTS)/missing.txt
 	! $(MAKE) --no-print-directory NUM_THREADS=$(POWER_THREADS) POWER_OUT=$(POWER_FAULTS)/zero.txt $(POWER_FAULT_RUNS)/zero/activity.txt
 	grep -q '^FAIL  no zero activity' $(POWER_FAULTS)/zero.txt
 	grep -q 'window of zero length' $(POWER_FAULT_RUNS)/zero/activity.err
