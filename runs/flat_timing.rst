@@ -676,3 +676,81 @@ The worst setup path is now ``seq_tready`` into a pin gate of the stream output.
 data into the reorder buffer's SRAMs, which set the registers' figure before, has moved off the
 list with the SRAMs clocked earlier. Shift mode gives the same hold figures (+8.3 ps at FF, a
 scan step inside the output queue).
+
+B0
+--
+
+``make flat-timing-b0`` (``make flat-timing REV=b0``) reads B0 flat with four copies of the B0
+slice, and takes the port references from a session of B0 alone with the B0 slice's views
+(``build/hwc_slice_b0/views``, of 17:09:37). It read the ECO databases listed in *Own checks on
+B0* (Layout read): B0's ``8_eco.odb`` of 2026-12-21 17:30:52 (``e0304aeb784d``) and the B0
+slice's of 17:09:06 (``7972c7a072dd``), with their SPEF. SS and FF in both modes ended with
+``failures 0``, in 1 min 55 s on four threads. All 245 slice pins in B0's abstract match the B0
+slice's database, every loaded driver has parasitics, and no endpoint is unconstrained.
+
+For comparison the same check ran on A0 from the main build of the same hour (top
+``12493a0c8b24`` of 17:15:30, slice ``a7f26b8b3bb8``), with ``failures 0`` as well. Worst slack
+in ps, setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode
+     - B0, setup at SS
+     - B0, hold at FF
+     - A0, setup at SS
+     - A0, hold at FF
+   * - func
+     - +9.8
+     - +9.2
+     - +9.4
+     - +3.9
+   * - shift
+     - +4,269.2
+     - +9.2
+     - +4,238.8
+     - +3.9
+
+B0's worst setup path at SS is an output, from the stream output's pin register
+``g_pins[7].data[7]`` to ``seq_tdata[231]``; the worst input path, ``seq_tready`` into the stream
+output, reads +11.6 ps and the worst path between registers +26.2 ps. The worst hold path at FF
+is a scan step inside the output queue, from ``middle_entry[28]`` into ``g_entry[1].entry[31]``
+(+9.2 ps), with the register port's ``reg_addr[3]`` input next at +9.3 ps. Inside the copies,
+setup at SS reads +44.9 to +88.0 ps, the worst at the slices' scan inputs, and hold at FF
++10.3 ps in every copy. B0 alone in the reference session reads the same worst setup and hold as
+flat, to the tenth of a ps.
+
+.. list-table:: Reference registers of B0 (flat arrival 0.00 ps from B0's own session in every run)
+   :header-rows: 1
+   :widths: 10 12 50 14 14
+
+   * - Corner
+     - Clock
+     - Register (clock pin), B0 alone
+     - Early (ps)
+     - Late (ps)
+   * - SS
+     - clk_core
+     - ``u_delivery.u_reorder_buffer.g_bank[0].entry_data_0[25]``
+     - 489.8
+     - 568.4
+   * - SS
+     - clk_reg
+     - ``u_reg_port.reg_rdata[28]``
+     - 92.1
+     - 111.6
+   * - FF
+     - clk_core
+     - ``u_delivery.u_offset_table.assembly[518]``
+     - 305.5
+     - 351.3
+   * - FF
+     - clk_reg
+     - ``u_reg_port.reg_rdata[28]``
+     - 52.6
+     - 62.9
+
+Flat at SS, in functional mode, B0's own registers and SRAMs take the clock at 486.2 to
+596.7 ps (mean 567.5 ps) and the copies' registers at 561.8 to 594.8 ps, each copy spread over
+18.5 ps (A0: 495.1 to 605.9 ps, and 22.4 ps in each copy).

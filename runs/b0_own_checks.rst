@@ -1,0 +1,227 @@
+Own checks on B0
+================
+
+B0 is the top with the north 12% of A0's height given up, on four slices of the lower B0
+outline (*B0 outline*). The own checks that read a layout run on B0 from the same scripts as on
+A0. With ``REV=b0`` they take the slice from ``build/hwc_slice_b0`` and the top from
+``build/hwc_b0``, and write every result under ``build/own_checks_b0``. The clock report's
+sessions get B0's environment from the Makefile's B0 section. Without ``REV`` every command is
+the one it was before (``make -n`` prints the same for each A0 target), and the four-state reset
+check, which reads only the RTL, has no B0 run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it runs
+   * - ``make scan-b0``
+     - ``make scan REV=b0``: chain shift of the B0 slice and of B0 with its four copies
+   * - ``make layout-b0``
+     - SLVT share, utilization and slice channels
+   * - ``make flat-timing-b0``
+     - B0 read flat at SS and FF in both modes, with the B0 slice's views for the port
+       references (*Flat timing of the block*, B0)
+   * - ``make idle-power-b0``
+     - Idle against full load from seeds 1 to 4 (*Idle power against full load*, B0)
+   * - ``make clock-report-b0``
+     - Clock insertion, spread, depth, slew and hold cells of both B0 levels, into
+       ``clock/LEVEL/``
+   * - ``make own-checks-b0``
+     - The five above in turn. It goes on past a failure and fails at the end.
+   * - ``make test-own-checks-b0``
+     - ``test-scan``, ``test-layout``, ``test-flat-timing`` and ``test-idle-power`` with
+       ``REV=b0``
+
+B0's databases are read as they stand. No B0 target depends on a layout stage, so none of them
+can start a rebuild of B0.
+
+Layout read
+-----------
+
+B0 was rebuilt several times in the main build on that day. Every B0 figure here, in the
+flat timing record and in the idle power record comes from one build of it, made between 17:17
+and 17:31 on 2026-12-21 while main stood at ``edffd44``. Its flow and constraints are those of
+``54a39a2``, since no later commit up to ``edffd44`` touched them. Whether main's working copy
+held changes to the flow at the time was not checked. The ECO stage's inverter sizing of
+``460381e`` came later, and the B0 layouts built on it were not read, but for the layout
+check's faults (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 18 18 18
+
+   * - Level
+     - File
+     - Written
+     - sha256, first 12
+     - Read by
+   * - B0 slice
+     - ``6_groute.odb``
+     - 17:08:07
+     - ``786ccf9bbbe9``
+     - scan, layout
+   * - B0 slice
+     - ``8_eco.odb``, ``8_eco.spef``
+     - 17:09:06, 17:09:11
+     - ``7972c7a072dd``, ``af6d6ea0000b``
+     - flat timing, idle power, clock report
+   * - B0
+     - ``6_groute.odb``
+     - 17:21:19
+     - ``bf03ea9b7f03``
+     - scan, layout
+   * - B0
+     - ``8_eco.odb``, ``8_eco.spef``
+     - 17:30:52, 17:31:00
+     - ``e0304aeb784d``, ``462cb35e1bf3``
+     - flat timing, idle power, clock report
+
+The flow's own summary of that B0 build reads::
+
+  8_eco wns_ps 10.9 tns_ps 0.0 hold_ps 9.1 area_um2 77826
+  router_violations 0
+
+For comparison, A0 was read from the main build at the same time: the slice's ``6_groute.odb``
+(``013b94bd4a0e``) and ``8_eco.odb`` (``a7f26b8b3bb8``, the slice of *Flat timing of the block*),
+and the top's ``6_groute.odb`` (``bccd3c371670``) and ``8_eco.odb`` of 17:15:30
+(``12493a0c8b24``).
+
+Scan shift
+----------
+
+``make scan-b0`` writes each level's netlist from its latest stitched database (global route),
+traces the chains against the flow's chain report and shifts patterns through every chain in
+the simulator. Both levels pass::
+
+  scan: hwc_slice netlist from build/hwc_slice_b0/6_groute.odb
+  SCAN PASS: 6 chains
+  scan: hwc netlist from build/hwc_b0/6_groute.odb
+  SCAN PASS: 32 chains
+
+The B0 slice's six chains hold 1,422 and 1,423 flip-flops, as A0's do, and each takes 153 or
+154 checked bits with none wrong. B0's 32 chains, the slices' 24 through the four copies and the
+top's eight (seven of 1,651 or 1,652 on ``clk_core`` and one of 86 on ``clk_reg``), have the same
+lengths and inversions as A0's, and none gives a wrong bit. The run took 7 min on four threads,
+as A0's did.
+
+Layout check
+------------
+
+``make layout-b0`` reads the latest stitched database of each level, global route, like the A0
+run. The limits are the specification's: SLVT at most 35% of the standard cells with 10% as the
+aim, utilization 66% at the floorplan, and channels of at most 12 um. The check judges
+utilization at the floorplan alone, so a later stage over 66% gives a warning, and only a core
+filled past 100% fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - A0
+     - B0
+   * - Slice, SLVT
+     - 158 of 53,943 (0.3%)
+     - 301 of 53,803 (0.6%)
+   * - Slice, utilization at global route
+     - 66.3%, warning
+     - 72.9%, warning (9,998 um2 over 13,722 um2)
+   * - Top, SLVT of its own cells
+     - 5,863 of 52,898 (11.1%), warning over the aim
+     - 7,621 of 53,802 (14.2%), warning over the aim
+   * - Top, utilization
+     - 47.8%
+     - 51.0%
+   * - Channels between slices
+     - 11.66 um each
+     - 11.66 um each
+   * - Whole block, SLVT
+     - 6,495 of 268,670 (2.4%)
+     - 8,825 of 269,014 (3.3%)
+   * - Result
+     - ``failures 0``
+     - ``failures 0``
+
+B0 passes the layout check with two warnings. The B0 slice reads 72.9% at global route, where
+its floorplan gives 65.4% (*B0 outline*), within the specification's 66%. The project's
+floorplan check, which has no B0 target and is not one of these checks, judges the same slice
+on its placement and fails it at 68.3% against 66%, as *B0 outline* records; that
+disagreement between the check and the specification's stage stands. B0's own cells are 14.2%
+SLVT, 3.1 points over the A0 top and 4.2 over the aim, within the limit.
+
+Clock report
+------------
+
+``make clock-report-b0`` on the ECO databases above. The targets are the specification's
+(Clock tree), for the top's own registers and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Figure
+     - Target
+     - B0
+     - A0, ``dce01f8`` (*Top clock trunk*)
+   * - Insertion, mean, SS
+     - 500 ps
+     - 567.8 ps (351.7 ps at FF), not met
+     - 577 ps, not met
+   * - In the fullest 40 ps window, SS
+     - 95%
+     - 96.9% (97.1% at FF)
+     - 95.9%
+   * - Slice clock pins, spread, SS
+     - 15 ps
+     - 14.5 ps (4.1 ps at FF)
+     - 15.4 ps, not met
+   * - Clock slew at the registers, TT
+     - 60 ps
+     - 72.6 ps, 11 pins over, not met
+     - 53.9 ps
+   * - Hold cells of the top
+     - under 3,000
+     - 3,125, not met
+     - 2,568
+   * - Cells from the clock pin
+     -
+     - 12 to 21
+     - 13 to 22
+
+The B0 slice's registers lie 250.4 to 268.9 ps behind its clock pin at SS (mean 259.7 ps), all
+in one 40 ps window, with a worst clock slew of 32.9 ps at TT and 5,761 hold cells.
+
+The slew miss sits in the stream output's pin registers, which hang on small gates. The worst
+pin, ``u_delivery.u_stream_output.g_pins[5].data[22]``, reads 78.4 ps at SS (46 pins over 60 ps)
+and 72.6 ps at TT. Its gate's buffer at the middle of the registers was already sized up to a
+BUFx24 and drives all 32 registers of that gate over a box of 52.1 x 62.1 um, and the register
+lies about 49 um east and 21 um north of it. A0's pin gates span at most 35 x 88 um with the
+same arrangement. The ECO stage's clock-slew step (66 ps at SS) has no larger buffer to give, so
+the pin stays over. Sign-off's clock check, which sets the 60 ps at TT, was not run on this
+layout.
+
+Faults
+------
+
+``make test-layout-b0`` ran on the B0 build that followed (global route of 17:40:28), with the
+faults of A0's case: half the standard cells swapped to SLVT, buffers filling the core past the
+limit, and the last slice moved 6 um east. Every expected line fails::
+
+  FAIL  hwc_slice level slvt: 49011 of 75762 standard cells SLVT (64.7%), limit 35%, aim 10%
+  FAIL  hwc_slice utilization: cells and SRAMs 19603 um2 over a core of 13722 um2, 142.9%, specification 66% at the floorplan
+  FAIL  hwc level slvt: 274590 of 297681 standard cells SLVT (92.2%), limit 35%, aim 10%
+  FAIL  hwc utilization: cells and SRAMs 184459 um2 over a core of 152390 um2, 121.0%, specification 66% at the floorplan
+  FAIL  hwc channels: u_slice0-u_slice1 11.66, u_slice1-u_slice2 11.66, u_slice2-u_slice3 17.66 um, at most 12.0 um
+  FAIL  hwc block slvt: 470634 of 600729 standard cells SLVT (78.3%), limit 35%, aim 10%
+
+Not run or not met
+------------------
+
+- B0's top misses the clock slew at TT (72.6 ps against 60 ps, 11 pins), the hold cells
+  (3,125 against 3,000) and the insertion (567.8 ps against 500 ps).
+- The B0 slice's utilization at global route (72.9%) is over the 66% that the specification
+  sets at the floorplan. The layout check warns, and the floorplan check fails on its
+  placement (*B0 outline*).
+- The four-state reset check reads the RTL, which B0 shares with A0, and was not run for B0.
+- The B0 layouts built after 17:31 were read only by ``test-layout-b0``.

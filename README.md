@@ -76,6 +76,7 @@ sign-off.
 | `make flat-timing`, `make idle-power` | The block read flat across the hierarchy at every corner and mode, and the idle-power ratio on the final netlists |
 | `make final-hwc_slice_b0 views-hwc_slice_b0`, `make final-hwc_b0 views-hwc_b0` | The B0 slice into `build/hwc_slice_b0`, and B0 (the top with the north strip given up) on it into `build/hwc_b0`, each to GDS and views |
 | `make pin-comparison` | B0's pins against A0's |
+| `make own-checks-b0`, `make scan-b0`, `make flat-timing REV=b0` | The own checks of the layout (scan shift, layout, flat timing, idle power, clock report) on B0's two levels, results in `build/own_checks_b0`; `make test-own-checks-b0` runs their bad inputs on B0 (`runs/b0_own_checks.rst`) |
 | `make clock-report` | Insertion, spread, depth and slew of the core clock at each level's routed database, per corner |
 | `make place`, `make clock`, `make route`, `make final` | The flow of both levels up to placement, the clock tree, detailed routing or the GDS |
 | `make model` | The Murphi models of the slot lifecycle and the bank pipeline (needs the Debian package rumur; outside CI) |
