@@ -15,7 +15,8 @@ FLAT_REFERENCES := $(FLAT_DIR)/reference
 
 # INPUTS
 # A level whose database is newer than its SPEF is still in its ECO stage, and one whose files
-# change while they are taken is refused, so that no run mixes two builds.
+# change while they are taken is refused, so that no run mixes two builds. A build folder can be
+# a symbolic link, which find enters only when the name ends in a slash.
 flat-inputs:
 	@mkdir -p $(FLAT_INPUTS)
 	@for level in $(FLAT_LEVELS); do \
@@ -30,7 +31,7 @@ flat-inputs:
 	    || { echo "FAIL  flat inputs: no netlist from $$db ($(FLAT_INPUTS)/$$level.log)"; exit 1; }; \
 	  if [ "$$before" != "$$(stat -c '%Y %s' $$db $$spef)" ]; then echo "FAIL  flat inputs: $$db changed while it was read; run again"; exit 1; fi; \
 	  source="$$db of $$(date -r $$db '+%F %T'), sha256 $$(sha256sum $$db | cut -c1-12), SPEF of $$(date -r $$spef '+%F %T')"; \
-	  newer=$$(find build/$${level}$(REV_SUFFIX) -maxdepth 1 -name '[2-7]_*.odb' -newer $$db -printf '%f\n' | sort | xargs); \
+	  newer=$$(find build/$${level}$(REV_SUFFIX)/ -maxdepth 1 -name '[2-7]_*.odb' -newer $$db -printf '%f\n' | sort | xargs); \
 	  if [ -n "$$newer" ]; then source="$$source; a rebuild is under way ($$newer newer)"; fi; \
 	  echo "$$source" > $(FLAT_INPUTS)/$$level.source; \
 	  echo "flat: $$level $$(cat $(FLAT_INPUTS)/$$level.source)"; \
