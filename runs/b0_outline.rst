@@ -325,5 +325,7 @@ Not run or not met
 - The B0 slice's pins were placed anew for its outline, and 231 of its 243 pins stand at other
   x positions than in A0. B0 keeps A0's south scan pins, which therefore no longer stand right
   under the slices' own scan pins (up to 15 um apart).
-- Flat timing, equivalence, the idle-power ratio and the scan shift check were not run on B0.
+- Equivalence was not run on B0. Flat timing, the idle-power ratio, the scan shift, the layout
+  check and the clock report ran on B0's build of 17:31 on 2026-12-21, later than the runs
+  above (*Own checks on B0*).
 - B0 stays out of ``handoff`` and ``signoff`` (``HANDOFF_LEVELS``).

@@ -215,6 +215,20 @@ limit, and the last slice moved 6 um east. Every expected line fails::
   FAIL  hwc channels: u_slice0-u_slice1 11.66, u_slice1-u_slice2 11.66, u_slice2-u_slice3 17.66 um, at most 12.0 um
   FAIL  hwc block slvt: 470634 of 600729 standard cells SLVT (78.3%), limit 35%, aim 10%
 
+``make test-scan-b0`` makes its two faults from the B0 slice's netlist. A flop whose scan
+enable is tied low fails the shift, and a flop whose scan input is tied low cuts the chain in
+the trace::
+
+  fault_netlist: SE of \g_bank[0].u_pipeline.north_set5[2]$_DFF_P_ tied low
+  FAIL chain 1 cycle 1428: out 0, expected stream bit 6 = 1
+  SCAN FAIL: 1 of 6 chains
+  fault_netlist: SI of \g_bank[0].u_pipeline.north_set5[2]$_DFF_P_ tied low
+  trace: chain 1 reaches undriven 1'b0
+
+The faults of flat timing and idle power on B0 stand in their records (*Flat timing of the
+block*, B0, and *Idle power against full load*, B0). ``make test-own-checks-b0`` as one target
+was not run; its four parts were run one by one as described.
+
 Not run or not met
 ------------------
 
@@ -224,4 +238,7 @@ Not run or not met
   sets at the floorplan. The layout check warns, and the floorplan check fails on its
   placement (*B0 outline*).
 - The four-state reset check reads the RTL, which B0 shares with A0, and was not run for B0.
-- The B0 layouts built after 17:31 were read only by ``test-layout-b0``.
+- The B0 layouts built after 17:31 were read only by the fault cases of the layout check and
+  of flat timing.
+- ``make own-checks-b0`` and ``make test-own-checks-b0`` were not run as single targets. Each of
+  their parts was run on its own, one at a time, as recorded here.

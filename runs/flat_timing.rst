@@ -754,3 +754,19 @@ flat, to the tenth of a ps.
 Flat at SS, in functional mode, B0's own registers and SRAMs take the clock at 486.2 to
 596.7 ps (mean 567.5 ps) and the copies' registers at 561.8 to 594.8 ps, each copy spread over
 18.5 ps (A0: 495.1 to 605.9 ps, and 22.4 ps in each copy).
+
+``make test-flat-timing-b0``, run with ``FLAT_DIR=build/own_checks_b0/flat_cases`` so as to
+keep the results above, read the B0 build that followed (``8_eco.odb`` of 17:48:55,
+``34387af0f061``, with the ECO stage's inverter sizing of ``460381e``) and the same B0 slice.
+Each of the three bad inputs failed as the target requires::
+
+  FAIL  SS func reference clk_core u_slice2/u_tracker.g_entry[63].u_entry.dropped$_DFF_P_/CLK
+        for 898 ports, 502.5 ps early and 579.6 ps late, 12.46 ps from the top's session
+  FAIL  SS func setup u_slice2 -840.3 ps at u_slice2/u_tracker.g_entry[116].u_entry.tag[21]$_DFF_P_/D
+  FAIL  SS func input build/own_checks_b0/flat_cases/cases/none.spef is missing or empty
+
+The B0 run of 17:38 began two minutes after the main build had started B0's next build. Its
+ECO files did not change while they were read (the check compares their size and date before
+and after), and the idle power check copied files of the same sha256 at 17:41. The check's note
+of a rebuild under way was missing from that run, because ``find`` did not enter a build folder
+that is a symbolic link; it does now.

@@ -318,3 +318,104 @@ We first held the clock gates open in a copy of the cell models. That copy is no
 power-only fault: some gates hold data, and the bench failed in both runs ("reg_rdata changed
 while reg_ack is high"), so the check stopped at the activity step with ``FAIL`` before any
 power was read. The bad input is therefore applied in the power tool, on the good simulation.
+
+B0
+--
+
+``make idle-power-b0`` (``make idle-power REV=b0``) measures B0, the top with the north strip
+given up, with four copies of the B0 slice. It copied B0's ECO database of 2026-12-21 17:30:52
+(``e0304aeb784d``) and its SPEF of 17:31:00 (``462cb35e1bf3``), and the B0 slice's of 17:09:06
+(``7972c7a072dd``, SPEF ``af6d6ea0000b``), the build described in *Own checks on B0* (Layout
+read). The bench is that of ``dce01f8``, unchanged since. The check passes from
+every seed::
+
+  seed 1 idle_uW 2825.8 workload_uW 34735.4 ratio_pct 8.14 pass
+  seed 2 idle_uW 2825.5 workload_uW 34735.7 ratio_pct 8.13 pass
+  seed 3 idle_uW 2826.2 workload_uW 34734.6 ratio_pct 8.14 pass
+  seed 4 idle_uW 2825.1 workload_uW 34733.6 ratio_pct 8.13 pass
+  pass  idle power is 8.13% to 8.14% of full load from seeds 1 2 3 4, within 15%
+
+The whole check took 48 min on four threads, 40 of them in the Verilator build. The windows
+are those of A0 (184.5 to 3,516.5 ns idle, 6,528.6 to 27,666.8 ns at full load).
+
+.. list-table:: Standard-cell power by group, seed 2 (uW)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Idle, B0
+     - Full load, B0
+     - Idle, A0 ``10f499e``
+     - Full load, A0 ``10f499e``
+   * - Clock network
+     - 2,273.5
+     - 8,042.4
+     - 2,378.9
+     - 7,554.8
+   * - Registers
+     - 162.0
+     - 11,332.8
+     - 155.2
+     - 10,881.0
+   * - Logic
+     - 390.0
+     - 15,360.5
+     - 384.4
+     - 15,120.1
+   * - Total
+     - 2,825.5
+     - 34,735.7
+     - 2,918.5
+     - 33,555.9
+   * - of which leakage
+     - 597.2
+     - 546.2
+     - not read
+     - not read
+   * - Top's own cells
+     - 2,018.8 (54,459 cells)
+     - 33,777.7
+     - 2,147.5
+     - not read
+   * - Each slice copy (54,587 cells)
+     - 201.1 to 202.4
+     - 239.5
+     - 192 to 194
+     - not read
+
+B0's ratio is 0.6 points below A0's 8.74% on ``dce01f8``, from both sides. The idle power is
+94 uW lower, nearly all in the clock network (105 uW less than on ``10f499e``), which was not
+traced by cell. The largest cells at idle are again the trunk's BUFx24 repeaters
+(``clock_root`` 52.6 uW, ``trunk_north_2`` 48.8 uW). Full load is 1.2 mW higher than A0's on ``10f499e``, in the clock network (+0.5 mW),
+the registers (+0.45 mW) and the logic (+0.24 mW) alike; which cells add it was not traced. The
+B0 slice copies take about 8 uW more each at idle than A0's. The B0 slice has more hold cells
+(5,761 against 4,913) and more SLVT cells (301 against 158); which of them adds the 8 uW was not
+traced.
+
+Of 276,461 nets, 276,016 take their activity from the file and 406 lie on the clock trunk. 39
+have none, all input ports whose loads are not only buffers and inverters (the two clocks,
+scan inputs and some ``axi_rdata`` and ``fe_alloc_data`` bits), against 5 in the A0 record;
+the check allows 1% and they are 0.01%. 55 drivers have no parasitics, all without load, as
+in the flat run.
+
+``make test-idle-power-b0`` ran on the same pair of databases, copied aside because B0 had been
+rebuilt in the main build by then (``POWER_SOURCE`` set to the copy), and passed in 4 min 49 s.
+Each bad input failed as on A0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result on B0
+   * - Every clock pin at its clock's full rate, from every seed
+     - ``FAIL  idle power is 73.29% of full load, above 15% (seed 1)``, and 73.26%, 73.35% and
+       73.31% from seeds 2 to 4
+   * - Seed 1 with every clock running, seeds 2 to 4 as measured
+     - ``FAIL`` for seed 1, seeds 2 to 4 listed as passing
+   * - No database for the slice
+     - ``FAIL  missing .../faults/none/hwc_slice_b0/8_eco.odb``
+   * - A window from ``idle_end_ns`` to ``idle_end_ns``
+     - ``FAIL  no zero activity from seed 1``, with "window of zero length" in its log
+   * - An empty activity file
+     - ``FAIL  no empty power for block from seed 1``: "the file does not start with (SAIFILE"
