@@ -5,9 +5,9 @@ B0 is the top with the north 12% of A0's height given up, on four slices of the 
 outline (*B0 outline*). The own checks that read a layout run on B0 from the same scripts as on
 A0. With ``REV=b0`` they take the slice from ``build/hwc_slice_b0`` and the top from
 ``build/hwc_b0``, and write every result under ``build/own_checks_b0``. The clock report's
-sessions get B0's environment from the Makefile's B0 section. Without ``REV`` every command is
-the one it was before (``make -n`` prints the same for each A0 target), and the four-state reset
-check, which reads only the RTL, has no B0 run.
+sessions get B0's environment from the Makefile's B0 section. Without ``REV`` every A0 target
+reads and writes the same files as before, and the four-state reset check, which reads only the
+RTL, has no B0 run.
 
 .. list-table::
    :header-rows: 1
@@ -41,11 +41,11 @@ Layout read
 
 B0 was rebuilt several times in the main build on that day. Every B0 figure here, in the
 flat timing record and in the idle power record comes from one build of it, made between 17:17
-and 17:31 on 2026-12-21 while main stood at ``edffd44``. Its flow and constraints are those of
-``54a39a2``, since no later commit up to ``edffd44`` touched them. Whether main's working copy
-held changes to the flow at the time was not checked. The ECO stage's inverter sizing of
-``460381e`` came later, and the B0 layouts built on it were not read, but for the layout
-check's faults (below).
+and 17:31 on 2026-12-21. Main's last commit was ``33d7b1a`` when it began and ``edffd44`` when it
+ended, and neither changed the flow or the constraints after ``54a39a2``, so the build follows
+the committed flow of ``54a39a2``. Whether main's working copy held changes to the flow at the
+time was not checked. The ECO stage's inverter sizing of ``460381e`` came later, and the B0
+layouts built on it were read only by the fault cases of the layout check and of flat timing.
 
 .. list-table::
    :header-rows: 1

@@ -50,6 +50,7 @@ measured stands in `signoff/pending` and in the table below.
 | Slice utilization | 60% at the floorplan | 60% at the floorplan, 62.6% placed, 66.7% routed | second whole sign-off run of hwc_slice |
 | B0 outline | A0 width, height <= 212.8896 um, area <= 154,506.76 um2, A0's west, east and south pins | 725.760 x 212.889 um (154,506.3 um2), pin comparison passes; on the clock scripts of `10f499e` the flow ends the ECO stage at +13.3 ps setup, +8.5 ps hold, no router violation; sign-off's slack check +14.7 ps setup, +7.2 ps hold; electrical fails on two pins 5.1 ps over the slew limit; no whole sign-off run | `make final-hwc_b0`, `signoff run --only slack,electrical`, *Runs*: B0 outline |
 | B0 slice utilization | <= 66% at the floorplan | 65.4% (65.9% with taps), 68.3% placed; flow after the ECO stage +84.3 ps setup, +10.2 ps hold; sign-off's timing check +96.0 ps setup, +10.1 ps hold | `make final-hwc_slice_b0`, `signoff run --only slack`, *Runs*: B0 outline |
+| B0, own checks of the layout | as for A0 | scan shift passes (6 and 32 chains); layout passes with warnings (B0 slice 72.9% at global route, B0's own cells 14.2% SLVT); read flat, met at SS and FF in both modes (+9.8 ps setup at SS, +9.2 ps hold at FF); idle power 8.13% to 8.14% from seeds 1 to 4; clock slew at TT 72.6 ps with 11 pins over 60 ps and 3,125 hold buffers, not met | the parts of `make own-checks-b0` on B0's build of 17:31 on 2026-12-21 (`e0304aeb784d`), `runs/b0_own_checks.rst` |
 | Channels between slices | <= 12 um | 11.66 um | `make layout` on the routed top |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 10.8% (over the aim), block 2.4% | `make layout` on the databases of `10f499e` |
 | Idle power | <= 15% of full load | 8.74% from each of seeds 1 to 4: 2.92 mW idle against 33.40 mW in the workload window, standard cells of the whole block, SRAMs left out (8.70% on `10f499e`) | `make idle-power` on `dce01f8`, `runs/idle_power.rst` |
