@@ -345,58 +345,64 @@ are those of A0 (184.5 to 3,516.5 ns idle, 6,528.6 to 27,666.8 ns at full load).
    * - Group
      - Idle, B0
      - Full load, B0
-     - Idle, A0 ``10f499e``
-     - Full load, A0 ``10f499e``
+     - Idle, A0
+     - Full load, A0
    * - Clock network
      - 2,273.5
      - 8,042.4
-     - 2,378.9
-     - 7,554.8
+     - 2,394.9
+     - 7,705.2
    * - Registers
      - 162.0
      - 11,332.8
-     - 155.2
-     - 10,881.0
+     - 157.9
+     - 10,918.6
    * - Logic
      - 390.0
      - 15,360.5
-     - 384.4
-     - 15,120.1
+     - 366.4
+     - 14,780.9
    * - Total
      - 2,825.5
      - 34,735.7
-     - 2,918.5
-     - 33,555.9
+     - 2,919.3
+     - 33,404.7
    * - of which leakage
      - 597.2
      - 546.2
-     - not read
-     - not read
+     - 552.7
+     - 502.2
    * - Top's own cells
      - 2,018.8 (54,459 cells)
      - 33,777.7
-     - 2,147.5
-     - not read
-   * - Each slice copy (54,587 cells)
-     - 201.1 to 202.4
+     - 2,148.2 (53,518 cells)
+     - 32,505.8
+   * - Each slice copy
+     - 201.1 to 202.4 (54,587 cells)
      - 239.5
-     - 192 to 194
-     - not read
+     - 192.2 to 193.5 (54,716 cells)
+     - 224.7 to 224.8
 
-B0's ratio is 0.6 points below A0's 8.74% on ``dce01f8``, from both sides. The idle power is
-94 uW lower, nearly all in the clock network (105 uW less than on ``10f499e``), which was not
-traced by cell. The largest cells at idle are again the trunk's BUFx24 repeaters
-(``clock_root`` 52.6 uW, ``trunk_north_2`` 48.8 uW). Full load is 1.2 mW higher than A0's on ``10f499e``, in the clock network (+0.5 mW),
-the registers (+0.45 mW) and the logic (+0.24 mW) alike; which cells add it was not traced. The
-B0 slice copies take about 8 uW more each at idle than A0's. The B0 slice has more hold cells
-(5,761 against 4,913) and more SLVT cells (301 against 158); which of them adds the 8 uW was not
-traced.
+The A0 columns come from ``make idle-power`` on A0's ECO databases of the same hour (top
+``12493a0c8b24``, slice ``a7f26b8b3bb8``), which ended ``8.74% to 8.74%`` from seeds 1 to 4 with
+the same figures as the ``dce01f8`` record above (2,919.3 against 33,404.7 uW from seed 2), in
+44 min.
+
+B0's ratio is 0.6 points below A0's, from both sides. The idle power is 94 uW lower: the clock
+network takes 121 uW less, the registers and the logic 28 uW more. The largest cells at idle
+are again the trunk's BUFx24 repeaters (``clock_root`` 52.6 uW, ``trunk_north_2`` 48.8 uW).
+Full load is 1.33 mW higher, in the clock network (+0.34 mW), the registers (+0.41 mW) and the
+logic (+0.58 mW). Which cells make either difference was not traced. Each B0 slice copy takes
+about 9 uW more at idle and 15 uW more at full load than A0's. The B0 slice has more hold cells
+(5,761 against 4,913) and more SLVT cells (301 against 158); which of them adds the power was
+not traced either.
 
 Of 276,461 nets, 276,016 take their activity from the file and 406 lie on the clock trunk. 39
 have none, all input ports whose loads are not only buffers and inverters (the two clocks,
-scan inputs and some ``axi_rdata`` and ``fe_alloc_data`` bits), against 5 in the A0 record;
-the check allows 1% and they are 0.01%. 55 drivers have no parasitics, all without load, as
-in the flat run.
+scan inputs and some ``axi_rdata`` and ``fe_alloc_data`` bits). The first A0 record had 5, and
+A0's run of the same hour has 109 (275,461 of 276,036 nets annotated, 466 on the trunk), which
+was not looked into. The check allows 1%, and B0's 39 are 0.01%. 55 drivers have no parasitics, all without load, as in
+the flat run.
 
 ``make test-idle-power-b0`` ran on the same pair of databases, copied aside because B0 had been
 rebuilt in the main build by then (``POWER_SOURCE`` set to the copy), and passed in 4 min 49 s.
