@@ -201,6 +201,15 @@ same arrangement. The ECO stage's clock-slew step (66 ps at SS) has no larger bu
 the pin stays over. Sign-off's clock check, which sets the 60 ps at TT, was not run on this
 layout.
 
+A later B0 build, finished at 19:21:39 from main's ``73a8152`` with uncommitted changes to the
+top's ECO stage and settings (``8_eco.odb`` ``99b1e2fef663``), was read by the clock report and
+flat timing into ``build/own_checks_b0_later`` (``OWN_DIR`` set on the command line). Its worst
+clock slew is 66.3 ps at SS (34 pins over 60 ps) and 60.3 ps at TT, where 3 pins of
+``g_pins[0]`` remain over the limit, so the miss is smaller but not gone. Insertion, spread and
+hold cells read as above (567.8 ps, 14.5 ps, 3,125). Read flat it passes at SS and FF in both
+modes, at +8.8 ps setup at SS and +8.3 ps hold at FF. The idle power, scan and layout checks
+were not run on it.
+
 Faults
 ------
 
@@ -232,8 +241,9 @@ was not run; its four parts were run one by one as described.
 Not run or not met
 ------------------
 
-- B0's top misses the clock slew at TT (72.6 ps against 60 ps, 11 pins), the hold cells
-  (3,125 against 3,000) and the insertion (567.8 ps against 500 ps).
+- B0's top misses the clock slew at TT (72.6 ps against 60 ps, 11 pins; 60.3 ps and 3 pins on
+  the later build), the hold cells (3,125 against 3,000) and the insertion (567.8 ps against
+  500 ps).
 - The B0 slice's utilization at global route (72.9%) is over the 66% that the specification
   sets at the floorplan. The layout check warns, and the floorplan check fails on its
   placement (*B0 outline*).

@@ -755,6 +755,9 @@ Flat at SS, in functional mode, B0's own registers and SRAMs take the clock at 4
 596.7 ps (mean 567.5 ps) and the copies' registers at 561.8 to 594.8 ps, each copy spread over
 18.5 ps (A0: 495.1 to 605.9 ps, and 22.4 ps in each copy).
 
+The later B0 build of 19:21 (*Own checks on B0*, Clock report) also passes flat, at +8.8 ps
+setup at SS and +8.3 ps hold at FF in both modes.
+
 ``make test-flat-timing-b0``, run with ``FLAT_DIR=build/own_checks_b0/flat_cases`` so as to
 keep the results above, read the B0 build that followed (``8_eco.odb`` of 17:48:55,
 ``34387af0f061``, with the ECO stage's inverter sizing of ``460381e``) and the same B0 slice.
