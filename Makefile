@@ -237,7 +237,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/n
 # fails the target. SIGNOFF_RECORD=--record renews runs/signoff.csv, and
 # SIGNOFF_RELEASE=--release applies the release bars to the same whole runs.
 SIGNOFF_LEVELS := $(HANDOFF_LEVELS)
-SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power pin-comparison model-ports
+SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power scan-b0 layout-b0 flat-timing-b0 idle-power-b0 \
+  pin-comparison model-ports
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_VERDICTS := $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).verdict)
