@@ -213,17 +213,31 @@ HANDOFF_DIR := build/handoff
 build/%/views/netlist.v: build/%/8_eco.odb tests/scan/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(call pnr,tests/scan/write_netlist.tcl,build/$*/logs/netlist.log) > /dev/null
 
+# Constraints of each mode with their clock references resolved on the level's layout, since the
+# project's own source the sign-off command's helper. $(call handoff_sdc_rule,LEVEL,DESIGN,ENV,VIEWS)
+define handoff_sdc_rule
+build/$(1)/handoff_sdc/$(2).%.sdc: build/$(1)/8_eco.odb build/$(1)/8_eco.spef constraints/$(2).%.sdc flow/lib/handoff_sdc.tcl $(4)
+	$(3) SDC_LEVEL=$(2) SDC_MODE=$$* $$(call pnr,flow/lib/handoff_sdc.tcl,build/$(1)/logs/handoff_sdc_$$*.log) > /dev/null
+	@! grep -n '^source' $$@
+endef
+$(eval $(call handoff_sdc_rule,hwc_slice,hwc_slice,,))
+$(eval $(call handoff_sdc_rule,hwc,hwc,,$(SLICE_VIEWS)))
+$(eval $(call handoff_sdc_rule,hwc_slice_b0,hwc_slice,$(B0_SLICE_ENV),))
+$(eval $(call handoff_sdc_rule,hwc_b0,hwc,$(B0_ENV),$(B0_SLICE_VIEWS)))
+
 # A0 and B0 each hand off their slice and top. B0's files keep the level names, hwc_slice and
 # hwc, in folders of their own.
 HANDOFF_LEVELS := hwc_slice hwc hwc_slice_b0 hwc_b0
-handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/netlist.v) \
+handoff_design = $(patsubst %_b0,%,$(1))
+handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/netlist.v \
+    $(foreach mode,func shift,build/$(level)/handoff_sdc/$(call handoff_design,$(level)).$(mode).sdc)) \
   $(SLICE_VIEWS) $(TOP_VIEWS) $(B0_SLICE_VIEWS) $(B0_VIEWS)
 	rm -rf $(HANDOFF_DIR)
 	for level in $(HANDOFF_LEVELS); do \
 	  design=$${level%_b0} && \
 	  mkdir -p $(HANDOFF_DIR)/$$level && \
 	  cp build/$$level/final/$$design.gds build/$$level/views/$$design.lef build/$$level/views/$${design}_*.lib \
-	    constraints/$$design.func.sdc constraints/$$design.shift.sdc $(HANDOFF_DIR)/$$level/ && \
+	    build/$$level/handoff_sdc/$$design.func.sdc build/$$level/handoff_sdc/$$design.shift.sdc $(HANDOFF_DIR)/$$level/ && \
 	  cp build/$$level/views/netlist.v $(HANDOFF_DIR)/$$level/$$design.v && \
 	  cp build/$$level/8_eco.spef $(HANDOFF_DIR)/$$level/$$design.spef || exit 1; \
 	done

@@ -5,9 +5,11 @@ The write coalescer is delivered as one hard block, ``hwc``, with four
 hardened copies of ``hwc_slice`` inside. It sits between the link controller
 on its west side, the command front end on its south side, the CPU cluster on
 its north side and the NAND channel sequencers across the die to the east.
-The A0 outline is 725.76 x 241.92 um on the current RTL, to be fixed at RTL
-freeze, and B0 gives up the north 12% of its height. The *Specification* gives the floorplan and its derivation, and *Interface*
-gives the ports and their behaviour.
+It comes in two revisions from the same RTL and constraints. A0 is 725.76 x
+241.92 um. B0 gives up the north 12% of the height and is 725.76 x 212.889 um,
+on four slices of a lower outline of their own. The *Specification* gives the
+floorplan and its derivation (Floorplan, B0 outline), and *Interface* gives
+the ports and their behaviour.
 
 Clocks and resets
 -----------------
@@ -69,9 +71,12 @@ The block relies on these rules, which its ports do not check:
 Hand-off views
 --------------
 
-``make handoff`` builds both levels to their ECO stage and GDS and collects
-each level's views in ``build/handoff/LEVEL/``, with a ``SHA256SUMS`` list.
-``build/`` is never committed.
+``make handoff`` builds both levels of both revisions to their ECO stage and
+GDS and collects each level's views in ``build/handoff/LEVEL/``, with a
+``SHA256SUMS`` list: ``hwc_slice`` and ``hwc`` for A0, ``hwc_slice_b0`` and
+``hwc_b0`` for B0. B0's files keep the names ``hwc_slice`` and ``hwc``, so the
+chip reads one revision's folder in place of the other's. ``build/`` is never
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -99,16 +104,16 @@ each level's views in ``build/handoff/LEVEL/``, with a ``SHA256SUMS`` list.
      - The ECO stage's extraction
    * - Constraints
      - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - ``constraints/``
+     - ``constraints/``, written back from a session with the ECO database
+       and its SPEF at SS, so that each port budget's clock reference stands
+       resolved as a register's clock pin and the file sources nothing
 
 The timing models are written from the functional constraints without the
 driving cells, so no arc includes one. One corner is loaded per session,
 since with several loaded the fast model took the slow clock-to-output.
 SRAM paths in them rest on the SRAMs' typical-only views and are estimates.
-B0 is built by the same scripts and constraints on four slices of a lower
-outline of their own, 151.632 x 93.960 um (*Specification*, B0 outline), and
-takes its die and its west, east and south pins from A0's placed design. It
-is routed, but has no sign-off run beyond timing (*Runs*, B0 outline).
+The chip reads the block by its abstract and its timing model, and the
+netlist with its SPEF serves a flat check of the chip's paths into the block.
 
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,24 +184,93 @@ Pins
      - 130.68 to 202.09 um from the south edge
    * - South
      - ``fe_*``
-     - The middle 200 um of the edge
+     - 262.96 to 462.83 um from the west edge, the middle of the edge
    * -
-     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``
-     - The 60 um west of the ``fe_*`` pins
+     - ``clk_core``
+     - 362.89 um from the west edge
+   * -
+     - ``rst_core_n``, ``scan_en``, ``test_mode``
+     - 262.86, 208.24 and 223.60 um from the west edge
    * -
      - ``scan_in``, ``scan_out``
-     - Under each slice's own scan pins for its chains, under the chains'
-       ends for the top's own
+     - 105.76 to 705.37 um from the west edge, under each slice's own scan
+       pins for its chains, under the chains' ends for the top's own
    * - North
      - ``reg_*``, ``clk_reg``, ``rst_reg_n``
-     - 360 to 560 um from the west edge, above the offset table and register
-       file
+     - A0: 332.94 to 341.00 um from the west edge, at 241.92 um. B0: 332.94
+       to 343.98 um, at 212.889 um
 
-In B0 the west, east and south pins keep their positions measured from the
-southwest corner, which A0 places clear of the strip that B0 removes. North
-pins move with the new edge and may move along it. The B0 pin comparison
+Positions are pin centres, measured from the southwest corner, as placed in
+the final DEF of each revision. West and east pins are on M4, the others on
+M5, each 84 x 24 nm. In B0 the west, east and south pins keep their
+positions, which A0 places clear of the strip that B0 removes. North pins
+move with the new edge and may move along it. The B0 pin comparison
 (*Specification*, Verification) checks that no west, east or south pin has
-moved.
+moved. Its last run found 989 pins in each revision, 85 on B0's north edge,
+83 of them moved along it by at most 7.8 um, and none other moved (run
+record *Pin comparison*).
+
+Clocks at the pins
+------------------
+
+The timing models give each clock's insertion from its pin to the block's
+registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The
+table gives their rising-edge values at the first slew point, in ps, from the
+models that ``make views-hwc`` and ``make views-hwc_b0`` wrote from the
+layouts signed off below. ``clk_core`` reaches the slices' registers through
+their own trees as well, and the models include them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - A0 min
+     - A0 max
+     - B0 min
+     - B0 max
+   * - ``clk_core``
+     - SS
+     - 439.4
+     - 566.3
+     - 431.7
+     - 559.0
+   * -
+     - TT
+     - 336.7
+     - 438.0
+     - 333.7
+     - 439.1
+   * -
+     - FF
+     - 278.0
+     - 366.4
+     - 278.5
+     - 371.7
+   * - ``clk_reg``
+     - SS
+     - 18.8
+     - 104.4
+     - 19.9
+     - 121.0
+   * -
+     - TT
+     - 14.6
+     - 75.6
+     - 15.6
+     - 89.7
+   * -
+     - FF
+     - 12.2
+     - 59.8
+     - 13.1
+     - 72.6
+
+The chip balances its own tree to these figures, or lets its tree builder
+read them from the model. The ports' budgets already allow for them, since
+the constraints take each budget against the mean arrival at the block's
+registers.
 
 Power
 -----
@@ -208,6 +282,26 @@ M6 grid. The chip routes no signal over the block. The static drop inside the
 block is held to 3% of the supply from its M9 pins, at the SRAM power
 estimates of the *Specification*, so the chip grid's drop to those pins comes
 on top.
+
+A0 and B0
+---------
+
+B0 is built by make from the same RTL, constraints and layout scripts as A0,
+with the cut and its own build folders set from outside. What changes:
+
+- The die loses the north 29.03 um. Its width, the west, east and south pins
+  and the slice row's place stay as in A0.
+- The four slices are 151.632 x 93.960 um instead of 151.632 x 102.600 um
+  (65.4% utilization at the floorplan instead of 59.8%), which gives the band
+  above them 8.64 um back. They are the same RTL, placed and routed anew, with
+  pins of their own, so A0's and B0's slices are not interchangeable.
+- The reorder buffer's SRAMs sit 8.64 um lower, and the output queue's east
+  guide ends at the highest east pin.
+- The register port's pins move down with the north edge and a few um along
+  it. No other pin moves.
+
+The ports, their budgets and behaviour, the clocks, resets and scan chains
+are the same in both revisions.
 
 Scan
 ----
