@@ -41,3 +41,23 @@ hwc_slice,setup_slack_ns,0.077638
 hwc_slice,synth_cells,44805
 hwc_slice,timed_endpoints,35952
 hwc_slice,wire_length_um,379787
+hwc_slice_b0,bench_cycles,40146
+hwc_slice_b0,bench_dir_ops_per_cycle,2
+hwc_slice_b0,bench_idle_end_ns,3516.5
+hwc_slice_b0,bench_idle_start_ns,184.5
+hwc_slice_b0,bench_latency_stream_gbps,16
+hwc_slice_b0,bench_stream_gbps,37.2
+hwc_slice_b0,bench_stream_window_end_ns,27666.8
+hwc_slice_b0,bench_stream_window_start_ns,6528.6
+hwc_slice_b0,cell_area_um2,7741.16
+hwc_slice_b0,core_area_um2,13721.5
+hwc_slice_b0,die_area_um2,14247.3
+hwc_slice_b0,excepted_endpoints,0
+hwc_slice_b0,exceptions,4
+hwc_slice_b0,hold_slack_ns,0.010095
+hwc_slice_b0,period_ns,0.833
+hwc_slice_b0,power_mw,17.4176
+hwc_slice_b0,setup_slack_ns,0.095976
+hwc_slice_b0,synth_cells,44805
+hwc_slice_b0,timed_endpoints,35952
+hwc_slice_b0,wire_length_um,386587
