@@ -210,6 +210,76 @@ hold cells read as above (567.8 ps, 14.5 ps, 3,125). Read flat it passes at SS a
 modes, at +8.8 ps setup at SS and +8.3 ps hold at FF. The idle power, scan and layout checks
 were not run on it.
 
+B0 on the ECO stage of 58cd95d
+------------------------------
+
+The ECO stage then learned to size up inverters on slew (``460381e``) and to split a clock
+buffer whose registers stay over the limit once it is sized (``58cd95d``, *B0 outline*). A0's
+ECO DEF stays the same under both. B0 was built again on them, and ``make own-checks-b0`` ran
+once as one target on that build, in 55 min on four threads beside two sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 18 18
+
+   * - Level
+     - File
+     - Written
+     - sha256, first 12
+   * - B0
+     - ``6_groute.odb``
+     - 19:31:33
+     - ``bf03ea9b7f03``
+   * - B0
+     - ``8_eco.odb``, ``8_eco.spef``
+     - 19:39:12, 19:39:22
+     - ``0eccd68f8fe7``, ``f0926d53141b``
+   * - B0 slice
+     - ``8_eco.odb``
+     - 17:09:06
+     - ``7972c7a072dd``
+
+Its global route is the same as before (``bf03ea9b7f03``), so scan and layout read as in the
+sections above: both levels shift (6 and 32 chains) and the layout check passes with the same two
+warnings. The rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Target
+     - B0 on ``58cd95d``
+   * - Flat, setup at SS, func and shift
+     - >= 0
+     - +9.0 ps at ``seq_tdata[231]``, +4,268.4 ps
+   * - Flat, hold at FF, func and shift
+     - >= 0
+     - +3.6 ps at ``u_delivery.u_stream_output.g_pins[0].data[31]``, both modes
+   * - Idle power, seeds 1 to 4
+     - <= 15%
+     - 8.12% to 8.13% (2.83 mW against 34.78 mW)
+   * - Clock slew at the registers, TT
+     - 60 ps
+     - 57.5 ps, none over (64.2 ps at SS)
+   * - Insertion, mean, SS
+     - 500 ps
+     - 567.9 ps, not met
+   * - In the fullest 40 ps window, SS
+     - 95%
+     - 96.5%
+   * - Slice clock pins, spread, SS
+     - 15 ps
+     - 14.5 ps
+   * - Hold cells of the top
+     - under 3,000
+     - 3,125, not met
+
+The split gave each of ``g_pins[5]`` and ``g_pins[0]`` two BUFx24 over 16 registers each. The
+worst clock slew at TT fell from 72.6 ps to 57.5 ps. The registers behind the split buffers now
+take their clock earlier than the hold repair saw, and the worst hold read flat at FF fell from
++9.2 ps to +3.6 ps, on ``g_pins[0]``; the flow's own ECO report gives the same +3.6 ps.
+
 Faults
 ------
 
@@ -241,14 +311,14 @@ was not run; its four parts were run one by one as described.
 Not run or not met
 ------------------
 
-- B0's top misses the clock slew at TT (72.6 ps against 60 ps, 11 pins; 60.3 ps and 3 pins on
-  the later build), the hold cells (3,125 against 3,000) and the insertion (567.8 ps against
-  500 ps).
+- B0's top misses the hold cells (3,125 against 3,000) and the insertion (567.9 ps against
+  500 ps). The clock slew at TT, missed on the builds of 17:31 and 19:21, is met on the build of
+  ``58cd95d`` (57.5 ps).
 - The B0 slice's utilization at global route (72.9%) is over the 66% that the specification
   sets at the floorplan. The layout check warns, and the floorplan check fails on its
   placement (*B0 outline*).
 - The four-state reset check reads the RTL, which B0 shares with A0, and was not run for B0.
 - The B0 layouts built after 17:31 were read only by the fault cases of the layout check and
   of flat timing.
-- ``make own-checks-b0`` and ``make test-own-checks-b0`` were not run as single targets. Each of
-  their parts was run on its own, one at a time, as recorded here.
+- ``make test-own-checks-b0`` was not run as a single target, and its parts ran on the builds
+  before ``58cd95d``. ``make own-checks-b0`` ran as one target on the build of ``58cd95d``.
