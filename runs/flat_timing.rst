@@ -773,3 +773,18 @@ ECO files did not change while they were read (the check compares their size and
 and after), and the idle power check copied files of the same sha256 at 17:41. The check's note
 of a rebuild under way was missing from that run, because ``find`` did not enter a build folder
 that is a symbolic link; it does now.
+
+B0 on the ECO stage of ``58cd95d``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-b0`` read the B0 build of ``58cd95d`` (``8_eco.odb`` of 19:39:12,
+``0eccd68f8fe7``), whose ECO stage split two clock buffers of the stream output's pin gates, and
+the same B0 slice. SS and FF in both modes end with ``failures 0``::
+
+  pass  SS func setup +9.0 ps at seq_tdata[231]
+  pass  SS shift setup +4268.4 ps at u_reg_port.wdata_q[0]$_DFF_P_/SI
+  pass  FF func hold +3.6 ps at u_delivery.u_stream_output.g_pins[0].data[31]$_DFF_P_/D
+  pass  FF shift hold +3.6 ps at u_delivery.u_stream_output.g_pins[0].data[31]$_DFF_P_/D
+
+Hold at FF is 5.6 ps less than on the build of 17:31, on the registers behind a split buffer,
+which now take their clock earlier than the ECO stage's hold repair saw.

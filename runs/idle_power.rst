@@ -425,3 +425,17 @@ Each bad input failed as on A0:
      - ``FAIL  no zero activity from seed 1``, with "window of zero length" in its log
    * - An empty activity file
      - ``FAIL  no empty power for block from seed 1``: "the file does not start with (SAIFILE"
+
+B0 on the ECO stage of ``58cd95d``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-b0`` read the B0 build of ``58cd95d`` (``8_eco.odb`` of 19:39:12,
+``0eccd68f8fe7``) and the same B0 slice. Every seed passes::
+
+  seed 1 idle_uW 2826.0 workload_uW 34780.0 ratio_pct 8.13 pass
+  seed 2 idle_uW 2825.7 workload_uW 34780.3 ratio_pct 8.12 pass
+  seed 3 idle_uW 2826.4 workload_uW 34779.2 ratio_pct 8.13 pass
+  seed 4 idle_uW 2825.3 workload_uW 34778.2 ratio_pct 8.12 pass
+  pass  idle power is 8.12% to 8.13% of full load from seeds 1 2 3 4, within 15%
+
+The fault cases were not run again on this build.
