@@ -7,20 +7,20 @@ hwc,bench_latency_stream_gbps,16
 hwc,bench_stream_gbps,37.2
 hwc,bench_stream_window_end_ns,27666.8
 hwc,bench_stream_window_start_ns,6528.6
-hwc,cell_area_um2,8471.07
+hwc,cell_area_um2,8386.8
 hwc,core_area_um2,173490
 hwc,die_area_um2,175576
 hwc,die_aspect,3
 hwc,excepted_endpoints,2162
 hwc,exceptions,17
-hwc,hold_slack_ns,0.005924
+hwc,hold_slack_ns,0.003359
 hwc,max_delays_ns,14.166
 hwc,period_ns,0.833
-hwc,power_mw,169.081
-hwc,setup_slack_ns,0.014135
+hwc,power_mw,99.3447
+hwc,setup_slack_ns,0.015902
 hwc,synth_cells,39296
 hwc,timed_endpoints,50995
-hwc,wire_length_um,1.01697e+06
+hwc,wire_length_um,1.01384e+06
 hwc_slice,bench_cycles,40146
 hwc_slice,bench_dir_ops_per_cycle,2
 hwc_slice,bench_idle_end_ns,3516.5

@@ -176,3 +176,34 @@ there. A run of ``--only clocks,slack,electrical`` meant for that layout read th
 GDS of ``10f499e`` instead, because only the ECO stage had been rebuilt and not the final
 files, and gave the same figures as above (clocks failing at 162.92 ps, slack +14.1 and +5.9
 ps). Sign-off has therefore not read the layout of ``dce01f8`` at all.
+
+Fourth whole run, recorded, on the top of dce01f8
+-------------------------------------------------
+
+``signoff run -j 6 signoff/hwc.toml --record --out build/signoff/hwc``, after ``make final-hwc``,
+on the top of ``dce01f8`` (ECO DEF MD5 ``bde39fce``, final GDS sha256 ``c0cae35e``), beside the
+B0 slice's whole run. It took 3 h 8 min::
+
+  PASS  electrical   13 of 13 items passed, 3386 s
+  PASS  slack        42 of 42 items passed, 3392 s
+  PASS  clocks       16 of 16 items passed, 7286 s
+  PASS  ir           2 of 2 items passed, 7715 s
+  PASS  gatesim      24 of 24 items passed, 7778 s
+  PASS  mutants      2 of 2 items passed, 9391 s
+  PASS  drc          3 of 3 items passed, 11306 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail hwc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL hwc (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The clock check passes: the small gates' buffers hold the clock slew at the registers to
+53.5 ps at TT. Setup is +15.9 ps at SS and hold +3.4 ps at FF, static IR drop 1.58% (11.1 mV),
+lines and branches 100%, mutants 93.3% and 100% in control logic. The top's 22 figures went to
+``runs/signoff.csv``.
+
+The one failure is the levels check. ``make final-hwc`` had rebuilt the slice from its power
+grid on, with the same DEF (sha256 ``16fc32c3``) but a new GDS (``e05be27e`` against
+``6e312fca`` in the slice's fifth run), since the GDS writer stamped the file with the time. No
+slice run had judged that file. The slice's whole run and the top's were started again side by
+side on the same files, so that the top's levels check, which comes last, reads a slice run on
+its GDS. The GDS writer now writes no time stamp, so that a rebuild from the same DEF gives the
+same file.
