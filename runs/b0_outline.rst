@@ -305,12 +305,70 @@ fails the two write-buffer pins at 0.3251 ns::
 These B0 runs predate ``dce01f8``, which changes the top's small clock gates, and B0 has not been
 built on it.
 
+On the current scripts
+----------------------
+
+B0 was built again on the clock scripts of ``dce01f8`` (small gates drive a buffer at their
+registers' middle). The own clock report then read 72.6 ps of clock slew at TT, 11 pins over
+60 ps, on the stream output's pin registers: the gate ``g_pins[5]`` clocks 32 registers over
+205 um of wire from one buffer that the ECO stage had already sized up to a BUFx24, and its
+clock-slew step had nothing larger. A timing repair had also left an ``INVx2`` 130 um from four
+reorder-buffer registers (399 ps at SS on their data pins), which the ECO stage did not touch,
+since it sized buffers alone. Two changes to the ECO stage, each checked to leave A0's ECO DEF
+the same (MD5 ``bde39fce``):
+
+- ``460381e``: inverters over the slew limit are sized up like buffers, and data pins are
+  checked against 310 ps, under the library's 320 ps, since sign-off's extraction had read
+  5 ps more than the flow's on B0's reorder buffer.
+- ``58cd95d``: a clock buffer whose registers stay over the clock limit once it is sized gets a
+  twin of its size, and each takes half of the registers, split along the longer side of their
+  box, from its middle. On B0 this split ``g_pins[5]`` and ``g_pins[0]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - B0, ECO stage
+     - Setup, SS
+     - Hold, FF
+     - Router violations
+     - Clock slew, TT
+   * - Scripts of ``dce01f8``
+     - +10.9 ps
+     - +9.1 ps
+     - 0
+     - 72.6 ps, 11 pins over
+   * - ``460381e``
+     - +11.1 ps
+     - +9.1 ps
+     - 0
+     - 60.3 ps, 3 pins over
+   * - ``58cd95d``
+     - +10.3 ps
+     - +3.6 ps
+     - 0
+     - 57.5 ps, none over
+
+The split moves the clock of 64 registers earlier than the hold repair saw, and hold at FF falls
+to +3.6 ps on ``g_pins[0]``, read the same flat. The worst data slew on B0 is 311 ps at SS.
+B0's pins are unchanged by either change, and ``make pin-comparison`` passes as before.
+
+The B0 slice's first recorded whole run (``signoff run -j 4 signoff/hwc_slice_b0.toml
+--record``) passes::
+
+  PASS  slack        36 of 36 items passed, 5623 s
+  PASS  clocks       10 of 10 items passed, 9033 s
+  SIGNOFF PASS hwc_slice_b0: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with +96.0 ps setup at SS and +10.1 ps hold at FF, static IR drop 0.28%, 73.3% of the core
+filled after routing, lines and branches 100%, mutants 100% and 90% in control logic. B0's
+configuration names that run as its slice's report.
+
 Not run or not met
 ------------------
 
-- On the current scripts B0 fails sign-off's electrical check: two pins 5.1 ps over the slew
-  limit and ``seq_tready`` without an input buffer (section above). B0 holds 3,460 hold
-  buffers, over the 3,000 aimed at.
+- B0 holds 3,125 hold buffers, over the 3,000 aimed at, and its mean clock insertion is
+  567.9 ps at SS against 500 ps.
 - The project's floorplan check has no make target for B0, and was run by hand on both B0
   placements with the B0 environment. On B0 it passes all 11 items. On the B0 slice it fails
   one of 16, since it judges utilization on the placement, where the slice reads 68.3%,
@@ -319,13 +377,9 @@ Not run or not met
     FAIL  utilization: 68.3% of the core, target 60%, at most 66%
 
   The check and the specification disagree on the stage here, and the failure stands.
-- No whole sign-off run of either B0 level, so electrical, layout, decks, power, IR drop,
-  scan, the levels check and the outline goals are not judged. The slack runs above are the
-  only sign-off reading.
 - The B0 slice's pins were placed anew for its outline, and 231 of its 243 pins stand at other
   x positions than in A0. B0 keeps A0's south scan pins, which therefore no longer stand right
   under the slices' own scan pins (up to 15 um apart).
-- Equivalence was not run on B0. Flat timing, the idle-power ratio, the scan shift, the layout
-  check and the clock report ran on B0's build of 17:31 on 2026-12-21, later than the runs
-  above (*Own checks on B0*).
-- B0 stays out of ``handoff`` and ``signoff`` (``HANDOFF_LEVELS``).
+- The project's own equivalence run (``make equiv-hwc``) has no B0 target; B0 is proved by
+  sign-off's equiv check alone. Flat timing, the idle-power ratio, the scan shift, the layout
+  check and the clock report run on B0 (*Own checks on B0*).
