@@ -281,7 +281,37 @@ the chip grid joins it. M7 straps cross the whole die and reach the slices'
 M6 grid. The chip routes no signal over the block. The static drop inside the
 block is held to 3% of the supply from its M9 pins, at the SRAM power
 estimates of the *Specification*, so the chip grid's drop to those pins comes
-on top.
+on top. The 3% is shared out as 2.0% for the top's grid and 1.0% for the
+slices' own. Sign-off's static drop, fed over the 34 M9 pin shapes of each
+rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Drop, % of 0.7 V
+     - A0
+     - B0
+     - Run
+   * - Top, VDD and VSS
+     - 1.45, 1.58
+     - 1.77, 1.86
+     - the tops' whole sign-off runs on ``dce01f8`` and ``58cd95d``
+   * - Slice
+     - 0.28
+     - 0.28
+     - the slices' whole sign-off runs
+   * - Block, worst rail
+     - 1.86
+     - 2.14
+     -
+
+The worst point lies at the die's north-east corner in A0, away from the
+pins. Of the block's 3% per rail, A0 leaves 1.14% and B0 0.86%
+unused. The chip's own grid drop to the M9 pins adds to the block's figure,
+so a chip that holds the cells to 3% per rail, as the block does, has that
+much left for its grid above the block. The figures rest on the SRAMs'
+power estimates and are estimates too.
 
 A0 and B0
 ---------

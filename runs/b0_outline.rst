@@ -364,9 +364,40 @@ with +96.0 ps setup at SS and +10.1 ps hold at FF, static IR drop 0.28%, 73.3% o
 filled after routing, lines and branches 100%, mutants 100% and 90% in control logic. B0's
 configuration names that run as its slice's report.
 
+B0's first recorded whole run (``signoff run -j 6 signoff/hwc_b0.toml --record``, on the B0 of
+``58cd95d``, final GDS of 19:39, beside two A0 runs, 2 h 47 min) passes every check but one::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  ir           2 of 2 items passed, 7501 s
+  FAIL  clocks       15 of 16 items passed, 7708 s
+        fail port_skew/func/FF/clk_core: 0.046302 ns (at most 0.04165), u_delivery.u_reorder_buffer.port_data[52]$_DFF_P_/CLK at 0.379, mean 0.3327; 27 of 842 port registers over
+  PASS  mutants      2 of 2 items passed, 8659 s
+  PASS  drc          3 of 3 items passed, 10025 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF FAIL hwc_b0 (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +15.2 ps at SS and hold +1.0 ps at FF. The clock slew at the registers passes (56.8 ps
+at TT). Static IR drop is 1.77% on VDD and 1.86% on VSS against the top's 2%, worst at the
+north-east corner. The outline goals pass (725.76 x 212.889 um, 154,506.3 um2). DRC, LVS by
+tracing, the gate-level runs, lines and branches (100%) and mutants (93.3%, 100% in control
+logic) pass, and the levels check reads the B0 slice's run above. The run wrote B0's figures to
+``runs/signoff.csv``.
+
+The failure is the skew among the port registers at FF. The 256 ``port_data`` registers behind
+the reorder buffer's port gate get their clock from the tree builder's tree under that gate, one
+of whose leaf buffers stands 69.7 ps behind its driver at FF, on a long wire between two levels
+of the tree. ``axi_rdata[52]``'s register is clocked at 395.7 ps, 37 ps after the mean of the
+256, and 46.3 ps from the mean of all port registers. A0's run passes the same item. The gated
+trees are not balanced against the port registers' mean, and B0 has no fix for it yet; the item
+stands in ``signoff/pending``.
+
 Not run or not met
 ------------------
 
+- B0 fails sign-off's port skew at FF (46.3 ps against 41.65 ps, 27 port registers behind the
+  reorder buffer's port gate), so B0 is not signed off. Hold at FF is +1.0 ps.
 - B0 holds 3,125 hold buffers, over the 3,000 aimed at, and its mean clock insertion is
   567.9 ps at SS against 500 ps.
 - The project's floorplan check has no make target for B0, and was run by hand on both B0
