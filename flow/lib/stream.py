@@ -57,5 +57,9 @@ if missing:
     print("no layout for %d cells: %s" % (len(missing), " ".join(missing[:10])))
     sys.exit(1)
 
-layout.write(gds_out)
+# Without timestamps, so that a rebuild from the same DEF gives the same file, whose checksum
+# sign-off compares between a block's run and its top's.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds_out, save)
 print("wrote %s, top cell %s, %d cells from LEF" % (gds_out, top.name, len(cleared)))
