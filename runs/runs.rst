@@ -721,6 +721,33 @@ and are kept for the record.
      - 0
      - not read
      - 77,963
+   * - hwc_b0
+     - ECO stage, clock scripts of ``dce01f8``, extracted
+     - +10.9
+     - 0
+     - +9.1
+     - as above
+     - 0
+     - 51.0% routed
+     - 77,826
+   * - hwc_b0
+     - ECO stage, inverters sized on slew (``460381e``)
+     - +11.1
+     - 0
+     - +9.1
+     - as above
+     - 0
+     - 51.0% routed
+     - 77,826
+   * - hwc_b0
+     - ECO stage, clock buffers split (``58cd95d``)
+     - +10.3
+     - 0
+     - +3.6
+     - as above
+     - 0
+     - 51.0% routed
+     - 77,827
 
 The last ``hwc_slice`` row and the last four ``hwc`` rows are the state of the committed scripts
 (``top_sram_clock.rst`` and ``top_clock_trunk.rst`` for the top's variants on the way, among
@@ -731,7 +758,7 @@ slices by their abstract and the nine SRAMs. Overflow counts the global router's
 Utilization after the clock tree is the detailed placer's reading of the
 core, taps and repair buffers included.
 
-The seven rows of the B0 slice and B0 come from the B0 outline record, on the top's clock scripts of ``5e5d979``, before the SRAM gate copies. The B0 slice's utilization
+The seven rows of the B0 slice and B0 before the last three come from the B0 outline record, on the top's clock scripts of ``5e5d979``, before the SRAM gate copies. The last three are B0 on the current scripts, whose sign-off runs stand in the B0 outline record. The B0 slice's utilization
 after the ECO stage is its cell and SRAM area over its core.
 
 Synthesis
