@@ -217,7 +217,8 @@ The timing models give each clock's insertion from its pin to the block's
 registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The
 table gives their rising-edge values at the first slew point, in ps, from the
 models that ``make views-hwc`` and ``make views-hwc_b0`` wrote from the
-layouts signed off below. ``clk_core`` reaches the slices' registers through
+layouts that the tops' whole sign-off runs read (A0 of ``dce01f8``, B0 of
+``58cd95d``). ``clk_core`` reaches the slices' registers through
 their own trees as well, and the models include them.
 
 .. list-table::
