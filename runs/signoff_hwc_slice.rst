@@ -195,3 +195,23 @@ ninth of its cells. They were not traced by path in this run; the slice's regist
 within 22 ps of each other at SS (254.6 to 276.5 ps behind the clock pin), so they are not
 skew between leaves, and scan steps in shift mode and the directory SRAMs' 50 ps hold are the
 likely share.
+
+Sixth whole run, recorded
+-------------------------
+
+``make final-hwc`` rebuilt the slice from its power grid on at the start of the next session.
+Its ECO DEF came out the same (sha256 ``16fc32c3``), but its GDS did not (``e05be27e`` against
+``6e312fca``), since the GDS writer stamped the file with the time, and the top's levels check
+then found no slice run on that GDS (*Sign-off of the top*, fourth whole run). ``signoff run -j 4
+signoff/hwc_slice.toml --record --out build/signoff/hwc_slice`` ran again on the same DEF and the
+new GDS, beside the top's fifth run and B0's first, in 2 h 33 min::
+
+  PASS  slack        36 of 36 items passed, 2605 s
+  PASS  coverage     3 of 3 items passed, 6642 s
+  PASS  bench        15 of 15 items passed, 6808 s
+  PASS  drc          3 of 3 items passed, 8860 s
+  PASS  mutants      2 of 2 items passed, 9152 s
+  SIGNOFF PASS hwc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The figures equal the fifth run's (+77.6 ps setup at SS, +10.1 ps hold at FF). The GDS writer
+now writes no time stamp, so a rebuild from the same DEF keeps the file that a run judged.
