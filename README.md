@@ -17,9 +17,9 @@ The design is **not signed off** at the top of either revision. Both slices
 are signed off: each one's recorded whole run ends SIGNOFF PASS. A0's top
 passed every check but the levels check in its fourth whole run, on the
 layout of `dce01f8`: the slice had been rebuilt with a GDS that differed from
-the one its run had judged only by the writer's time stamp. A0's slice and top
-runs were started again side by side on the same files and had not ended when
-these figures were written. B0's top passes every check but the skew among
+the one its run had judged only by the writer's time stamp. The slice's run was
+made again on that GDS and passes; the top's fifth run, on the same files, had
+not ended when these figures were written. B0's top passes every check but the skew among
 its port registers at FF, behind the reorder buffer's port gate (*Runs*, B0
 outline). What fails or is not yet measured stands in `signoff/pending` and
 in the table below.
@@ -39,7 +39,7 @@ at all four levels, and the whole runs so far were made one by one.
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF (fifth run, on the slice's GDS of an earlier build of the same DEF); sixth run on the current GDS under way | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | recorded whole runs (*Sign-off of the slice*; *Runs*, B0 outline) |
+| Sign-off, slice | SIGNOFF PASS | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF (sixth run, on the current GDS) | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | recorded whole runs (*Sign-off of the slice*; *Runs*, B0 outline) |
 | Sign-off, top | SIGNOFF PASS | fourth run: 28 checks pass (+15.9 ps setup at SS, +3.4 ps hold at FF, clock slew 53.5 ps at TT, DRC, LVS), levels fails on the slice's GDS; fifth run under way | FAIL on one item, port skew at FF (46.3 ps against 41.65 ps behind the reorder buffer's port gate); 28 checks pass: +15.2 ps setup at SS, +1.0 ps hold at FF, clock slew 56.8 ps at TT, DRC, LVS, levels, outline goals | recorded whole runs (*Sign-off of the top*; *Runs*, B0 outline) |
 | Clock, block read flat | slack >= 0 at SS and FF, both modes | met: +9.4 ps setup at SS, +3.9 ps hold at FF | met: +9.0 ps setup at SS, +3.6 ps hold at FF | `make flat-timing`, `make flat-timing-b0` (*Flat timing of the block*) |
 | Outline | A0 725.76 x 241.92 um; B0 A0's width, height <= 212.8896 um, area <= 154,506.76 um2 | 725.76 x 241.92 um | 725.760 x 212.889 um (154,506.3 um2) | sign-off's goals check; `make pin-comparison` |
