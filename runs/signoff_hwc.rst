@@ -207,3 +207,27 @@ slice run had judged that file. The slice's whole run and the top's were started
 side on the same files, so that the top's levels check, which comes last, reads a slice run on
 its GDS. The GDS writer now writes no time stamp, so that a rebuild from the same DEF gives the
 same file.
+
+Fifth whole run, on the same files
+----------------------------------
+
+The slice's sixth run and the top's fifth were started two seconds apart on the same files
+(``signoff run -j 4 signoff/hwc_slice.toml --record`` first, then ``signoff run -j 6
+signoff/hwc.toml --record``). The slice's ended SIGNOFF PASS at 23:03 on GDS ``e05be27e``, and
+the top's, 2 h 55 min long, gave every figure of the fourth run again and the same verdict::
+
+  PASS  ir           2 of 2 items passed, 7863 s
+  PASS  mutants      2 of 2 items passed, 8926 s
+  PASS  drc          3 of 3 items passed, 10312 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail hwc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL hwc (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top takes its view of the slice's run when it starts, when the slice's run had just
+emptied its folder, although its levels line is printed last. Its power and IR drop left out
+the slices' own power for the same reason: the macros' power is 67.5 mW against 137.2 mW in
+B0's run, which found its slice's run, and 4 x 17.4 mW is the difference. The top's static IR
+drop of 1.58% therefore stands without the slices' current, and is not the block's figure.
+B0's run, with it, reads 1.86%. The top must run again after the slice's run has ended, which
+``make signoff`` does by its order (each top after its slice); that run was not made in this
+session.

@@ -18,8 +18,11 @@ are signed off: each one's recorded whole run ends SIGNOFF PASS. A0's top
 passed every check but the levels check in its fourth whole run, on the
 layout of `dce01f8`: the slice had been rebuilt with a GDS that differed from
 the one its run had judged only by the writer's time stamp. The slice's run was
-made again on that GDS and passes; the top's fifth run, on the same files, had
-not ended when these figures were written. B0's top passes every check but the skew among
+made again on that GDS and passes. The top's fifth run, started beside it,
+gave the same figures and the same single failure, since the top reads its
+slice's run when it starts, when the slice's folder had just been emptied; its
+power and IR drop left out the slices' own for that reason. The top must run
+once more after the slice's run, as `make signoff` orders them. B0's top passes every check but the skew among
 its port registers at FF, behind the reorder buffer's port gate (*Runs*, B0
 outline). What fails or is not yet measured stands in `signoff/pending` and
 in the table below.
@@ -40,7 +43,7 @@ at all four levels, and the whole runs so far were made one by one.
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF (sixth run, on the current GDS) | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | recorded whole runs (*Sign-off of the slice*; *Runs*, B0 outline) |
-| Sign-off, top | SIGNOFF PASS | fourth run: 28 checks pass (+15.9 ps setup at SS, +3.4 ps hold at FF, clock slew 53.5 ps at TT, DRC, LVS), levels fails on the slice's GDS; fifth run under way | FAIL on one item, port skew at FF (46.3 ps against 41.65 ps behind the reorder buffer's port gate); 28 checks pass: +15.2 ps setup at SS, +1.0 ps hold at FF, clock slew 56.8 ps at TT, DRC, LVS, levels, outline goals | recorded whole runs (*Sign-off of the top*; *Runs*, B0 outline) |
+| Sign-off, top | SIGNOFF PASS | fourth and fifth runs: 28 checks pass (+15.9 ps setup at SS, +3.4 ps hold at FF, clock slew 53.5 ps at TT, DRC, LVS), levels fails (no slice run on that GDS when the top started) | FAIL on one item, port skew at FF (46.3 ps against 41.65 ps behind the reorder buffer's port gate); 28 checks pass: +15.2 ps setup at SS, +1.0 ps hold at FF, clock slew 56.8 ps at TT, DRC, LVS, levels, outline goals | recorded whole runs (*Sign-off of the top*; *Runs*, B0 outline) |
 | Clock, block read flat | slack >= 0 at SS and FF, both modes | met: +9.4 ps setup at SS, +3.9 ps hold at FF | met: +9.0 ps setup at SS, +3.6 ps hold at FF | `make flat-timing`, `make flat-timing-b0` (*Flat timing of the block*) |
 | Outline | A0 725.76 x 241.92 um; B0 A0's width, height <= 212.8896 um, area <= 154,506.76 um2 | 725.76 x 241.92 um | 725.760 x 212.889 um (154,506.3 um2) | sign-off's goals check; `make pin-comparison` |
 | Pins | B0 keeps A0's west, east and south pins; north pins only along the edge | | 989 pins, 83 of 85 north pins moved along the edge by at most 7.8 um, no other moved | `make pin-comparison` (*Pin comparison*) |
@@ -54,7 +57,7 @@ at all four levels, and the whole runs so far were made one by one.
 | Channels between slices | <= 12 um | 11.66 um | 11.66 um | `make layout`, `make layout-b0` |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 11.1% (over the aim), block 2.4% | slice 0.6%, top's own 14.2% (over the aim), block 3.3% | `make layout`, `make layout-b0` (*Own checks on B0*) |
 | Idle power | <= 15% of full load | 8.74% from each of seeds 1 to 4 | 8.12% to 8.13% from seeds 1 to 4 | `make idle-power`, `make idle-power-b0` (*Idle power against full load*) |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.58% (VSS; VDD 1.45%) in the fourth run, whose power left out the slices' own for want of a matching slice run; slice 0.28% | top 1.86% (VSS; VDD 1.77%), slice 0.28%, 2.14% in all | whole sign-off runs |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.58% (VSS; VDD 1.45%) without the slices' current, whose run the top did not find; slice 0.28% | top 1.86% (VSS; VDD 1.77%), slice 0.28%, 2.14% in all | whole sign-off runs |
 | Line and branch coverage | >= 90% | 100% and 100% at both levels | 100% and 100% at both levels | whole sign-off runs |
 | Mutants caught, slice | 85% all, 70% control | 100% all, 75% control | 100% all, 90% control | whole sign-off runs of the slices |
 | Mutants caught, top | 85% all, 70% control | 93.3% all, 100% control | 93.3% all, 100% control | whole sign-off runs of the tops |
