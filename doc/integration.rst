@@ -295,7 +295,7 @@ rail:
      - B0
      - Run
    * - Top, VDD and VSS
-     - 1.45, 1.58
+     - 1.45, 1.58 (without the slices' current)
      - 1.77, 1.86
      - the tops' whole sign-off runs on ``dce01f8`` and ``58cd95d``
    * - Slice
@@ -303,18 +303,18 @@ rail:
      - 0.28
      - the slices' whole sign-off runs
    * - Block, worst rail
-     - 1.86
+     - not known
      - 2.14
      -
 
-A0's top figures come from a run that did not find its slice's run and so
-left out the slices' current (67.5 mW of macro power against 137.2 mW in
-B0's), and are low by that much; B0's include it. The worst point lies at the
-die's north-east corner in both, away from the pins. Of the block's 3% per rail, A0 leaves 1.14% and B0 0.86%
-unused. The chip's own grid drop to the M9 pins adds to the block's figure,
-so a chip that holds the cells to 3% per rail, as the block does, has that
-much left for its grid above the block. The figures rest on the SRAMs'
-power estimates and are estimates too.
+A0's top figures come from a run that did not find its slice's run and so left
+out the slices' current (67.5 mW of macro power against 137.2 mW in B0's), and
+are low; B0's include it. The worst point lies at the die's north-east corner
+in both, away from the pins. Of the block's 3% per rail, B0 leaves 0.86%
+unused. The chip's own grid drop to the M9 pins adds to the block's figure, so
+a chip that holds the cells to 3% per rail, as the block does, has that much
+left for its grid above the block. The figures rest on the SRAMs' power
+estimates and are estimates too.
 
 A0 and B0
 ---------
