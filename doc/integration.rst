@@ -116,8 +116,8 @@ The chip reads the block by its abstract and its timing model, and the
 netlist with its SPEF serves a flat check of the chip's paths into the block.
 A session with only A0's hand-off netlist, SPEF and functional constraints
 and the kit's and slice's Liberty at SS read the constraints without an
-error and timed every path (worst setup +7.6 ps at ``scan_out[21]``, the
-slice by its view and without sign-off's derate on the macros).
+error and timed every path (worst setup +7.6 ps at ``scan_out[21]`` on the
+flow's own SPEF; sign-off, which extracts its own, read +15.9 ps).
 
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
