@@ -305,8 +305,9 @@ the trace::
   trace: chain 1 reaches undriven 1'b0
 
 The faults of flat timing and idle power on B0 stand in their records (*Flat timing of the
-block*, B0, and *Idle power against full load*, B0). ``make test-own-checks-b0`` as one target
-was not run; its four parts were run one by one as described.
+block*, B0, and *Idle power against full load*, B0). Their four parts were first run one by one
+as described, and later as one ``make test-own-checks-b0`` on the build of ``58cd95d``, which
+ended with every case failing as required.
 
 Not run or not met
 ------------------
@@ -320,5 +321,6 @@ Not run or not met
 - The four-state reset check reads the RTL, which B0 shares with A0, and was not run for B0.
 - The B0 layouts built after 17:31 were read only by the fault cases of the layout check and
   of flat timing.
-- ``make test-own-checks-b0`` was not run as a single target, and its parts ran on the builds
-  before ``58cd95d``. ``make own-checks-b0`` ran as one target on the build of ``58cd95d``.
+- ``make own-checks-b0`` and ``make test-own-checks-b0`` each ran as one target on the build of
+  ``58cd95d``, the second in 5 min 32 s with every bad input failing as its target requires
+  (scan, layout, flat timing and idle power, as listed above).
