@@ -17,6 +17,170 @@ foreach corner $flow_corners {
 }
 flow_report_timing 8_eco_before
 set block [ord::get_db_block]
+
+# PORT REGISTER CLOCKS
+# Sign-off holds every register on a port path within 5% of the period of the mean clock arrival
+# of such registers, at every corner, and the port budgets count from that mean. The tree
+# builder's cells join no guide, and the legalizer keeps other cells out of a guide's region, so
+# a leaf buffer of registers held in a guide stands outside it: in B0 three leaves of the reorder
+# buffer's port gate stood at the west guide's south-west corner, 67 to 90 um from their
+# registers, which came 46 ps after the mean at FF. A leaf buffer that clocks a port register
+# later than port_skew_share of the period after the mean, at the fast corner (where wire delay
+# weighs most), moves to the middle of its registers and joins their guide. Its wires are routed
+# again and extracted before the repairs, so that these time the new arrivals.
+set port_skew_share 0.024
+
+# A register on a port path: reached from an input through logic alone at its D pin, or reaching
+# an output through logic alone. Registers, clock gates, SRAMs and slices end the walk.
+proc eco_is_register {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_port_registers {} {
+  global kit_macros
+  set block [ord::get_db_block]
+  set registers [dict create]
+  set seen [dict create]
+  set work {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getNet] ne "NULL"} {
+      lappend work [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  while {[llength $work]} {
+    lassign [lindex $work end] net direction
+    set work [lrange $work 0 end-1]
+    if {[dict exists $seen "$direction [$net getName]"] || [$net getSigType] ne "SIGNAL"} continue
+    dict set seen "$direction [$net getName]" 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getName] in $kit_macros || [string match ICG* [$master getName]]} continue
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        if {[eco_is_register $master]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend work [list [$other getNet] INPUT]
+          }
+        }
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        if {[eco_is_register $master]} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+            lappend work [list [$other getNet] OUTPUT]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+set port_registers [eco_port_registers]
+set moved_leaves {}
+foreach clock {clk_core clk_reg} {
+  set aim [expr {$port_skew_share * [get_property [get_clocks $clock] period]}]
+  set clocked [dict create]
+  foreach pin [get_fanout -from [get_ports $clock] -endpoints_only] {
+    dict set clocked [get_full_name [get_property $pin instance]] 1
+  }
+  set arrivals {}
+  foreach name $port_registers {
+    set inst [$block findInst $name]
+    set pin_name [string map {\\ {}} $name]/CLK
+    if {![dict exists $clocked [string map {\\ {}} $name]]} continue
+    # The least arrival over the corners is the fast corner's.
+    lappend arrivals [list $inst [get_property [get_pins $pin_name] arrival_min_rise]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set late 0
+  foreach entry $arrivals {
+    lassign $entry inst arrival
+    if {$arrival - $mean <= $aim} continue
+    incr late
+    set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$leaf eq "NULL"} continue
+    set leaf [$leaf getInst]
+    if {![regexp {^BUFx} [[$leaf getMaster] getName]] || $leaf in $moved_leaves} continue
+    lappend moved_leaves $leaf
+  }
+  puts [format "port registers of %s: %d, fast-corner mean %.1f, %d more than %.1f after it" \
+    $clock [llength $arrivals] $mean $late $aim]
+}
+if {[llength $moved_leaves]} {
+  remove_fillers
+  global_route -start_incremental
+  set nets {}
+  foreach leaf $moved_leaves {
+    set xs {}
+    set ys {}
+    set loads {}
+    foreach load [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+        lassign [$load getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set x [expr {([lindex $xs 0] + [lindex $xs end] - [[$leaf getMaster] getWidth]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    puts [format "port clock leaf %s moves from %.1f %.1f to %.1f %.1f um" [$leaf getName] \
+      {*}[lmap value [$leaf getLocation] {ord::dbu_to_microns $value}] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $leaf setLocation $x $y
+    $leaf setPlacementStatus PLACED
+    # The tree builder's cells join no guide, and the legalizer keeps other cells out of a
+    # guide's region: a leaf whose registers are held in a guide joins it.
+    set group [[[lindex $loads 0] getInst] getGroup]
+    if {$group ne "NULL" && [$leaf getGroup] eq "NULL"} {
+      $group addInst $leaf
+    }
+    lappend nets [[$leaf findITerm A] getNet] [[$leaf findITerm Y] getNet]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_leaves} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set blockages [flow_pin_access_blockages $kit_macros]
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $build_dir/reports/8_eco_ports.drc.rpt
+  flow_remove_blockages $blockages
+  puts "port clock leaves: router violations [flow_count_violations $build_dir/reports/8_eco_ports.drc.rpt]"
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build_dir/8_eco_ports.spef
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/8_eco_ports.spef
+  }
+  flow_report_timing 8_eco_ports
+}
 set before [flow_cell_state]
 
 # REPAIR
@@ -262,6 +426,60 @@ foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/8_eco.spef
 }
 flow_report_timing 8_eco
+
+# HOLD ON THE ROUTED WIRES
+# The moved leaves and the split clock buffers change clock arrivals after the hold repair has
+# timed them, on wires that were not yet routed (B0 came out at +3.0 ps, and sign-off has read
+# up to 5 ps less than the flow). Where the extracted hold slack lies under hold_margin, the
+# hold repair runs once more on the extracted wires, and its cells are routed as above.
+if {[worst_slack -min] < $hold_margin} {
+  remove_fillers
+  global_route -start_incremental
+  set before [flow_cell_state]
+  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
+  set touched [flow_changed_cells $before]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $touched} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set nets {}
+  foreach name $touched {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco hold round: [llength $touched] cells changed, [dict size $nets] nets to route again"
+  global_route -end_incremental -allow_congestion
+  set blockages [flow_pin_access_blockages $kit_macros]
+  detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -output_drc $build_dir/reports/8_eco.drc.rpt
+  flow_remove_blockages $blockages
+  set violations [flow_count_violations $build_dir/reports/8_eco.drc.rpt]
+  puts "router violations $violations"
+  filler_placement $kit_fill_cells
+  global_connect
+  check_placement
+  flow_save_stage 8_eco
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build_dir/8_eco.spef
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/8_eco.spef
+  }
+  flow_report_timing 8_eco
+}
 set handle [open $build_dir/reports/8_eco.summary a]
 puts $handle "router_violations $violations"
 close $handle
