@@ -57,7 +57,31 @@ endef
 $(eval $(call equiv_rules,hwc_slice,$(RTL_SLICE),))
 $(eval $(call equiv_rules,hwc,$(RTL_TOP),hwc_slice))
 
-equiv: equiv-hwc_slice equiv-hwc
+# B0 comes from the top's synthesis and RTL, so it takes the top's reference and hints, and its
+# own ECO-stage netlist.
+hwc_b0_equiv := $(EQUIV_BUILD)/hwc_b0/equiv
+$(hwc_b0_equiv)/net/hwc.functional.v: build/hwc_b0/$(EQUIV_STAGE).odb tools/equiv_netlist.tcl
+	@mkdir -p $(@D)
+	EQUIV_STAGE_DB=build/hwc_b0/$(EQUIV_STAGE).odb EQUIV_NETLIST=$(hwc_b0_equiv)/net/hwc.v EQUIV_FUNCTIONAL_NETLIST=$@ \
+	  $(call pnr,tools/equiv_netlist.tcl,$(hwc_b0_equiv)/netlist.log) > /dev/null
+
+$(hwc_b0_equiv)/ref/hwc.v: $(hwc_equiv)/ref/hwc.v
+	rm -rf $(@D)
+	cp -r $(<D) $(@D)
+
+$(hwc_b0_equiv)/stages/hints.lec: $(hwc_equiv)/stages/hints.lec
+	rm -rf $(@D)
+	cp -r $(<D) $(@D)
+
+equiv-hwc_b0: $(hwc_b0_equiv)/net/hwc.functional.v $(hwc_b0_equiv)/ref/hwc.v $(hwc_b0_equiv)/stages/hints.lec
+	$(call equiv_job,hwc,net/hwc.functional.v,report.json) > $(hwc_b0_equiv)/job.yaml
+	cd $(hwc_b0_equiv) && rm -f report.json && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' $(hwc_b0_equiv)/eqcheck.log || tail -5 $(hwc_b0_equiv)/eqcheck.log; \
+	  echo "equiv-hwc_b0: exit $$status ($(hwc_b0_equiv)/eqcheck.log)"; exit $$status
+
+.PHONY: equiv-hwc_b0
+
+equiv: equiv-hwc_slice equiv-hwc equiv-hwc_b0
 
 # MUTANT
 # The first two-input AND of the slice becomes an OR; the proof must end as not equivalent (exit 1).
