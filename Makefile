@@ -246,13 +246,16 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/n
 
 # SIGN-OFF
 # Every level from its sources to GDS, ECO included, then a whole sign-off run of each level
-# and the project's own checks. The two revisions run side by side, each top after its slice,
-# whose run the top's levels check reads. Every step runs even after one fails, and any failure
-# fails the target. SIGNOFF_RECORD=--record renews runs/signoff.csv, and
-# SIGNOFF_RELEASE=--release applies the release bars to the same whole runs.
+# and the project's own checks. The two revisions' runs go side by side, each top after its
+# slice, whose run the top's levels check reads, and the own checks run one after the other
+# beside them, on SIGNOFF_CHECK_THREADS threads, since they only read the built layouts. Every
+# step runs even after one fails, and any failure fails the target. SIGNOFF_RECORD=--record
+# renews runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars to the same
+# whole runs.
 SIGNOFF_LEVELS := $(HANDOFF_LEVELS)
 SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power scan-b0 layout-b0 flat-timing-b0 idle-power-b0 \
   pin-comparison model-ports
+SIGNOFF_CHECK_THREADS ?= 3
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_VERDICTS := $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).verdict)
@@ -266,20 +269,27 @@ $(SIGNOFF_VERDICTS): build/signoff/%.verdict: FORCE
 build/signoff/hwc.verdict: build/signoff/hwc_slice.verdict
 build/signoff/hwc_b0.verdict: build/signoff/hwc_slice_b0.verdict
 
+# Each own check's result, one line a check, in build/signoff/own_checks.result
+build/signoff/own_checks.result: FORCE
+	@mkdir -p build/signoff
+	@rm -f $@
+	@for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check NUM_THREADS=$(SIGNOFF_CHECK_THREADS) > build/signoff/$$check.log 2>&1; then \
+	    echo "own check $$check: passed" >> $@; \
+	  else \
+	    echo "own check $$check: FAILED (build/signoff/$$check.log)" >> $@; \
+	  fi; \
+	done
+
 signoff:
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory -j 2 $(SIGNOFF_VERDICTS)
+	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_VERDICTS) build/signoff/own_checks.result
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  grep -q '^SIGNOFF PASS' build/signoff/$$level.verdict || failed=1; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then \
-	    echo "own check $$check: passed"; \
-	  else \
-	    failed=1; echo "own check $$check: FAILED (build/signoff/$$check.log)"; \
-	  fi; \
-	done; \
+	cat build/signoff/own_checks.result; \
+	test $$(grep -c ': passed$$' build/signoff/own_checks.result) -eq $(words $(SIGNOFF_CHECKS)) || failed=1; \
 	for level in $(SIGNOFF_LEVELS); do echo "signoff $$level: $$(cat build/signoff/$$level.verdict)"; done; \
 	test $$failed -eq 0
 
@@ -324,7 +334,7 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),mutants-$(level)) flow-hwc_slice flow-h
   $(foreach level,$(CI_LEVELS),bench-$(level)) \
   $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level) equiv-$(level)) \
   test-check-floorplan test-equiv own-checks test-own-checks \
-  flow-hwc_slice_b0 flow-hwc_b0 pin-comparison test-pin-comparison model-ports
+  flow-hwc_slice_b0 flow-hwc_b0 equiv-hwc_b0 pin-comparison test-pin-comparison model-ports
 
 ci: | build/ci
 	@rm -f build/ci/*.result
@@ -358,6 +368,7 @@ build/ci/step-test-equiv: build/ci/step-equiv-hwc_slice build/ci/step-flow-hwc
 build/ci/step-own-checks: build/ci/step-flow-hwc
 build/ci/step-test-own-checks: build/ci/step-own-checks
 build/ci/step-flow-hwc_slice_b0: build/ci/step-flow-hwc_slice
+build/ci/step-equiv-hwc_b0: build/ci/step-flow-hwc_b0 build/ci/step-equiv-hwc
 build/ci/step-flow-hwc_b0: build/ci/step-flow-hwc_slice_b0 build/ci/step-flow-hwc
 build/ci/step-pin-comparison build/ci/step-test-pin-comparison: build/ci/step-flow-hwc_b0
 build/ci/step-model-ports: build/ci/step-flow-hwc_b0
