@@ -241,114 +241,120 @@ repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_c
 # gate's test enable). The clock's own limit at the registers is checked here too, as
 # clock_slew_limit at SS. Data pins are checked against data_slew_limit, a little under the
 # library's 320 ps, since sign-off's extraction read 5 ps more than ours on B0's reorder buffer.
-unset_case_analysis [get_ports test_mode]
-set_max_transition -clock_path $clock_slew_limit [all_clocks]
-set_max_transition $data_slew_limit [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violations_text [sta::redirect_string_end]
-set_case_analysis 0 [get_ports test_mode]
-set moved_hold {}
-set sized {}
-foreach line [split $violations_text \n] {
-  set pin [lindex $line 0]
-  if {![regexp {^(.+)/([^/]+)$} $pin -> name pin_name]} continue
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} continue
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL"} continue
-  if {[$iterm isInputSignal]} {
-    set inst [[[$iterm getNet] getFirstOutput] getInst]
-  }
-  set master [[$inst getMaster] getName]
-  if {![string match hold* [$inst getName]] && [regexp {^(BUF|INV)x(\d+)f?_(ASAP7_75t_.+)$} $master -> type drive vt] &&
-      [$inst getName] ni $sized} {
-    set choice ""
-    foreach stronger {2 3 4 5 6 8 10 11 12 13 16 24} {
-      set bigger [[ord::get_db] findMaster ${type}x${stronger}_$vt]
-      if {$bigger eq "NULL"} {
-        set bigger [[ord::get_db] findMaster ${type}x${stronger}f_$vt]
+proc eco_electrical {} {
+  global clock_slew_limit data_slew_limit
+  set block [ord::get_db_block]
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition -clock_path $clock_slew_limit [all_clocks]
+  set_max_transition $data_slew_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violations_text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports test_mode]
+  set moved_hold {}
+  set sized {}
+  foreach line [split $violations_text \n] {
+    set pin [lindex $line 0]
+    if {![regexp {^(.+)/([^/]+)$} $pin -> name pin_name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL"} continue
+    if {[$iterm isInputSignal]} {
+      set inst [[[$iterm getNet] getFirstOutput] getInst]
+    }
+    set master [[$inst getMaster] getName]
+    if {![string match hold* [$inst getName]] && [regexp {^(BUF|INV)x(\d+)f?_(ASAP7_75t_.+)$} $master -> type drive vt] &&
+        [$inst getName] ni $sized} {
+      set choice ""
+      foreach stronger {2 3 4 5 6 8 10 11 12 13 16 24} {
+        set bigger [[ord::get_db] findMaster ${type}x${stronger}_$vt]
+        if {$bigger eq "NULL"} {
+          set bigger [[ord::get_db] findMaster ${type}x${stronger}f_$vt]
+        }
+        if {$stronger > $drive && $bigger ne "NULL"} {
+          set choice $bigger
+          if {$stronger >= 2 * $drive} break
+        }
       }
-      if {$stronger > $drive && $bigger ne "NULL"} {
-        set choice $bigger
-        if {$stronger >= 2 * $drive} break
+      if {$choice ne ""} {
+        $inst swapMaster $choice
+        lappend sized [$inst getName]
+      }
+      continue
+    }
+    if {![string match hold* [$inst getName]] || [$inst getName] in $moved_hold} continue
+    set loads {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
       }
     }
-    if {$choice ne ""} {
-      $inst swapMaster $choice
-      lappend sized [$inst getName]
-    }
-    continue
+    if {[llength $loads] != 1} continue
+    $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    lappend moved_hold [$inst getName]
   }
-  if {![string match hold* [$inst getName]] || [$inst getName] in $moved_hold} continue
-  set loads {}
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend loads $load
-    }
-  }
-  if {[llength $loads] != 1} continue
-  $inst setLocation {*}[[[lindex $loads 0] getInst] getLocation]
-  lappend moved_hold [$inst getName]
-}
 
-# A buffer whose registers are still over the limit once it is sized gets a twin of its size:
-# the registers are split in two halves along the longer side of their box, and each buffer
-# moves to the middle of its half (B0's stream pin gate clocked 32 registers over 205 um of wire
-# from one BUFx24, 78 ps at SS and 72.6 ps at TT).
-unset_case_analysis [get_ports test_mode]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set violations_text [sta::redirect_string_end]
-set_case_analysis 0 [get_ports test_mode]
-set split {}
-foreach line [split $violations_text \n] {
-  if {![regexp {^(.+)/([^/]+)$} [lindex $line 0] -> name pin_name]} continue
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$inst eq "NULL"} continue
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
-  set inst [[[$iterm getNet] getFirstOutput] getInst]
-  if {[regexp {^BUFx} [[$inst getMaster] getName]] && $inst ni $split} {
-    lappend split $inst
-  }
-}
-foreach inst $split {
-  set net [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      lassign [$load getAvgXY] found x y
-      lappend loads [list $load $x $y]
+  # A buffer whose registers are still over the limit once it is sized gets a twin of its size:
+  # the registers are split in two halves along the longer side of their box, and each buffer
+  # moves to the middle of its half (B0's stream pin gate clocked 32 registers over 205 um of wire
+  # from one BUFx24, 78 ps at SS and 72.6 ps at TT).
+  unset_case_analysis [get_ports test_mode]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set violations_text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports test_mode]
+  set split {}
+  foreach line [split $violations_text \n] {
+    if {![regexp {^(.+)/([^/]+)$} [lindex $line 0] -> name pin_name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+    if {[regexp {^BUFx} [[$inst getMaster] getName]] && $inst ni $split} {
+      lappend split $inst
     }
   }
-  if {[llength $loads] < 2} continue
-  puts "clock buffer split: [$inst getName], [[$inst getMaster] getName], [llength $loads] loads"
-  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
-  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  set twin [flow_clock_buffer [[$inst getMaster] getName] "[$inst getName]_twin" 0 0 [[$inst findITerm A] getNet]]
-  foreach load [lrange $loads $half end] {
-    [lindex $load 0] disconnect
-    [lindex $load 0] connect [[$twin findITerm Y] getNet]
+  foreach inst $split {
+    set net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [$load getAvgXY] found x y
+        lappend loads [list $load $x $y]
+      }
+    }
+    if {[llength $loads] < 2} continue
+    puts "clock buffer split: [$inst getName], [[$inst getMaster] getName], [llength $loads] loads"
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set twin [flow_clock_buffer [[$inst getMaster] getName] "[$inst getName]_twin" 0 0 [[$inst findITerm A] getNet]]
+    foreach load [lrange $loads $half end] {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect [[$twin findITerm Y] getNet]
+    }
+    foreach buffer [list $inst $twin] group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
+      set gxs [lsort -integer [lmap load $group {lindex $load 1}]]
+      set gys [lsort -integer [lmap load $group {lindex $load 2}]]
+      $buffer setLocation [expr {([lindex $gxs 0] + [lindex $gxs end] - [[$buffer getMaster] getWidth]) / 2}] \
+        [expr {([lindex $gys 0] + [lindex $gys end]) / 2}]
+      $buffer setPlacementStatus PLACED
+    }
   }
-  foreach buffer [list $inst $twin] group [list [lrange $loads 0 $half-1] [lrange $loads $half end]] {
-    set gxs [lsort -integer [lmap load $group {lindex $load 1}]]
-    set gys [lsort -integer [lmap load $group {lindex $load 2}]]
-    $buffer setLocation [expr {([lindex $gxs 0] + [lindex $gxs end] - [[$buffer getMaster] getWidth]) / 2}] \
-      [expr {([lindex $gys 0] + [lindex $gys end]) / 2}]
-    $buffer setPlacementStatus PLACED
-  }
+  puts "hold cells moved beside their loads: [llength $moved_hold], buffers sized up: [llength $sized], clock buffers split: [llength $split]"
+  return [expr {[llength $moved_hold] + [llength $sized] + [llength $split]}]
 }
-puts "hold cells moved beside their loads: [llength $moved_hold], buffers sized up: [llength $sized], clock buffers split: [llength $split]"
+eco_electrical
 set touched [flow_changed_cells $before]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $touched} {
@@ -427,16 +433,39 @@ foreach corner $flow_corners {
 }
 flow_report_timing 8_eco
 
-# HOLD ON THE ROUTED WIRES
-# The moved leaves and the split clock buffers change clock arrivals after the hold repair has
-# timed them, on wires that were not yet routed (B0 came out at +3.0 ps, and sign-off has read
-# up to 5 ps less than the flow). Where the extracted hold slack lies under hold_margin, the
-# hold repair runs once more on the extracted wires, and its cells are routed as above.
-if {[worst_slack -min] < $hold_margin} {
+# ROUTED ROUNDS
+# The moved leaves, the split clock buffers and the sized cells change clock arrivals and loads
+# after the repairs and the checks above have timed them, on wires that were not yet routed: B0
+# came out at +3.0 ps hold (and sign-off has read up to 5 ps less than the flow), and once its
+# hold was repaired again, a sized BUFx12f at the end of the test mode net's 156 um wire from a
+# BUFx4 took 322 ps of slew at its input. While the extracted hold slack lies under hold_margin or
+# a pin breaks the limits above, at most eco_rounds times, the hold repair runs on the extracted
+# wires where hold needs it, the checks above size and move cells, and the changed cells are
+# placed, routed and extracted as above. A round that changes no cell is the last.
+set eco_rounds 3
+proc eco_electrical_violations {} {
+  global clock_slew_limit data_slew_limit
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition -clock_path $clock_slew_limit [all_clocks]
+  set_max_transition $data_slew_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_case_analysis 0 [get_ports test_mode]
+  return [regexp -all -line {VIOLATED} $text]
+}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set hold_round [expr {[worst_slack -min] < $hold_margin}]
+  set electrical [eco_electrical_violations]
+  if {!$hold_round && $electrical == 0} break
+  puts [format "eco round %d: hold %.1f ps, %d pins over the limits" $round [worst_slack -min] $electrical]
   remove_fillers
   global_route -start_incremental
   set before [flow_cell_state]
-  repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
+  if {$hold_round} {
+    repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_remap -skip_cell_moves
+  }
+  eco_electrical
   set touched [flow_changed_cells $before]
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $touched} {
@@ -461,7 +490,7 @@ if {[worst_slack -min] < $hold_margin} {
   dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
-  puts "eco hold round: [llength $touched] cells changed, [dict size $nets] nets to route again"
+  puts "eco round $round: [llength $touched] cells changed, [dict size $nets] nets to route again"
   global_route -end_incremental -allow_congestion
   set blockages [flow_pin_access_blockages $kit_macros]
   detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
@@ -479,6 +508,7 @@ if {[worst_slack -min] < $hold_margin} {
     read_spef -corner $corner $build_dir/8_eco.spef
   }
   flow_report_timing 8_eco
+  if {[llength $touched] == 0} break
 }
 set handle [open $build_dir/reports/8_eco.summary a]
 puts $handle "router_violations $violations"
