@@ -587,6 +587,18 @@ register-port request synchronizers) and the 4 slices.
   gates the tree builder works with a skew bound of 30 ps, and the ECO stage
   sizes up a clock buffer that gives more than 66 ps at SS (about 55 ps at
   TT).
+- The tree builder's cells join no placement guide, and the legalizer keeps
+  other cells out of a guide's region, so a leaf buffer of registers held in
+  a guide stands outside it. Sign-off holds every register on a port path
+  within 5% of the period of their mean arrival. The ECO stage therefore
+  moves a leaf buffer that clocks a port register more than 2.4% of the
+  period (20 ps for ``clk_core``) after the port registers' mean at FF to the
+  middle of its registers, into their guide, and routes and extracts it
+  before the repairs. On B0 that took three leaves of the reorder buffer's
+  port gate from the west guide's south-west corner, 67 to 90 um from their
+  registers, to their middle; A0 has no such leaf. Where the routed hold
+  slack then lies under the flow's hold margin (8 ps), the ECO stage repairs
+  hold once more on the extracted wires.
 - The time that the tree below a gate takes comes off its enable's. The port
   gates, whose enables come straight from ``axi_rvalid`` and
   ``seq_credit_valid``, are therefore placed with their registers beside
