@@ -299,23 +299,24 @@ rail:
      - B0
      - Run
    * - Top, VDD and VSS
-     - 1.45, 1.58 (without the slices' current)
+     - 1.45, 1.58
      - 1.77, 1.86
-     - the tops' whole sign-off runs on ``dce01f8`` and ``58cd95d``
+     - the tops' whole sign-off runs on ``dce01f8`` (sixth) and ``58cd95d``
    * - Slice
      - 0.28
      - 0.28
      - the slices' whole sign-off runs
    * - Block, worst rail
-     - not known
+     - 1.86
      - 2.14
      -
 
-A0's top figures come from a run that did not find its slice's run and so left
-out the slices' current (67.5 mW of macro power against 137.2 mW in B0's), and
-are low; B0's include it. The worst point lies at the die's north-east corner
-in both, away from the pins. Of the block's 3% per rail, B0 leaves 0.86%
-unused. The chip's own grid drop to the M9 pins adds to the block's figure, so
+Both tops' figures take in the slices' current (137.1 mW of macro power on the
+workload in A0's sixth run, 137.2 mW in B0's). A0's fifth run, which did not
+find its slice's run, left that current out and read the same drop, since the
+worst point lies at the die's north-east corner, away from the slices and the
+pins, in both revisions. Of the block's 3% per rail, A0 leaves 1.14% and B0
+0.86% unused. The chip's own grid drop to the M9 pins adds to the block's figure, so
 a chip that holds the cells to 3% per rail, as the block does, has that much
 left for its grid above the block. The figures rest on the SRAMs' power
 estimates and are estimates too.

@@ -16,7 +16,7 @@ hwc,exceptions,17
 hwc,hold_slack_ns,0.003359
 hwc,max_delays_ns,14.166
 hwc,period_ns,0.833
-hwc,power_mw,99.3447
+hwc,power_mw,168.953
 hwc,setup_slack_ns,0.015902
 hwc,synth_cells,39296
 hwc,timed_endpoints,50995

@@ -231,3 +231,36 @@ drop of 1.58% therefore stands without the slices' current, and is not the block
 B0's run, with it, reads 1.86%. The top must run again after the slice's run has ended, which
 ``make signoff`` does by its order (each top after its slice); that run was not made in this
 session.
+
+Sixth whole run, after the slice's run
+--------------------------------------
+
+The top's sixth whole run (``signoff run -j 7 signoff/hwc.toml --record``) was started after
+the slice's sixth run had ended, on the same layout (ECO DEF MD5 ``bde39fce``, GDS sha256
+``c0cae35e``, slice GDS ``e05be27e``), beside B0's runs, and took 2 h 35 min. It ends SIGNOFF
+PASS::
+
+  PASS  slack        42 of 42 items passed, 1673 s
+  PASS  clocks       16 of 16 items passed, 5224 s
+  PASS  power        4 of 4 items passed, 5553 s
+  PASS  gatesim      24 of 24 items passed, 6242 s
+  PASS  ir           2 of 2 items passed, 6366 s
+  PASS  mutants      2 of 2 items passed, 7844 s
+  PASS  drc          3 of 3 items passed, 9265 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+  SIGNOFF PASS hwc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +15.9 ps at SS (``u_slice0/int_result_valid[1]`` to the fetch scheduler's gate
+enable) and hold +3.4 ps at FF (``axi_rdata[139]`` into its port register), as in the fourth and
+fifth runs. The clock slew at the registers is 53.5 ps at TT, and the port registers lie within
+20.5 ps of their mean at FF (24.4 ps at SS) against 41.65 ps. The levels check reads the slice's
+sixth run. With the slices' power read this time, the block's power on the workload is 169 mW
+at TT (137.1 mW of it in the four slices), against 99.3 mW in the fifth run. The static IR drop
+is the same as there, 1.45% on VDD and 1.58% on VSS against the top's 2%, worst at a hold buffer
+at the north-east corner (724.5, 223.8 um), away from the slices. Lines and branches are 100%,
+mutants 93.3% (28 of 30, one set aside) and 95% in control logic (19 of 20). The run renewed the
+top's row of ``runs/signoff.csv`` (only ``power_mw`` changed).
+
+This is the first whole run that signs A0's top off. It was run from the build of the session,
+not from a clean checkout's ``make signoff``, so release 1.0 still waits for that.
