@@ -249,13 +249,18 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/n
 # and the project's own checks. The two revisions' runs go side by side, each top after its
 # slice, whose run the top's levels check reads, and the own checks run one after the other
 # beside them, on SIGNOFF_CHECK_THREADS threads, since they only read the built layouts. Every
-# step runs even after one fails, and any failure fails the target. SIGNOFF_RECORD=--record
+# step runs even after one fails, and any failure fails the target. The layouts are built
+# SIGNOFF_BUILD_JOBS at a time on NUM_THREADS threads each (the layouts repeat exactly at a
+# fixed thread count, and the signed-off ones were built at 4), and each whole run gets
+# SIGNOFF_THREADS cores. SIGNOFF_RECORD=--record
 # renews runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars to the same
 # whole runs.
 SIGNOFF_LEVELS := $(HANDOFF_LEVELS)
 SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power scan-b0 layout-b0 flat-timing-b0 idle-power-b0 \
   pin-comparison model-ports
 SIGNOFF_CHECK_THREADS ?= 3
+SIGNOFF_THREADS ?= 6
+SIGNOFF_BUILD_JOBS ?= 2
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 SIGNOFF_VERDICTS := $(foreach level,$(SIGNOFF_LEVELS),build/signoff/$(level).verdict)
@@ -282,7 +287,7 @@ build/signoff/own_checks.result: FORCE
 	done
 
 signoff:
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -j $(SIGNOFF_BUILD_JOBS) handoff
 	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_VERDICTS) build/signoff/own_checks.result
 	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -324,7 +329,7 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 # both flows. Thread counts are pinned per step, so that the jobs together fit the machine. Make
 # starts the ready steps in the order of CI_STEPS, so the top's flow takes the first free job
 # after the slice's. The flow runs to the routed, ECO-repaired database and its GDS at each level.
-SIGNOFF = signoff run -j $(NUM_THREADS)
+SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
 CI_SIGNOFF = signoff run -j $(CI_BENCH_THREADS)
 CI_JOBS ?= 4
 CI_FLOW_THREADS ?= 4
@@ -398,7 +403,7 @@ ci-flow-%: final-%
 	fi
 
 ci-early-%: build/%/4_place.odb
-	$(SIGNOFF) signoff/$*.toml --early build/$*/4_place.def --out build/ci/$*.early
+	signoff run -j $(NUM_THREADS) signoff/$*.toml --early build/$*/4_place.def --out build/ci/$*.early
 
 ci-check-floorplan-%: check-floorplan-%
 	@true
