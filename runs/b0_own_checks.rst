@@ -309,11 +309,54 @@ block*, B0, and *Idle power against full load*, B0). Their four parts were first
 as described, and later as one ``make test-own-checks-b0`` on the build of ``58cd95d``, which
 ended with every case failing as required.
 
+On the B0 of ``d5bb92e``
+------------------------
+
+The ECO stage's leaf move and routed rounds (*B0 outline*, Port registers' clock) changed only
+B0's ECO database. ``make own-checks-b0 NUM_THREADS=2`` ran once more, as one target, on that
+build (``8_eco.odb`` of 02:56:31 on 2026-12-22, sha256 ``855e81413027``, SPEF ``0e7f969830e9``;
+the global-route database ``bf03ea9b7f03`` and the B0 slice are those above), beside B0's second
+whole sign-off run, and ended with exit 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Build of ``58cd95d``
+     - Build of ``d5bb92e``
+   * - Scan shift
+     - 6 and 32 chains pass
+     - 6 and 32 chains pass (same global-route databases)
+   * - Flat timing, setup at SS, hold at FF
+     - +9.0 ps, +3.6 ps
+     - +10.5 ps (``seq_tdata[231]``), +9.3 ps (``reg_addr[3]``)
+   * - Idle power against full load, seeds 1 to 4
+     - 8.12% to 8.13%
+     - 8.12% (2.83 mW against 34.81 mW)
+   * - Mean insertion at SS, fullest 40 ps window
+     - 567.9 ps, 96.5%
+     - 567.8 ps, 96.9% (351.7 ps and 97.1% at FF)
+   * - Slice clock pins, spread at SS
+     - 14.5 ps
+     - 14.5 ps
+   * - Clock slew at TT, worst
+     - 57.5 ps
+     - 57.5 ps, none over 60 ps
+   * - Hold cells of the top
+     - 3,125
+     - 3,572
+
+The moved leaves clock 28 port registers earlier, and with the hold repair's round on the
+routed wires (287 cells changed) the top holds 447 more hold cells, further over the 3,000
+aimed at. The layout check gives the same warnings as above (B0 slice 72.9% at global route,
+the top's own SLVT 14.2%). ``make test-own-checks-b0`` was not run again on this build.
+
 Not run or not met
 ------------------
 
-- B0's top misses the hold cells (3,125 against 3,000) and the insertion (567.9 ps against
-  500 ps). The clock slew at TT, missed on the builds of 17:31 and 19:21, is met on the build of
+- B0's top misses the hold cells (3,572 against 3,000 on the build of ``d5bb92e``, 3,125 on
+  that of ``58cd95d``) and the insertion (567.8 ps against 500 ps). The clock slew at TT, missed on the builds of 17:31 and 19:21, is met on the build of
   ``58cd95d`` (57.5 ps).
 - The B0 slice's utilization at global route (72.9%) is over the 66% that the specification
   sets at the floorplan. The layout check warns, and the floorplan check fails on its

@@ -788,3 +788,17 @@ the same B0 slice. SS and FF in both modes end with ``failures 0``::
 
 Hold at FF is 5.6 ps less than on the build of 17:31, on the registers behind a split buffer,
 which now take their clock earlier than the ECO stage's hold repair saw.
+
+B0 on the ECO stage of ``d5bb92e``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-b0`` read the B0 build of ``d5bb92e`` (``8_eco.odb`` of 2026-12-22 02:56:31,
+``855e81413027``), whose ECO stage moves three port-register leaves and repairs hold once more
+on the routed wires, and the same B0 slice. SS and FF in both modes end with ``failures 0``::
+
+  pass  SS func setup +10.5 ps at seq_tdata[231]
+  pass  SS shift setup +4269.7 ps at u_reg_port.wdata_q[0]$_DFF_P_/SI
+  pass  FF func hold +9.3 ps at u_reg_port.addr_q[3]$_DFF_P_/D
+  pass  FF shift hold +9.3 ps at u_reg_port.addr_q[3]$_DFF_P_/D
+
+The split buffers' registers are no longer the worst for hold: the routed round repaired them.

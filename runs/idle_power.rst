@@ -439,3 +439,17 @@ B0 on the ECO stage of ``58cd95d``
   pass  idle power is 8.12% to 8.13% of full load from seeds 1 2 3 4, within 15%
 
 The fault cases were not run again on this build.
+
+B0 on the ECO stage of ``d5bb92e``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-b0`` read the B0 build of ``d5bb92e`` (``8_eco.odb`` of 2026-12-22 02:56:31,
+``855e81413027``) and the same B0 slice. Every seed passes::
+
+  seed 1 idle_uW 2826.0 workload_uW 34810.7 ratio_pct 8.12 pass
+  seed 2 idle_uW 2825.7 workload_uW 34811.0 ratio_pct 8.12 pass
+  seed 3 idle_uW 2826.4 workload_uW 34809.9 ratio_pct 8.12 pass
+  seed 4 idle_uW 2825.3 workload_uW 34808.9 ratio_pct 8.12 pass
+  pass  idle power is 8.12% to 8.12% of full load from seeds 1 2 3 4, within 15%
+
+The fault cases were not run again on this build.

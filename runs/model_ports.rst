@@ -74,6 +74,12 @@ B0's database and views were read once its rebuild had written its fast
 model, and again after the ECO stage began to size up inverters on slew
 (the figures here are from that second reading). Its slice is the B0 slice, by the views in ``build/hwc_slice_b0``.
 
+B0's ECO stage changed at ``d5bb92e`` (*B0 outline*, Port registers' clock). ``make
+model-ports NUM_THREADS=2`` ran again on that B0 (database of 2026-12-22 02:56:31, models of
+02:57), without drivers only: every corner of both revisions passes with 0 failures, and B0's
+largest differences are 0.76, 0.92 and 0.45 ps at SS, TT and FF. The figures below are from the
+earlier reading.
+
 Results
 -------
 
