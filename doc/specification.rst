@@ -632,7 +632,7 @@ in the south strip) take up to 12 delay buffers above their gates, so the
 depth in cells runs from 14 to 21, and the delay above the gates is shared by
 every register below them.
 
-.. list-table:: Clock targets (SS unless noted, routed, ``make clock-report`` on A0 of ``dce01f8`` and ``make clock-report-b0`` on B0 of ``58cd95d``)
+.. list-table:: Clock targets (SS unless noted, routed, ``make clock-report`` on A0 of ``dce01f8`` and ``make clock-report-b0`` on B0 of ``d5bb92e``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -643,11 +643,11 @@ every register below them.
    * - Insertion delay, top registers, mean
      - 500 ps
      - 577 ps (354 ps at FF), not met
-     - 567.9 ps (351.8 ps at FF), not met
+     - 567.8 ps (351.7 ps at FF), not met
    * - Top registers in the fullest 40 ps window
      - 95%
      - 95.9% (99.6% at FF)
-     - 96.5% (96.9% at FF)
+     - 96.9% (97.1% at FF)
    * - Slice clock pins, spread
      - 15 ps
      - 15.4 ps (5.6 ps at FF), not met
@@ -657,7 +657,7 @@ every register below them.
      - 15 ps
      - 23 to 38 ps later (slice mean 267 ps), not met
      - 23 to 37 ps later (331.0 to 345.5 ps plus the B0 slice's 259.7 ps
-       against 567.9 ps), not met
+       against 567.8 ps), not met
    * - Clock slew at the registers, TT
      - 60 ps (sign-off's clock check)
      - 53.9 ps
@@ -665,7 +665,7 @@ every register below them.
    * - Hold buffers, the top's own
      - under 3,000
      - 2,568
-     - 3,125, not met
+     - 3,572, not met
 
 The balance counts a slice by its pin plus 250 ps, the middle of the range
 that the slice's timing view gives, while the routed slice's registers lie
