@@ -350,7 +350,8 @@ whole sign-off run, and ended with exit 0:
 The moved leaves clock 28 port registers earlier, and with the hold repair's round on the
 routed wires (287 cells changed) the top holds 447 more hold cells, further over the 3,000
 aimed at. The layout check gives the same warnings as above (B0 slice 72.9% at global route,
-the top's own SLVT 14.2%). ``make test-own-checks-b0`` was not run again on this build.
+the top's own SLVT 14.2%). ``make test-own-checks-b0 NUM_THREADS=2`` ran again on this build, in 5 min 48 s, and ended
+with exit 0: every bad input of scan, layout, flat timing and idle power failed as required.
 
 Not run or not met
 ------------------

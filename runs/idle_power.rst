@@ -452,4 +452,5 @@ B0 on the ECO stage of ``d5bb92e``
   seed 4 idle_uW 2825.3 workload_uW 34808.9 ratio_pct 8.12 pass
   pass  idle power is 8.12% to 8.12% of full load from seeds 1 2 3 4, within 15%
 
-The fault cases were not run again on this build.
+The fault cases ran again on this build as part of ``make test-own-checks-b0`` and failed as
+required.
