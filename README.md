@@ -13,19 +13,14 @@ on nine SRAMs, stream output and the register port).
 
 ![Top level after routing](runs/hwc.route.png)
 
-The design is **not signed off** at the top of either revision. Both slices
-are signed off: each one's recorded whole run ends SIGNOFF PASS. A0's top
-passed every check but the levels check in its fourth whole run, on the
-layout of `dce01f8`: the slice had been rebuilt with a GDS that differed from
-the one its run had judged only by the writer's time stamp. The slice's run was
-made again on that GDS and passes. The top's fifth run, started beside it,
-gave the same figures and the same single failure, since the top reads its
-slice's run when it starts, when the slice's folder had just been emptied; its
-power and IR drop left out the slices' own for that reason. The top must run
-once more after the slice's run, as `make signoff` orders them. B0's top passes every check but the skew among
-its port registers at FF, behind the reorder buffer's port gate (*Runs*, B0
-outline). What fails or is not yet measured stands in `signoff/pending` and
-in the table below.
+A0 is signed off at both levels: the slice's recorded whole run and the top's
+each end SIGNOFF PASS (the top's sixth run, on the layout of `dce01f8`, read
+after the slice's run had ended). B0's slice is signed off;
+B0's top is not signed off yet: its second whole run, on the layout of
+`d5bb92e`, passes every item but a stale row of `signoff/pending` for the
+port skew that its first run failed, which the ECO stage's leaf move fixed
+(46.3 ps to 31.8 ps against 41.65 ps at FF; *Runs*, B0 outline). What fails or is not yet measured stands in
+`signoff/pending` and in the table below.
 
 The RTL was frozen at commit `e44ce77`, with the A0 outline of 725.76 x
 241.92 um, and changed after it at `aa807ae` for two reports (*Specification*,
@@ -33,22 +28,23 @@ RTL freeze). B0 gives up the north 12% of A0's height: its band did not route
 with the A0 slices, so B0 stands on four slices of a lower outline of their
 own, 151.632 x 93.960 um (*Specification*, B0 outline). Both revisions are
 built by make from the same RTL, constraints and layout scripts. The layout
-figures below come from commit `58cd95d`, whose flow gives A0 the same ECO
-database as `dce01f8` (DEF MD5 `bde39fce`); each row names its run. Release
-1.0 has not been made: it needs one clean `make signoff` that ends SIGNOFF PASS
-at all four levels, and the whole runs so far were made one by one.
+figures below come from commit `d5bb92e`, whose flow gives A0 the same ECO
+database as `dce01f8` (DEF MD5 `bde39fce`) and B0 the ECO database of its
+second whole run (DEF MD5 `ea9c364d`); each row names its run. Release 1.0 has
+not been made: it needs one clean `make signoff` that ends SIGNOFF PASS at all
+four levels, and the whole runs so far were made one by one.
 
 ## Targets and results
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
 | Sign-off, slice | SIGNOFF PASS | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF (sixth run, on the current GDS) | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | recorded whole runs (*Sign-off of the slice*; *Runs*, B0 outline) |
-| Sign-off, top | SIGNOFF PASS | fourth and fifth runs: 28 checks pass (+15.9 ps setup at SS, +3.4 ps hold at FF, clock slew 53.5 ps at TT, DRC, LVS), levels fails (no slice run on that GDS when the top started) | FAIL on one item, port skew at FF (46.3 ps against 41.65 ps behind the reorder buffer's port gate); 28 checks pass: +15.2 ps setup at SS, +1.0 ps hold at FF, clock slew 56.8 ps at TT, DRC, LVS, levels, outline goals | recorded whole runs (*Sign-off of the top*; *Runs*, B0 outline) |
-| Clock, block read flat | slack >= 0 at SS and FF, both modes | met: +9.4 ps setup at SS, +3.9 ps hold at FF | met: +9.0 ps setup at SS, +3.6 ps hold at FF | `make flat-timing`, `make flat-timing-b0` (*Flat timing of the block*) |
+| Sign-off, top | SIGNOFF PASS | PASS, 29 checks: +15.9 ps setup at SS, +3.4 ps hold at FF, clock slew 53.5 ps at TT, port registers within 20.5 ps at FF (sixth run) | FAIL on one item, the stale pending row of the first run's port skew (now 31.8 ps at FF against 41.65 ps); 28 checks pass: +14.5 ps setup at SS, +9.4 ps hold at FF, clock slew 56.8 ps at TT, DRC, LVS, levels, outline goals (second run) | recorded whole runs (*Sign-off of the top*; *Runs*, B0 outline) |
+| Clock, block read flat | slack >= 0 at SS and FF, both modes | met: +9.4 ps setup at SS, +3.9 ps hold at FF | met: +10.5 ps setup at SS, +9.3 ps hold at FF | `make flat-timing`, `make flat-timing-b0` (*Flat timing of the block*) |
 | Outline | A0 725.76 x 241.92 um; B0 A0's width, height <= 212.8896 um, area <= 154,506.76 um2 | 725.76 x 241.92 um | 725.760 x 212.889 um (154,506.3 um2) | sign-off's goals check; `make pin-comparison` |
 | Pins | B0 keeps A0's west, east and south pins; north pins only along the edge | | 989 pins, 83 of 85 north pins moved along the edge by at most 7.8 um, no other moved | `make pin-comparison` (*Pin comparison*) |
 | Slice utilization | A0 60%, B0 at most 66%, at the floorplan | 60% (62.6% placed, 66.7% routed) | 65.4% (68.3% placed, 73.3% routed) | whole sign-off runs of the slices |
-| Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, clock slew at most 60 ps at TT, hold buffers under 3,000 (*Specification*, Clock tree) | 577 ps mean at SS, 95.9% in 40 ps, slice pins within 15.4 ps, 53.9 ps at TT, 2,568 hold buffers; insertion and slice pins not met | 567.9 ps, 96.5%, 14.5 ps, 57.5 ps, 3,125 hold buffers; insertion and hold buffers not met | `make clock-report`, `make clock-report-b0` (*Top clock trunk*; *Own checks on B0*) |
+| Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, clock slew at most 60 ps at TT, hold buffers under 3,000 (*Specification*, Clock tree) | 577 ps mean at SS, 95.9% in 40 ps, slice pins within 15.4 ps, 53.9 ps at TT, 2,568 hold buffers; insertion and slice pins not met | 567.8 ps, 96.9%, 14.5 ps, 57.5 ps, 3,572 hold buffers; insertion and hold buffers not met | `make clock-report`, `make clock-report-b0` (*Top clock trunk*; *Own checks on B0*) |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | 37.2 GB/s (same RTL) | testbench run `workload` |
 | Stream at the link's rate, 1.5 us reads | 16 GB/s link held | 16.00 GB/s; 64 tags cover up to 2.048 us | same RTL | testbench run `latency` |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | same RTL | testbench run `dirrate` |
@@ -56,12 +52,12 @@ at all four levels, and the whole runs so far were made one by one.
 | Tracker entries a slice | 48 to 144 | 144 (44,649 cells a slice) | same netlist | *Runs*, synthesis |
 | Channels between slices | <= 12 um | 11.66 um | 11.66 um | `make layout`, `make layout-b0` |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 11.1% (over the aim), block 2.4% | slice 0.6%, top's own 14.2% (over the aim), block 3.3% | `make layout`, `make layout-b0` (*Own checks on B0*) |
-| Idle power | <= 15% of full load | 8.74% from each of seeds 1 to 4 | 8.12% to 8.13% from seeds 1 to 4 | `make idle-power`, `make idle-power-b0` (*Idle power against full load*) |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.58% (VSS; VDD 1.45%) without the slices' current, whose run the top did not find; slice 0.28% | top 1.86% (VSS; VDD 1.77%), slice 0.28%, 2.14% in all | whole sign-off runs |
+| Idle power | <= 15% of full load | 8.74% from each of seeds 1 to 4 | 8.12% from each of seeds 1 to 4 | `make idle-power`, `make idle-power-b0` (*Idle power against full load*) |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.58% (VSS; VDD 1.45%), slice 0.28%, 1.86% in all | top 1.86% (VSS; VDD 1.77%), slice 0.28%, 2.14% in all (second run) | whole sign-off runs |
 | Line and branch coverage | >= 90% | 100% and 100% at both levels | 100% and 100% at both levels | whole sign-off runs |
 | Mutants caught, slice | 85% all, 70% control | 100% all, 75% control | 100% all, 90% control | whole sign-off runs of the slices |
-| Mutants caught, top | 85% all, 70% control | 93.3% all, 100% control | 93.3% all, 100% control | whole sign-off runs of the tops |
-| Timing models against the layout | within 5 ps on 25 ports | 0.95 ps at most (1.82 ps with the drivers kept) | 0.93 ps at most (2.11 ps) | `make model-ports` (*Timing models of the top against its layout*) |
+| Mutants caught, top | 85% all, 70% control | 93.3% all, 95% control | 93.3% all, 100% control (second run) | whole sign-off runs of the tops |
+| Timing models against the layout | within 5 ps on 25 ports | 0.95 ps at most (1.82 ps with the drivers kept) | 0.92 ps at most (2.11 ps with the drivers kept, earlier B0 build) | `make model-ports` (*Timing models of the top against its layout*) |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
 views are estimates. What fails or is not yet measured stands in
@@ -76,8 +72,8 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, its steps run side by side as make jobs: lock, design, bench, mutants and coverage through `signoff` at both levels, the flow at full size at both levels of A0 and B0 through the ECO stage and GDS, the early sign-off run on each placed A0 level, the floorplan and scan check, the own checks (scan shift, four-state reset, layout) with their deliberate faults, the flat timing check's fault, equivalence of each A0 level's last netlist, the pin comparison with its bad cases, and the timing models against the layouts with theirs |
-| `make signoff` | All four levels (A0's slice and top, B0's slice and top) rebuilt to GDS and hand-off views, a whole run of `signoff` on each level (the two revisions side by side, each top after its slice; `SIGNOFF_RELEASE=--release` applies the release bars, `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`), then the own checks of both revisions, the pin comparison and the timing models against the layouts; outside CI |
+| `make ci` | The test command, its steps run side by side as make jobs: lock, design, bench, mutants and coverage through `signoff` at both levels, the flow at full size at both levels of A0 and B0 through the ECO stage and GDS, the early sign-off run on each placed A0 level, the floorplan and scan check, the own checks (scan shift, four-state reset, layout) with their deliberate faults, the flat timing check's fault, equivalence of each A0 level's last netlist and of B0's top, the pin comparison with its bad cases, and the timing models against the layouts with theirs |
+| `make signoff` | All four levels (A0's slice and top, B0's slice and top) rebuilt to GDS and hand-off views, a whole run of `signoff` on each level (the two revisions side by side, each top after its slice; `SIGNOFF_RELEASE=--release` applies the release bars, `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`), with the own checks of both revisions, the pin comparison and the timing models against the layouts beside the runs; layouts built two at a time on `NUM_THREADS` (4) threads, each run on `SIGNOFF_THREADS` (6) cores, the own checks on `SIGNOFF_CHECK_THREADS` (3); outside CI |
 | `make handoff` | Each level's GDS, abstract, timing models per corner, netlist, SPEF and stand-alone constraints per mode, for A0 and B0, in `build/handoff/` (*Integration notes*, Hand-off views) |
 | `make flat-timing`, `make idle-power` | The block read flat across the hierarchy at every corner and mode, and the idle-power ratio on the final netlists |
 | `make final-hwc_slice_b0 views-hwc_slice_b0`, `make final-hwc_b0 views-hwc_b0` | The B0 slice into `build/hwc_slice_b0`, and B0 (the top with the north strip given up) on it into `build/hwc_b0`, each to GDS and views |
