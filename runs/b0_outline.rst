@@ -390,16 +390,110 @@ the reorder buffer's port gate get their clock from the tree builder's tree unde
 of whose leaf buffers stands 69.7 ps behind its driver at FF, on a long wire between two levels
 of the tree. ``axi_rdata[52]``'s register is clocked at 395.7 ps, 37 ps after the mean of the
 256, and 46.3 ps from the mean of all port registers. A0's run passes the same item. The gated
-trees are not balanced against the port registers' mean, and B0 has no fix for it yet; the item
-stands in ``signoff/pending``.
+trees are not balanced against the port registers' mean, and B0 had no fix for it then.
+
+Port registers' clock
+---------------------
+
+The three late leaves of the reorder buffer's port gate (``clkbuf_leaf_1``, ``_2`` and ``_4``
+of its tree) stood together at (36, 110) um, at the south-west corner of the west guide that
+holds the gate's 256 ``port_data`` registers, 67 to 90 um from their registers, which the guide
+spreads over x = 55 to 116 um and y = 125 to 210 um. Around their registers' middle the rows
+were empty (fill only, within 10 um). The tree builder's cells join no guide, and the legalizer
+keeps other cells out of a guide's region: a first try that moved the leaves to their
+registers' middle in the ECO stage saw the legalizer put them back at (36, 110). The ECO stage
+now takes a leaf buffer that clocks a port register more than 2.4% of the period after the port
+registers' mean at FF, moves it to its registers' middle, adds it to their guide, and routes
+and extracts its nets before the repairs (specification, Clock tree). The port registers are
+those that a data input reaches at D, or that reach an output, through logic alone: 918 on
+``clk_core`` and 86 on ``clk_reg`` in the flow's count, where sign-off counts 842 and 83.
+
+The routed ECO database then read +3.0 ps hold at FF, and after one more hold repair on the
+extracted wires sign-off's first whole run of that layout (``8634618``) failed the data slew
+at the end of the test mode net; the run was stopped 47 minutes in, once that was reported::
+
+  FAIL  electrical   11 of 13 items passed, 2234 s
+        fail slew/func/SS: 1 pins over; worst rebuffer12/A 0.3286 ns (at most 0.32)
+  PASS  slack        42 of 42 items passed, 2244 s
+
+The ECO stage had sized ``rebuffer12`` up to BUFx12f, whose input then loaded the 156 um wire
+from ``rebuffer11`` (BUFx4) more than the check before routing had seen (322 ps in the flow
+after routing). The ECO stage now ends with routed rounds: while the extracted hold slack lies
+under the 8 ps margin or a pin breaks the flow's limits (310 ps data, 66 ps clock at SS), the
+hold repair and the electrical fixes run again and their cells are placed, routed and
+extracted, up to three rounds, the last being one that changes nothing (``rebuffer11`` became
+a BUFx8; 244 ps). A0 runs one round that changes nothing, and its ECO DEF stays ``bde39fce``.
+
+Flow figures of B0 (``make final-hwc_b0``, ``NUM_THREADS=4`` and 6 give the same DEF, MD5
+``ea9c364d``) and the flow's own port-register reading at FF (slow corner out, late arrivals,
+mean of the 918 ``clk_core`` port registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - B0, ECO stage
+     - Setup, SS
+     - Hold, FF
+     - Router violations
+     - Latest port register after the mean, FF
+   * - ``58cd95d``
+     - +10.3 ps
+     - +3.6 ps
+     - 0
+     - 38.7 ps (``port_data[52]``)
+   * - Leaves moved and routed rounds
+     - +8.5 ps
+     - +10.2 ps
+     - 0
+     - 27.2 ps (``g_pins[0].data[31]``)
+
+The flow reads the port skew lower than sign-off did (38.7 ps against 46.3 ps for the same
+layout), since its mean takes in more registers.
+
+B0's second whole run (``signoff run -j 7 signoff/hwc_b0.toml --record``, on the B0 of
+``d5bb92e``: ECO DEF MD5 ``ea9c364d``, beside A0's top run for its first 48 minutes, 2 h 20 min)
+passes every item but one, the pending row of the first run's port-skew failure, which was still
+in ``signoff/pending``::
+
+  PASS  electrical   13 of 13 items passed, 2690 s
+  PASS  slack        42 of 42 items passed, 2696 s
+  PASS  ir           2 of 2 items passed, 5136 s
+  PASS  mutants      2 of 2 items passed, 7466 s
+  FAIL  clocks       16 of 17 items passed, 7605 s
+        fail pending/port_skew/func/FF/clk_core: nothing fails under the pending row hwc_b0:clocks:port_skew/func/FF/clk_core: remove the row
+  PASS  drc          3 of 3 items passed, 8408 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        6 of 6 items passed, 0 s
+  SIGNOFF FAIL hwc_b0 (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The port registers now lie within 31.8 ps of their mean at FF (``g_pins[0].data[31]``, behind
+the split buffer of the stream's first pin gate), 31.8 ps at TT and 31.5 ps at SS, against
+41.65 ps; the first run read 46.3 ps at FF and 41.4 ps at TT. Setup is +14.5 ps at SS and hold
++9.4 ps at FF (``reg_addr[3]``; +1.0 ps in the first run). The worst data slew is 291 ps at SS,
+the clock slew 56.8 ps at TT. Static IR drop is 1.77% on VDD and 1.86% on VSS, with 137.2 mW in
+the slices; lines and branches 100%, mutants 93.3% and 100% in control logic. The run renewed
+B0's rows of ``runs/signoff.csv``.
+
+The stale row should have been taken out before the run; it was removed once the run had read
+no failure under it. A run of the clock check alone after that (``signoff run -j 7 -v
+signoff/hwc_b0.toml --only clocks --out build/signoff/hwc_b0_clk``) is no sign-off.
+It ran from 05:20 to 06:19 and passes all 16 items, with the same figures::
+
+  PASS  clocks       16 of 16 items passed, 2925 s
+        pass port_skew/func/FF/clk_core: 0.031839 ns (at most 0.04165), u_delivery.u_stream_output.g_pins[0].data[31]$_DFF_P_/CLK at 0.3645, mean 0.3327; 0 of 842 port registers over
+  SIGNOFF PARTIAL hwc_b0 (not signed off): 1 passed; not run: lock, design, bench, (the rest of the list cut here)
+
+B0's top is therefore not yet signed off by a whole run: the next whole run, with the row
+gone, is the release run's.
 
 Not run or not met
 ------------------
 
-- B0 fails sign-off's port skew at FF (46.3 ps against 41.65 ps, 27 port registers behind the
-  reorder buffer's port gate), so B0 is not signed off. Hold at FF is +1.0 ps.
-- B0 holds 3,125 hold buffers, over the 3,000 aimed at, and its mean clock insertion is
-  567.9 ps at SS against 500 ps.
+- B0's top is not signed off: its second whole run passes every check item but the stale
+  pending row of the port skew that the first run failed (46.3 ps against 41.65 ps), which now
+  reads 31.8 ps.
+- B0 holds 3,572 hold buffers (``d5bb92e``), over the 3,000 aimed at, and its mean clock
+  insertion is 567.8 ps at SS against 500 ps.
 - The project's floorplan check has no make target for B0, and was run by hand on both B0
   placements with the B0 environment. On B0 it passes all 11 items. On the B0 slice it fails
   one of 16, since it judges utilization on the placement, where the slice reads 68.3%,
@@ -411,6 +505,6 @@ Not run or not met
 - The B0 slice's pins were placed anew for its outline, and 231 of its 243 pins stand at other
   x positions than in A0. B0 keeps A0's south scan pins, which therefore no longer stand right
   under the slices' own scan pins (up to 15 um apart).
-- The project's own equivalence run (``make equiv-hwc``) has no B0 target; B0 is proved by
-  sign-off's equiv check alone. Flat timing, the idle-power ratio, the scan shift, the layout
+- The project's own equivalence run has a B0 target since ``4c1db11`` (``make equiv-hwc_b0``,
+  EQUIVALENT on the B0 of ``d5bb92e``). Flat timing, the idle-power ratio, the scan shift, the layout
   check and the clock report run on B0 (*Own checks on B0*).
