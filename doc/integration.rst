@@ -222,7 +222,7 @@ registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The
 table gives their rising-edge values at the first slew point, in ps, from the
 models that ``make views-hwc`` and ``make views-hwc_b0`` wrote from the
 layouts that the tops' whole sign-off runs read (A0 of ``dce01f8``, B0 of
-``58cd95d``). ``clk_core`` reaches the slices' registers through
+``d5bb92e``). ``clk_core`` reaches the slices' registers through
 their own trees as well, and the models include them.
 
 .. list-table::
@@ -240,19 +240,19 @@ their own trees as well, and the models include them.
      - 439.4
      - 566.3
      - 431.7
-     - 559.0
+     - 558.7
    * -
      - TT
      - 336.7
      - 438.0
      - 333.7
-     - 439.1
+     - 433.8
    * -
      - FF
      - 278.0
      - 366.4
      - 278.5
-     - 371.7
+     - 363.2
    * - ``clk_reg``
      - SS
      - 18.8
@@ -301,7 +301,7 @@ rail:
    * - Top, VDD and VSS
      - 1.45, 1.58
      - 1.77, 1.86
-     - the tops' whole sign-off runs on ``dce01f8`` (sixth) and ``58cd95d``
+     - the tops' whole sign-off runs on ``dce01f8`` (sixth) and ``d5bb92e`` (second)
    * - Slice
      - 0.28
      - 0.28
