@@ -213,6 +213,11 @@ HANDOFF_DIR := build/handoff
 build/%/views/netlist.v: build/%/8_eco.odb tests/scan/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_OUT=$@ $(call pnr,tests/scan/write_netlist.tcl,build/$*/logs/netlist.log) > /dev/null
 
+# The placement stage writes its DEF, and the ECO stage its DEF and parasitics, beside their
+# databases.
+build/%/4_place.def: build/%/4_place.odb ;
+build/%/8_eco.def build/%/8_eco.spef: build/%/8_eco.odb ;
+
 # Constraints of each mode with their clock references resolved on the level's layout, since the
 # project's own source the sign-off command's helper. $(call handoff_sdc_rule,LEVEL,DESIGN,ENV,VIEWS)
 define handoff_sdc_rule
@@ -325,8 +330,8 @@ test-check-floorplan: build/hwc_slice/4_place.odb
 # Each step runs on its own, writes its own log and counts once; the run fails if any step fails.
 # The steps run side by side as make jobs, CI_JOBS at a time, each after the steps whose results
 # it reads: a level's early run, floorplan check and proof after its flow, the top's flow after
-# the slice's, B0's flows after A0's, the pin comparison after B0's top, and the own checks after
-# both flows. Thread counts are pinned per step, so that the jobs together fit the machine. Make
+# the slice's, B0's flows after A0's, the pin comparison after B0's top, the hand-off after the
+# port-model comparison, and the own checks after both flows. Thread counts are pinned per step, so that the jobs together fit the machine. Make
 # starts the ready steps in the order of CI_STEPS, so the top's flow takes the first free job
 # after the slice's. The flow runs to the routed, ECO-repaired database and its GDS at each level.
 SIGNOFF = signoff run -j $(SIGNOFF_THREADS)
@@ -339,7 +344,7 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),mutants-$(level)) flow-hwc_slice flow-h
   $(foreach level,$(CI_LEVELS),bench-$(level)) \
   $(foreach level,$(CI_LEVELS),early-$(level) check-floorplan-$(level) equiv-$(level)) \
   test-check-floorplan test-equiv own-checks test-own-checks \
-  flow-hwc_slice_b0 flow-hwc_b0 equiv-hwc_b0 pin-comparison test-pin-comparison model-ports
+  flow-hwc_slice_b0 flow-hwc_b0 equiv-hwc_b0 pin-comparison test-pin-comparison model-ports handoff
 
 ci: | build/ci
 	@rm -f build/ci/*.result
@@ -377,6 +382,7 @@ build/ci/step-equiv-hwc_b0: build/ci/step-flow-hwc_b0 build/ci/step-equiv-hwc
 build/ci/step-flow-hwc_b0: build/ci/step-flow-hwc_slice_b0 build/ci/step-flow-hwc
 build/ci/step-pin-comparison build/ci/step-test-pin-comparison: build/ci/step-flow-hwc_b0
 build/ci/step-model-ports: build/ci/step-flow-hwc_b0
+build/ci/step-handoff: build/ci/step-model-ports
 
 ci-bench-%:
 	$(CI_SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out build/ci/$*.bench
@@ -447,8 +453,13 @@ ci-test-pin-comparison: test-pin-comparison
 ci-model-ports: $(TOP_VIEWS) $(B0_VIEWS)
 	$(MAKE) --no-print-directory model-ports test-model-ports
 
+# The hand-off folder of both revisions, as make signoff builds it from a clean checkout; the
+# views come from the model-ports step, and the netlists and constraints are written here.
+ci-handoff:
+	$(MAKE) --no-print-directory -j 2 handoff
+
 .PHONY: ci ci-test-check-floorplan ci-own-checks ci-test-own-checks ci-test-equiv ci-pin-comparison \
-  ci-test-pin-comparison ci-model-ports
+  ci-test-pin-comparison ci-model-ports ci-handoff
 
 # MODELS AND TESTS
 -include model/model.mk
