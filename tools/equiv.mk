@@ -67,10 +67,12 @@ $(hwc_b0_equiv)/net/hwc.functional.v: build/hwc_b0/$(EQUIV_STAGE).odb tools/equi
 
 $(hwc_b0_equiv)/ref/hwc.v: $(hwc_equiv)/ref/hwc.v
 	rm -rf $(@D)
+	mkdir -p $(hwc_b0_equiv)
 	cp -r $(<D) $(@D)
 
 $(hwc_b0_equiv)/stages/hints.lec: $(hwc_equiv)/stages/hints.lec
 	rm -rf $(@D)
+	mkdir -p $(hwc_b0_equiv)
 	cp -r $(<D) $(@D)
 
 equiv-hwc_b0: $(hwc_b0_equiv)/net/hwc.functional.v $(hwc_b0_equiv)/ref/hwc.v $(hwc_b0_equiv)/stages/hints.lec
