@@ -226,3 +226,21 @@ in 26 minutes. Its flows matched the working builds (slice +53.1 ps setup and +1
 
 The bench and mutant steps still take about an hour each, so a whole CI run takes close to two
 hours on a shared machine, against the aim of 30 minutes.
+
+CI run of ``c69f503``
+---------------------
+
+A fresh clone of ``c69f503`` with ``build`` pointing at an empty folder ran ``.ci/run`` with an
+empty ``HOME``, alone on the machine. It took 2,372 s (39.5 min) and ended ``22 passed, 1
+failed``. The longest steps were the bench steps (1,753 s slice, 1,777 s top) and the mutant
+steps (1,372 s and 1,642 s), which run side by side; the flows took 99 s (slice), 230 s (top),
+84 s (B0 slice) and 484 s (B0 top). The flows gave the same ECO databases as the signed-off
+layouts: A0's top DEF MD5 ``bde39fce`` (+9.3 ps setup, +8.3 ps hold) and B0's top ``ea9c364d``
+(+8.5 ps setup, +10.2 ps hold), no router violation at any level. The new hand-off step built
+the hand-off folder of all four levels in 11 s, after the port-model step had written the views.
+
+The one failure was CI's own: ``equiv-hwc_b0`` copied the top's reference and hints into a
+folder that the step's netlist rule had not made yet (``cp: cannot create directory``). Commit
+``9869aea`` makes the folder first; the step then proved B0's netlist with ``make -j 4`` from an
+empty proof folder (EQUIVALENT, exit 0, 12 s). The whole run has not been repeated on
+``9869aea``.

@@ -32,7 +32,10 @@ figures below come from commit `d5bb92e`, whose flow gives A0 the same ECO
 database as `dce01f8` (DEF MD5 `bde39fce`) and B0 the ECO database of its
 second whole run (DEF MD5 `ea9c364d`); each row names its run. Release 1.0 has
 not been made: it needs one clean `make signoff` that ends SIGNOFF PASS at all
-four levels, and the whole runs so far were made one by one.
+four levels, and the whole runs so far were made one by one. Before `c69f503`,
+`make handoff` and `make signoff` stopped at once from a clean checkout (no
+rule for the files written beside the placed and ECO databases); CI now builds
+the hand-off folder from a clean clone (*CI run time*).
 
 ## Targets and results
 
