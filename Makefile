@@ -211,6 +211,7 @@ test-pin-comparison: $(B0_DIR)/4_place.def
 # database, with a checksum list.
 HANDOFF_DIR := build/handoff
 build/%/views/netlist.v: build/%/8_eco.odb tests/scan/write_netlist.tcl
+	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$@ $(call pnr,tests/scan/write_netlist.tcl,build/$*/logs/netlist.log) > /dev/null
 
 # The placement stage writes its DEF, and the ECO stage its DEF and parasitics, beside their
