@@ -258,9 +258,9 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level) build/$(level)/views/n
 # step runs even after one fails, and any failure fails the target. The layouts are built
 # SIGNOFF_BUILD_JOBS at a time on NUM_THREADS threads each (the layouts repeat exactly at a
 # fixed thread count, and the signed-off ones were built at 4), and each whole run gets
-# SIGNOFF_THREADS cores. SIGNOFF_RECORD=--record
-# renews runs/signoff.csv, and SIGNOFF_RELEASE=--release applies the release bars to the same
-# whole runs.
+# SIGNOFF_THREADS cores. SIGNOFF_RECORD=--record renews runs/signoff.csv, and
+# SIGNOFF_RELEASE=--release applies the release bars to the same whole runs, whose figures must
+# then lie within the record's tolerance. The sign-off command takes only one of the two.
 SIGNOFF_LEVELS := $(HANDOFF_LEVELS)
 SIGNOFF_CHECKS := scan layout xcheck-rtl flat-timing idle-power scan-b0 layout-b0 flat-timing-b0 idle-power-b0 \
   pin-comparison model-ports
@@ -293,6 +293,9 @@ build/signoff/own_checks.result: FORCE
 	done
 
 signoff:
+	@if [ -n "$(SIGNOFF_RECORD)" ] && [ -n "$(SIGNOFF_RELEASE)" ]; then \
+	  echo "SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other: a release run compares its figures with runs/signoff.csv"; exit 2; \
+	fi
 	$(MAKE) --no-print-directory -j $(SIGNOFF_BUILD_JOBS) handoff
 	$(MAKE) --no-print-directory -j 3 $(SIGNOFF_VERDICTS) build/signoff/own_checks.result
 	@failed=0; \
