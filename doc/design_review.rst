@@ -94,10 +94,12 @@ First round
        about 25% idle power.
      - Serious
      - Every register group gated, SLVT aimed at 10%, power table
-     - ``idle`` gives the idle activity and checks that no port moves. It
-       also holds the enable of every clock-gate cell low through its window.
-       The check is bound to the cell rather than to RTL names, so the bench
-       still builds on the netlists, where its result is not yet recorded.
+     - ``idle`` gives the idle activity and checks that no port moves. An
+       extra bench repeats it with a check bound to every clock-gate cell,
+       which holds each enable low through the window. The design file's
+       bench may not reach into the design, so the check counts for coverage
+       and mutants but not at a release, and it has not been run on the
+       netlists.
        ``hwc_slice_tb.sv`` checks that no edge of the root clock reaches an
        idle slice. Not covered yet: the idle-power script against
        ``workload`` on routed netlists, as nothing is routed.

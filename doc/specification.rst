@@ -1053,10 +1053,11 @@ Verification
   a full tracker, then a refill), ``directory`` (every set after the clear,
   and a drop of every way of every bank) and ``latency`` (the link held to
   16 GB/s with reads returning after 1.5 us). *Design review* names the cases
-  each run holds. An extra bench repeats ``idle`` with a check bound to every
-  clock gate cell that fails if a gate's enable rises at idle. It serves
-  coverage and mutants only, since the design file's bench may not reach
-  into the design. The
+  each run holds. An extra bench repeats ``idle`` and ``directory`` with
+  checks bound to every clock gate cell and every directory SRAM. A gate's
+  enable must stay low through the idle window, and in ``directory`` a lone
+  credit must write a single directory SRAM. It serves coverage and mutants
+  only, since the design file's bench may not reach into the design. The
   ``workload`` run sustains traffic, prints ``FIGURE stream_gbps`` (limit
   16.0) and gives the activity for power. The ``dirrate`` run keeps both
   request ports busy on one slice in alternating banks, with allocations

@@ -67,13 +67,14 @@ report = "build/signoff/hwc_slice_b0/report.json"
 lib = { slow = "build/hwc_slice_b0/views/hwc_slice_slow.lib", typical = "build/hwc_slice_b0/views/hwc_slice_typical.lib", fast = "build/hwc_slice_b0/views/hwc_slice_fast.lib" }
 
 # BENCH
-# The idle run again with every clock gate's enable held low, through a check bound to the gate cell.
+# The idle and directory runs again with checks bound to the clock-gate cell and the directory SRAM,
+# which the design file's bench may not reach.
 [[extra_bench]]
 top = "hwc_tb"
-files = ["tb/hwc_ref_pkg.sv", "tb/hwc_tb.sv", "tb/hwc_idle_gates.sv"]
+files = ["tb/hwc_ref_pkg.sv", "tb/hwc_tb.sv", "tb/hwc_cell_checks.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=idle"]
+plusargs = ["+test=idle", "+test=directory"]
 
 # SCAN
 [[inserted]]

@@ -40,7 +40,8 @@ name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
 # BENCH
-# The idle run again with every clock gate's enable held low, through a check bound to the gate cell.
+# The idle and directory runs again with checks bound to the clock-gate cell and the directory SRAM,
+# which the design file's bench may not reach.
 [[extra_bench]]
 top = "hwc_tb"
 files = [
@@ -69,11 +70,11 @@ files = [
   "macros/fakeram_256x64.v",
   "tb/hwc_ref_pkg.sv",
   "tb/hwc_tb.sv",
-  "tb/hwc_idle_gates.sv"
+  "tb/hwc_cell_checks.sv"
 ]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=idle"]
+plusargs = ["+test=idle", "+test=directory"]
 
 # SCAN
 [[inserted]]

@@ -96,13 +96,19 @@ package hwc_ref_pkg;
     int            d;
   } event_t;
 
-  // IDLE CLOCK GATES
-  // Shared with the check bound to every clock-gate cell (hwc_idle_gates.sv), which reaches the
-  // bench only here. Without that file the count stays 0.
+  // CHECKS BOUND TO CELLS
+  // The checks bound to the clock-gate cells and the directory SRAMs (hwc_cell_checks.sv, extra
+  // bench only) reach the bench through these. Each bound instance adds itself to its count at
+  // time zero. The counts start at 0 explicitly, since gate-level runs fill uninitialised variables.
   logic        gate_sample_clock;
+  int          idle_gate_checks = 0;
   bit          idle_check_armed;
   int          idle_gate_faults;
   string       idle_gate_first;
+  int          sram_counters = 0;
+  bit          sram_count_armed;
+  int          sram_writes;
+  string       sram_write_last;
 
   // RECORDS
   class sector_rec;

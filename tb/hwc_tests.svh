@@ -264,6 +264,10 @@ task automatic test_idle();
   wait_cycles(4000);
   $display("FIGURE idle_end_ns %0.1f", $realtime);
   idle_check_armed = 0;
+  if (idle_gate_checks == 0)
+    $display("clock-gate enables at idle not checked: no check is bound to the gate cells");
+  else
+    $display("clock-gate enables at idle checked on %0d gate cells", idle_gate_checks);
   if (idle_gate_faults != 0)
     fail($sformatf("clock-gate enable high at idle in %0d gate cycles, first at %s", idle_gate_faults, idle_gate_first));
   if (output_activity != activity || fe_alloc_ready !== 1 || fe_lookup_ready !== 1 || seq_credit_ready !== 1)
@@ -1499,6 +1503,46 @@ task automatic drop_chain();
     fail($sformatf("%0d sectors dropped with reads issued, expected 64", model.count_dropped_min));
 endtask
 
+// A credit writes only the SRAM that holds its way. One sector in each bank of slice 3 is
+// delivered with its credit held, then each credit is sent alone in the block while the writes
+// of all directory SRAMs are counted. The counters are bound in the extra bench alone, and
+// without them the phase is left out.
+task automatic sram_writes_of_credits();
+  int slot;
+  int held[$];
+  int credit[$];
+
+  if (sram_counters == 0) begin
+    $display("directory SRAM writes not counted: no counter is bound to the SRAMs");
+    return;
+  end
+  $display("directory SRAM writes counted on %0d SRAMs", sram_counters);
+
+  credit_manual = 1;
+  for (int bank = 0; bank < 2; bank++)
+    alloc_ok(fresh_lba(3, bank, 40), 10, bank, slot);
+  commit_all(10, 2);
+  seal_ok(10);
+  wait_drained(20000);
+
+  held = credit_held;
+  credit_held.delete();
+  if (held.size() != 2)
+    fail($sformatf("%0d credits held after unit 10, expected 2", held.size()));
+  foreach (held[i]) begin
+    sram_writes = 0;
+    sram_count_armed = 1;
+    credit = '{held[i]};
+    send_credits(credit);
+    wait_cycles(32);
+    sram_count_armed = 0;
+    if (sram_writes != 1)
+      fail($sformatf("credit of slot %h: %0d directory SRAM writes, expected 1 (last in %s)", held[i], sram_writes,
+                     sram_write_last));
+  end
+  credit_manual = 0;
+endtask
+
 task automatic test_directory();
   watchdog_cycles = 40000;
   for (int half = 0; half < 2; half++) begin
@@ -1506,6 +1550,7 @@ task automatic test_directory();
     core_reset(10);
   end
   drop_chain();
+  sram_writes_of_credits();
   check_counters("after the drops");
 endtask
 
