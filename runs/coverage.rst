@@ -185,3 +185,150 @@ the RTL. None was proved equivalent, so they stay counted as survivors.
 The gate-level runs of the new phases were not part of this work. The
 ``resets`` phase drives ``test_mode`` from the bench, and how the gate-level
 check treats that input on a netlist is not known until it runs.
+
+Surviving control mutants of the release run
+--------------------------------------------
+
+The release run's draw of slice control mutants left the same five
+survivors, 100, 103, 107, 108 and 111, with 15 of 20 caught against the bar
+of 14. None of them changes a port of the slice, as the list above says, so
+the design file's bench cannot see them. Each one shows only in a clock-gate
+enable or in the pins of a directory SRAM, inside the slice.
+
+We first listed the checks bound to the gate cell and the SRAM macro among
+the design file's bench files. The sign-off command's design check fails such
+a bench::
+
+  signoff run signoff/hwc_slice.toml --only design
+  FAIL  design       13 of 14 items passed, 10 s
+          fail bench/inside: 2 places where the bench reaches inside the design:
+          tb/hwc_cell_checks.sv:32 bind ICGx1_ASAP7_75t_L, tb/hwc_cell_checks.sv:33 bind fakeregfile_128x64
+
+The bound checks therefore stay in the extra bench of each configuration,
+which now repeats ``directory`` as well as ``idle``. It counts for mutants
+outside a release only, so at a release the five stay survivors and the slice
+still reads 15 of 20. With the checks back in the extra bench, the design
+check passes on both levels (14 of 14 items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 37 25
+
+   * - Mutant
+     - Change
+     - What it changes
+     - Caught by
+   * - 100
+     - Way term of bank 0's SRAM write enables stuck at 1
+       (``hwc_bank_pipeline.sv`` line 360)
+     - A credit, a release or a fetch of a STALE way writes all four SRAMs
+       of bank 0, where *Specification*, Directory pipeline, allows only the
+       one that holds its way. The other three get rows of the forwarded
+       set, which they already hold, so no read, result or message differs.
+     - Extra bench, ``directory``: the SRAM writes of a lone credit in bank 0
+   * - 103
+     - Bank 1's SRAM clock gate enable stuck at 1 (line 349)
+     - The gate's enable stays high at idle, and the SRAMs are clocked with
+       no read or write in every cycle that the slice runs
+     - Extra bench, ``idle``: every clock-gate enable low through the window
+   * - 107
+     - ``!op.lookup`` stuck at 1 in bank 1's ``bypass_valid``
+       (``hwc_slice_pkg.sv`` line 73)
+     - A lookup in bank 1 also opens the gate of the tracker's second match
+       registers, which then load. They are read only while an allocation,
+       credit or release of that bank is in the update stage, and each of
+       these loads them on its own edge, so no result or message differs.
+     - Not caught. Lookups are traffic, so the idle check does not see it,
+       and the specification gives no rule for this gate on a lookup.
+       A check would only restate the RTL line.
+   * - 108
+     - ``|busy`` stuck at 1 in the root gate enable (``hwc_slice.sv`` line
+       81)
+     - The slice clock runs at idle, against *Specification*, Power. The
+       registers behind it hold their values.
+     - Extra bench, ``idle``
+   * - 111
+     - ``|insert`` stuck at 1 in the tracker's update gate enable
+       (``hwc_tracker.sv`` line 54)
+     - The update gate's enable stays high at idle, and the 144 entries load
+       the values they hold in every cycle that the slice runs
+     - Extra bench, ``idle``
+
+The ``directory`` phase holds the credits of one sector in each bank of
+slice 3 until both are delivered, then sends each alone while counters
+bound to the 32 directory SRAMs count their writes. Without the counters, as
+in the design file's bench, it prints that the writes were not counted and is
+left out. The counters see the number of writes and not which SRAM took one,
+so a credit written into the wrong SRAM of its bank passes this check.
+
+Each mutant was applied by hand to a copy of its RTL file outside ``rtl/``.
+The five changes sat in one Verilator build of the extra bench, each switched
+on by a plusarg and limited to the bank that the draw names, and mutant 107
+was written into bank 1's ``bypass_valid`` line rather than into the package
+function that every call shares. The runs were made with the release run's
+build and run commands, pointed at our own build folder::
+
+  bench +verilator+seed+1 +test=directory +period_ns=0.833 +mutant=100
+  BENCH FAIL cycle 7552: credit of slot 00001947: 4 directory SRAM writes, expected 1
+    (last in hwc_tb.dut.u_slice3.g_bank[0].u_pipeline.g_ram[3].u_ram.u_ram.u_write_count)
+  bench +verilator+seed+1 +test=idle +period_ns=0.833 +mutant=103
+  BENCH FAIL cycle 4221: clock-gate enable high at idle in 16000 gate cycles,
+    first at hwc_tb.dut.u_slice0.g_bank[1].u_pipeline.u_gate_ram.u_icg.u_idle_check
+  bench +verilator+seed+1 +test=idle +period_ns=0.833 +mutant=108
+  BENCH FAIL cycle 4221: clock-gate enable high at idle in 16000 gate cycles,
+    first at hwc_tb.dut.u_slice0.u_gate_root.u_icg.u_idle_check
+  bench +verilator+seed+1 +test=idle +period_ns=0.833 +mutant=111
+  BENCH FAIL cycle 4221: clock-gate enable high at idle in 16000 gate cycles,
+    first at hwc_tb.dut.u_slice0.u_tracker.u_gate_update.u_icg.u_idle_check
+
+The same build with no mutant passes all twelve runs, with the idle check on
+735 gate cells and the write counts on 32 SRAMs. With mutant 107 it also
+passes all twelve. Mutant 100 passes ``idle``, and 103, 108 and 111 pass
+``directory``, so each is caught by one check alone.
+
+In the design file's bench the phase is left out and the idle check prints
+that no check is bound, where it used to pass with a count of 0 and no word.
+Its ``idle`` and ``directory`` runs also pass from three random starts and
+from all ones (``+verilator+rand+reset+2`` with seeds 1 to 3, and
+``+verilator+rand+reset+1``), with both counts still 0. The counts start at
+0 in their declarations, since a gate-level run fills uninitialised bench
+variables.
+
+Bench time
+~~~~~~~~~~
+
+Every run of the design file's bench keeps its cycle count (``directory``
+7,236, ``capacity`` 113,408). We ran the twelve runs two at a time with the
+bench of before and after the change in turn, on a machine that carried a
+release run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bench
+     - First reading (s)
+     - Second reading (s)
+   * - Before, sum of the twelve runs
+     - 54.8
+     - 50.7
+   * - After, sum of the twelve runs
+     - 53.2
+     - 55.8
+
+The difference lies within the spread between readings. The release run read
+47 s, above the 40 s that the sign-off command asks for, and this change
+leaves that figure as it was. In the extra bench ``idle`` takes about 1.0 s
+against 0.5 s, for the checks bound to 735 gate cells, and ``directory``
+1.7 s over 7,905 cycles.
+
+Not run
+~~~~~~~
+
+- The sign-off command's mutant, coverage and gate-level checks. No netlist
+  was at hand in our build folder, so the bound checks have never run on one.
+  The top's flow turns small clock gates into ``ICGx8DC_ASAP7_75t_L``, which
+  the idle check, bound to ``ICGx1_ASAP7_75t_L``, would not watch there.
+- The four-state simulator, on either bench.
+- The extra bench of the top level. Its files are the same, and the runs
+  above used the slice's build, which holds the whole block.
