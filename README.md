@@ -13,36 +13,37 @@ on nine SRAMs, stream output and the register port).
 
 ![Top level after routing](runs/hwc.route.png)
 
-A0 is signed off at both levels: the slice's recorded whole run and the top's
-each end SIGNOFF PASS (the top's sixth run, on the layout of `dce01f8`, read
-after the slice's run had ended). B0's slice is signed off;
-B0's top is not signed off yet: its second whole run, on the layout of
-`d5bb92e`, passes every item but a stale row of `signoff/pending` for the
-port skew that its first run failed, which the ECO stage's leaf move fixed
-(46.3 ps to 31.8 ps against 41.65 ps at FF; *Runs*, B0 outline). What fails or is not yet measured stands in
-`signoff/pending` and in the table below.
+Release 1.0 is commit `8352141`. From a fresh clone of it, one
+`make signoff SIGNOFF_RELEASE=--release` rebuilt A0 and B0, slice and top, to
+GDS and hand-off views in 20 minutes, ran the sign-off command whole with the
+release bars on each of the four levels, and ended SIGNOFF PASS at every level
+with all 11 own checks passing, the pin comparison and the timing models
+against the layouts among them (4 h 18 min, *Release 1.0*). The figures below
+come from that run unless a row names another. Later commits change the
+extra testbench and the documents only.
 
 The RTL was frozen at commit `e44ce77`, with the A0 outline of 725.76 x
 241.92 um, and changed after it at `aa807ae` for two reports (*Specification*,
 RTL freeze). B0 gives up the north 12% of A0's height: its band did not route
 with the A0 slices, so B0 stands on four slices of a lower outline of their
 own, 151.632 x 93.960 um (*Specification*, B0 outline). Both revisions are
-built by make from the same RTL, constraints and layout scripts. The layout
-figures below come from commit `d5bb92e`, whose flow gives A0 the same ECO
-database as `dce01f8` (DEF MD5 `bde39fce`) and B0 the ECO database of its
-second whole run (DEF MD5 `ea9c364d`); each row names its run. Release 1.0 has
-not been made: it needs one clean `make signoff` that ends SIGNOFF PASS at all
-four levels, and the whole runs so far were made one by one. Before `c69f503`,
-`make handoff` and `make signoff` stopped at once from a clean checkout (no
-rule for the files written beside the placed and ECO databases); CI now builds
-the hand-off folder from a clean clone (*CI run time*).
+built by make from the same RTL, constraints and layout scripts, and rebuild to
+the same databases (top ECO DEF MD5 `bde39fce` for A0 and `ea9c364d` for B0).
+
+Open: the top's clock targets of the specification (mean insertion, the
+slices' arrival and B0's hold buffers) are missed at both revisions and stand
+in `signoff/pending` with their cause; the B0 slice is over the utilization
+that the specification sets; hold at A0's top has 3.4 ps in hand; five
+control mutants of the slice survive the design file's bench, which may not
+reach inside the design (*Coverage*, Surviving control mutants of the release
+run); CI takes about 40 minutes against the aim of 30.
 
 ## Targets and results
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF (sixth run, on the current GDS) | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | recorded whole runs (*Sign-off of the slice*; *Runs*, B0 outline) |
-| Sign-off, top | SIGNOFF PASS | PASS, 29 checks: +15.9 ps setup at SS, +3.4 ps hold at FF, clock slew 53.5 ps at TT, port registers within 20.5 ps at FF (sixth run) | FAIL on one item, the stale pending row of the first run's port skew (now 31.8 ps at FF against 41.65 ps); 28 checks pass: +14.5 ps setup at SS, +9.4 ps hold at FF, clock slew 56.8 ps at TT, DRC, LVS, levels, outline goals (second run) | recorded whole runs (*Sign-off of the top*; *Runs*, B0 outline) |
+| Sign-off, slice | SIGNOFF PASS, release bars | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | release run (*Release 1.0*) |
+| Sign-off, top | SIGNOFF PASS, release bars | PASS, 29 checks: +15.9 ps setup at SS, +3.4 ps hold at FF, clock slew 53.5 ps at TT, port registers within 24.4 ps | PASS, 29 checks: +14.5 ps setup at SS, +9.4 ps hold at FF, clock slew 56.8 ps at TT, port registers within 32.6 ps | release run (*Release 1.0*) |
 | Clock, block read flat | slack >= 0 at SS and FF, both modes | met: +9.4 ps setup at SS, +3.9 ps hold at FF | met: +10.5 ps setup at SS, +9.3 ps hold at FF | `make flat-timing`, `make flat-timing-b0` (*Flat timing of the block*) |
 | Outline | A0 725.76 x 241.92 um; B0 A0's width, height <= 212.8896 um, area <= 154,506.76 um2 | 725.76 x 241.92 um | 725.760 x 212.889 um (154,506.3 um2) | sign-off's goals check; `make pin-comparison` |
 | Pins | B0 keeps A0's west, east and south pins; north pins only along the edge | | 989 pins, 83 of 85 north pins moved along the edge by at most 7.8 um, no other moved | `make pin-comparison` (*Pin comparison*) |
@@ -56,10 +57,10 @@ the hand-off folder from a clean clone (*CI run time*).
 | Channels between slices | <= 12 um | 11.66 um | 11.66 um | `make layout`, `make layout-b0` |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 11.1% (over the aim), block 2.4% | slice 0.6%, top's own 14.2% (over the aim), block 3.3% | `make layout`, `make layout-b0` (*Own checks on B0*) |
 | Idle power | <= 15% of full load | 8.74% from each of seeds 1 to 4 | 8.12% from each of seeds 1 to 4 | `make idle-power`, `make idle-power-b0` (*Idle power against full load*) |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.58% (VSS; VDD 1.45%), slice 0.28%, 1.86% in all | top 1.86% (VSS; VDD 1.77%), slice 0.28%, 2.14% in all (second run) | whole sign-off runs |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | 100% and 100% at both levels | whole sign-off runs |
-| Mutants caught, slice | 85% all, 70% control | 100% all, 75% control | 100% all, 90% control | whole sign-off runs of the slices |
-| Mutants caught, top | 85% all, 70% control | 93.3% all, 95% control | 93.3% all, 100% control (second run) | whole sign-off runs of the tops |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.58% (VSS), slice 0.28%, 1.86% in all | top 1.86% (VSS), slice 0.28%, 2.14% in all | release run |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | 100% and 100% at both levels | release run |
+| Mutants caught, slice | 85% all, 70% control | 100% all, 75% control | 100% all, 75% control | release run, design file's bench alone |
+| Mutants caught, top | 85% all, 70% control | 93.3% all, 95% control | 93.3% all, 90% control | release run, design file's bench alone |
 | Timing models against the layout | within 5 ps on 25 ports | 0.95 ps at most (1.82 ps with the drivers kept) | 0.92 ps at most (2.11 ps with the drivers kept, earlier B0 build) | `make model-ports` (*Timing models of the top against its layout*) |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
@@ -98,3 +99,4 @@ sign-off.
 - `doc/design_review.rst`: the review's failing cases and what covers them
 - `doc/model_checking.rst`: the protocol models
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something
+- `runs/release.rst`: the release run, with every verdict line
