@@ -489,7 +489,8 @@ gone, is the release run's.
 Not run or not met
 ------------------
 
-- B0's top is not signed off: its second whole run passes every check item but the stale
+- At this run B0's top was not signed off (the release run of ``8352141`` later signed it off,
+  *Release 1.0*): its second whole run passes every check item but the stale
   pending row of the port skew that the first run failed (46.3 ps against 41.65 ps), which now
   reads 31.8 ps.
 - B0 holds 3,572 hold buffers (``d5bb92e``), over the 3,000 aimed at, and its mean clock

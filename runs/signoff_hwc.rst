@@ -264,3 +264,6 @@ top's row of ``runs/signoff.csv`` (only ``power_mw`` changed).
 
 This is the first whole run that signs A0's top off. It was run from the build of the session,
 not from a clean checkout's ``make signoff``, so release 1.0 still waits for that.
+
+The release run of ``8352141`` later ran the top whole again from a clean checkout, with the
+release bars, and ended SIGNOFF PASS with the same figures (*Release 1.0*).
