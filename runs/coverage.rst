@@ -322,6 +322,11 @@ leaves that figure as it was. In the extra bench ``idle`` takes about 1.0 s
 against 0.5 s, for the checks bound to 735 gate cells, and ``directory``
 1.7 s over 7,905 cycles.
 
+After the change, ``signoff run --only design,bench`` passed at both levels on commit
+``f6c039e`` (slice: design 14 of 14, bench 15 of 15; top: design 14 of 14, bench 16 of 16), the
+extra bench's ``idle`` and ``directory`` runs among them. No whole run and no mutant check has
+read the changed extra bench.
+
 Not run
 ~~~~~~~
 
