@@ -42,9 +42,9 @@ A0's top, the last to end::
   PASS  goals        7 of 7 items passed, 0 s
   PASS  record       24 of 24 items passed, 0 s
 
-The lock check is not applicable in the clone, which has no locked limits beside it (``there is
-no ../shared/lock, so nothing was compared``). ``signoff lock`` in the working checkout of the
-same commit printed ``LOCK PASS`` (0 of 3 locked files missing or changed).
+The lock check is not applicable in the clone, which has no folder of locked limits beside it,
+so the run compared nothing there. ``signoff lock`` in the working checkout of the same commit
+printed ``LOCK PASS`` (0 of 3 locked files missing or changed).
 
 .. list-table:: Main figures of the release runs (SS for setup, FF for hold)
    :header-rows: 1
