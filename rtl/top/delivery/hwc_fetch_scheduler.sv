@@ -80,11 +80,12 @@ module hwc_fetch_scheduler
   logic gate_enable;
 
   // UNIT QUEUE
+  // Each position carries a lap bit above its index, so that a full queue differs from an empty one.
   logic [QUEUE_DEPTH-1:0][UNIT_BITS-1:0]    queue_units;
   logic [QUEUE_DEPTH-1:0][OFFSET_BITS-1:0]  queue_counts;
-  logic [4:0]                               queue_tail;
-  logic [4:0]                               queue_walk;
-  logic [4:0]                               queue_delivery;
+  logic [5:0]                               queue_tail;
+  logic [5:0]                               queue_walk;
+  logic [5:0]                               queue_delivery;
   logic [UNIT_BITS-1:0]                     walk_queue_unit;
   logic [OFFSET_BITS-1:0]                   walk_queue_count;
 
@@ -118,8 +119,8 @@ module hwc_fetch_scheduler
   logic [SLICES-1:0][1:0]   returned;
   logic [1:0]               fetch_slice;
 
-  function automatic logic [4:0] queue_step(input logic [4:0] position);
-    queue_step = (position == 5'(QUEUE_DEPTH - 1)) ? 5'd0 : position + 5'd1;
+  function automatic logic [5:0] queue_step(input logic [5:0] position);
+    queue_step = (position[4:0] == 5'(QUEUE_DEPTH - 1)) ? {!position[5], 5'd0} : position + 6'd1;
   endfunction
 
   // CLOCK GATE
@@ -168,8 +169,8 @@ module hwc_fetch_scheduler
 
   always_ff @(posedge clk_gated) begin
     if (queue_valid) begin
-      queue_units[queue_tail] <= queue_unit;
-      queue_counts[queue_tail] <= queue_count;
+      queue_units[queue_tail[4:0]] <= queue_unit;
+      queue_counts[queue_tail[4:0]] <= queue_count;
     end
   end
 
@@ -181,10 +182,10 @@ module hwc_fetch_scheduler
     walk_queue_unit = queue_units[QUEUE_DEPTH-1];
     walk_queue_count = queue_counts[QUEUE_DEPTH-1];
     for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
-      if (queue_delivery == 5'(i)) begin
+      if (queue_delivery[4:0] == 5'(i)) begin
         delivery_unit = queue_units[i];
       end
-      if (queue_walk == 5'(i)) begin
+      if (queue_walk[4:0] == 5'(i)) begin
         walk_queue_unit = queue_units[i];
         walk_queue_count = queue_counts[i];
       end
@@ -403,12 +404,16 @@ module hwc_fetch_scheduler
     end
   end
 
-  // The base register is copied and the sector's address summed ahead of
-  // the reads. The slot is loaded before the fetch issue and the first read
-  // follows the fetch result, so the sum is settled long before a read takes it.
+  // SECTOR BASE
+  // The base register is copied while the fetch issue waits and the sum is taken while the fetch
+  // result is awaited, so all eight reads of a sector use the base in force at its fetch grant.
   always_ff @(posedge clk_gated) begin
-    base <= hmb_base;
-    sector_base <= base + 52'(walk_slot);
+    if (state == WALK_FETCH) begin
+      base <= hmb_base;
+    end
+    if (state == WALK_RESULT) begin
+      sector_base <= base + 52'(walk_slot);
+    end
   end
 
   always_ff @(posedge clk_gated) begin
@@ -419,5 +424,17 @@ module hwc_fetch_scheduler
   end
 
   assign axi_araddr[8:0] = '0;
+
+`ifndef SYNTHESIS
+  logic assertions_armed;
+  initial assertions_armed = 1'b0;
+  always @(posedge clk_core) if (!rst_n) assertions_armed <= 1'b1;
+
+  // INVARIANTS
+  // A unit is queued only while its number is free, so a full queue never takes another.
+  queue_never_overfills: assert property (@(posedge clk_core)
+    disable iff (rst_n !== 1'b1 || !assertions_armed)
+    queue_valid |-> !(queue_tail[4:0] == queue_delivery[4:0] && queue_tail[5] != queue_delivery[5]));
+`endif
 
 endmodule
