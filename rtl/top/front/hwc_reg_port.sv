@@ -38,6 +38,7 @@ module hwc_reg_port (
 
   // CORE CLOCK SIDE
   logic        req_sync;
+  logic        sync_rst_n;
   logic        ack_core_q;
   logic [31:0] rdata_core_q;
   logic        clk_core_state;
@@ -73,10 +74,14 @@ module hwc_reg_port (
   // its qualifying level and is taken at least two destination edges later, and it stands still
   // until the handshake moves on. That is safe while every crossing path, the two synchronizer
   // inputs included, is shorter than one clk_core period (0.833 ns), so constrain them with a
-  // maximum delay of one clk_core period and no hold check.
+  // maximum delay of one clk_core period and no hold check. A core reset does not cut a level
+  // short: the acknowledge of an access performed before it, and the request synchronizer that
+  // holds it, stay out of the reset until the request falls.
+  assign sync_rst_n = rst_core_n | ack_core_q;
+
   hwc_sync u_req_sync (
     .clk      (clk_core),
-    .rst_n    (rst_core_n),
+    .rst_n    (sync_rst_n),
     .async_in (req_q),
     .sync_out (req_sync)
   );
@@ -89,8 +94,8 @@ module hwc_reg_port (
   );
 
   // CORE SIDE
-  // No access starts while the core is in reset or clearing its directory.
-  assign access_valid = ready & req_sync & !ack_core_q;
+  // No access starts after the reset's first edge or while the directory is being cleared.
+  assign access_valid = ready & rst_core_n & req_sync & !ack_core_q;
   assign access_write = write_q;
   assign access_addr  = addr_q;
   assign access_wdata = wdata_q;
@@ -103,7 +108,7 @@ module hwc_reg_port (
   );
 
   always_ff @(posedge clk_core_state) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n && !req_sync) begin
       ack_core_q <= 1'b0;
     end else begin
       ack_core_q <= access_valid | (ack_core_q & req_sync);
