@@ -76,9 +76,12 @@ set_output_delay {*}$reg_outside -max 1650 $register_out
 set_output_delay {*}$reg_outside -min 0 $register_out
 
 # RESETS
-# Each reset is asserted asynchronously and released through its own synchronizer, so its pin
-# reaches only the synchronizer's clear pins. The path keeps a bound of one period of its clock
-# and has no hold check.
+# Each reset is asserted asynchronously and released through its own synchronizer, whose clear
+# pins the pin drives. The core synchronizer's output reaches only the reset tree's copy
+# registers, which take the assertion like a synchronizer stage at the first or second edge, and
+# every other register and every port takes its reset from those copies. The bound of one period
+# of the pin's clock keeps a copy's settling time, and an assertion at any time makes a hold
+# check meaningless.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_core_n]

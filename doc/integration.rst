@@ -394,6 +394,8 @@ The budgets hold at the SS corner with 5% OCV, 25 ps setup uncertainty and
 8 ps hold uncertainty, and hold is also met at FF. Inputs are taken as driven
 by a ``BUFx4`` and outputs as loaded with 10 fF. In shift every port gets
 half of the 10 ns period. Each reset pin reaches only its synchronizer, with a
-bound of one period of its clock and no hold check. The ``reg_*`` paths are
+bound of one period of its clock and no hold check, and the core
+synchronizer's output reaches only the block's registered copies of the
+reset, so every output changes only at its clock's edges. The ``reg_*`` paths are
 synchronized inside the block, and the chip needs no path between
 ``clk_reg`` and ``clk_core`` across the block's pins.

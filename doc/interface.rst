@@ -422,7 +422,11 @@ that edge until the directory has been cleared after the release (128
 cycles), no core port accepts a transfer: ``fe_alloc_ready``,
 ``fe_lookup_ready``, ``axi_rready`` and ``seq_credit_ready`` are low,
 ``axi_arvalid``, ``seq_tvalid`` and both result valids are low, and the
-register port withholds ``reg_ack``. Every unit, tag, tracker entry and
+register port withholds ``reg_ack``. An access that the core side performed
+before that edge is still acknowledged, and ``reg_ack`` stays high until
+``reg_req`` falls. A write so performed is cleared by the reset. Which of the
+two happens to a request raised in the last two ``clk_reg`` cycles before the
+assertion is free. Every unit, tag, tracker entry and
 counter is cleared and the registers return to their reset values. The first
 cycle in which ``fe_alloc_ready`` is high ends the reset for the front end.
 

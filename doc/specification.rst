@@ -546,13 +546,17 @@ Each reset is asserted asynchronously and released through a separate
 synchronizer. The flip-flops behind it use synchronous reset, so all of them
 map to scan flip-flops. The reset tree registers the synchronized core reset
 once more, with one register beside each destination (the south strip, each
-slice and the band), so the logic enters reset at the second edge after the
-assertion. The ports close earlier. The readys and result valids of the front
-end fall with the synchronizer's output, and the pin-facing units of delivery
-(the fetch scheduler and the stream output) reset at the first edge through
-the same term, so no port takes a transfer after the edge at which *Interface*,
-Resets, says the reset takes effect. ``clk_core`` must therefore run during
-reset (see *Integration notes*, Clocks and resets).
+slice and the band) and one beside each side of core pins (south, west and
+east). These copies are the only registers that read the synchronizer's
+output, and they have no clock gate. Since the assertion comes at any time, a
+copy takes it like a synchronizer stage, at the first edge after it or, when
+it falls in that edge's setup window, at the next. We call that edge the
+reset's first edge. The logic enters reset at the edge after it. Every core
+port's ready or valid is a register ANDed with its side's copy, so the ports
+close at the reset's first edge and change only at ``clk_core`` edges. A
+transfer taken at that edge lands in a port register and is cleared at the
+next edge like any other transfer in flight. ``clk_core`` must therefore run
+during reset (see *Integration notes*, Clocks and resets).
 
 After the core reset is released, the directory is cleared in 128 cycles
 (one row of all directory SRAMs a cycle, about 107 ns). Each way becomes
@@ -887,9 +891,9 @@ Timing budgets
 
 The corner is SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF
 (0.77 V, 0 C). Setup uncertainty is 25 ps and hold uncertainty 8 ps. All
-ports are registered at the pins. The resets are the exception, since the
-front end's readys and result valids follow ``rst_core_n`` through the
-synchronizer's asynchronous clear.
+ports are registered at the pins. The readys and valids of the core ports
+are each a register ANDed with a registered copy of the core reset, so no
+output depends on an input without a register between them.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -1142,8 +1146,9 @@ the RTL's version.
 - Unit and offset of a delivered beat come from the scheduler's unit queue
   and a counter, and the read control reads the head tag from a head
   descriptor register.
-- The core reset is registered once per destination, and the pin-facing units
-  reset at the first edge.
+- The core reset is registered once per destination and once per side of
+  core pins, and the ports close at the reset's first edge through the pin
+  copies.
 - The slice outline follows the scan netlist instead of 182 x 122 um.
 
 Decisions
@@ -1194,8 +1199,8 @@ Decisions
      - Free bank cycles, with the readys lowered after a bounded wait
        (Internal operations and dispatch)
    * - Reset entry with synchronous-reset flip-flops
-     - Ports refuse transfers from the first edge of the reset, and
-       ``clk_core`` runs during reset
+     - Registered copies of the reset close the ports at the reset's first
+       edge, and ``clk_core`` runs during reset
    * - Output queue depth
      - Derived from the credit loop through the band (Stream stages and output
        queue)

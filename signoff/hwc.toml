@@ -136,7 +136,7 @@ reason = "register port reset pin into its own synchronizer"
 scheme = "other"
 modes = ["func"]
 from = ["rst_core_n"]
-reason = "the synchronizer's output asserts with the pin through its clear, and the pin-facing units and the reset tree take it as a synchronous reset, so the ports close on the first edge after assertion whatever value that edge leaves; release is synchronous"
+reason = "the synchronizer's output asserts with the pin through its clear and reaches only the reset tree's copy registers, which take it at the first or second edge after the assertion, as a synchronizer stage would; every other register and every port resets synchronously from those copies, so each port changes only at clk_core edges and closes at the edge after the copies fall; release is synchronous"
 
 # POWER
 # The workload run's stream window gives the activity of full load.

@@ -69,9 +69,11 @@ module hwc
   logic                                rst_front_n;
   logic [SLICES-1:0]                   rst_slice_n;
   logic                                rst_band_n;
+  logic                                rst_front_ports_n;
+  logic                                rst_link_ports_n;
+  logic                                rst_stream_ports_n;
   logic [SLICES-1:0]                   init_done;
   logic                                ready;
-  logic                                core_open;
 
   // SLICE SOUTH EDGES
   logic [BANK_PORTS-1:0]               fe_op_valid;
@@ -153,24 +155,24 @@ module hwc
 
   // RESET DISTRIBUTION
   hwc_reset_tree u_reset_tree (
-    .clk_core    (clk_core),
-    .rst_sync_n  (rst_core_sync_n),
-    .test_mode   (test_mode),
-    .init_done   (init_done),
-    .rst_front_n (rst_front_n),
-    .rst_slice_n (rst_slice_n),
-    .rst_band_n  (rst_band_n),
-    .ready       (ready)
+    .clk_core           (clk_core),
+    .rst_sync_n         (rst_core_sync_n),
+    .test_mode          (test_mode),
+    .init_done          (init_done),
+    .rst_front_n        (rst_front_n),
+    .rst_slice_n        (rst_slice_n),
+    .rst_band_n         (rst_band_n),
+    .rst_front_ports_n  (rst_front_ports_n),
+    .rst_link_ports_n   (rst_link_ports_n),
+    .rst_stream_ports_n (rst_stream_ports_n),
+    .ready              (ready)
   );
-
-  // The delivery unit's ports close with the reset pin, like the front end's.
-  assign core_open = ready & rst_core_sync_n;
 
   // FRONT END, SOUTH STRIP
   hwc_front u_front (
     .clk_core               (clk_core),
     .rst_n                  (rst_front_n),
-    .rst_sync_n             (rst_core_sync_n),
+    .rst_ports_n            (rst_front_ports_n),
     .test_mode              (test_mode),
     .ready                  (ready),
     .fe_alloc_valid         (fe_alloc_valid),
@@ -366,7 +368,9 @@ module hwc
     .clk_core                (clk_core),
     .rst_n                   (rst_band_n),
     .test_mode               (test_mode),
-    .ready                   (core_open),
+    .ready                   (ready),
+    .rst_link_ports_n        (rst_link_ports_n),
+    .rst_stream_ports_n      (rst_stream_ports_n),
     .int_req_valid           (int_req_valid),
     .int_req_ready           (int_req_ready),
     .int_req_kind            (int_req_kind),

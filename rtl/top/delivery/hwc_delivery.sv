@@ -6,6 +6,8 @@ module hwc_delivery
   input  logic                      rst_n,
   input  logic                      test_mode,
   input  logic                      ready,
+  input  logic                      rst_link_ports_n,     // reset copies beside the west and east pins
+  input  logic                      rst_stream_ports_n,
 
   // INTERNAL OPERATIONS TO THE DISPATCH
   output logic                      int_req_valid,
@@ -103,9 +105,12 @@ module hwc_delivery
   logic [3:0][SLOT_BITS-1:0]        read_slots;
 
   // PORT RESET
-  // The pin-facing units reset on the first edge of a core reset, one edge ahead of the rest,
-  // because ready falls with the reset pin while rst_n comes through one more register.
+  // The pin-facing units stay in reset until the directory clear has ended.
   logic                             port_rst_n;
+  logic                             arvalid_q;
+  logic                             rready_q;
+  logic                             tvalid_q;
+  logic                             credit_ready_q;
 
   // ARBITER
   logic                             fetch_valid;
@@ -157,6 +162,14 @@ module hwc_delivery
   logic                             credit_return;
 
   assign port_rst_n = rst_n & ready;
+
+  // PORT OUTPUTS
+  // The port registers reset one edge after the reset copies fall, so the copies beside the pins
+  // close the ports at the edge at which the copies take the reset.
+  assign axi_arvalid      = arvalid_q & rst_link_ports_n;
+  assign axi_rready       = rready_q & rst_link_ports_n;
+  assign seq_tvalid       = tvalid_q & rst_stream_ports_n;
+  assign seq_credit_ready = credit_ready_q & rst_stream_ports_n;
 
   hwc_offset_table u_offset_table (
     .clk_core           (clk_core),
@@ -214,7 +227,7 @@ module hwc_delivery
     .take_dropped            (take_dropped),
     .take_read               (take_read),
     .take_slot               (take_slot),
-    .axi_arvalid             (axi_arvalid),
+    .axi_arvalid             (arvalid_q),
     .axi_arready             (axi_arready),
     .axi_araddr              (axi_araddr),
     .axi_arid                (axi_arid),
@@ -248,7 +261,7 @@ module hwc_delivery
     .test_mode        (test_mode),
     .ready            (ready),
     .seq_credit_valid (seq_credit_valid),
-    .seq_credit_ready (seq_credit_ready),
+    .seq_credit_ready (credit_ready_q),
     .seq_credit_slot  (seq_credit_slot),
     .credit_valid     (credit_valid),
     .credit_slot      (credit_slot),
@@ -284,11 +297,11 @@ module hwc_delivery
     .take_dropped          (take_dropped),
     .take_read             (take_read),
     .take_slot             (take_slot),
-    .address_waiting       (axi_arvalid),
+    .address_waiting       (arvalid_q),
     .address_tag           (axi_arid),
     .tags_in_use           (tags_in_use),
     .axi_rvalid            (axi_rvalid),
-    .axi_rready            (axi_rready),
+    .axi_rready            (rready_q),
     .axi_rid               (axi_rid),
     .axi_rresp             (axi_rresp),
     .port_valid            (port_valid),
@@ -327,7 +340,7 @@ module hwc_delivery
     .test_mode    (test_mode),
     .ready        (ready),
     .axi_rvalid   (axi_rvalid),
-    .axi_rready   (axi_rready),
+    .axi_rready   (rready_q),
     .axi_rdata    (axi_rdata),
     .port_valid   (port_valid),
     .write_valid  (write_valid),
@@ -357,7 +370,7 @@ module hwc_delivery
     .in_data           (mux_data),
     .in_user           (mux_user),
     .in_last           (mux_last),
-    .seq_tvalid        (seq_tvalid),
+    .seq_tvalid        (tvalid_q),
     .seq_tready        (seq_tready),
     .seq_tdata         (seq_tdata),
     .seq_tuser         (seq_tuser),

@@ -4,7 +4,7 @@ module hwc_front
 (
   input  logic                                    clk_core,
   input  logic                                    rst_n,          // synchronous, from the reset tree
-  input  logic                                    rst_sync_n,     // synchronizer output, falls with the pin
+  input  logic                                    rst_ports_n,    // reset copy beside the pins
   input  logic                                    test_mode,
   input  logic                                    ready,
 
@@ -132,9 +132,11 @@ module hwc_front
   logic                      clk_result;
 
   // PORT HANDSHAKE
-  // The readys fall with the reset pin through the synchronizer, ahead of the pipelined reset.
-  assign fe_alloc_ready  = alloc_ready_q & rst_sync_n;
-  assign fe_lookup_ready = lookup_ready_q & rst_sync_n;
+  // The port registers reset one edge after the reset copies fall, so the copy beside the pins
+  // closes the ports at the edge at which the copies take the reset. A request taken at that edge
+  // is cleared from the port register with the rest of the front end.
+  assign fe_alloc_ready  = alloc_ready_q & rst_ports_n;
+  assign fe_lookup_ready = lookup_ready_q & rst_ports_n;
   assign alloc_take      = fe_alloc_valid & fe_alloc_ready;
   assign lookup_take     = fe_lookup_valid & fe_lookup_ready;
 
@@ -363,9 +365,9 @@ module hwc_front
     end
   end
 
-  assign fe_alloc_result_valid  = alloc_result_valid_q & rst_sync_n;
+  assign fe_alloc_result_valid  = alloc_result_valid_q & rst_ports_n;
   assign fe_alloc_result_data   = alloc_result_q;
-  assign fe_lookup_result_valid = lookup_result_valid_q & rst_sync_n;
+  assign fe_lookup_result_valid = lookup_result_valid_q & rst_ports_n;
   assign fe_lookup_result_data  = lookup_result_q;
 
   // COUNTER EVENTS

@@ -10,6 +10,9 @@ module hwc_reset_tree
   output logic              rst_front_n,      // south strip
   output logic [SLICES-1:0] rst_slice_n,      // one per slice, beside its edge
   output logic              rst_band_n,       // north band
+  output logic              rst_front_ports_n,  // beside the south pins
+  output logic              rst_link_ports_n,   // beside the west pins
+  output logic              rst_stream_ports_n, // beside the east pins
   output logic              ready
 );
 
@@ -18,23 +21,22 @@ module hwc_reset_tree
   logic              ready_d;
   logic              armed_d;
   logic              init_all;
-  logic              clk_reset;
   logic              clk_ready;
 
   // RESET STAGE
   // One register per destination, placed beside it, so the synchronizer's output never drives a
-  // wire across the die in one cycle. Every copy releases on the same edge.
-  hwc_clock_gate u_gate_reset (
-    .clk       (clk_core),
-    .enable    (!(rst_sync_n & rst_front_n)),
-    .test_mode (test_mode),
-    .gated_clk (clk_reset)
-  );
-
-  always_ff @(posedge clk_reset) begin
-    rst_front_n <= rst_sync_n;
-    rst_slice_n <= {SLICES{rst_sync_n}};
-    rst_band_n  <= rst_sync_n;
+  // wire across the die in one cycle. The port copies close the core ports on the edge at which
+  // the copies take the reset, and the units behind them reset on the next. These copies are the
+  // only registers that take the synchronizer's output, whose assertion follows the pin at any
+  // time, and they have no clock gate, since a gate's enable would take it unregistered. Every
+  // copy releases on the same edge.
+  always_ff @(posedge clk_core) begin
+    rst_front_n        <= rst_sync_n;
+    rst_slice_n        <= {SLICES{rst_sync_n}};
+    rst_band_n         <= rst_sync_n;
+    rst_front_ports_n  <= rst_sync_n;
+    rst_link_ports_n   <= rst_sync_n;
+    rst_stream_ports_n <= rst_sync_n;
   end
 
   // READY
