@@ -260,7 +260,7 @@ puts "clock balance: $pads delay buffers"
 # Each chain keeps its flops and ends, and its flops are regrouped by the leaf net that clocks
 # them, each group in the place of its first member. The last flop stays last, so that the path
 # to the chain's output, which can share buffers with the flop's functional loads, is not
-# touched.
+# touched. Repair can use the kit's clock inverters and delay buffers on a chain step too.
 proc scan_step {net} {
   set nets [list [list $net {}]]
   set found {}
@@ -278,7 +278,7 @@ proc scan_step {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list si $iterm [expr {$entry eq "" ? $iterm : $entry}]]
       }
-      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB[0-9])} [[$inst getMaster] getName]]} {
         lappend nets [list [[$inst findITerm Y] getNet] [expr {$entry eq "" ? $iterm : $entry}]]
       }
     }
