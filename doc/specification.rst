@@ -805,6 +805,20 @@ review or a failing test, and each is recorded in *Runs*. Changes since:
   last entry for an index past the end of the array, where a plain index
   gave x. The equivalence run found them, and every index in use stays below
   the end, so no reachable state changes.
+- The fetch scheduler's unit-queue positions carry a lap bit. With 21 complete
+  units queued the tail equalled the delivery position, the scheduler's clock
+  gate closed, and the next unit's beats carried the finished unit's number
+  (a failing testbench case, *Runs*, Five faults of the top).
+- The fetch scheduler copies the base register once per sector, while the
+  fetch issue waits, so a base write between a sector's reads no longer
+  reaches its later reads (a failing testbench case).
+- The register port keeps a performed access's acknowledge, and the request
+  synchronizer it depends on, out of the core reset until ``reg_req`` falls
+  (a failing testbench case).
+- The reset tree's copies are the only registers that read the core reset
+  synchronizer, and three more copies close the core ports. The front end's
+  readys and result valids had fallen with the pin, between clock edges (a
+  failing testbench case).
 
 The A0 outline is fixed with it:
 

@@ -98,6 +98,13 @@ flow_guide west_ports [list u_delivery.u_tracker.port_* u_delivery.u_tracker.u_p
     u_delivery.u_reorder_buffer.port_* u_delivery.u_reorder_buffer.u_port_gate.*] \
   [list $core_margin $band_bottom [expr {$rob_west - $macro_halo}] [expr {$height - $core_margin}]]
 
+# The reset copies of the slices, the south strip and the band take the clock from the trunk
+# itself. Left free, the slices' copies went to the slices' south edges and drew three more taps
+# to the south, and the trunk's balance then aimed 35 ps later. They are held together at the
+# band's foot in the middle, where the trunk already has taps, within a cycle of each destination.
+flow_guide reset_copies [list u_reset_tree.rst_front_n* u_reset_tree.rst_slice_n* u_reset_tree.rst_band_n*] \
+  [list [expr {$die_width / 2 - 20}] $band_bottom [expr {$die_width / 2 + 20}] [expr {$band_bottom + 12}]]
+
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
