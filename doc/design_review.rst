@@ -246,13 +246,16 @@ Second round
      - The sequencer reports the slot to firmware and returns its credit once
        the LBA is staged again.
 
-       When that allocation is FULL, firmware reads the errored slots' data
-       from host memory itself and returns their credits (*Interface*,
-       Credits).
+       When that allocation is FULL or BUSY, firmware reads the errored
+       slots' data from host memory itself and returns their credits
+       (*Interface*, Credits). BUSY is needed because errored sectors can also
+       hold every tracker entry of a slice while all 21 numbers are in use,
+       and the walk then waits for an entry that only their credits free.
      - 'Errors ... the credit is withheld until the LBA is staged again' in
        ``delivery``. ``mixed`` withholds the credit of every errored sector
        in the same way. 'A set held by errored sectors alone' in
        ``delivery``: eight errored sectors fill one set, staging two of their
        LBAs again is FULL, and once firmware returns the eight credits all
        eight LBAs are staged again. The lifecycle model cannot build the
-       deadlock with two LBAs in three ways.
+       deadlock with two LBAs in three ways. The BUSY case (144 errored
+       sectors of one slice with all numbers in use) is not covered yet.

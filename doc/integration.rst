@@ -59,9 +59,10 @@ The block relies on these rules, which its ports do not check:
 - The sequencers return a credit for each whole sector once it is programmed,
   and none for void sectors. For a sector delivered with the error bit, the
   sequencer reports the slot to firmware and returns the credit only after
-  firmware has staged that LBA again. If that allocation is answered FULL,
-  firmware reads the errored slots' data from host memory itself and returns
-  their credits, since the set may be held by errored sectors alone
+  firmware has staged that LBA again. If that allocation is answered FULL or
+  BUSY, firmware reads the errored slots' data from host memory itself and
+  returns their credits, since the set, or every tracker entry of a slice
+  while all numbers are in use, may be held by errored sectors alone
   (*Interface*, Credits). Until its credit returns, a slot holds a tracker
   entry.
 - The link controller may interleave read data between IDs beat by beat.

@@ -310,9 +310,10 @@ A sector delivered with the error bit is not programmed. The sequencer reports
 its slot to firmware and withholds its credit until firmware has staged that
 LBA again, then returns the credit. Until then the slot stays in flight and
 keeps its tracker entry. When the allocation that stages the LBA again is
-answered FULL, its set may be held by errored sectors alone, whose credits
-are all withheld. Firmware then reads the errored slots' data from host
-memory itself and returns their credits, so that the set can drain.
+answered FULL or BUSY, its set, or every tracker entry of a slice while all
+numbers are in use, may be held by errored sectors alone, whose credits are
+all withheld. Firmware then reads the errored slots' data from host memory
+itself and returns their credits, so that the set or the slice can drain.
 
 Throughput
 ~~~~~~~~~~

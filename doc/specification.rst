@@ -506,7 +506,11 @@ dropped, and so is a read beat whose ID is not outstanding, in
 An errored sector is not programmed, and its credit is withheld as
 *Interface*, Credits gives. The slot keeps its tracker entry until then. The
 new allocation of that LBA marks the entry dropped, which changes nothing for
-a sector already delivered.
+a sector already delivered. Firmware drains the errored sectors itself when
+the staging allocation is answered FULL or BUSY. BUSY is included because
+errored sectors can hold every tracker entry of a slice while all 21 numbers
+are in use. The walk then waits for an entry of that slice that only their
+credits can free, so no walk ends and no number frees.
 
 Clocks, resets and modes
 ------------------------
@@ -1177,8 +1181,9 @@ Decisions
      - Front-end rules in *Interface*, Front-end rules
    * - An errored sector would lose its data or hold its entry for ever
      - The sequencer withholds its credit until firmware has staged the LBA
-       again, and firmware drains a set held by errored sectors alone
-       (*Interface*, Credits)
+       again. When that allocation is FULL or BUSY, firmware drains the set
+       or the slice's tracker held by errored sectors alone (*Interface*,
+       Credits)
    * - When a unit number opens
      - At an accepted allocation at offset 0 that finds room among the open
        units and numbers in use, even when its result is FULL
