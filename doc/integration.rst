@@ -27,9 +27,9 @@ The block needs two clocks and two resets:
 Sequencing of the core reset:
 
 - Hold ``rst_core_n`` low for at least 8 ``clk_core`` cycles with the clock
-  running. The ports close at the first edge after the assertion, and the
-  rest of the block's synchronous-reset flip-flops are in reset at the
-  second.
+  running. The ports close at the reset's first edge (*Specification*,
+  Clocks, resets and modes), and the rest of the block's synchronous-reset
+  flip-flops are in reset at the edge after it.
 - The link controller and the sequencers are reset with the block's core, or
   cancel every read and credit issued before the reset, before ``rst_core_n``
   is released (*Interface*, Resets). A read beat or credit from before the

@@ -5,7 +5,9 @@ The block has two clocks. Every port but the register port is on ``clk_core``
 (1.2 GHz). The register port is on ``clk_reg`` (300 MHz), which is
 asynchronous to ``clk_core``. Every port is registered at the pins, so no
 output depends combinationally on an input. A transfer on a valid/ready port
-takes place at a rising edge of ``clk_core`` where both are high.
+takes place at a rising edge of ``clk_core`` where both are high. On the
+front-end and credit ports a valid may fall, and its word may change, before
+the transfer. The word at the accepting edge is taken.
 
 Ports
 -----
@@ -156,16 +158,21 @@ An allocation of LBA X names the unit and offset that its sector will take.
 - The unit number must be free or open. A free number is opened by an
   allocation at offset 0, when fewer than 16 units are open and fewer than 21
   numbers are in use. Otherwise, and for an allocation at another offset to
-  a free number, the result is BUSY and nothing changes. A
-  number is in use from its opening until the last beat of its walk has been
-  sent on the stream. A unit whose 48 offsets are all allocated is full and no
-  longer counts as open. A number in use that is not open (full, sealed,
-  complete, queued or being walked) answers BUSY.
+  a free number, the result is BUSY and nothing changes. A number is in use
+  from its opening until the second ``clk_core`` edge after the transfer of
+  the last beat of its walk. An allocation accepted at the first edge after
+  that transfer answers BUSY, and from the second it opens the number. A unit
+  whose 48 offsets are all allocated is full and no longer counts as open from
+  the edge at which the OK result of its 48th allocation is sampled. A number
+  in use that is not open (full, sealed, complete, queued or being walked)
+  answers BUSY.
 - The offset must be the unit's next offset (0 after opening, one more after
   each OK), and no earlier allocation of that unit may still be waiting for
   its result. Otherwise the result is ORDER and nothing changes. The front end
   must send a unit's next allocation or seal only after the result of its
-  previous allocation. Interleaving units keeps the port busy.
+  previous allocation. A result counts as received at the edge at which it is
+  sampled, so a request of its unit accepted at that edge finds no allocation
+  waiting. Interleaving units keeps the port busy.
 - Otherwise the request goes to the set of X. The way taken is the FREE way of
   highest rank. It becomes STAGED with X's tag and rank 0, and ways of lower
   rank than its old rank move up by one. A way of that set that was STAGED
@@ -203,9 +210,9 @@ Lookup port
 
 The request word holds the LBA in ``fe_lookup_data[35:0]``; other bits are
 ignored. The result has ``hit`` in bit 15 and the slot in bits 12:0 (0 on a
-miss). A lookup hits only a STAGED way holding the LBA's tag. Results come in
-request order, valid on the sixth edge after acceptance without contention
-and never later than the eighth.
+miss), and bits 14:13 are 0. A lookup hits only a STAGED way holding the
+LBA's tag. Results come in request order, valid on the sixth edge after
+acceptance without contention and never later than the eighth.
 
 Requests on one set
 ~~~~~~~~~~~~~~~~~~~
@@ -224,9 +231,10 @@ events on one set take effect in the order in which that pipeline takes them.
        after FULL, the old one).
    * - Allocation and lookup in one cycle, same slice and bank
      - The allocation goes first. The lookup waits one cycle in the block and
-       goes ahead of later requests. Both readys fall for a cycle.
-       Both results keep their port's order. The lookup's result may come up to
-       two cycles later than without the conflict.
+       goes ahead of later requests. No request is accepted at the second
+       edge after the conflict's accepting edge. Both results keep their
+       port's order. The lookup's result may come up to two cycles later than
+       without the conflict.
    * - Lookup accepted before or after an allocation of the same LBA, in
        different cycles
      - The lookup sees the directory as the ports' order gives it.
@@ -240,7 +248,8 @@ events on one set take effect in the order in which that pipeline takes them.
        whole and its credit frees it.
    * - Credit of slot S against an allocation into S's set
      - Order free. The allocation takes the FREE way of highest rank as the
-       pipeline sees the set, so it may or may not get S, or be FULL.
+       pipeline sees the set, so it may or may not get S, or be FULL. A credit
+       takes effect on its set at most 181 cycles after its transfer.
    * - Commit or seal against the walk
      - A unit is walked only once complete, so the walk never meets a commit
        or seal of its own unit. Commits and seals of other units go on.
@@ -256,13 +265,15 @@ it issues a fetch of the slot to the slice.
 
 - A STAGED slot is now in flight. The block issues eight AXI4 reads of 512
   bytes for it, in address order, one read per tag.
-- A STALE slot becomes FREE and the sector is delivered void.
+- A STALE slot becomes FREE and the sector is delivered void, with its slot.
 - An offset that a sealed unit never allocated is delivered void, with slot 0.
 
 Each read has ``araddr = HMB_BASE + slot * 4096 + 512 * n`` for read ``n`` of
 the sector, ``arlen = 15``, ``arsize = 5``, ``arburst = INCR`` and ``arid`` =
 its tag. Tags 0 to 63 are handed out in ring order and each owns 16 beats of
-the reorder buffer. A void sector takes one tag and issues no read.
+the reorder buffer. The first tag after a core reset is 0. A void sector
+takes one tag and issues no read. Tags that a dropped sector takes beyond
+those of its issued reads are free in number.
 
 ``axi_rready`` is high outside reset whenever every reorder-buffer bank can
 take another beat. Read data may interleave between IDs beat by beat. A beat
@@ -276,7 +287,8 @@ Stream
 Sectors are sent in walk order, one unit after another, offsets in order. A
 whole sector is 128 beats of 256 bits carrying the 4 KiB from the slot's host
 address in ascending order, ``seq_tlast`` on beat 127. A void sector is one
-beat with ``tdata`` 0, the void bit set and ``seq_tlast``.
+beat with ``tdata`` 0, the void bit set and ``seq_tlast``. A void beat has
+the error bit clear.
 
 ``seq_tuser`` = ``{slot[12:0], error, void, unit[4:0], offset[5:0]}``
 (bits 25:13 slot, 12 error, 11 void, 10:6 unit, 5:0 offset). Every field
@@ -294,8 +306,14 @@ allocation overwrites an in-flight sector:
 
 - before its first beat has been sent, the sector turns void. Its reads not
   yet issued are not issued, returned data is discarded, a void beat is sent
-  in its place with its slot, and the block releases the slot itself;
+  in its place with its slot, and the block releases the slot itself when it
+  issues the void beat;
 - after its first beat, the sector is sent whole and its credit frees it.
+
+An overwrite accepted at least 9 edges before the old sector's first beat is
+read turns it void, and ``axi_arvalid`` rises for no read of that sector later
+than the 8th edge after the overwrite's acceptance. The release of a dropped
+slot takes effect on its set at most 64 cycles after its void beat is issued.
 
 Credits
 ~~~~~~~
@@ -320,7 +338,9 @@ Throughput
 
 Each slice accepts two directory operations a cycle when they fall in
 different banks, so the two request ports together take two requests a cycle.
-The stream sustains the link's 16 GB/s.
+The stream sustains the link's 16 GB/s. Outside reset and the clear,
+``fe_lookup_ready`` is low at most 5 cycles in a row, ``fe_alloc_ready`` at
+most 24, ``axi_rready`` at most 2 and ``seq_credit_ready`` at most 38.
 
 Register port
 -------------
@@ -368,7 +388,7 @@ return 0 and writes to them are ignored.
      - RO
      - 
      - Bit 0 ready (reset and directory clear are over), bits 12:8 open
-       units, bits 22:16 tags in use
+       units, bits 22:16 tags in use. Other bits read 0
    * - 0x0020
      - ``CREDIT_UNEXPECTED``
      - RC
@@ -417,19 +437,24 @@ Resets
 ------
 
 ``rst_core_n`` is asserted asynchronously and released through a
-synchronizer. It takes effect at the first rising edge of ``clk_core`` after
-its assertion, and must be held low for at least 8 ``clk_core`` cycles. From
-that edge until the directory has been cleared after the release (128
-cycles), no core port accepts a transfer: ``fe_alloc_ready``,
-``fe_lookup_ready``, ``axi_rready`` and ``seq_credit_ready`` are low,
-``axi_arvalid``, ``seq_tvalid`` and both result valids are low, and the
-register port withholds ``reg_ack``. An access that the core side performed
+synchronizer. It takes effect at the reset's first edge, the first rising
+edge of ``clk_core`` after the assertion or the next one when the assertion
+falls in its setup window (*Specification*, Clocks, resets and modes), and
+must be held low for at least 8 ``clk_core`` cycles. A transfer may still
+take place at that edge. After it, until the directory has been cleared after
+the release (128 cycles), no core port accepts a transfer:
+``fe_alloc_ready``, ``fe_lookup_ready``, ``axi_rready`` and
+``seq_credit_ready`` are low, ``axi_arvalid``, ``seq_tvalid`` and both result
+valids are low, and the register port withholds ``reg_ack``. A result not yet
+shown at that edge is not given. An access that the core side performed
 before that edge is still acknowledged, and ``reg_ack`` stays high until
 ``reg_req`` falls. A write so performed is cleared by the reset. Which of the
 two happens to a request raised in the last two ``clk_reg`` cycles before the
-assertion is free. Every unit, tag, tracker entry and
-counter is cleared and the registers return to their reset values. The first
-cycle in which ``fe_alloc_ready`` is high ends the reset for the front end.
+assertion is free. Every unit, tag, tracker entry and counter is cleared and
+the registers return to their reset values. The ports open at the 135th
+``clk_core`` edge after the first edge at which ``rst_core_n`` is high, the
+first edge at which they can take a transfer. The first cycle in which
+``fe_alloc_ready`` is high ends the reset for the front end.
 
 The link controller and the sequencers are reset with the block's core, or
 cancel every read and credit issued before the reset, before ``rst_core_n`` is
@@ -437,9 +462,10 @@ released. A read beat or credit from before the reset would otherwise be taken
 for a new one.
 
 ``rst_reg_n`` alone resets the register port's ``clk_reg`` side and ends any
-access in progress: ``reg_ack`` is low while it is asserted. ``reg_req`` must
-be low while ``rst_reg_n`` is asserted, and ``rst_reg_n`` must be held for at
-least two ``clk_reg`` cycles. The core side finishes its half of the
+access in progress: ``reg_ack`` is low from the first ``clk_reg`` edge after
+the assertion until the release. ``reg_req`` must be low while ``rst_reg_n``
+is asserted, and ``rst_reg_n`` must be held for at least two ``clk_reg``
+cycles. The core side finishes its half of the
 handshake, so a write whose request had reached the core side takes effect
 and one that had not is lost. Which of the two happens to a request raised in
 the last two cycles before the reset is free.

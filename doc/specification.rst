@@ -270,6 +270,37 @@ arrives.
   with it. Both readys fall for the cycle after the conflict, and internal
   operations yield to the skid buffer's lookup.
 
+An operation therefore holds the dispatch for at most 13 cycles. It is taken
+at one edge, goes at most 12 edges later, and the next is taken at the edge
+after it goes. The arbiter's register is loaded at each take, so it holds at
+most one operation ahead of the dispatch. This gives the bounds of
+*Interface*:
+
+- A credit waits behind at most 3 others in the credit intake (Credits).
+  Round robin grants at most a release and a fetch issue ahead of each
+  credit, so at most 11 operations are granted after the credit's transfer
+  and before it, besides the operations held by the dispatch and by the
+  arbiter's register. The credit is taken at most 13 x 13 = 169 edges after
+  its transfer and enters its bank pipeline at most 12 edges later, at 181.
+  Every later operation on its set, an allocation accepted at the pins at
+  that edge included, sees its way FREE.
+- A release is loaded into the arbiter's release register at the edge at
+  which stream control issues its void beat. At most a credit and a fetch
+  issue are granted before it, besides the dispatch's and the register's
+  operations, so it is taken at most 4 x 13 = 52 edges later and enters its
+  bank pipeline at most 64 edges after the void beat's issue.
+- ``int_starved`` is high from the 8th cycle of waiting until the operation
+  goes, at most the 8th to the 12th cycle, and the registered readys are low
+  one cycle later, for at most 5 cycles. A conflict just ahead of the
+  stretch closes the ports a cycle early, and then no request is taken that
+  could claim the bank later, so the operation goes sooner and the stretch
+  stays within 5 cycles. ``fe_lookup_ready`` is therefore low at most 5
+  cycles in a row.
+
+These bounds take every operation ahead at its longest wait, which cannot
+happen twice in a row, because the operation after a starved one finds its
+bank free. They are therefore not tight.
+
 Results keep request order on each port. The rate of two requests a cycle
 and the 6-edge latency hold for requests in different banks. Internal
 operations are rare at full load (a fetch issue and a credit or release per
@@ -309,14 +340,22 @@ its bit with one level of logic.
    * - QUEUED
      - Complete and in the walk queue
    * - WALKING
-     - Being walked. The number is FREE again after the last beat of its walk
-       is sent.
+     - Being walked. The number is FREE again from the second edge after the
+       transfer of its walk's last beat (the stream's ``unit_free_valid``
+       register, then the table's ``free_valid_q``).
 
 A unit is complete when it is FILLED and 48 commits are counted, or SEALED
 with as many commits as OK allocations. A unit sealed with no OK allocation is
 complete at once and delivers 48 void beats. We count commits rather than
 record which offsets they name, which keeps the table to two counters per
 unit. The front end commits each allocated offset once.
+
+The table checks a request in the cycle after its acceptance and writes its
+updates at the next edge, so a request sees every update of the edge that
+accepted it. An allocation's result updates the table from the top result
+register (``alloc_result_q``) at the edge at which the front end samples it,
+so a request accepted at that edge finds the unit's allocation no longer
+waiting and, after the 48th OK, the unit full.
 
 A unit's next allocation or seal is sent only after the previous allocation's
 result. The block answers ORDER to an offset that is not the unit's next, and
@@ -347,6 +386,16 @@ headroom falls. Each completes at most one row. Two more entries cover the
 rows already on their way from the assembly registers to the queue. The queue
 drains a row in every cycle in which it holds one, so its 11 entries do not
 overflow.
+
+The headroom returns once the queue holds at most 2 rows. After
+``fe_alloc_ready`` falls, the last row of an allocation taken before reaches
+the queue 8 edges after that allocation's acceptance (9 when it waited behind
+the skid buffer), and a flush comes 3 edges after a commit or seal. From at
+most 11 entries the queue is down to 2 nine edges later, when the headroom
+returns, and the registered ready rises at the next edge, so the port stays
+closed for at most 19 cycles. A starved internal operation can keep it
+closed for 5 cycles beyond that (Internal operations and dispatch), so
+``fe_alloc_ready`` is low at most 24 cycles in a row.
 
 Fetch and delivery
 ------------------
@@ -422,6 +471,12 @@ stream's read at most once in four cycles, so it runs at one beat a cycle.
 Interleaved reads lose some cycles but need only one beat in 2.4 cycles to
 carry 16 GB/s.
 
+A buffer grows only in a cycle in which the stream reads its bank, and the
+stream then reads the other banks, so the buffer drains in the next two
+cycles. After ``axi_rready`` falls, only the beat taken at the edge before can
+still be written, so two cycles later every buffer holds at most one beat and
+``axi_rready`` rises again. It is low at most 2 cycles in a row.
+
 Stream stages and output queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -475,9 +530,10 @@ The scheduler compares it with the sector being issued.
 
 - If stream control has not yet read the sector's first beat, the sector
   turns void. Its reads not yet issued are not issued, its returned data is
-  discarded as it arrives, one void beat with its slot is sent in its place,
-  and a release goes to the slice when that beat is sent. Its tags return to
-  the ring once their reads are complete.
+  discarded as it arrives, and one void beat with its slot is sent in its
+  place. The release is loaded into the arbiter when stream control issues
+  the void beat, which may be long before the beat leaves the output queue.
+  Its tags return to the ring once their reads are complete.
 - Once the first beat is read, the sector is sent whole and its credit frees
   it.
 
@@ -486,6 +542,20 @@ overwrite that meets the start of delivery may take either branch. A first
 beat waits in a cycle in which a drop is searched, so a drop is never missed
 between the two. The void beat of a dropped sector waits until the arbiter
 can hold its release.
+
+The drop path sets the bounds of *Interface*, Drop. Counting from the edge
+that accepts the overwrite at the pins, the allocation enters the slice at
+edge 1 (2 when it waits behind the skid buffer's lookup). Its drop message
+leaves the slice output register at edge 5 (6), the drop intake registers it
+at 6 (7) and the reorder tracker's ``drop_valid`` at 7 (8). In the cycle that
+follows no first beat is read, and the search sets the drop flag at edge 8
+(9). A sector whose first beat is not read by edge 7 (8) is therefore turned
+void, so an overwrite accepted at least 9 edges before the first beat is read
+turns it void. In the same cycle the walk takes no tag of the slot
+(``walk_drop_match``), in the next it stops the sector's reads
+(``walk_drop_stop``), and a sector with no tag yet becomes one void tag. The
+last read of the sector is loaded into the read address register at edge 7
+(8) at the latest.
 
 An error response (SLVERR or DECERR) sets the error bit from the failing beat's
 position through the sector's ``tlast`` beat, including beats of the sector's
@@ -502,6 +572,15 @@ operation for the owning slice. A slot found in the tracker is freed with its
 way. A slot that is not in flight is counted in ``CREDIT_UNEXPECTED`` and
 dropped, and so is a read beat whose ID is not outstanding, in
 ``READ_UNEXPECTED``.
+
+``seq_credit_ready`` is registered and counts the credit that it offers
+whether or not one is taken, so the port register and the queue hold at most
+4 credits together, and with the queue full the ready is high for the cycle
+after each grant. A waiting credit is granted at the third load of the
+arbiter's register at the latest, and the loads follow the dispatch's takes
+at most 13 cycles apart (Internal operations and dispatch). Grants then come
+at most 39 cycles apart, and ``seq_credit_ready`` is low at most 38 cycles in
+a row.
 
 An errored sector is not programmed, and its credit is withheld as
 *Interface*, Credits gives. The slot keeps its tracker entry until then. The
@@ -567,6 +646,15 @@ After the core reset is released, the directory is cleared in 128 cycles
 FREE with tag 0 and rank equal to its way number. The ports open once all four
 slices have shown their clear not done and then done, and accept transfers
 from the first cycle after the clear.
+
+Counting from the first edge at which ``rst_core_n`` is high as edge 0, the
+synchronizer's stages take the release at edges 0 and 1, the reset tree's
+copies at 2 and each slice's own reset register at 3. The clear writes rows
+0 to 127 at edges 4 to 131 and sets ``init_done`` at 131. The reset tree
+takes all four into ``init_q`` at 132 and raises ``ready`` at 133, and the
+port registers (``alloc_ready_q``, ``lookup_ready_q``, ``axi_rready`` and
+``seq_credit_ready``) rise at 134. The first transfer can therefore take
+place at edge 135.
 
 Clock tree
 ~~~~~~~~~~
