@@ -27,9 +27,9 @@ The block needs two clocks and two resets:
 Sequencing of the core reset:
 
 - Hold ``rst_core_n`` low for at least 8 ``clk_core`` cycles with the clock
-  running. The ports close at the first edge after the assertion, and the
-  rest of the block's synchronous-reset flip-flops are in reset at the
-  second.
+  running. The ports close at the reset's first edge (*Specification*,
+  Clocks, resets and modes), and the rest of the block's synchronous-reset
+  flip-flops are in reset at the edge after it.
 - The link controller and the sequencers are reset with the block's core, or
   cancel every read and credit issued before the reset, before ``rst_core_n``
   is released (*Interface*, Resets). A read beat or credit from before the
@@ -59,9 +59,10 @@ The block relies on these rules, which its ports do not check:
 - The sequencers return a credit for each whole sector once it is programmed,
   and none for void sectors. For a sector delivered with the error bit, the
   sequencer reports the slot to firmware and returns the credit only after
-  firmware has staged that LBA again. If that allocation is answered FULL,
-  firmware reads the errored slots' data from host memory itself and returns
-  their credits, since the set may be held by errored sectors alone
+  firmware has staged that LBA again. If that allocation is answered FULL or
+  BUSY, firmware reads the errored slots' data from host memory itself and
+  returns their credits, since the set, or every tracker entry of a slice
+  while all numbers are in use, may be held by errored sectors alone
   (*Interface*, Credits). Until its credit returns, a slot holds a tracker
   entry.
 - The link controller may interleave read data between IDs beat by beat.
