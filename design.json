@@ -84,7 +84,7 @@
       "+test=mixed +seed=3",
       "+test=capacity",
       "+test=directory",
-      "+test=latency"
+      "+test=latency +interleave_reads=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -191,6 +191,7 @@ module hwc_tb;
   bit          r_stray;
   int          r_index;
   int          r_current;
+  int          interleave_window;       // +interleave_reads, 0 leaves the test's own order
 
   // stream sink
   bit          stream_hold;
@@ -583,16 +584,21 @@ module hwc_tb;
           end
         end
         if (!r_stray && !hold_reads && chance(rvalid_percent) && (link_gbps == 0 || link_bytes >= 32.0)) begin
+          bit rotate;
+          int window;
           r_index = -1;
-          if (!interleave && r_current >= 0) begin
+          rotate = interleave || interleave_window > 0;
+          window = interleave_window > 0 && interleave_window < reads.size() ? interleave_window : reads.size();
+          if (!rotate && r_current >= 0) begin
             for (int i = 0; i < reads.size(); i++)
               if (reads[i].id == r_current)
                 r_index = i;
           end
           if (r_index < 0) begin
-            for (int k = 0; k < reads.size(); k++) begin
+            // beat by beat across the oldest reads in the window
+            for (int k = 0; k < window; k++) begin
               int i;
-              i = interleave ? (k + r_index_rotate) % reads.size() : k;
+              i = rotate ? (k + r_index_rotate) % window : k;
               if (reads[i].ready_t <= cycle) begin
                 r_index = i;
                 break;
@@ -947,6 +953,8 @@ module hwc_tb;
     reset_epoch = 0;
     fill_busy = 0;
     r_index_rotate = 0;
+    interleave_window = 0;
+    void'($value$plusargs("interleave_reads=%d", interleave_window));
     alloc_accepts = 0;
     lookup_accepts = 0;
     output_activity = 0;
