@@ -64,9 +64,12 @@ The block relies on these rules, which its ports do not check:
   their credits, since the set may be held by errored sectors alone
   (*Interface*, Credits). Until its credit returns, a slot holds a tracker
   entry.
-- The link controller may interleave read data between IDs beat by beat.
-  ``axi_rready`` can then fall for a few cycles, and whole bursts run at one
-  beat a cycle.
+- The link controller may interleave read data between IDs beat by beat, but
+  only among the eight oldest outstanding reads, to keep the stream at the
+  link's 16 GB/s with 1.5 us of read latency. ``axi_rready`` can then fall for
+  a few cycles, and whole bursts run at one beat a cycle. Read data
+  interleaved more widely is still taken correctly, at a lower stream rate
+  (*Specification*, Tags and reorder buffer).
 
 Hand-off views
 --------------

@@ -386,8 +386,22 @@ beats of the reorder buffer. Beat b of tag t lies in bank ``b[1:0]``, row
 64 tags of 512 bytes hold 32 KiB, which is 2.0 us of the link at 16 GB/s.
 Tags return to the ring only in order, and the tag being streamed is held
 until its last beat leaves, so we count about 60 tags as covering read
-latency. The tags therefore cover about 1.9 us of read latency (an estimate,
-since it rests on the link's figure).
+latency when each read's beats return together. The link may interleave read
+data among the eight oldest outstanding reads (*Integration notes*, Rules for
+the neighbors). A read then completes up to 8 x 512 B / 16 GB/s = 256 ns
+later than a burst returned whole, and about eight more tags wait. Under that
+rule we count about 52 tags, which cover about 1.65 us of read latency. This
+is an estimate, since it rests on the link's figure.
+
+The testbench run ``latency`` (``+interleave_reads=8``) keeps 16.00 GB/s at
+1.5 us. With ``+read_latency_ns=1700`` it still gives 16.00 GB/s, and at 1750
+to 1800 ns it falls below the link's rate (``+seed`` 1 to 3, in Verilator).
+
+Read data interleaved more widely spreads each read's completion over more of
+the latency, and the tags no longer cover 1.5 us. The same ``latency`` run
+with ``+interleave_reads=64``, which interleaves every outstanding read, gives
+13.78 GB/s in Verilator and in the simulator (``+seed=1``, 13.74 to 13.88
+over seeds 1 to 5) and fails its limit.
 
 The reorder tracker keeps per tag the sector's slot, read number, void and
 drop flags, a pending bit, a count of beats written, and the error flag with
@@ -1056,21 +1070,22 @@ Verification
   ``mixed`` (seed 3), ``capacity`` (credits withheld until the walk stalls on
   a full tracker, then a refill), ``directory`` (every set after the clear,
   and a drop of every way of every bank) and ``latency`` (the link held to
-  16 GB/s with reads returning after 1.5 us). *Design review* names the cases
-  each run holds. An extra bench repeats ``idle`` and ``directory`` with
-  checks bound to every clock gate cell and every directory SRAM. A gate's
-  enable must stay low through the idle window, and in ``directory`` a lone
-  credit must write a single directory SRAM. It serves coverage and mutants
-  only, since the design file's bench may not reach into the design. The
-  ``workload`` run sustains traffic, prints ``FIGURE stream_gbps`` (limit
-  16.0) and gives the activity for power. The ``dirrate`` run keeps both
+  16 GB/s with reads returning after 1.5 us, their data interleaved among the
+  eight oldest reads). *Design review* names the cases each run holds. An
+  extra bench repeats ``idle`` and ``directory`` with checks bound to every
+  clock gate cell and every directory SRAM. A gate's enable must stay low
+  through the idle window, and in ``directory`` a lone credit must write a
+  single directory SRAM. It serves coverage and mutants only, since the
+  design file's bench may not reach into the design. The ``workload`` run
+  sustains traffic, prints ``FIGURE stream_gbps`` (limit 16.0) and gives the
+  activity for power. The ``dirrate`` run keeps both
   request ports busy on one slice in alternating banks, with allocations
   spread over several units, and prints ``FIGURE dir_ops_per_cycle`` (limit
   2.0) over a window of 320 cycles. The ``idle`` run gives the idle activity.
   The ``latency`` run prints ``FIGURE latency_stream_gbps`` (16.00, limit 98%
-  of the link's 16 GB/s). 64 tags of 512 bytes cover a read latency of up to
-  64 x 512 B / 16 GB/s = 2.048 us, and the stream fell below the link's rate
-  between 2.0 and 2.1 us in trial runs of the same bench.
+  of the link's 16 GB/s). 64 tags of 512 bytes cover a read latency of at
+  most 64 x 512 B / 16 GB/s = 2.048 us, and Tags and reorder buffer gives
+  what the same run holds at other latencies and interleaves.
 - Unit testbenches in ``tests/unit`` drive the slice, the front end (with a
   stand-in for the slices' behaviour and for delivery) and delivery (with a
   stand-in for the slices) alone, each from its own script.

@@ -795,8 +795,8 @@ endtask
 
 // READ LATENCY
 // The link carries 16 GB/s and answers each read after read_latency_ns, 1.5 us unless given.
-// 64 tags of 512 bytes cover 2.05 us at that rate, less the tags that wait in ring order, so
-// the stream must keep the link's rate here and falls below it past about 2 us. The window
+// 64 tags of 512 bytes cover 2.05 us at that rate, less the tags that wait in ring order or
+// behind interleaved read data, so the stream must keep the link's rate here. The window
 // runs from the 8th to the 20th sector of a unit of 24.
 task automatic test_latency();
   real latency_ns;

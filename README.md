@@ -50,7 +50,7 @@ run); CI takes about 40 minutes against the aim of 30.
 | Slice utilization | A0 60%, B0 at most 66%, at the floorplan | 60% (62.6% placed, 66.7% routed) | 65.4% (68.3% placed, 73.3% routed) | whole sign-off runs of the slices |
 | Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, clock slew at most 60 ps at TT, hold buffers under 3,000 (*Specification*, Clock tree) | 577 ps mean at SS, 95.9% in 40 ps, slice pins within 15.4 ps, 53.9 ps at TT, 2,568 hold buffers; insertion and slice pins not met | 567.8 ps, 96.9%, 14.5 ps, 57.5 ps, 3,572 hold buffers; insertion and hold buffers not met | `make clock-report`, `make clock-report-b0` (*Top clock trunk*; *Own checks on B0*) |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | 37.2 GB/s (same RTL) | testbench run `workload` |
-| Stream at the link's rate, 1.5 us reads | 16 GB/s link held | 16.00 GB/s; 64 tags cover up to 2.048 us | same RTL | testbench run `latency` |
+| Stream at the link's rate, 1.5 us reads interleaved among the 8 oldest | 16 GB/s link held | 16.00 GB/s | same RTL | testbench run `latency`, `+interleave_reads=8` (*Specification*, Tags and reorder buffer) |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | same RTL | testbench run `dirrate` |
 | Directory result latency | <= 8 cycles | 6 edges without conflict, 8 at most (16,605 results at 6, 252 later, seed 1) | same RTL | front-end unit testbench, `tests/unit/run_front.sh` |
 | Tracker entries a slice | 48 to 144 | 144 (44,649 cells a slice) | same netlist | *Runs*, synthesis |
