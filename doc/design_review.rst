@@ -139,14 +139,14 @@ First round
    * - R13
      - 64 tags cover 1.9 us, not the stated 2 us, as tags wait in ring order.
      - Minor
-     - One tag per read, 1.9 us stated
-     - ``latency``: a link of 16 GB/s with 1.5 us of read latency, where the
-       stream keeps 16.00 GB/s. With ``+read_latency_ns=2000`` the run gives
-       16.00 GB/s, and with 2100 it gives 15.16 GB/s and fails its limit of
-       98% of the link. 64 tags of 512 bytes cover 2.05 us at 16 GB/s when
-       every read has the same latency. Not covered yet: the loss to tags that
-       wait in ring order behind a slower read, which the stated 1.9 us allows
-       for.
+     - One tag per read. With read data interleaved across at most the 8
+       oldest reads (*Integration notes*, Rules for the neighbors), about
+       1.65 us is stated
+     - ``latency`` (``+interleave_reads=8``): a link of 16 GB/s with 1.5 us
+       of read latency, where the stream keeps 16.00 GB/s. With
+       ``+read_latency_ns=1700`` it still gives 16.00 GB/s, and from 1850 it
+       fails its limit of 98% of the link. Interleave across every
+       outstanding read gives 13.7 to 13.9 GB/s at 1.5 us, outside the rule.
    * - R14
      - A full tracker stalls the in-order walk, and below 48 entries a unit in
        one slice deadlocks.
