@@ -41,10 +41,25 @@ set reg_outside [at_mean_arrival clk_reg]
 set shift_share 5000
 
 # SCAN CHAINS
-set_input_delay {*}$core_outside -max $shift_share [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $shift_share [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Chain 31 holds the clk_reg flops, so its ports count on clk_reg, as in functional mode.
+set core_chain_in {}
+set core_chain_out {}
+for {set chain 0} {$chain < 31} {incr chain} {
+  lappend core_chain_in "scan_in\[$chain\]"
+  lappend core_chain_out "scan_out\[$chain\]"
+}
+set core_chain_in [get_ports $core_chain_in]
+set core_chain_out [get_ports $core_chain_out]
+set reg_chain_in [get_ports {scan_in[31]}]
+set reg_chain_out [get_ports {scan_out[31]}]
+set_input_delay {*}$core_outside -max $shift_share $core_chain_in
+set_input_delay {*}$core_outside -min 0 $core_chain_in
+set_output_delay {*}$core_outside -max $shift_share $core_chain_out
+set_output_delay {*}$core_outside -min 0 $core_chain_out
+set_input_delay {*}$reg_outside -max $shift_share $reg_chain_in
+set_input_delay {*}$reg_outside -min 0 $reg_chain_in
+set_output_delay {*}$reg_outside -max $shift_share $reg_chain_out
+set_output_delay {*}$reg_outside -min 0 $reg_chain_out
 
 # FUNCTIONAL PORTS ON CLK_CORE
 set core_in [get_ports {axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast fe_alloc_valid fe_alloc_data* fe_lookup_valid fe_lookup_data* seq_tready seq_credit_valid seq_credit_slot*}]
@@ -63,7 +78,8 @@ set_output_delay {*}$reg_outside -max $shift_share $register_out
 set_output_delay {*}$reg_outside -min 0 $register_out
 
 # RESETS
-# Asserted asynchronously and released through the synchronizers, bounded by one shift period
+# Each pin reaches its synchronizer's clear pins, and the core synchronizer's output only the
+# reset tree's copy registers, as in functional mode. The paths are bounded by one shift period.
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_reg [get_ports rst_reg_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]

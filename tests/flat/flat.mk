@@ -75,7 +75,8 @@ flat-timing: flat-inputs
 # TEST
 # Slice copy u_slice2 with wires three times as heavy must fail setup inside that copy, and a
 # missing SPEF must fail before anything is timed. A reference that names a register of
-# u_slice2, as the mean of the flat session once took, must fail on its clock arrival.
+# u_slice2, as the mean of the flat session once took, must fail on its clock arrival. Shift
+# constraints that count chain 31's ports on clk_core leave them with no hold check and must fail.
 FLAT_WRONG_REFERENCE := u_slice2/u_tracker.g_entry[63].u_entry.dropped$$_DFF_P_/CLK
 test-flat-timing: flat-inputs tests/cases/flat/scale_spef.py
 	@mkdir -p $(FLAT_CASES)
@@ -92,6 +93,13 @@ test-flat-timing: flat-inputs tests/cases/flat/scale_spef.py
 	! { $(call flat_run,SS,func,cases/missing_spef,$(FLAT_SLICE_SPEF) $(FLAT_CASES)/none.spef $(FLAT_SLICE_SPEF) $(FLAT_SLICE_SPEF)); }
 	cat $(FLAT_DIR)/cases/missing_spef.txt
 	grep -q '^FAIL  SS func input $(FLAT_CASES)/none.spef is missing' $(FLAT_DIR)/cases/missing_spef.txt
+	$(call flat_reference,SS,shift)
+	sed 's/{\*}$$reg_outside \(-m[a-z]* [^ ]*\) $$reg_chain/{*}$$core_outside \1 $$reg_chain/' \
+	  constraints/hwc.shift.sdc > $(FLAT_CASES)/chain31_on_core.sdc
+	! cmp -s constraints/hwc.shift.sdc $(FLAT_CASES)/chain31_on_core.sdc
+	! { export FLAT_SDC=$(FLAT_CASES)/chain31_on_core.sdc; $(call flat_run,SS,shift,cases/chain31_on_core,); }
+	grep -E '^FAIL' $(FLAT_DIR)/cases/chain31_on_core.txt
+	grep -q '^FAIL  SS shift port hold 2 ports .*scan_in\[31\]' $(FLAT_DIR)/cases/chain31_on_core.txt
 
 own-checks: flat-timing
 test-own-checks: test-flat-timing

@@ -440,6 +440,37 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# PORT HOLD CHECKS
+# A port with a setup check must have a hold check too. The reset pins have none by a written
+# exception.
+set no_hold_ports {rst_core_n rst_reg_n}
+set unchecked {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $no_hold_ports $name] >= 0} continue
+  if {[llength [find_timing_paths -path_delay max -from $port -group_path_count 1]] > 0
+      && [llength [find_timing_paths -path_delay min -from $port -group_path_count 1]] == 0} {
+    lappend unchecked $name
+  }
+}
+set ends [dict create]
+foreach delay {max min} {
+  foreach end [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+    dict set ends $delay [get_full_name [get_property $end endpoint]] 1
+  }
+}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if {[dict exists $ends max $name] && ![dict exists $ends min $name]} {
+    lappend unchecked $name
+  }
+}
+if {[llength $unchecked] > 0} {
+  result FAIL "port hold [llength $unchecked] ports with a setup check and none for hold, such as [lrange $unchecked 0 4]"
+} else {
+  result pass "port hold every port with a setup check has a hold check"
+}
+
 # SLICE BOUNDARIES
 # The worst path through the input and the output pins of each copy, of which the level runs
 # see only one side
