@@ -79,6 +79,7 @@
       "+test=races",
       "+test=units",
       "+test=delivery",
+      "+test=queue",
       "+test=resets",
       "+test=registers",
       "+test=mixed +seed=3",

@@ -123,6 +123,7 @@ package hwc_ref_pkg;
     longint      overwrite_t = NEVER;
     longint      overwrite_stalls;
     int          reads;                  // reads seen on the AR channel
+    logic [63:0] read_base;              // base of its first read
     int          error_beat = SECTOR_BEATS;
     bit          whole;
     longint      void_t = NEVER;
@@ -173,6 +174,8 @@ package hwc_ref_pkg;
     int unsigned memory[SLOTS];
     int unsigned next_content;
     logic [63:0] base;
+    logic [63:0] base_previous;          // still taken while base_moving
+    bit          base_moving;
     bit          fetch_enable;
 
     // sink side
@@ -232,6 +235,8 @@ package hwc_ref_pkg;
       for (int t = 0; t < TAGS; t++)
         tag_sector[t] = null;
       base = '0;
+      base_previous = '0;
+      base_moving = 0;
       fetch_enable = 1;
       credit_queue.delete();
       withheld_slot.delete();
@@ -597,17 +602,26 @@ package hwc_ref_pkg;
     endfunction
 
     // AXI READS
+    // While a base write settles, a read may carry either base.
+    function logic [63:0] base_of(logic [63:0] address);
+      if (base_moving && address >= base_previous && address - base_previous < 64'(SLOTS) * 4096)
+        return base_previous;
+      return base;
+    endfunction
+
     function void read_address(longint t, logic [63:0] address, int id, int length, int size, int burst);
       logic [63:0] offset_bytes;
+      logic [63:0] read_base;
       int slot;
       int part;
       string what;
       what = $sformatf("read %h id %0d at %0d", address, id, t);
       if (length != 15 || size != 5 || burst != 1)
         fail(t, $sformatf("%s: arlen %0d arsize %0d arburst %0d", what, length, size, burst));
-      offset_bytes = address - base;
-      if (address < base || offset_bytes >= 64'(SLOTS) * 4096 || offset_bytes[8:0] != 0) begin
-        fail(t, $sformatf("%s: address outside the region or not on 512 bytes (base %h)", what, base));
+      read_base = base_of(address);
+      offset_bytes = address - read_base;
+      if (address < read_base || offset_bytes >= 64'(SLOTS) * 4096 || offset_bytes[8:0] != 0) begin
+        fail(t, $sformatf("%s: address outside the region or not on 512 bytes (base %h)", what, read_base));
         return;
       end
       slot = int'(offset_bytes >> 12);
@@ -626,6 +640,11 @@ package hwc_ref_pkg;
             fail(t, $sformatf("%s: slot read before its data was committed", what));
           if (fetch_enable == 0)
             fail(t, $sformatf("%s: read while FETCH_ENABLE is 0", what));
+          if (part == 0)
+            sector.read_base = read_base;
+          else if (read_base != sector.read_base)
+            fail(t, $sformatf("%s: read %0d of slot %h at base %h after read 0 at base %h; the base is copied before a sector's first read, so its eight reads share one base",
+                              what, part, slot, read_base, sector.read_base));
           if (part == 0) begin
             if (!tag_in_range(id))
               fail(t, $sformatf("%s: tag out of ring order (last %0d, gap %0d to %0d)", what, last_tag,
@@ -722,7 +741,8 @@ package hwc_ref_pkg;
       entry = walk[stream_walk];
       sector = entry.sectors[stream_offset];
       if (number != entry.unit || offset != stream_offset) begin
-        fail(t, $sformatf("%s: expected unit %0d offset %0d beat %0d", what, entry.unit, stream_offset, stream_beat));
+        fail(t, $sformatf("%s: expected unit %0d offset %0d beat %0d, since sectors are sent in walk order, one unit after another",
+                          what, entry.unit, stream_offset, stream_beat));
         return;
       end
 

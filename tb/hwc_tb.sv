@@ -202,6 +202,7 @@ module hwc_tb;
 
   // reset checks
   bit          core_in_reset;
+  bit          request_at_core_reset;  // reg_req high when rst_core_n fell, and not lowered since
   longint      core_reset_t;
   longint      core_release_t;
   longint      ready_t;
@@ -334,7 +335,7 @@ module hwc_tb;
         if (read_outstanding[axi_arid])
           fail($sformatf("read issued on id %0d, which is outstanding", axi_arid));
         read_outstanding[axi_arid] = 1;
-        offset_bytes = axi_araddr - model.base;
+        offset_bytes = axi_araddr - model.base_of(axi_araddr);
         read.id = int'(axi_arid);
         read.slot = int'(offset_bytes[24:12]);
         read.part = int'(offset_bytes[11:9]);
@@ -625,14 +626,20 @@ module hwc_tb;
   // REGISTER PORT
   // The port's registers hold their power-on value until the first clk_reg edge in reset, so
   // reg_ack is judged only from the edge after it.
+  // A request raised before a core reset may have been performed before the reset's first edge,
+  // and is then acknowledged inside the reset; one raised later waits for the clear to end.
   always @(posedge clk_reg) begin
+    if (reg_req !== 1)
+      request_at_core_reset = 0;
     if (reg_reset_acted) begin
-      if (core_in_reset && reg_ack === 1 && reg_ack_previous === 0)
-        fail("reg_ack rose while the core is in reset");
+      if (core_in_reset && reg_ack === 1 && reg_ack_previous === 0 && !request_at_core_reset)
+        fail("reg_ack rose while the core is in reset, for a request raised after the reset's assertion");
       if (rst_reg_n === 0 && reg_reset_cycles >= 1 && reg_ack !== 0)
         fail("reg_ack high while rst_reg_n is asserted");
       if (rst_reg_n === 1 && reg_ack === 1 && reg_ack_previous === 0 && reg_req !== 1)
         fail("reg_ack rose without a request");
+      if (rst_reg_n === 1 && reg_ack === 0 && reg_ack_previous === 1 && reg_req === 1)
+        fail("reg_ack fell while reg_req is high; the block lowers reg_ack only after the CPU lowers reg_req");
       if (reg_ack === 1 && reg_ack_previous === 1 && reg_rdata !== reg_rdata_previous)
         fail("reg_rdata changed while reg_ack is high");
     end
@@ -863,12 +870,19 @@ module hwc_tb;
   // RESETS
   task automatic core_reset(int cycles);
     @(negedge clk_core);
+    core_reset_now(cycles);
+  endtask
+
+  // asserts rst_core_n at any phase of clk_core and holds it for at least the given rising edges
+  task automatic core_reset_now(int cycles);
     rst_core_n = 0;
+    request_at_core_reset = reg_req === 1;
     core_in_reset = 1;
     core_reset_t = cycle;
     reset_epoch++;
     cancel_environment();
-    repeat (cycles) @(negedge clk_core);
+    repeat (cycles) @(posedge clk_core);
+    @(negedge clk_core);
     cancel_environment();
     rst_core_n = 1;
     core_release_t = cycle;

@@ -790,7 +790,159 @@ task automatic test_delivery();
   foreach (held_slots[w])
     if (model.way_in_flight[held_slots[w]])
       fail($sformatf("errored slot %h still in flight after firmware returned its credit", held_slots[w]));
+
+  // base written between the reads of one sector
+  base_between_reads();
   check_counters("after the delivery cases");
+endtask
+
+// HMB_BASE_LO is written once read 0 of the first sector is taken, with reads taken slowly so that
+// the write lands among that sector's reads. The model takes either base for the sectors read
+// after the write was posted, and holds every read of a sector to the base of its read 0.
+task automatic base_between_reads();
+  int slot;
+
+  read_latency_min = 20;
+  read_latency_max = 60;
+  set_base(64'h0000_0040_0000_0000);
+  set_fetch(1);
+  arready_percent = 5;
+  first_reads.delete();
+  for (int offset = 0; offset < 2; offset++)
+    alloc_ok(lba_in_set(next_set++), 11, offset, slot);
+  commit_all(11, 2);
+  seal_ok(11);
+  while (first_reads.size() == 0)
+    @(posedge clk_core);
+
+  model.base_previous = model.base;
+  model.base = 64'h0000_0040_8000_0000;
+  model.base_moving = 1;
+  reg_write_value(REG_BASE_LO, 32'h8000_0000);
+  reg_expect(REG_BASE_LO, 32'h8000_0000, "HMB_BASE_LO written during a sector's reads");
+  wait_drained(30000);
+  model.base_moving = 0;
+  arready_percent = 90;
+endtask
+
+// WALK QUEUE
+// Fetch is held off while 21 units on 21 numbers become complete, filling the walk's queue of 21.
+// Each time the last beat of a unit's walk is sent, its number is opened again and a unit of the
+// same size completed on it, so the queue stays full while the stream runs at full rate. Units
+// alternate between 32 sectors and 1 or 2, sealed. The walk must finish a small unit while the
+// large one ahead of it is still being sent with the queue full, and with large units of 28
+// sectors or fewer it never gets that far ahead.
+localparam int QUEUE_LARGE = 32;
+localparam int QUEUE_REFILLS = 12;
+
+int queue_lba_count;
+int queue_sizes[UNITS];
+int queue_refills_done;
+int queue_refills_finished;
+int queue_full_ends;
+bit queue_watch;
+
+function automatic logic [35:0] queue_lba();
+  queue_lba_count++;
+  return 36'h4_5600_0000 + 36'(queue_lba_count);
+endfunction
+
+task automatic queue_unit(int unit, int count, bit reopened);
+  int ids[$];
+  int id;
+  int status;
+  int slot;
+  for (int offset = 0; offset < count; offset++) begin
+    alloc(queue_lba(), unit, offset, status, slot);
+    if (offset == 0 && reopened)
+      expect_status(status, ST_OK, $sformatf("allocation at offset 0 to unit %0d, whose walk has ended, must open it", unit));
+    else
+      expect_status(status, ST_OK, $sformatf("allocation of unit %0d offset %0d", unit, offset));
+    model.write_sector(unit, offset);
+    post_alloc(request_word(KIND_COMMIT, unit, offset, 36'(random32())), id);
+    ids.push_back(id);
+  end
+  if (count < UNIT_SECTORS) begin
+    post_alloc(request_word(KIND_SEAL, unit, 0, 36'(random32())), id);
+    ids.push_back(id);
+  end
+  foreach (ids[i]) begin
+    wait_result(ids[i], status, slot);
+    expect_status(status, ST_OK, $sformatf("commit or seal of unit %0d", unit));
+  end
+
+  // a number whose unit is queued is in use
+  alloc(queue_lba(), unit, 0, status, slot);
+  expect_status(status, ST_BUSY, $sformatf("allocation at offset 0 to unit %0d, which is queued", unit));
+endtask
+
+task automatic queue_number(int unit);
+  while (queue_refills_done < QUEUE_REFILLS) begin
+    wait_unit_free(unit);
+    if (queue_refills_done >= QUEUE_REFILLS)
+      break;
+    queue_refills_done++;
+    queue_unit(unit, queue_sizes[unit], 1);
+    queue_refills_finished++;
+  end
+endtask
+
+// counts the units whose last beat leaves with 21 units queued, that one included
+task automatic queue_full_watch();
+  int walked;
+  walked = model.stream_walk;
+  while (queue_watch) begin
+    @(posedge clk_core);
+    if (model.stream_walk != walked) begin
+      if (model.walk.size() - walked == IN_USE_LIMIT)
+        queue_full_ends++;
+      walked = model.stream_walk;
+    end
+  end
+endtask
+
+task automatic test_queue();
+  watchdog_cycles = 200000;
+  read_latency_min = 20;
+  read_latency_max = 40;
+  arready_percent = 100;
+  rvalid_percent = 100;
+  tready_percent = 100;
+  credit_delay_min = 4;
+  credit_delay_max = 60;
+  start_block(64'h0000_0004_4000_0000);
+
+  set_fetch(0);
+  for (int unit = 0; unit < IN_USE_LIMIT; unit++) begin
+    queue_sizes[unit] = unit % 2 == 0 ? QUEUE_LARGE : 1 + unit / 2 % 2;
+    queue_unit(unit, queue_sizes[unit], 0);
+  end
+  if (model.walk.size() != IN_USE_LIMIT)
+    fail($sformatf("%0d units queued with fetch disabled, expected %0d", model.walk.size(), IN_USE_LIMIT));
+  set_fetch(1);
+
+  queue_refills_done = 0;
+  queue_refills_finished = 0;
+  queue_full_ends = 0;
+  queue_watch = 1;
+  fork
+    queue_full_watch();
+  join_none
+  for (int u = 0; u < IN_USE_LIMIT; u++) begin
+    fork
+      automatic int unit = u;
+      queue_number(unit);
+    join_none
+  end
+  while (queue_refills_finished < QUEUE_REFILLS)
+    @(posedge clk_core);
+  wait_drained(150000);
+  queue_watch = 0;
+  $display("walk queue: %0d units walked, %0d refilled, %0d ended with the queue full", model.stream_walk,
+           QUEUE_REFILLS, queue_full_ends);
+  if (queue_full_ends == 0)
+    fail("no unit ended with 21 units queued, so the full walk queue was not exercised");
+  check_counters("after the walk queue ran full");
 endtask
 
 // READ LATENCY
@@ -982,6 +1134,150 @@ task automatic test_resets();
   fill_unit(11, lba_in_set(next_set++), 5, 3, 10, 50);
   wait_drained(40000);
   check_counters("after a core reset in test mode");
+
+  front_outputs_at_reset();
+  register_access_across_reset();
+endtask
+
+// FRONT-END OUTPUTS AT AN ASYNCHRONOUS RESET
+// rst_core_n falls between two clk_core edges while both request ports are busy. The ready and
+// result-valid pins are registered, so they must keep the values they had at that instant until
+// the next rising edge, where the reset takes effect.
+bit front_traffic;
+
+task automatic front_lookups();
+  int epoch;
+  epoch = reset_epoch;
+  while (front_traffic && epoch == reset_epoch) begin
+    if (lookup_queue.size() < 2) begin
+      int id;
+      post_lookup(lba_in_set(next_set++), id);
+    end
+    @(negedge clk_core);
+  end
+endtask
+
+task automatic front_outputs_at_reset();
+  real phases[4];
+  logic [3:0] at_instant;
+  logic [3:0] after_pin;
+  logic [3:0] before_edge;
+  string names[4];
+
+  phases = '{0.1, 0.3, 0.5, 0.7};
+  names = '{"fe_lookup_result_valid", "fe_alloc_result_valid", "fe_lookup_ready", "fe_alloc_ready"};
+  foreach (phases[p]) begin
+    set_base(64'h0000_0006_C000_0000);
+    front_traffic = 1;
+    fork
+      automatic int unit = 12 + p;
+      fill_unit(unit, lba_in_set(next_set++), UNIT_SECTORS, 1, 0, 10);
+      front_lookups();
+    join_none
+    wait_cycles(40 + 3 * p);
+
+    @(posedge clk_core);
+    #(phases[p]);
+    at_instant = {fe_alloc_ready, fe_lookup_ready, fe_alloc_result_valid, fe_lookup_result_valid};
+    fork
+      core_reset_now(12);
+    join_none
+    #(0.01);
+    after_pin = {fe_alloc_ready, fe_lookup_ready, fe_alloc_result_valid, fe_lookup_result_valid};
+    #(period_ns - phases[p] - 0.03);
+    before_edge = {fe_alloc_ready, fe_lookup_ready, fe_alloc_result_valid, fe_lookup_result_valid};
+    for (int i = 0; i < 4; i++)
+      if (after_pin[i] !== at_instant[i] || before_edge[i] !== at_instant[i])
+        fail($sformatf("%s was %b when rst_core_n fell %0.1f ns after a clk_core edge, then %b just after the pin and %b just before the next edge; every port is registered at the pins",
+                       names[i], at_instant[i], phases[p], after_pin[i], before_edge[i]));
+    front_traffic = 0;
+    while (core_in_reset)
+      @(posedge clk_core);
+    wait_cycles(20);
+
+    // the block works after the reset
+    set_base(64'h0000_0006_C000_0000);
+    fill_unit(11, lba_in_set(next_set++), 3, 5, 10, 50);
+    wait_drained(20000);
+    check_counters($sformatf("after a reset %0.1f ns after a clk_core edge", phases[p]));
+  end
+endtask
+
+// REGISTER ACCESS ACROSS A CORE RESET
+// The CPU raises reg_req for a read or a write of CONTROL, and rst_core_n alone falls 0 to 14
+// clk_core cycles later for 8 to 20 cycles. The CPU holds reg_req three clk_reg cycles after it
+// sees reg_ack. A write acknowledged before the clear ends is undone by the reset, and one
+// acknowledged after it is in effect.
+bit access_reset_over;
+
+task automatic reset_during_access(int delay, int hold);
+  #(delay * period_ns);
+  core_reset_now(hold);
+  access_reset_over = 1;
+endtask
+
+task automatic register_access_across_reset();
+  logic [31:0] value;
+  logic [31:0] expected;
+  int waited;
+  bit write;
+  bit early;
+  int delay;
+  int hold;
+  int early_count;
+
+  early_count = 0;
+  for (int trial = 0; trial < 40; trial++) begin
+    write = trial % 2;
+    delay = trial * 7 % 15;
+    hold = random_range(8, 20);
+    access_reset_over = 0;
+
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_addr = REG_CONTROL;
+    reg_wdata = write ? {31'(random32()), 1'b0} : 32'(random32());
+    reg_req = 1;
+    fork
+      automatic int reset_delay = delay;
+      automatic int reset_hold = hold;
+      reset_during_access(reset_delay, reset_hold);
+    join_none
+
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      waited++;
+    end while (reg_ack !== 1 && waited < 2000);
+    if (waited >= 2000)
+      fail($sformatf("trial %0d: access to CONTROL not acknowledged across a core reset", trial));
+    early = !access_reset_over;
+    value = reg_rdata;
+    repeat (3) @(posedge clk_reg);
+    @(negedge clk_reg);
+    reg_req = 0;
+    waited = 0;
+    while (reg_ack !== 0 && waited < 2000) begin
+      @(posedge clk_reg);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("trial %0d: reg_ack did not fall after reg_req fell", trial));
+    while (!access_reset_over)
+      @(posedge clk_core);
+    early_count += early;
+
+    if (!write && value !== 32'h1)
+      fail($sformatf("trial %0d: CONTROL reads %h across a core reset, expected its reset value 1", trial, value));
+    expected = write && !early ? 32'h0 : 32'h1;
+    reg_expect(REG_CONTROL, expected,
+               $sformatf("trial %0d: CONTROL after a write acknowledged %s the clear of a reset %0d cycles after reg_req",
+                         trial, early ? "before the end of" : "after", delay));
+    if (expected == 0)
+      reg_write_value(REG_CONTROL, 32'h1);
+  end
+  $display("register accesses across a core reset: %0d of 40 acknowledged before the clear ended", early_count);
+  check_counters("after register accesses across core resets");
 endtask
 
 // REGISTERS
@@ -1632,6 +1928,7 @@ task automatic run_test();
     "races":     test_races();
     "units":     test_units();
     "delivery":  test_delivery();
+    "queue":     test_queue();
     "resets":    test_resets();
     "registers": test_registers();
     "mixed":     test_mixed();
