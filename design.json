@@ -79,7 +79,6 @@
       "+test=races",
       "+test=units",
       "+test=delivery",
-      "+test=queue",
       "+test=resets",
       "+test=registers",
       "+test=mixed +seed=3",

@@ -794,6 +794,9 @@ task automatic test_delivery();
   // base written between the reads of one sector
   base_between_reads();
   check_counters("after the delivery cases");
+
+  // 21 complete units queued
+  full_walk_queue();
 endtask
 
 // HMB_BASE_LO is written once read 0 of the first sector is taken, with reads taken slowly so that
@@ -901,8 +904,10 @@ task automatic queue_full_watch();
   end
 endtask
 
-task automatic test_queue();
-  watchdog_cycles = 200000;
+task automatic full_walk_queue();
+  int queued_before;
+
+  watchdog_cycles = cycle + 200000;
   read_latency_min = 20;
   read_latency_max = 40;
   arready_percent = 100;
@@ -913,12 +918,14 @@ task automatic test_queue();
   start_block(64'h0000_0004_4000_0000);
 
   set_fetch(0);
+  queued_before = model.walk.size() - model.stream_walk;
   for (int unit = 0; unit < IN_USE_LIMIT; unit++) begin
     queue_sizes[unit] = unit % 2 == 0 ? QUEUE_LARGE : 1 + unit / 2 % 2;
     queue_unit(unit, queue_sizes[unit], 0);
   end
-  if (model.walk.size() != IN_USE_LIMIT)
-    fail($sformatf("%0d units queued with fetch disabled, expected %0d", model.walk.size(), IN_USE_LIMIT));
+  if (model.walk.size() - model.stream_walk - queued_before != IN_USE_LIMIT)
+    fail($sformatf("%0d units queued with fetch disabled, expected %0d",
+                   model.walk.size() - model.stream_walk - queued_before, IN_USE_LIMIT));
   set_fetch(1);
 
   queue_refills_done = 0;
@@ -1928,7 +1935,6 @@ task automatic run_test();
     "races":     test_races();
     "units":     test_units();
     "delivery":  test_delivery();
-    "queue":     test_queue();
     "resets":    test_resets();
     "registers": test_registers();
     "mixed":     test_mixed();
