@@ -395,13 +395,14 @@ ci-mutants-%:
 	$(CI_SIGNOFF) signoff/$*.toml --only mutants --out build/ci/$*.mutants
 
 # Negative setup or hold slack of the flow's last stage fails unless signoff/pending lists
-# LEVEL:slack, and a router violation unless it lists LEVEL:routing.
+# LEVEL:slack, or flow-slack-LEVEL where sign-off's own reading of the layout passes, and a router
+# violation unless it lists LEVEL:routing.
 ci-flow-%: final-%
 	@cat build/$*/reports/8_eco.summary
 	@set -- $$(head -1 build/$*/reports/8_eco.summary); \
 	if awk -v setup="$$3" -v hold="$$7" 'BEGIN { exit !(setup < 0 || hold < 0) }'; then \
-	  if grep -q '^$*:slack ' signoff/pending; then \
-	    echo "negative slack, listed in signoff/pending:"; grep '^$*:slack ' signoff/pending; \
+	  if grep -q '^\($*:slack\|flow-slack-$*\) ' signoff/pending; then \
+	    echo "negative slack, listed in signoff/pending:"; grep '^\($*:slack\|flow-slack-$*\) ' signoff/pending; \
 	  else \
 	    echo "negative slack that signoff/pending does not list"; exit 1; \
 	  fi; \

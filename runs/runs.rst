@@ -748,8 +748,45 @@ and are kept for the record.
      - 0
      - 51.0% routed
      - 77,827
+   * - hwc
+     - ECO stage, RTL after the five faults, reset copies free (``eb05830``)
+     - -50.9
+     - -419
+     - +10.6
+     - not read
+     - 0
+     - not read
+     - 82,977
+   * - hwc
+     - ECO stage, same, reset copies held in the middle (``13fa932``)
+     - -5.5
+     - -5.5
+     - +10.0
+     - not read
+     - 0
+     - not read
+     - 83,159
+   * - hwc_b0
+     - ECO stage, RTL after the five faults, reset copies free
+     - -6.0
+     - -9.2
+     - +10.1
+     - not read
+     - 0
+     - not read
+     - 77,949
+   * - hwc_b0
+     - ECO stage, same, reset copies held in the middle (``13fa932``)
+     - -1.5
+     - -1.5
+     - +9.9
+     - not read
+     - 0
+     - not read
+     - 77,814
 
-The last ``hwc_slice`` row and the last four ``hwc`` rows are the state of the committed scripts
+The last two ``hwc`` and ``hwc_b0`` rows come from the RTL after the five faults of the top
+(``top_faults.rst``). Before them, the last ``hwc_slice`` row and the last four ``hwc`` rows were the state of the committed scripts
 (``top_sram_clock.rst`` and ``top_clock_trunk.rst`` for the top's variants on the way, among
 them ``9e8a04a`` at +8.7 ps and +5.0 ps after the ECO stage). In the last global route 74 gcell
 edges lie over their adjusted capacity by 75 tracks, all with free tracks, against 93 on the
@@ -823,4 +860,5 @@ Records: ``top_place.rst``, ``slice_clock.rst``, ``slice_144.rst``,
 ``top_scan_pins.rst``, ``top_clock.rst``, ``global_route.rst``, ``ci.rst``, ``slice_route.rst``,
 ``top_outline.rst``, ``top_slice_spine.rst``, ``top_route.rst``, ``signoff_hwc_slice.rst``,
 ``signoff_hwc.rst``, ``top_sram_clock.rst``, ``flat_timing.rst``, ``coverage.rst``, ``idle_power.rst``,
-``top_clock_trunk.rst``, ``b0_outline.rst``, ``pin_comparison.rst``, ``b0_own_checks.rst``.
+``top_clock_trunk.rst``, ``b0_outline.rst``, ``pin_comparison.rst``, ``b0_own_checks.rst``,
+``release.rst``, ``top_faults.rst``.

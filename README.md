@@ -19,8 +19,20 @@ GDS and hand-off views in 20 minutes, ran the sign-off command whole with the
 release bars on each of the four levels, and ended SIGNOFF PASS at every level
 with all 11 own checks passing, the pin comparison and the timing models
 against the layouts among them (4 h 18 min, *Release 1.0*). The figures below
-come from that run unless a row names another. Later commits change the
-extra testbench and the documents only.
+come from that run unless a row names another.
+
+After the release the top's RTL and constraints changed for five faults
+(*Runs*, Five faults of the top): the walk queue's full state, the per-sector
+copy of the base register, the register acknowledge across a core reset, the
+core ports' closing at a reset, and chain 31's shift constraints. Each has a
+testbench case or a check that failed before its mend. The slices are
+unchanged. Both tops were laid out again from the changed RTL. On them the
+sign-off command has so far run only its slack and electrical checks, and no
+whole sign-off run, so the top's figures below that name the release run
+describe release 1.0's layout, not the current RTL. The flow itself reads
+-5.5 ps (A0) and -1.5 ps (B0) of setup after its ECO stage, where sign-off's
+slack check reads +18.6 ps and +0.025 ps, with hold at +4.6 ps and +9.9 ps. No ECO script or patch outside the flow exists for the
+earlier layouts, so none is kept for them.
 
 The RTL was frozen at commit `e44ce77`, with the A0 outline of 725.76 x
 241.92 um, and changed after it at `aa807ae` for two reports (*Specification*,
@@ -30,7 +42,9 @@ own, 151.632 x 93.960 um (*Specification*, B0 outline). Both revisions are
 built by make from the same RTL, constraints and layout scripts, and rebuild to
 the same databases (top ECO DEF MD5 `bde39fce` for A0 and `ea9c364d` for B0).
 
-Open: the top's clock targets of the specification (mean insertion, the
+Open: whole sign-off runs of both tops on the changed RTL; the flow's own
+setup reading and the flat timing check on the changed A0 top (both listed in
+`signoff/pending`); the top's clock targets of the specification (mean insertion, the
 slices' arrival and B0's hold buffers) are missed at both revisions and stand
 in `signoff/pending` with their cause; the B0 slice is over the utilization
 that the specification sets; hold at A0's top has 3.4 ps in hand; five
