@@ -136,10 +136,30 @@ Not run
 - No whole sign-off run of either top on the changed RTL, and so no bench, coverage, mutant,
   crossing, DRC, LVS, IR or record check by the sign-off command on its layouts; the slices'
   whole runs were not repeated either. The top's design, bench, coverage and mutant checks on
-  the changed RTL are recorded below where they ran.
+  the changed RTL are recorded below.
 - The own checks on B0 (scan, layout, flat timing, idle power, clock report), equivalence of
   B0's netlist, the idle-power check of A0, the pin comparison and the timing models against
   the new layouts.
 - A0's clock report on the first layout of the changed RTL read 625.5 ps mean insertion at SS
   with 62.8% of registers within 20 ps of the mean and 4,233 hold cells; it was not repeated on
   the last layout.
+
+Sign-off's function checks on the changed RTL
+---------------------------------------------
+
+``signoff run signoff/hwc.toml --only design,bench,coverage`` and ``--only mutants`` on the
+committed RTL and bench (``022a797``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  bench        16 of 16 items passed, 3140 s
+   PASS  coverage     3 of 3 items passed, 3148 s
+           note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+           note: branches: 100.0% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 2607 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
+           note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+Survivors 20 (a directory-clear row bit of a slice) and 30 (the offset-table SRAM's clock
+inverted) are those of the release run. The slices' bench and mutant checks were not repeated.
