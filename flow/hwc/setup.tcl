@@ -120,7 +120,10 @@ set small_gate_span 150.0
 # splits those still over it once sized.
 set clock_slew_limit 66.0
 set data_slew_limit 310.0
-set small_gate_cell ICGx8DC_ASAP7_75t_L
+# A small gate drives one buffer, so it needs no great drive, and the enables of the stream's pin
+# gates and the port gates come straight from pins: ICGx5 asks 46 ps of setup of its enable at
+# SS, where ICGx8DC asks 86 (the kit's tables, at the slews met here).
+set small_gate_cell ICGx5_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step 25.0
 set tap_balance 10.0
