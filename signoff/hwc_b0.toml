@@ -108,6 +108,9 @@ reason = "bits of the lookup request word above the LBA, which the interface lea
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.req_q", "u_reg_port.ack_core_q"]
+# The request's synchronizer is cleared by the core reset only while no acknowledge is held, so
+# its clear takes ack_core_q, a register of its own clk_core side.
+gated_by = ["u_reg_port.ack_core_q"]
 reason = "four-phase register port: the request crosses into clk_core and the acknowledge back into clk_reg, each through a two-flop synchronizer"
 
 [[crossing]]
