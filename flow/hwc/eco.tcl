@@ -441,12 +441,13 @@ flow_report_timing 8_eco
 # after the repairs and the checks above have timed them, on wires that were not yet routed: B0
 # came out at +3.0 ps hold (and sign-off has read up to 5 ps less than the flow), and once its
 # hold was repaired again, a sized BUFx12f at the end of the test mode net's 156 um wire from a
-# BUFx4 took 322 ps of slew at its input. While the extracted setup slack is negative, the
-# extracted hold slack lies under hold_margin or a pin breaks the limits above, at most eco_rounds
-# times, the setup repair runs on the extracted wires where setup needs it (routing took 1.4 ps
-# from A0's stream pin gate enable), then the hold repair where hold needs it, the checks above
-# size and move cells, and the changed cells are placed, routed and extracted as above. A round
-# that changes no cell is the last.
+# BUFx4 took 322 ps of slew at its input. While the extracted hold slack lies under hold_margin or
+# a pin breaks the limits above, at most eco_rounds times, the hold repair runs on the extracted
+# wires where hold needs it, the checks above size and move cells, and the changed cells are
+# placed, routed and extracted as above. A round that changes no cell is the last. A round does
+# not repair setup: on B0 a setup repair of 1.4 ps there resized some 500 cells and added 170 to
+# 320 buffers, among them in the north-east corner by the stream's pins, where the router then
+# left 6 to 13 shorts even after a second pass on the nets they named.
 set eco_rounds 3
 proc eco_electrical_violations {} {
   global clock_slew_limit data_slew_limit
@@ -460,18 +461,14 @@ proc eco_electrical_violations {} {
   return [regexp -all -line {VIOLATED} $text]
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  set setup_round [expr {[worst_slack -max] < 0}]
   set hold_round [expr {[worst_slack -min] < $hold_margin}]
   set electrical [eco_electrical_violations]
-  if {!$setup_round && !$hold_round && $electrical == 0} break
+  if {!$hold_round && $electrical == 0} break
   puts [format "eco round %d: setup %.1f ps, hold %.1f ps, %d pins over the limits" $round \
     [worst_slack -max] [worst_slack -min] $electrical]
   remove_fillers
   global_route -start_incremental
   set before [flow_cell_state]
-  if {$setup_round} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves
-  }
   if {$hold_round} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_pin_swap -skip_remap -skip_cell_moves
   }
