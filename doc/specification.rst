@@ -690,7 +690,8 @@ register-port request synchronizers) and the 4 slices.
 - The slices hang on a spine along the south strip, with a BUFx16f under each
   slice's clock pin that drives the pin alone.
 - A gate of 40 registers or fewer whose registers lie within 150 um (width
-  plus height of their box) gets no tree. It is sized up to ICGx8DC and drives
+  plus height of their box) gets no tree. It becomes an ICGx5, which asks
+  46 ps of setup of its enable at SS where the ICGx8DC asks 86 ps, and drives
   one BUFx16f at the middle of its registers, so that it is clocked about
   50 ps before them. Driving 32 registers itself, such a gate gave them up to
   112 ps of clock slew at SS, against sign-off's 60 ps at TT. Below the other
@@ -708,7 +709,9 @@ register-port request synchronizers) and the 4 slices.
   port gate from the west guide's south-west corner, 67 to 90 um from their
   registers, to their middle; A0 has no such leaf. Where the routed hold
   slack then lies under the flow's hold margin (8 ps), the ECO stage repairs
-  hold once more on the extracted wires.
+  hold once more on the extracted wires. Each hold repair keeps the setup
+  repair's margin of 10 ps, so that its delay cells do not sit on a path
+  that setup needs.
 - The time that the tree below a gate takes comes off its enable's. The port
   gates, whose enables come straight from ``axi_rvalid`` and
   ``seq_credit_valid``, are therefore placed with their registers beside
@@ -734,7 +737,7 @@ and the three or four levels that the tree builder needs below a gate of 283
 registers add about 200 ps, so we aimed at 500 ps. In the built top the
 fetch scheduler's gate is the latest (584 ps on the placement's estimate),
 because its registers reach from the middle of the band to the west pins,
-and the top's registers are clocked at 568 ps on average. The slices do not
+and the top's registers are clocked at 571.7 ps on average (A0, routed). The slices do not
 set the depth. Their own trees take 232 to 272 ps behind the pin (the routed
 slice's timing view), and the spine could deliver their pins at about 150 ps,
 so they are delayed like any other sink. Groups near the pin (the front end
@@ -742,7 +745,7 @@ in the south strip) take up to 12 delay buffers above their gates, so the
 depth in cells runs from 14 to 21, and the delay above the gates is shared by
 every register below them.
 
-.. list-table:: Clock targets (SS unless noted, routed, ``make clock-report`` on A0 of ``dce01f8`` and ``make clock-report-b0`` on B0 of ``d5bb92e``)
+.. list-table:: Clock targets (SS unless noted, routed, ``make clock-report`` and ``make clock-report-b0`` on the layouts of ``c8b82ec``; slice registers from ``make flat-timing`` and ``make flat-timing-b0`` on the same layouts)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -752,30 +755,28 @@ every register below them.
      - B0 (*Runs*, Own checks on B0)
    * - Insertion delay, top registers, mean
      - 500 ps
-     - 577 ps (354 ps at FF), not met
-     - 567.8 ps (351.7 ps at FF), not met
+     - 571.7 ps (351.8 ps at FF), not met
+     - 561.8 ps (345.3 ps at FF), not met
    * - Top registers in the fullest 40 ps window
      - 95%
-     - 95.9% (99.6% at FF)
-     - 96.9% (97.1% at FF)
+     - 96.2% (98.7% at FF)
+     - 88.1% (98.2% at FF, 98.6% at TT), not met
    * - Slice clock pins, spread
      - 15 ps
-     - 15.4 ps (5.6 ps at FF), not met
-     - 14.5 ps (4.1 ps at FF)
-   * - Slice registers (pin plus the slice's own mean) against the top's
-       mean
+     - 11.8 ps (1.7 ps at FF)
+     - 11.7 ps (1.6 ps at FF)
+   * - Slice registers' mean against the top registers' mean, read flat
      - 15 ps
-     - 23 to 38 ps later (slice mean 267 ps), not met
-     - 23 to 37 ps later (331.0 to 345.5 ps plus the B0 slice's 259.7 ps
-       against 567.8 ps), not met
+     - 3.8 to 15.7 ps later, not met by one slice
+     - 8.8 to 20.5 ps later, not met by two slices
    * - Clock slew at the registers, TT
      - 60 ps (sign-off's clock check)
-     - 53.9 ps
-     - 57.5 ps
+     - 55.8 ps
+     - 54.8 ps
    * - Hold buffers, the top's own
      - under 3,000
-     - 2,568
-     - 3,572, not met
+     - 3,553, not met
+     - 3,171, not met
 
 The balance counts a slice by its pin plus 250 ps, the middle of the range
 that the slice's timing view gives, while the routed slice's registers lie

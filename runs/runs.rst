@@ -784,8 +784,26 @@ and are kept for the record.
      - 0
      - not read
      - 77,814
+   * - hwc
+     - ECO stage, same, hold repair keeping the setup margin, ICGx5 small gates (``c8b82ec``)
+     - +8.5
+     - 0
+     - +10.3
+     - not read
+     - 0
+     - not read
+     - 83,223
+   * - hwc_b0
+     - ECO stage, same (``c8b82ec``)
+     - -1.5
+     - -2.8
+     - +9.9
+     - not read
+     - 0
+     - not read
+     - 77,996
 
-The last two ``hwc`` and ``hwc_b0`` rows come from the RTL after the five faults of the top
+The last three ``hwc`` and ``hwc_b0`` rows come from the RTL after the five faults of the top
 (``top_faults.rst``). Before them, the last ``hwc_slice`` row and the last four ``hwc`` rows were the state of the committed scripts
 (``top_sram_clock.rst`` and ``top_clock_trunk.rst`` for the top's variants on the way, among
 them ``9e8a04a`` at +8.7 ps and +5.0 ps after the ECO stage). In the last global route 74 gcell

@@ -115,34 +115,93 @@ already had taps: 12 taps, the balance aims at 605 ps.
      - -143.4
      - -63.1
      - -5.5 / +10.0
+   * - Same, hold repair keeping the setup margin, ICGx5 small gates (``c8b82ec``)
+     - -151.9
+     - -211.6
+     - -135.7
+     - +8.5 / +10.3
 
-On the last A0 layout:
+The layout before the last row ended the ECO stage at -5.5 ps, on tracker ``drop_slot`` to the
+fetch scheduler's ``walk_drop_stop``: the setup repair had reached +0.5 ps on it, and the hold
+repair that followed, given no setup margin, put three delay cells on ``walk_drop_stop``'s D pin,
+which that path shares (71 ps). With the hold repair held to the setup repair's 10 ps margin, in
+a copy of the build, the stage ended at -0.9 ps on ``seq_tready`` into a stream pin gate's
+enable, whose ICGx8DC asks 86 ps of setup at SS. A small gate drives one buffer at its
+registers, so it is now an ICGx5 (46 ps), and the row above is the build's result from the
+floorplan on. The copies of the build were run without the router's hook file, so their
+readings (+9.9 ps after the ECO stage with ICGx5) are not comparable with the rows and are not
+kept.
 
-- ``signoff run --only slack,electrical`` passed both checks: setup +18.6 ps and hold +4.6 ps
-  (``setup_slack_ns=0.018594 hold_slack_ns=0.004582``). The flow's -5.5 ps (tracker
-  ``drop_slot`` to ``u_scheduler.walk_drop_stop``) is listed in ``signoff/pending``.
-- ``make flat-timing`` passed hold at every corner and mode and the new port hold item, and
-  failed setup at SS in functional mode by 5.0 ps on the same path and 3.1 ps on
-  ``seq_tdata[29]`` (listed in ``signoff/pending``).
-- B0, laid out with the same scripts, ends the ECO stage at -1.5 ps setup and +9.9 ps hold
-  (flow's reading). ``signoff run --only slack,electrical`` passed both checks there at
-  +0.025 ps setup and +9.9 ps hold, a margin of nothing on setup.
-- Equivalence of A0's ECO netlist with the RTL passed (``EQUIVALENT (exit 0)``, registers paired
-  by behaviour), as did the floorplan and scan check and the four-state reset check.
+B0 was laid out with the same scripts. A setup repair in the ECO stage's routed rounds was
+tried for B0's last -1.4 ps (same pin gate enable): at a margin of 10 ps and then 2 ps it took the
+path to +1.1 ps by resizing some 500 cells and adding 170 to 320 buffers, some in the north-east
+corner among the stream's pins, where the router left 14 and then 6 to 13 shorts even after a
+second pass on the nets they named, and extraction refused both layouts. The rounds repair hold
+alone again, and with that script A0's ECO DEF is the same as in the row above (MD5
+``e136f1d5``).
 
-Not run
--------
+.. list-table:: Layouts of ``c8b82ec`` (flow's reading, ps)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
 
-- No whole sign-off run of either top on the changed RTL, and so no bench, coverage, mutant,
-  crossing, DRC, LVS, IR or record check by the sign-off command on its layouts; the slices'
-  whole runs were not repeated either. The top's design, bench, coverage and mutant checks on
-  the changed RTL are recorded below.
-- The own checks on B0 (scan, layout, flat timing, idle power, clock report), equivalence of
-  B0's netlist, the idle-power check of A0, the pin comparison and the timing models against
-  the new layouts.
-- A0's clock report on the first layout of the changed RTL read 625.5 ps mean insertion at SS
-  with 62.8% of registers within 20 ps of the mean and 4,233 hold cells; it was not repeated on
-  the last layout.
+   * - Level
+     - Global route
+     - Detailed route
+     - ECO setup
+     - ECO hold
+     - ECO DEF MD5
+   * - A0 top
+     - -211.6
+     - -135.7
+     - +8.5
+     - +10.3
+     - ``e136f1d5``
+   * - B0 top
+     - -79.1
+     - -44.6
+     - -1.5
+     - +9.9
+     - ``d0c8006f``
+
+Own checks on these layouts, each run once on the build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - A0
+     - B0
+   * - ``make flat-timing``, ``make flat-timing-b0``
+     - pass: +1.3 ps setup at SS func (``seq_tready`` into a pin gate), +10.3 ps hold at FF
+     - pass: +4.3 ps setup at SS func (same kind of path), +9.9 ps hold at FF
+   * - ``make equiv-hwc``, ``make equiv-hwc_b0``
+     - pass
+     - pass
+   * - ``make scan``, ``make layout``, ``make scan-b0``, ``make layout-b0``
+     - pass
+     - pass
+   * - ``make xcheck-rtl`` (RTL only)
+     - pass
+     -
+   * - ``make idle-power``, ``make idle-power-b0``
+     - pass, 8.37% from each of seeds 1 to 4
+     - see below
+   * - ``make clock-report``, ``make clock-report-b0``
+     - mean 571.7 ps at SS, 96.2% in the fullest 40 ps, slice pins 11.8 ps apart, worst slew
+       55.8 ps at TT, 3,553 hold cells
+     - mean 561.8 ps at SS, 88.1% in the fullest 40 ps (98.6% at TT), slice pins 11.7 ps apart,
+       worst slew 54.8 ps at TT, 3,171 hold cells
+   * - ``make pin-comparison``
+     -
+     - pass: 989 pins, the 85 north pins moved along the edge by at most 6.3 um, no other moved
+   * - ``make model-ports``
+     - pass: at most 0.80 ps off the layout (tolerance 5 ps)
+     - pass: at most 0.67 ps
+
+The model-ports check first failed on A0 because the top's views were older than its ECO
+database: a picture target had run the ECO stage again after the script change (same DEF MD5),
+and the views were written again from it before the check was repeated.
 
 Sign-off's function checks on the changed RTL
 ---------------------------------------------
@@ -163,3 +222,20 @@ committed RTL and bench (``022a797``):
 
 Survivors 20 (a directory-clear row bit of a slice) and 30 (the offset-table SRAM's clock
 inverted) are those of the release run. The slices' bench and mutant checks were not repeated.
+
+Weaknesses found and not mended
+-------------------------------
+
+Found while the cases above were written, by reading the RTL and the bench; none has a test
+that fails, and none was changed here:
+
+- ``HMB_BASE_LO`` and ``HMB_BASE_HI`` are written one at a time. A sector whose base is copied
+  between the two writes reads from the new low half and the old high half. The documents only
+  ask firmware to write both before the front end stages its first sector (*Integration notes*,
+  Clocks and resets), and say nothing of a change of base while units are fetched.
+- The bench's check "reg_ack rose without a request" judges a rise of ``reg_ack`` at the
+  ``clk_reg`` edge after it, against ``reg_req`` as it stands then: an acknowledge raised with no
+  request passes if the CPU happens to raise a request before that edge.
+- The slice's design file runs ``latency`` without ``+interleave_reads=8``, so the slice's whole
+  run measures the stream under the link's default order, not under the rule of *Integration
+  notes*, Rules for the neighbors, which the top's design file applies.
