@@ -118,10 +118,14 @@ since with several loaded the fast model took the slow clock-to-output.
 SRAM paths in them rest on the SRAMs' typical-only views and are estimates.
 The chip reads the block by its abstract and its timing model, and the
 netlist with its SPEF serves a flat check of the chip's paths into the block.
-A session with only A0's hand-off netlist, SPEF and functional constraints
-and the kit's and slice's Liberty at SS read the constraints without an
-error and timed every path (worst setup +7.6 ps at ``scan_out[21]`` on the
-flow's own SPEF; sign-off, which extracts its own, read +15.9 ps).
+A session with only a revision's hand-off netlist, SPEF and functional
+constraints and the kit's and slice's Liberty at SS read the constraints
+without an error, on the hand-off of the layouts in *Runs*, Five faults of the
+top. Worst setup was +1.3 ps (A0) and +3.1 ps (B0), both at a stream pin
+gate's enable, on the flow's own SPEF; sign-off, which extracts its own, read
++1.6 ps and +9.6 ps. The only endpoints without a check were 45 inputs that
+the netlist does not read: the ignored bits of the two request words,
+``axi_rlast`` and ``axi_rresp[0]``.
 
 Timing models against the layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

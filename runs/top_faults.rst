@@ -163,7 +163,9 @@ alone again, and with that script A0's ECO DEF is the same as in the row above (
      - +9.9
      - ``d0c8006f``
 
-Own checks on these layouts, each run once on the build:
+Own checks on these layouts, each run on the build in which the layouts were made, and again
+(``make`` of each check at ``NUM_THREADS=3``, one after the other) on a second machine that
+rebuilt all four levels from the committed files to the same ECO DEFs, with the same results:
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +188,7 @@ Own checks on these layouts, each run once on the build:
      -
    * - ``make idle-power``, ``make idle-power-b0``
      - pass, 8.37% from each of seeds 1 to 4
-     - see below
+     - pass, 8.39% to 8.40% from seeds 1 to 4
    * - ``make clock-report``, ``make clock-report-b0``
      - mean 571.7 ps at SS, 96.2% in the fullest 40 ps, slice pins 11.8 ps apart, worst slew
        55.8 ps at TT, 3,553 hold cells
@@ -202,6 +204,84 @@ Own checks on these layouts, each run once on the build:
 The model-ports check first failed on A0 because the top's views were older than its ECO
 database: a picture target had run the ECO stage again after the script change (same DEF MD5),
 and the views were written again from it before the check was repeated.
+
+Whole sign-off runs
+-------------------
+
+All four levels were rebuilt from the committed files (``8bb4399``) on an empty build folder
+with ``make -j 2 NUM_THREADS=4``: slice ECO DEF MD5 ``17843f20`` (A0) and ``1e0f3133`` (B0), top
+``e136f1d5`` (A0) and ``d0c8006f`` (B0), the same as in the table above. The sign-off command
+then ran whole with ``--record`` on each level, the slices side by side at ``-j 5`` from 23:56
+to 01:04 UTC (beside the tops' layouts and the own checks), and each top at ``-j 7`` after both
+slices' runs had ended, side by side from 01:04 to 02:31 (A0, 1 h 27 min) and 02:27 (B0,
+1 h 23 min). The run files: top GDS sha256 ``6693a909`` (A0) and ``198b0e15`` (B0), slice GDS
+``08881ebd`` and ``93470063``. Last lines of the four runs::
+
+  SIGNOFF PASS hwc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS hwc_slice_b0: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS hwc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS hwc_b0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A0's top, the checks that ended last::
+
+  PASS  slack        42 of 42 items passed, 3285 s
+  PASS  power        4 of 4 items passed, 3337 s
+  PASS  gatesim      24 of 24 items passed, 3413 s
+  PASS  ir           2 of 2 items passed, 3680 s
+  PASS  clocks       16 of 16 items passed, 4394 s
+  PASS  mutants      2 of 2 items passed, 4713 s
+  PASS  drc          3 of 3 items passed, 5177 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        7 of 7 items passed, 0 s
+
+B0's top ended the same checks with the same counts (goals 6 of 6). Figures of the two tops'
+reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Figure
+     - A0 top
+     - B0 top
+   * - Setup at SS, func
+     - +1.6 ps, ``fe_alloc_data[42]`` to ``u_front.alloc_select_q[30]``
+     - +9.6 ps, ``seq_tready`` to a stream pin gate's enable
+   * - Hold at FF, func
+     - +10.2 ps, a scan path between two of the register port's read data registers
+     - +9.9 ps, same kind of path
+   * - Clock slew at TT
+     - 55.3 ps (at most 60)
+     - 53.6 ps
+   * - Core port registers about their mean
+     - 28.2 ps at SS (at most 41.65)
+     - 31.6 ps at FF
+   * - Static IR drop
+     - VDD 1.47%, VSS 1.85% (at most 2%), at the north-east corner
+     - VDD 1.79%, VSS 1.69%, same corner
+   * - Power on the workload, TT
+     - 170.6 mW, of it 137.1 mW in the macros (each slice at the 17.4 mW of its own run)
+     - 171.9 mW, 137.2 mW in the macros
+   * - Lines, branches
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants, design file's bench alone
+     - 93.3% all, 95.0% control; survivors 20 (a directory-clear row bit of a slice) and 30 (the
+       offset-table SRAM's clock inverted), those of the release run; 19 mutants set aside by the
+       command's rule without proof and redrawn
+     - same
+
+The slices' runs gave the figures of the release run again (A0 +77.6 ps setup at SS, +10.1 ps
+hold at FF; B0 +96.0 and +10.1; IR drop 0.28%), and left the slices' rows of
+``runs/signoff.csv`` unchanged. The tops' rows were renewed: setup, hold, power, cell area, wire
+length, the endpoint counts and the synthesized cells (39,333 in place of 39,296).
+
+What these runs did not judge: the DRC deck ran on a random fifth of each die's windows (365 of
+1,825 at A0's top, 322 of 1,606 at B0's, 36 of 176 and 36 of 160 at the slices), and left out
+markers in the rules that the kit's stock blocks break too (16 rules at the tops, 11 at the
+slices), as the command states in each report. LVS traced the GDS's metal and vias to the cells'
+pins, since the kit has no LVS deck. The SRAMs' power and IR drop rest on their typical-only
+views, so both are estimates. The runs were not made with the release bars.
 
 Sign-off's function checks on the changed RTL
 ---------------------------------------------

@@ -18,64 +18,72 @@ Release 1.0 is commit `8352141`. From a fresh clone of it, one
 GDS and hand-off views in 20 minutes, ran the sign-off command whole with the
 release bars on each of the four levels, and ended SIGNOFF PASS at every level
 with all 11 own checks passing, the pin comparison and the timing models
-against the layouts among them (4 h 18 min, *Release 1.0*). The figures below
-come from that run unless a row names another.
+against the layouts among them (4 h 18 min, *Release 1.0*).
 
 After the release the top's RTL and constraints changed for five faults
 (*Runs*, Five faults of the top): the walk queue's full state, the per-sector
 copy of the base register, the register acknowledge across a core reset, the
 core ports' closing at a reset, and chain 31's shift constraints. Each has a
 testbench case or a check that failed before its mend. The slices are
-unchanged. Both tops were laid out again from the changed RTL. On them the
-sign-off command has so far run only its slack and electrical checks, and no
-whole sign-off run, so the top's figures below that name the release run
-describe release 1.0's layout, not the current RTL. The flow itself reads
--5.5 ps (A0) and -1.5 ps (B0) of setup after its ECO stage, where sign-off's
-slack check reads +18.6 ps and +0.025 ps, with hold at +4.6 ps and +9.9 ps. No ECO script or patch outside the flow exists for the
-earlier layouts, so none is kept for them.
+unchanged. Both tops were laid out again from the changed RTL, with the flow of
+commit `c8b82ec`, and the sign-off command ran whole on all four levels of these
+layouts: every level ended SIGNOFF PASS, the slices with 27 checks and the tops
+with 29 (*Runs*, Five faults of the top, Whole sign-off runs). These runs were
+made on a build of the committed files, not by a clean checkout's `make
+signoff`, and without the release bars: the changed RTL has no release run yet.
+The figures below come from those runs and from the own checks on the same
+layouts unless a row names the release run. The flow itself reads +8.5 ps (A0) and
+-1.5 ps (B0) of setup after its ECO stage, and +10.3 ps and +9.9 ps of hold; B0's
+negative reading stands in `signoff/pending`. No ECO script or patch outside the
+flow exists for the earlier layouts, so none is kept for them.
 
 The RTL was frozen at commit `e44ce77`, with the A0 outline of 725.76 x
-241.92 um, and changed after it at `aa807ae` for two reports (*Specification*,
-RTL freeze). B0 gives up the north 12% of A0's height: its band did not route
-with the A0 slices, so B0 stands on four slices of a lower outline of their
+241.92 um, and changed after it at `aa807ae` for two reports and for the five
+faults above (*Specification*, RTL freeze). B0 gives up the north 12% of A0's
+height: its band did not route with the A0 slices, so B0 stands on four slices of a lower outline of their
 own, 151.632 x 93.960 um (*Specification*, B0 outline). Both revisions are
 built by make from the same RTL, constraints and layout scripts, and rebuild to
-the same databases (top ECO DEF MD5 `bde39fce` for A0 and `ea9c364d` for B0).
+the same databases (top ECO DEF MD5 `e136f1d5` for A0 and `d0c8006f` for B0,
+slice `17843f20` and `1e0f3133`).
 
-Open: whole sign-off runs of both tops on the changed RTL; the flow's own
-setup reading and the flat timing check on the changed A0 top (both listed in
-`signoff/pending`); the top's clock targets of the specification (mean insertion, the
-slices' arrival and B0's hold buffers) are missed at both revisions and stand
-in `signoff/pending` with their cause; the B0 slice is over the utilization
-that the specification sets; hold at A0's top has 3.4 ps in hand; five
-control mutants of the slice survive the design file's bench, which may not
-reach inside the design (*Coverage*, Surviving control mutants of the release
-run); CI takes about 40 minutes against the aim of 30.
+Open: the flow's own setup reading on B0's top (-1.5 ps, listed in
+`signoff/pending`; sign-off's slack check and the flat timing check pass the
+same path); the top's clock targets of the specification (mean insertion, the
+fullest 40 ps window on B0, the slices' arrival and the hold buffers) are missed
+at both revisions and stand in `signoff/pending` with their cause; the B0 slice
+is over the utilization that the specification sets; five control mutants of
+the slice survive the design file's bench, which may not reach inside the
+design (*Coverage*, Surviving control mutants of the release run); three
+weaknesses found by reading the RTL and the bench have no failing test yet
+(*Runs*, Five faults of the top, Weaknesses found and not mended); no release
+run (a clean checkout's `make signoff SIGNOFF_RELEASE=--release`) of the
+changed RTL has been made; the last CI
+run took 5,589 s (93 min) against the aim of 30 minutes.
 
 ## Targets and results
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS, release bars | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | release run (*Release 1.0*) |
-| Sign-off, top | SIGNOFF PASS, release bars | PASS, 29 checks: +15.9 ps setup at SS, +3.4 ps hold at FF, clock slew 53.5 ps at TT, port registers within 24.4 ps | PASS, 29 checks: +14.5 ps setup at SS, +9.4 ps hold at FF, clock slew 56.8 ps at TT, port registers within 32.6 ps | release run (*Release 1.0*) |
-| Clock, block read flat | slack >= 0 at SS and FF, both modes | met: +9.4 ps setup at SS, +3.9 ps hold at FF | met: +10.5 ps setup at SS, +9.3 ps hold at FF | `make flat-timing`, `make flat-timing-b0` (*Flat timing of the block*) |
+| Sign-off, slice | SIGNOFF PASS, release bars | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | whole runs on the layouts of `c8b82ec`, as in the release run (*Five faults of the top*) |
+| Sign-off, top | SIGNOFF PASS, release bars | PASS, 29 checks: +1.6 ps setup at SS, +10.2 ps hold at FF, clock slew 55.3 ps at TT, port registers within 28.2 ps | PASS, 29 checks: +9.6 ps setup at SS, +9.9 ps hold at FF, clock slew 53.6 ps at TT, port registers within 31.6 ps | whole runs on the layouts of `c8b82ec`, without the release bars (*Five faults of the top*) |
+| Clock, block read flat | slack >= 0 at SS and FF, both modes | met: +1.3 ps setup at SS, +10.3 ps hold at FF | met: +4.3 ps setup at SS, +9.9 ps hold at FF | `make flat-timing`, `make flat-timing-b0` on the layouts of `c8b82ec` (*Five faults of the top*) |
 | Outline | A0 725.76 x 241.92 um; B0 A0's width, height <= 212.8896 um, area <= 154,506.76 um2 | 725.76 x 241.92 um | 725.760 x 212.889 um (154,506.3 um2) | sign-off's goals check; `make pin-comparison` |
-| Pins | B0 keeps A0's west, east and south pins; north pins only along the edge | | 989 pins, 83 of 85 north pins moved along the edge by at most 7.8 um, no other moved | `make pin-comparison` (*Pin comparison*) |
+| Pins | B0 keeps A0's west, east and south pins; north pins only along the edge | | 989 pins, the 85 north pins moved along the edge by at most 6.3 um, no other moved | `make pin-comparison` on the layouts of `c8b82ec` (*Pin comparison*) |
 | Slice utilization | A0 60%, B0 at most 66%, at the floorplan | 60% (62.6% placed, 66.7% routed) | 65.4% (68.3% placed, 73.3% routed) | whole sign-off runs of the slices |
-| Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, clock slew at most 60 ps at TT, hold buffers under 3,000 (*Specification*, Clock tree) | 577 ps mean at SS, 95.9% in 40 ps, slice pins within 15.4 ps, 53.9 ps at TT, 2,568 hold buffers; insertion and slice pins not met | 567.8 ps, 96.9%, 14.5 ps, 57.5 ps, 3,572 hold buffers; insertion and hold buffers not met | `make clock-report`, `make clock-report-b0` (*Top clock trunk*; *Own checks on B0*) |
+| Top clock tree | 500 ps insertion, 95% of registers in 40 ps, slice pins within 15 ps, clock slew at most 60 ps at TT, hold buffers under 3,000 (*Specification*, Clock tree) | 571.7 ps mean at SS, 96.2% in 40 ps, slice pins within 11.8 ps (one slice's registers, read flat, up to 15.7 ps after the top's mean), 55.8 ps at TT, 3,553 hold buffers; insertion, slice registers and hold buffers not met | 561.8 ps, 88.1% (98.6% at TT), 11.7 ps (two slices' registers up to 20.5 ps after the mean), 54.8 ps, 3,171 hold buffers; insertion, window, slice registers and hold buffers not met | `make clock-report`, `make clock-report-b0` on the layouts of `c8b82ec` (*Five faults of the top*; *Top clock trunk*) |
 | Stream bandwidth | >= 16.0 GB/s | 37.2 GB/s | 37.2 GB/s (same RTL) | testbench run `workload` |
 | Stream at the link's rate, 1.5 us reads interleaved among the 8 oldest | 16 GB/s link held | 16.00 GB/s | same RTL | testbench run `latency`, `+interleave_reads=8` (*Specification*, Tags and reorder buffer) |
 | Directory operations a cycle, one slice | 2.0 | 2.000 | same RTL | testbench run `dirrate` |
 | Directory result latency | <= 8 cycles | 6 edges without conflict, 8 at most (16,605 results at 6, 252 later, seed 1) | same RTL | front-end unit testbench, `tests/unit/run_front.sh` |
 | Tracker entries a slice | 48 to 144 | 144 (44,649 cells a slice) | same netlist | *Runs*, synthesis |
 | Channels between slices | <= 12 um | 11.66 um | 11.66 um | `make layout`, `make layout-b0` |
-| SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 11.1% (over the aim), block 2.4% | slice 0.6%, top's own 14.2% (over the aim), block 3.3% | `make layout`, `make layout-b0` (*Own checks on B0*) |
-| Idle power | <= 15% of full load | 8.74% from each of seeds 1 to 4 | 8.12% from each of seeds 1 to 4 | `make idle-power`, `make idle-power-b0` (*Idle power against full load*) |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.58% (VSS), slice 0.28%, 1.86% in all | top 1.86% (VSS), slice 0.28%, 2.14% in all | release run |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | 100% and 100% at both levels | release run |
-| Mutants caught, slice | 85% all, 70% control | 100% all, 75% control | 100% all, 75% control | release run, design file's bench alone |
-| Mutants caught, top | 85% all, 70% control | 93.3% all, 95% control | 93.3% all, 90% control | release run, design file's bench alone |
-| Timing models against the layout | within 5 ps on 25 ports | 0.95 ps at most (1.82 ps with the drivers kept) | 0.92 ps at most (2.11 ps with the drivers kept, earlier B0 build) | `make model-ports` (*Timing models of the top against its layout*) |
+| SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 12.2% (over the aim), block 2.7% | slice 0.6%, top's own 13.5% (over the aim), block 3.2% | `make layout`, `make layout-b0` on the layouts of `c8b82ec` |
+| Idle power | <= 15% of full load | 8.37% from each of seeds 1 to 4 | 8.39% to 8.40% from seeds 1 to 4 | `make idle-power`, `make idle-power-b0` on the layouts of `c8b82ec` (*Idle power against full load*) |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.85% (VSS), slice 0.28%, 2.13% in all | top 1.79% (VDD), slice 0.28%, 2.07% in all | whole runs on the layouts of `c8b82ec` |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | 100% and 100% at both levels | whole runs on the layouts of `c8b82ec` |
+| Mutants caught, slice | 85% all, 70% control | 100% all, 75% control | 100% all, 75% control | whole runs on the layouts of `c8b82ec`, design file's bench alone, as in the release run |
+| Mutants caught, top | 85% all, 70% control | 93.3% all, 95% control | 93.3% all, 95% control | whole runs on the layouts of `c8b82ec`, design file's bench alone |
+| Timing models against the layout | within 5 ps on 25 ports | 0.80 ps at most | 0.67 ps at most | `make model-ports` on the layouts of `c8b82ec` (*Timing models of the top against its layout*) |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
 views are estimates. What fails or is not yet measured stands in
