@@ -879,4 +879,4 @@ Records: ``top_place.rst``, ``slice_clock.rst``, ``slice_144.rst``,
 ``top_outline.rst``, ``top_slice_spine.rst``, ``top_route.rst``, ``signoff_hwc_slice.rst``,
 ``signoff_hwc.rst``, ``top_sram_clock.rst``, ``flat_timing.rst``, ``coverage.rst``, ``idle_power.rst``,
 ``top_clock_trunk.rst``, ``b0_outline.rst``, ``pin_comparison.rst``, ``b0_own_checks.rst``,
-``release.rst``, ``top_faults.rst``.
+``release.rst``, ``top_faults.rst``, ``release_1_1.rst``.

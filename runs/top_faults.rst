@@ -281,7 +281,9 @@ What these runs did not judge: the DRC deck ran on a random fifth of each die's 
 markers in the rules that the kit's stock blocks break too (16 rules at the tops, 11 at the
 slices), as the command states in each report. LVS traced the GDS's metal and vias to the cells'
 pins, since the kit has no LVS deck. The SRAMs' power and IR drop rest on their typical-only
-views, so both are estimates. The runs were not made with the release bars.
+views, so both are estimates. These runs were not made with the release bars; the release run of
+``6e13534`` from a clean clone then was, on the same layouts, and passed at every level
+(*Release 1.1*).
 
 Sign-off's function checks on the changed RTL
 ---------------------------------------------

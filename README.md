@@ -13,29 +13,26 @@ on nine SRAMs, stream output and the register port).
 
 ![Top level after routing](runs/hwc.route.png)
 
-Release 1.0 is commit `8352141`. From a fresh clone of it, one
+Release 1.1 is commit `6e13534`. From a fresh clone of it, one
 `make signoff SIGNOFF_RELEASE=--release` rebuilt A0 and B0, slice and top, to
-GDS and hand-off views in 20 minutes, ran the sign-off command whole with the
+GDS and hand-off views in 9 minutes, ran the sign-off command whole with the
 release bars on each of the four levels, and ended SIGNOFF PASS at every level
 with all 11 own checks passing, the pin comparison and the timing models
-against the layouts among them (4 h 18 min, *Release 1.0*).
+against the layouts among them (2 h 21 min, *Release 1.1*). The figures below
+come from that run and from the whole runs and own checks on the same layouts
+(*Runs*, Five faults of the top) unless a row names another.
 
-After the release the top's RTL and constraints changed for five faults
-(*Runs*, Five faults of the top): the walk queue's full state, the per-sector
-copy of the base register, the register acknowledge across a core reset, the
-core ports' closing at a reset, and chain 31's shift constraints. Each has a
-testbench case or a check that failed before its mend. The slices are
-unchanged. Both tops were laid out again from the changed RTL, with the flow of
-commit `c8b82ec`, and the sign-off command ran whole on all four levels of these
-layouts: every level ended SIGNOFF PASS, the slices with 27 checks and the tops
-with 29 (*Runs*, Five faults of the top, Whole sign-off runs). These runs were
-made on a build of the committed files, not by a clean checkout's `make
-signoff`, and without the release bars: the changed RTL has no release run yet.
-The figures below come from those runs and from the own checks on the same
-layouts unless a row names the release run. The flow itself reads +8.5 ps (A0) and
--1.5 ps (B0) of setup after its ECO stage, and +10.3 ps and +9.9 ps of hold; B0's
-negative reading stands in `signoff/pending`. No ECO script or patch outside the
-flow exists for the earlier layouts, so none is kept for them.
+Release 1.1 differs from release 1.0 (commit `8352141`, *Release 1.0*) by the
+top's RTL and constraints, changed for five faults (*Runs*, Five faults of the
+top): the walk queue's full state, the per-sector copy of the base register,
+the register acknowledge across a core reset, the core ports' closing at a
+reset, and chain 31's shift constraints. Each has a testbench case or a check
+that failed before its mend. The slices are unchanged. Both tops were laid out
+again from the changed RTL with the flow of commit `c8b82ec`. The flow itself
+reads +8.5 ps (A0) and -1.5 ps (B0) of setup after its ECO stage, and +10.3 ps
+and +9.9 ps of hold; B0's negative reading stands in `signoff/pending`. No ECO
+script or patch outside the flow exists for release 1.0's layouts, so none is
+kept for them.
 
 The RTL was frozen at commit `e44ce77`, with the A0 outline of 725.76 x
 241.92 um, and changed after it at `aa807ae` for two reports and for the five
@@ -53,19 +50,18 @@ fullest 40 ps window on B0, the slices' arrival and the hold buffers) are missed
 at both revisions and stand in `signoff/pending` with their cause; the B0 slice
 is over the utilization that the specification sets; five control mutants of
 the slice survive the design file's bench, which may not reach inside the
-design (*Coverage*, Surviving control mutants of the release run); three
+design (*Coverage*, Surviving control mutants of the release run), and two of
+the top (20 and 30, *Release 1.1*) have no catching test either; three
 weaknesses found by reading the RTL and the bench have no failing test yet
-(*Runs*, Five faults of the top, Weaknesses found and not mended); no release
-run (a clean checkout's `make signoff SIGNOFF_RELEASE=--release`) of the
-changed RTL has been made; the last CI
+(*Runs*, Five faults of the top, Weaknesses found and not mended); the last CI
 run took 5,589 s (93 min) against the aim of 30 minutes.
 
 ## Targets and results
 
 | Target | Limit | A0 | B0 | Run |
 |---|---|---|---|---|
-| Sign-off, slice | SIGNOFF PASS, release bars | PASS, 27 checks: +77.6 ps setup at SS, +10.1 ps hold at FF | PASS, 27 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | whole runs on the layouts of `c8b82ec`, as in the release run (*Five faults of the top*) |
-| Sign-off, top | SIGNOFF PASS, release bars | PASS, 29 checks: +1.6 ps setup at SS, +10.2 ps hold at FF, clock slew 55.3 ps at TT, port registers within 28.2 ps | PASS, 29 checks: +9.6 ps setup at SS, +9.9 ps hold at FF, clock slew 53.6 ps at TT, port registers within 31.6 ps | whole runs on the layouts of `c8b82ec`, without the release bars (*Five faults of the top*) |
+| Sign-off, slice | SIGNOFF PASS, release bars | PASS, 28 checks: +77.6 ps setup at SS, +10.1 ps hold at FF | PASS, 28 checks: +96.0 ps setup at SS, +10.1 ps hold at FF | release run (*Release 1.1*) |
+| Sign-off, top | SIGNOFF PASS, release bars | PASS, 30 checks: +1.6 ps setup at SS, +10.2 ps hold at FF, clock slew 55.3 ps at TT, port registers within 28.2 ps | PASS, 30 checks: +9.6 ps setup at SS, +9.9 ps hold at FF, clock slew 53.6 ps at TT, port registers within 31.6 ps | release run (*Release 1.1*) |
 | Clock, block read flat | slack >= 0 at SS and FF, both modes | met: +1.3 ps setup at SS, +10.3 ps hold at FF | met: +4.3 ps setup at SS, +9.9 ps hold at FF | `make flat-timing`, `make flat-timing-b0` on the layouts of `c8b82ec` (*Five faults of the top*) |
 | Outline | A0 725.76 x 241.92 um; B0 A0's width, height <= 212.8896 um, area <= 154,506.76 um2 | 725.76 x 241.92 um | 725.760 x 212.889 um (154,506.3 um2) | sign-off's goals check; `make pin-comparison` |
 | Pins | B0 keeps A0's west, east and south pins; north pins only along the edge | | 989 pins, the 85 north pins moved along the edge by at most 6.3 um, no other moved | `make pin-comparison` on the layouts of `c8b82ec` (*Pin comparison*) |
@@ -79,10 +75,10 @@ run took 5,589 s (93 min) against the aim of 30 minutes.
 | Channels between slices | <= 12 um | 11.66 um | 11.66 um | `make layout`, `make layout-b0` |
 | SLVT share of cells | <= 35% (aim 10%) | slice 0.3%, top's own 12.2% (over the aim), block 2.7% | slice 0.6%, top's own 13.5% (over the aim), block 3.2% | `make layout`, `make layout-b0` on the layouts of `c8b82ec` |
 | Idle power | <= 15% of full load | 8.37% from each of seeds 1 to 4 | 8.39% to 8.40% from seeds 1 to 4 | `make idle-power`, `make idle-power-b0` on the layouts of `c8b82ec` (*Idle power against full load*) |
-| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.85% (VSS), slice 0.28%, 2.13% in all | top 1.79% (VDD), slice 0.28%, 2.07% in all | whole runs on the layouts of `c8b82ec` |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | 100% and 100% at both levels | whole runs on the layouts of `c8b82ec` |
-| Mutants caught, slice | 85% all, 70% control | 100% all, 75% control | 100% all, 75% control | whole runs on the layouts of `c8b82ec`, design file's bench alone, as in the release run |
-| Mutants caught, top | 85% all, 70% control | 93.3% all, 95% control | 93.3% all, 95% control | whole runs on the layouts of `c8b82ec`, design file's bench alone |
+| Static IR drop | 3% per rail: 1.0% slice, 2.0% top | top 1.85% (VSS), slice 0.28%, 2.13% in all | top 1.79% (VDD), slice 0.28%, 2.07% in all | release run (*Release 1.1*) |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | 100% and 100% at both levels | release run (*Release 1.1*) |
+| Mutants caught, slice | 85% all, 70% control | 100% all, 75% control | 100% all, 75% control | release run (*Release 1.1*), design file's bench alone |
+| Mutants caught, top | 85% all, 70% control | 93.3% all, 95% control | 93.3% all, 95% control | release run (*Release 1.1*), design file's bench alone |
 | Timing models against the layout | within 5 ps on 25 ports | 0.80 ps at most | 0.67 ps at most | `make model-ports` on the layouts of `c8b82ec` (*Timing models of the top against its layout*) |
 
 Figures that rest on the SRAMs' typical-only timing views or on the slice's
@@ -121,4 +117,4 @@ sign-off.
 - `doc/design_review.rst`: the review's failing cases and what covers them
 - `doc/model_checking.rst`: the protocol models
 - `runs/runs.rst`: the table of flow runs, with a record of each run that decided something
-- `runs/release.rst`: the release run, with every verdict line
+- `runs/release.rst`, `runs/release_1_1.rst`: the release runs, with every verdict line
