@@ -230,11 +230,11 @@ events on one set take effect in the order in which that pipeline takes them.
      - The allocation takes effect first. The lookup hits the new slot (or,
        after FULL, the old one).
    * - Allocation and lookup in one cycle, same slice and bank
-     - The allocation goes first. The lookup waits one cycle in the block and
-       goes ahead of later requests. No request is accepted at the second
-       edge after the conflict's accepting edge. Both results keep their
-       port's order. The lookup's result may come up to two cycles later than
-       without the conflict.
+     - The allocation goes first. The lookup waits in the block and goes
+       ahead of later requests. The readys may fall for a cycle after it; at
+       which edges is free. Both results keep their port's order. The
+       lookup's result may come up to two cycles later than without the
+       conflict.
    * - Lookup accepted before or after an allocation of the same LBA, in
        different cycles
      - The lookup sees the directory as the ports' order gives it.

@@ -260,15 +260,21 @@ arrives.
   not the unit table lets it through, which keeps the table off this path.
 - Once the operation has waited 7 cycles, the dispatch lowers
   ``fe_alloc_ready`` and ``fe_lookup_ready`` until it has gone. The readys
-  are registered, so the ports close after it has waited 8 cycles. Requests
-  taken in the last open cycle and a lookup held in the skid buffer can claim
-  the bank for 3 more cycles, so the operation waits at most 11 cycles.
-- An allocation and a lookup bound for one bank in one cycle are a conflict,
-  found in the top after the hash from the allocation's kind and bank alone.
-  The allocation goes first. The lookup waits one cycle in a skid buffer and
-  goes ahead of later requests, and an allocation to its bank waits that cycle
-  with it. Both readys fall for the cycle after the conflict, and internal
-  operations yield to the skid buffer's lookup.
+  are registered, so the ports close after it has waited 8 cycles. After the
+  last open edge the bank can be claimed for 3 more cycles, by a lookup held
+  in the skid buffer and then by the allocation and the lookup of a pair taken
+  at that edge (next item), so the operation waits at most 11 cycles.
+- An allocation and a lookup bound for one bank, in the port registers in one
+  cycle while the skid buffer is empty, are a conflict, found in the top after
+  the hash from the allocation's kind and bank alone. The allocation goes
+  first. The lookup waits one cycle in the skid buffer and goes ahead of later
+  requests, and internal operations yield to it. Both readys fall for the
+  cycle after the conflict. A pair taken while the skid buffer holds a lookup
+  is no conflict in that cycle: its lookup waits in its port register behind
+  the skid buffer's, and its allocation waits with it when bound for the skid
+  buffer's bank. In the next cycle the pair is a conflict if its allocation is
+  still there and bound for its lookup's bank, so the readys fall a cycle
+  later than for a first conflict, or not at all.
 
 An operation therefore holds the dispatch for at most 13 cycles. It is taken
 at one edge, goes at most 12 edges later, and the next is taken at the edge
@@ -291,11 +297,15 @@ most one operation ahead of the dispatch. This gives the bounds of
   bank pipeline at most 64 edges after the void beat's issue.
 - ``int_starved`` is high from the 8th cycle of waiting until the operation
   goes, at most the 8th to the 12th cycle, and the registered readys are low
-  one cycle later, for at most 5 cycles. A conflict just ahead of the
-  stretch closes the ports a cycle early, and then no request is taken that
-  could claim the bank later, so the operation goes sooner and the stretch
-  stays within 5 cycles. ``fe_lookup_ready`` is therefore low at most 5
-  cycles in a row.
+  one cycle later, for at most 5 cycles. A conflict lowers them for one cycle,
+  and no two conflicts fall in consecutive cycles, since each needs an empty
+  skid buffer. A conflict in the 7th cycle of waiting closes the ports an edge
+  early, so the bank's last claim and the operation come a cycle sooner and
+  the run stays within 5 cycles. A pair leaves the port registers within the
+  two cycles after the edge that takes it, and none is taken while the readys
+  are low, so a conflict in the run's last cycle needs the operation to have
+  gone by its 9th cycle, and that run is shorter. ``fe_lookup_ready`` is therefore low at
+  most 5 cycles in a row.
 
 These bounds take every operation ahead at its longest wait, which cannot
 happen twice in a row, because the operation after a starved one finds its
